@@ -1,0 +1,301 @@
+Topsail-ULC specification
+=========================
+
+Topsail-ULC is one band slice of the uplink of a DAS head-end. Four remote links each deliver one
+14-bit complex sample every fourth cycle of a 76.8 MHz clock (19.2 Msps a remote). A 64-branch
+polyphase filter bank and a 64-point FFT split every remote into 64 channels of 300 kHz. An energy
+detector gates each channel of each remote, and a summing crossbar adds the gated channels of the
+remotes into two sector sums, which leave the block in block floating point. An APB3 target on its
+own 50 MHz clock holds thresholds, masks, routing and counters.
+
+The block is built on sky130 with the sky130_fd_sc_hd library and TAPS + 3 single-port-plus-read-port
+SRAMs (sky130_sram_1kbyte_1rw1r_32x256_8, 256 words of 32 bits). It is signed off as one flat level,
+so its sign-off timing is its flat timing. Ports and registers are listed in the interface
+description (doc/interface.rst).
+
+Parameters and word widths
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - TAPS (taps per branch)
+     - 6 (accepted 5 to 7)
+   * - Input sample
+     - 14-bit two's complement I and Q
+   * - Prototype coefficients
+     - 12-bit two's complement, 64 x TAPS
+   * - Polyphase accumulator
+     - 30 bits, exact
+   * - Filter output, FFT data
+     - 16-bit two's complement I and Q
+   * - Twiddle factors
+     - 16-bit two's complement, 14 fraction bits (c, d and c + d)
+   * - Power
+     - 32-bit unsigned, scaled with saturation to 16 bits
+   * - Energy accumulator
+     - 20 bits (16 integer, LEAK = 4 fraction bits)
+   * - Sector mantissa
+     - 16-bit two's complement I and Q
+   * - Sector exponent
+     - 4-bit unsigned, 0 to 15
+
+All shifts of signed values are arithmetic (floor division by a power of two). ``round(x, s)`` means
+``(x + 2^(s-1)) >> s``, rounding half up. ``sat16(x)`` clamps x to -32,768 .. 32,767.
+
+Schedule
+--------
+
+Time is counted in slots of four cycles and rounds of 64 slots (256 cycles). Cycle numbers in this
+document are those of the pins. The slot and round counters start in the first cycle after the
+release of ``rst_n`` in which any ``remote<r>_valid`` is high. That cycle is cycle 0 of slot 0 of
+round 0, and the counters then run freely until the next reset. Slot s of round m covers cycles
+256m + 4s to 256m + 4s + 3.
+
+The sample of remote r in slot s is the I and Q presented with the first cycle of that slot in which
+``remote<r>_valid`` is high. A further valid in the same slot is dropped and counts in EXTRA_COUNT of
+the remote. A slot with no valid gives the sample 0 + j0 and counts in MISSING_COUNT. A valid in the
+start cycle belongs to slot 0. The latency of the block is fixed by the counters, whatever the links
+do.
+
+Each remote has a capture register with a taken flag, loaded by the first valid of a slot. At each
+slot boundary the capture register is copied into a holding register (zero if no valid came,
+bypassed for a valid in the slot's last cycle), and the holding register of remote r is written into
+the frame buffer in phase r of the next slot. The write of the sample of remote r, slot s is
+therefore in cycle 4s + 4 + r of its round, one frame-buffer write a cycle.
+
+Frame buffer
+~~~~~~~~~~~~
+
+Bank 0 is the frame buffer. It holds one round and is used in place, because a second frame buffer
+does not fit the latency bound. The arrival index of the sample of remote r in slot s is
+i = 4s + r. Processing reads one sample a cycle in remote-major order, step j = 64r + b for remote r
+and branch b, and the sample of branch b is the one of slot b.
+
+In processing round n, step j reads address ``rotl(j, 2 * (n mod 4))`` (an 8-bit left rotation).
+Arrival i of input round n + 1 is written to the address that step i of round n read, which is
+``rotl(i, 2 * (n mod 4))``, so input round m writes arrival i at ``rotl(i, 2 * ((m + 3) mod 4))``.
+The pattern repeats every four rounds.
+
+Processing step j of round n is in cycle P + j of round n, with P = 194. The sample that step j
+needs (remote r, slot b) is written in cycle 4b + 4 + r, which is before cycle 194 + 64r + b for every
+r and b (the closest pair is r = 0, b = 63: written in cycle 256, read in cycle 257). The address
+that step i reads is rewritten by arrival i of the next round in cycle 256 + 4s + 4 + r, which is
+after cycle 194 + i for every i. Any P from 190 + 4 to 255 + 4 meets both conditions, and 194 is the
+earliest.
+
+Polyphase filter bank
+---------------------
+
+The filter bank has 64 branches of TAPS taps. Banks 1 to TAPS - 1 hold the samples of the older
+rounds at address j = 64r + b. At step j every bank is read on its read-only port, bank 0 at its
+rotated address and the others at j. The word read from bank k feeds the multipliers of tap k and is
+written into bank k + 1 at address j on the read-write port. Bank k therefore holds at address j the
+sample of remote r, slot b, of round n - k when step j of round n reads it.
+
+A processing-round counter, cleared by reset and saturating at TAPS, counts the processing rounds
+since reset. Bank k reads as zero while the counter is below k, so the first rounds after a reset
+see a zero history, exactly as the reference model does.
+
+Prototype filter
+~~~~~~~~~~~~~~~~
+
+The prototype is a Kaiser-windowed sinc of length L = 64 x TAPS with its cut-off at half the channel
+spacing:
+
+``h(t) = w(t) * sinc((t - (L - 1) / 2) / 64)``, t = 0 .. L - 1, w the Kaiser window with beta = 5.0,
+``sinc(x) = sin(pi x) / (pi x)``.
+
+The integer coefficients are ``H(t) = floor(2047 * h(t) / max(h) + 0.5)``, so the largest is 2,047.
+Tap k of branch b uses ``C(k, b) = H(64k + 63 - b)``. The coefficient generator in model/ writes the
+table of C, and the RTL's coefficient ROM is generated from the same table. Both are committed with
+their generator.
+
+Arithmetic
+~~~~~~~~~~
+
+For step j of round n (remote r, branch b), with x(k) the sample of remote r, slot b, round n - k
+(zero while the processing-round counter is below k):
+
+``acc = sum over k of C(k, b) * x(k)``, computed exactly for I and Q,
+
+``v = round(acc, 14)``.
+
+With inputs of at most 8,192 in magnitude and the table above, ``|v|`` stays below 2,048, so v is
+carried in 16 bits without saturation. The filter gain of 1/8 leaves the FFT six bits of growth for
+a tone at -6 dBFS.
+
+FFT
+---
+
+Each block of 64 filter outputs of one remote (branch b = 0 .. 63) is transformed by a 64-point
+radix-2 squared single-path delay-feedback pipeline, as in "Design of FFT Processor for OFDM",
+section IV. Three stages each hold a type-one butterfly (delays 32, 8, 2) and a type-two butterfly
+(delays 16, 4, 1), and a twiddle multiplier follows the first two stages. Outputs leave in
+bit-reversed order, one a cycle: output position p of a block carries bin ``X(bitrev6(p))``, and bin
+k is channel k.
+
+The result is defined by the following array form, which the pipeline computes exactly. Start with
+``x[0..63] = v`` in branch order. For H = 32, 8 and 2, and Q = H / 2:
+
+1. Type one, for every block of 2H and i < H: ``x[i], x[i + H] = sat16(x[i] + x[i + H]), sat16(x[i] - x[i + H])``.
+2. Type two, for every half of H within each block and i < Q: with ``a = x[i]`` and ``b = x[i + Q]``,
+   in the first half ``x[i], x[i + Q] = sat16(a + b), sat16(a - b)``, and in the second half, where b
+   is rotated by -j, ``x[i] = sat16(a.re + b.im) + j sat16(a.im - b.re)`` and
+   ``x[i + Q] = sat16(a.re - b.im) + j sat16(a.im + b.re)``. The rotation is folded into the adders,
+   so the most negative value is never negated on its own.
+3. Twiddle, for H = 32 and 8 only: at position ``idx`` within each block of 2H, with
+   ``k1 = idx div 2Q``, ``k2 = (idx div Q) mod 2`` and ``n = idx mod Q``, multiply by ``W64^m`` with
+   ``m = n * (k1 + 2 k2) * 64 / (4Q)``.
+
+Every butterfly adder saturates to 16 bits instead of growing, as the overflow-aware adder of the
+reference does.
+
+Twiddle product
+~~~~~~~~~~~~~~~
+
+``W64^m = c + jd`` with ``c = floor(16384 cos(2 pi m / 64) + 0.5)`` and
+``d = floor(-16384 sin(2 pi m / 64) + 0.5)``. The twiddle ROM holds c, d and ``c + d``. The product of
+``a + jb`` and ``c + jd`` uses the three-multiplier form of equation (2) of the reference:
+
+``e = a (c + d) - d (a + b)``, ``f = a (c + d) - c (a - b)``,
+
+``re = sat16(round(e, 14))``, ``im = sat16(round(f, 14))``.
+
+The pre-adders ``a + b`` and ``a - b`` grow to 17 bits, the products and sums are exact, and only the
+rounded results saturate. Equation (1) of the reference misprints the imaginary part, which is
+``ad + bc``; equation (2) gives it correctly. At ``m = 0`` the product returns its input exactly.
+
+Energy detection and gating
+---------------------------
+
+For each FFT output of remote r and channel k the power is ``P = I^2 + Q^2`` (at most 2^31), scaled
+to ``Ps = min(P >> 14, 65535)``. The energy SRAM holds one word for each remote and channel, at
+address 64r + k: the accumulator A in bits 19:0 and the detector's gate in bit 20.
+
+The detector starts in processing round TAPS - 1 after a reset, the first round whose filter output
+uses every tap. In that round it loads ``A = Ps << 4`` and sets the gate to ``Ps >= ON(r)``. In every
+later round
+
+``A' = A + Ps - (A >> 4)``, ``E = A' >> 4``,
+
+and the gate turns on when ``E >= ON(r)``, turns off when ``E < OFF(r)``, and otherwise holds. The on
+test is made first, so with OFF above ON a channel at or above ON is on. A' never exceeds 2^20 - 1.
+The integrator settles at ``E = Ps`` from above and below, because A keeps four fraction bits. Before
+round TAPS - 1 every detector gate is off and the energy SRAM is neither read nor relied on, so its
+contents at power-up never reach an output.
+
+The masks act after the SRAM, so the stored gate is always the detector's own. The effective gate of
+a channel is 0 when its FORCE_OFF bit is set, else 1 when its FORCE_ON bit is set, else the detector's
+gate. The masks act in every round, including those before the detector starts. Thresholds and masks
+act from the next channel evaluated after a write reaches the clk domain. The FFT output is delayed
+to meet its gate.
+
+Summing crossbar and block floating point
+-----------------------------------------
+
+ROUTING has one bit for each remote and sector (bit 4s + r for remote r into sector s). The
+contribution of remote r, channel k to sector s is ``X >> e(s)`` (I and Q) when the routing bit and
+the effective gate are both set, and zero otherwise, where e(s) is the exponent of sector s for the
+round.
+
+Each sector accumulates in its own SRAM, split into two halves of 64 words: one half accumulates the
+current round while the other is read out. In the remote-0 pass of a round the contribution is
+written without reading. Remotes 1, 2 and 3 read, add with saturation to 16 bits and write. An
+addition in which I or Q clamps is a saturation event, and each counts once in the sector's
+SATURATION_COUNT. The accumulator's round boundary is its first remote-0 contribution. ROUTING and
+EXPONENT_CONTROL are sampled there, so every output round uses exactly one setting of each.
+
+Exponent rule
+~~~~~~~~~~~~~
+
+For round n of sector s let peak(n) be the largest magnitude (|-32,768| = 32,768) of every value
+written to the accumulator during the round, I and Q, partial sums included. In automatic mode
+
+* ``e(n + 1) = min(15, e(n) + 1)`` when round n had a saturation event or ``peak(n) >= 16384``,
+* ``e(n + 1) = max(0, e(n) - 1)`` when ``peak(n) < 4096`` and there was no saturation,
+* ``e(n + 1) = e(n)`` otherwise.
+
+The band of two bits between the two thresholds keeps a steady signal from stepping back and forth.
+The peak is taken over partial sums, not only final sums, because a clamped partial sum can end in a
+small final sum: shifted contributions of +24,000, +24,000, -24,000 and -24,000 to one channel end
+at -15,233 instead of 0 at exponent 0, and would otherwise make the exponent alternate between 0
+and 1 with every second round wrong. With the rule above the exponent rises to 2 and stays there.
+The rise after a saturation also covers contributions of +20,000, +20,000, -30,000 and 0, whose
+saturated sum of 2,767 (against a true 10,000) would otherwise lower the exponent.
+
+In manual mode (its bit set in EXPONENT_CONTROL as sampled at the round boundary) the round uses the
+manual value. The exponent is 0 after reset. Round n + 1's first contribution follows round n's last
+sum by one cycle, so the remote-0 pass applies its shift in the write stage, after the peak has
+taken the last sum.
+
+Readout
+~~~~~~~
+
+The finished round is read out in channel order during the remote-0 pass of the next round, one
+channel a cycle on both sectors at once: ``sector<s>_valid`` is high for 64 consecutive cycles,
+``sector<s>_first`` marks channel 0, ``sector<s>_i`` and ``sector<s>_q`` carry the sums and
+``sector<s>_exponent`` carries e(n), latched when the readout starts. The value of a channel is the
+mantissa times 2^exponent. The first readout after a reset reads a half that was never written and
+its valid stays low, so output rounds start with round 0. The accumulator's read-to-write depth is at
+most 14 cycles, because channel 7 of a round is read out 15 cycles after remote 3's read of it.
+
+Latency and throughput
+----------------------
+
+The block takes one complex sample a cycle, which is every sample of all four remotes at 19.2 Msps.
+Latency is counted from the cycle of a round's last sample at the west pins (cycle 252 of the round
+for a remote in phase 0) to the cycle of that round's last sector sum at the east pins. The
+specification's bound is 420 cycles, and the latency must be the same in every round, because the
+head-end compensates fiber delay per remote. The counters fix it: processing of round n ends in
+cycle 449, the last FFT output follows about 74 cycles later, the last accumulation is near cycle
+540, and readout and output registers bring the last sum to the pins near cycle 607, about 355
+cycles after cycle 252. The remaining 65 cycles are the budget for pipeline stages added during
+timing closure outside the accumulator loop.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are active low, asserted
+asynchronously and released through a two-stage synchronizer in their own domain. In test_mode the
+synchronizers pass the pins straight through.
+
+A reset of the clk domain alone returns every clk-domain register to its default and every counter
+to zero, stops the slot and round counters until the next valid, clears the processing-round counter
+(so the banks read as zero again), restarts the energy detector, and sets both exponents to 0. The
+first readout after it is invalid. Outputs are low from the assertion of rst_n. The pclk half of the
+APB target sees the clk domain in reset: a transfer in flight or started while the clk domain is in
+reset, or before its half of the handshake is idle again, completes with ``apb_pslverr`` and no
+effect.
+
+A reset of the pclk domain alone resets the APB target's pclk half. The clk-domain registers and the
+datapath are not affected. The clk half of the handshake is cleared synchronously by a reset request
+that crosses into clk and is held until clk acknowledges it, so no clk-domain register is ever
+cleared or written partially by presetn. A write in flight at presetn takes effect completely or not
+at all, and which of the two is free. A read in flight has no effect. A transfer that starts in the
+first pclk cycle after presetn is released is taken normally, after wait states while the clk half
+finishes clearing.
+
+APB target
+----------
+
+The register file sits in the clk domain. Each transfer crosses by a toggle request, synchronized
+into clk, and a toggle acknowledge back, with address and write data held stable meanwhile.
+``apb_pready`` stays low until the acknowledge. The read data and the error flag are held stable in
+the clk domain until the acknowledge has crossed. An unmapped address, a write to a read-only
+register, or an access while the clk domain is in reset completes with ``apb_pslverr`` and no effect.
+
+Clocks and scan
+---------------
+
+``clk`` (13.02 ns) drives everything but the APB target's pclk half, and the TAPS + 3 SRAMs take clk
+on both ports. ``pclk`` (20.0 ns) is asynchronous to clk. Clock gates are sky130_fd_sc_hd__sdlclkp
+with scan_en on the test enable, and stand only behind the wrapper ulc_clock_gate. The register file
+and counters are gated explicitly, and synthesis infers gates for other register groups with a common
+enable. In shift mode the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
+every flip-flop after the floorplan, and eight chains are stitched by location after global placement,
+balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
+chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
+driven low.

@@ -1,0 +1,58 @@
+include = "signoff/topsail_ulc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/topsail_ulc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# the layout is made with a copy of the LEF that gives the SRAM's inputs antenna gate area
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "The SRAM's Liberty limits slew on its address and mask pins to 0.04 ns, the end of its own tables, which no cell of the kit can drive; these pins are held to the design's set_max_transition of 0.5 ns, the macro's default for its other inputs."
+
+# port budgets of the shift mode, the scan ports, and the drivers and loads of the ports that
+# the specification leaves out; the tester keeps the functional budgets while it shifts
+[[timing.port]]
+name = "remote*"
+modes = ["shift"]
+input_ns = [0.0, 5.9]
+
+[[timing.port]]
+name = "sector*"
+modes = ["shift"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace every flip-flop after the floorplan and the chains are stitched after global placement, so the scan ports are wired only in the layout; functional mode holds scan_en and test_mode low."

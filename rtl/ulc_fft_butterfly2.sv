@@ -1,0 +1,65 @@
+module ulc_fft_butterfly2 #(
+    parameter int DELAY = 16
+) (
+    input  logic               clk,
+    input  logic               butterfly,
+    input  logic               rotate,
+    input  logic signed [15:0] in_i,
+    input  logic signed [15:0] in_q,
+    output logic signed [15:0] out_i,
+    output logic signed [15:0] out_q
+);
+
+    function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
+        if (value[16] != value[15]) begin
+            saturate = {value[16], {15{~value[16]}}};
+        end else begin
+            saturate = value[15:0];
+        end
+    endfunction
+
+    logic signed [15:0] delay_i [DELAY];
+    logic signed [15:0] delay_q [DELAY];
+    logic signed [15:0] head_i;
+    logic signed [15:0] head_q;
+    logic signed [15:0] operand_i;
+    logic signed [15:0] operand_q;
+    logic signed [15:0] plus_i;
+    logic signed [15:0] plus_q;
+    logic signed [15:0] minus_i;
+    logic signed [15:0] minus_q;
+    logic signed [15:0] sum_q;
+    logic signed [15:0] difference_q;
+
+    assign head_i = delay_i[DELAY-1];
+    assign head_q = delay_q[DELAY-1];
+
+    // the -j rotation of the later input swaps its parts and exchanges the q sum and
+    // difference, so no operand is negated on its own and -32768 never wraps
+    assign operand_i = rotate ? in_q : in_i;
+    assign operand_q = rotate ? in_i : in_q;
+
+    assign plus_i = saturate(17'(head_i) + 17'(operand_i));
+    assign plus_q = saturate(17'(head_q) + 17'(operand_q));
+    assign minus_i = saturate(17'(head_i) - 17'(operand_i));
+    assign minus_q = saturate(17'(head_q) - 17'(operand_q));
+
+    assign sum_q = rotate ? minus_q : plus_q;
+    assign difference_q = rotate ? plus_q : minus_q;
+
+    // feedback delay line
+    always_ff @(posedge clk) begin
+        delay_i[0] <= butterfly ? minus_i : in_i;
+        delay_q[0] <= butterfly ? difference_q : in_q;
+        for (int k = 1; k < DELAY; k++) begin
+            delay_i[k] <= delay_i[k-1];
+            delay_q[k] <= delay_q[k-1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_i <= butterfly ? plus_i : head_i;
+        out_q <= butterfly ? sum_q : head_q;
+    end
+
+endmodule

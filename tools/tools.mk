@@ -1,0 +1,29 @@
+# commands of the tools; the Makefile and CI name only these variables
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# synthesis script, run with the design in the environment (see tools/synth.tcl)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# a flow script: $(PNR_RUN) SCRIPT, with a log beside the stage's results
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# equivalence of a netlist with the RTL: $(EQCHECK_RUN) NETLIST OUT_DIR
+EQCHECK_RUN = bash tools/eqcheck.sh
+
+# the tools' versions, which the stages' content stamps include
+SYNTH_VERSION = $(SYNTH) --version
+PNR_VERSION = $(PNR) -version
+SIM_VERSION = $(SIM) --version
+EQCHECK_VERSION = $(EQCHECK) --version
+
+# messages that make a flow log fail: a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply
+PNR_LOG_FAULTS := STA-0[34][0-9][0-9].*(not found|matches nothing)|unconstrained endpoint|DPL-0[0-9]+.*(macro|overlap)|PDN-0[0-9]+.*(unconnected|not connected)|\[ERROR

@@ -33,7 +33,7 @@ export SDC_FILE := $(FUNC_SDC)
 # the flow leaves scan_en and test_mode free, so that shift paths get hold repair
 export SCAN_FREE := 1
 
-.PHONY: all views synth floorplan place eqcheck early bench pytest test signoff clean FORCE
+.PHONY: all views synth floorplan place place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
 all: place
 
 # A stage's stamp holds the sums of its inputs, the settings and the tools' versions. It is
@@ -95,6 +95,17 @@ $(PLACE_DEF): $(STAMPS)/place.sum
 	$(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
 	@test -f $@ || { echo "make place: flow/place.tcl wrote no $@"; exit 1; }
 
+# the placed design's constraints, macros and supplies, and the layout's own checks
+PLACED_CHECK ?= flow/check_placed.tcl
+
+place-checks: $(PLACE_DEF)
+	PNR_RUN='$(PNR_RUN)' PNR_LOG_FAULTS='$(PNR_LOG_FAULTS)' PLACE_DEF=$(PLACE_DEF) bash scripts/ci_place_checks.sh
+
+placed-check: $(PLACE_DEF)
+	@test -f $(PLACED_CHECK) || { echo "make placed-check: $(PLACED_CHECK) does not exist yet"; exit 1; }
+	@mkdir -p build/ci
+	$(PNR_RUN) -log build/ci/placed_check.log $(PLACED_CHECK)
+
 # equivalence of the flow's last netlist with the RTL
 EQ_NETLIST ?= $(PLACE_NETLIST)
 EQ_DIR := build/eqcheck
@@ -119,7 +130,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 pytest:
-	python3 -m pytest -q model tests
+	bash scripts/ci_pytest.sh
 
 test:
 	bash scripts/ci_test.sh

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# the checks of every landing, each a make target; ends with the count of passed and failed steps
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s; the end of $log:"
+        tail -25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+step bench make bench
+step model make pytest
+step synth make synth
+step place make place
+step place-checks make place-checks
+step eqcheck make eqcheck
+step early make early
+step placed-design make placed-check
+
+echo "steps that failed: ${failures[*]:-none}"
+echo "total time: $SECONDS s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -14,26 +14,29 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SRAM_LIB := build/views/$(SRAM).lib
-SRAM_LEF := build/views/$(SRAM).lef
+KIT_DIR := build/kit
+SRAM_LIB := $(KIT_DIR)/lib/macro.lib
+SRAM_LEF := $(KIT_DIR)/macro.lef
 
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR := build/flow
-FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
-PLACE_DEF := $(FLOW_DIR)/place.def
-PLACE_NETLIST := $(FLOW_DIR)/place.v
+FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
+PLACE_DEF := $(FLOW_DIR)/3_place.def
+PLACE_NETLIST := $(FLOW_DIR)/3_place.v
 STAMPS := build/stamps
 
 # every stage reads these from the environment
-export TOP TAPS SLOW_LIB SRAM_LIB SRAM_LEF SYNTH_DIR FLOW_DIR
+export TOP TAPS SLOW_LIB SRAM_LIB SRAM_LEF SYNTH_DIR FLOW_DIR KIT_DIR
 export RTL_FILES
-export SYNTH_NETLIST := $(NETLIST)
+export NETLIST
+export RESULTS_DIR := $(FLOW_DIR)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export SDC_FILE := $(FUNC_SDC)
 # the flow leaves scan_en and test_mode free, so that shift paths get hold repair
 export SCAN_FREE := 1
 
-.PHONY: all views synth floorplan place place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
+.PHONY: all kit synth floorplan place place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
 all: place
 
 # A stage's stamp holds the sums of its inputs, the settings and the tools' versions. It is
@@ -45,21 +48,19 @@ define refresh
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# SRAM views
-# the flow and synthesis take run-time copies: the Liberty without the 0.04 ns slew limit on the
-# address and mask pins, and the LEF with antenna gate area on every input
-views: $(SRAM_LIB) $(SRAM_LEF)
+# run-time copy of the kit, with the block's rules applied and the SRAM's views mended: its
+# Liberty without the 0.04 ns slew limit on address and mask pins, its LEF with antenna gate area
+kit: $(KIT_DIR)/rules.tcl
 
-$(STAMPS)/views.sum: FORCE
-	$(call refresh,sha256sum $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef; echo antenna 0.06)
+$(STAMPS)/kit.sum: FORCE
+	$(call refresh,sha256sum flow/rules.tcl flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef; $(PNR_VERSION))
 
-$(SRAM_LIB): $(STAMPS)/views.sum
-	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib > $@
+$(KIT_DIR)/rules.tcl: $(STAMPS)/kit.sum
+	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)
+	$(PNR_RUN) -log $(STAMPS)/kit.log flow/rules.tcl
 
-$(SRAM_LEF): $(STAMPS)/views.sum
-	@mkdir -p $(@D)
-	awk '{ print } /^ *DIRECTION INPUT *;/ { sub(/DIRECTION INPUT *;/, "ANTENNAGATEAREA 0.06 ;"); print }' $(SRAM_KIT)/lef/$(SRAM).lef > $@
+$(SRAM_LIB) $(SRAM_LEF): $(KIT_DIR)/rules.tcl
+	@test -f $@
 
 # synthesis
 synth: $(NETLIST)
@@ -79,7 +80,7 @@ place: $(PLACE_DEF)
 FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl))
 
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST)
-	$(call refresh,sha256sum $(NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(SRAM_LIB) $(SRAM_LEF); $(PNR_VERSION))
+	$(call refresh,sha256sum $(NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib; $(PNR_VERSION))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sum
 	@test -f flow/floorplan.tcl || { echo "make floorplan: flow/floorplan.tcl does not exist yet"; exit 1; }

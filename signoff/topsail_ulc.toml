@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 # the layout is made with a copy of the LEF that gives the SRAM's inputs antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/kit/macro.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]

@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 4
+
+foreach name {KIT_DIR RESULTS_DIR} {
+    if {![info exists ::env($name)]} {
+        puts stderr "environment variable $name is not set"
+        exit 1
+    }
+}
+set kit_dir $::env(KIT_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+source $kit_dir/rules.tcl
+
+proc fail {message} {
+    puts stderr "ERROR: $message"
+    exit 1
+}
+
+proc read_kit {} {
+    global kit_dir kit
+    read_lef $kit_dir/tech.lef
+    read_lef $kit_dir/cells.lef
+    read_lef $kit_dir/macro.lef
+    read_liberty $kit_dir/lib/$kit(corner).lib
+    read_liberty $kit_dir/lib/macro.lib
+}
+
+# Until the constraints exist, a stage may be given a stand-in through SDC_FILE.
+proc read_constraints {} {
+    if {![info exists ::env(SDC_FILE)] || ![file exists $::env(SDC_FILE)]} {
+        fail "SDC_FILE is not set or missing"
+    }
+    read_sdc $::env(SDC_FILE)
+}
+
+proc read_stage {name} {
+    global results_dir kit_dir
+    read_kit
+    read_db $results_dir/$name.odb
+    read_constraints
+    source $kit_dir/setRC.tcl
+}
+
+proc write_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+    puts "wrote $results_dir/$name.odb and .def"
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# A module written in variants keeps its name with a suffix ($1, _instance).
+proc module_is {module name} {
+    set actual [$module getName]
+    return [expr {$actual eq $name || [string match "${name}\$*" $actual] || [string match "${name}_*" $actual]}]
+}
+
+proc module_leaves {module} {
+    set leaves [$module getInsts]
+    foreach child [$module getChildren] {
+        lappend leaves {*}[module_leaves [$child getMaster]]
+    }
+    return $leaves
+}
+
+# leaf instances of every instance of a unit
+proc unit_instances {unit} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach modinst [$block getModInsts] {
+        set module [$modinst getMaster]
+        if {![module_is $module $unit]} {
+            continue
+        }
+        set parent [$modinst getParent]
+        if {$parent ne "NULL" && [module_is $parent $unit]} {
+            continue
+        }
+        lappend found {*}[module_leaves $module]
+    }
+    return $found
+}
+
+proc is_macro {inst} {
+    return [string match BLOCK* [[$inst getMaster] getType]]
+}
+
+proc is_flop {master} {
+    return [expr {[$master findMTerm D] ne "NULL" && ([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL")}]
+}
+
+# The scan twin of a flop carries an s before its base name and adds SCD and SCE.
+proc scan_twin {master} {
+    if {![is_flop $master]} {
+        return ""
+    }
+    if {![regexp {^(.*__)(.*)$} [$master getName] -> prefix base]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster "${prefix}s$base"]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$twin findMTerm [$mterm getName]] eq "NULL"} {
+            return ""
+        }
+    }
+    if {[$twin findMTerm SCD] eq "NULL" || [$twin findMTerm SCE] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc is_standard_cell {inst} {
+    set type [[$inst getMaster] getType]
+    return [expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}]
+}
+
+# reserved strips as {left right} in microns that overlap the span from x0 to x1; shapes that
+# only touch a strip, within a thousandth of a micron, do not overlap it
+proc reserved_strips {x0 x1 {half ""}} {
+    global rule
+    if {$half eq ""} {
+        set half $rule(reserved_half_width)
+    }
+    set pitch $rule(reserved_pitch)
+    set first [expr {int(floor(($x0 - $half - $rule(reserved_offset)) / $pitch))}]
+    set strips {}
+    for {set k $first} {1} {incr k} {
+        set centre [expr {$rule(reserved_offset) + $k * $pitch}]
+        if {$centre - $half >= $x1 - 0.001} {
+            break
+        }
+        if {$centre + $half > $x0 + 0.001} {
+            lappend strips [list [expr {$centre - $half}] [expr {$centre + $half}]]
+        }
+    }
+    return $strips
+}

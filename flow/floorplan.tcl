@@ -1,0 +1,524 @@
+source [file join [file dirname [info script]] common.tcl]
+
+if {![info exists ::env(NETLIST)]} {
+    fail "NETLIST is not set"
+}
+read_kit
+read_verilog $::env(NETLIST)
+link_design -hier $kit(top)
+read_constraints
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+if {[llength [$block getModInsts]] == 0} {
+    fail "the netlist has no hierarchy, so cells cannot be given to bands"
+}
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite $kit(site)]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $kit(site)]] ne "NULL"} {
+        set site $found
+    }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# cell area of the scan netlist
+foreach master $rule(padded_masters) {
+    set padded($master) 1
+}
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+        lappend macros $inst
+        continue
+    }
+    if {![is_standard_cell $inst]} {
+        continue
+    }
+    set master [$inst getMaster]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set area [master_area $master]
+    set cell_area [expr {$cell_area + $area}]
+    if {[info exists padded([$master getName])]} {
+        set area [expr {$area + 2 * $rule(padding_sites) * $site_width * $row_height}]
+    }
+    set placed_area($inst) $area
+}
+
+# band areas, padding included
+set band_names {}
+set assigned 0.0
+foreach {band units} $floorplan(bands) {
+    lappend band_names $band
+    set band_area($band) 0.0
+    foreach unit $units {
+        set members [unit_instances $unit]
+        if {[llength $members] == 0} {
+            fail "no instance of unit $unit"
+        }
+        foreach inst $members {
+            if {[info exists placed_area($inst)]} {
+                set band_area($band) [expr {$band_area($band) + $placed_area($inst)}]
+            }
+            lappend unit_macros($unit) {*}[lsearch -all -inline -exact $macros $inst]
+        }
+    }
+    set assigned [expr {$assigned + $band_area($band)}]
+}
+set total_placed 0.0
+foreach inst [array names placed_area] {
+    set total_placed [expr {$total_placed + $placed_area($inst)}]
+}
+set unassigned [expr {$total_placed - $assigned}]
+
+# macros of each column, south to north
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set halo $floorplan(halo)
+set column_names {}
+set placed_macros {}
+foreach {column entry} $floorplan(columns) {
+    lassign $entry orient slots
+    lappend column_names $column
+    set column_orient($column) $orient
+    set column_macros($column) {}
+    foreach slot $slots {
+        lassign $slot unit index
+        if {![info exists unit_macros($unit)]} {
+            fail "unit $unit of column $column is in no band"
+        }
+        set sorted [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $unit_macros($unit)]
+        set names [lsort -dictionary [lmap inst $unit_macros($unit) {$inst getName}]]
+        set name [lindex $names $index]
+        if {$name eq ""} {
+            fail "unit $unit has no macro $index"
+        }
+        set inst [$block findInst $name]
+        lappend column_macros($column) $inst
+        lappend placed_macros $inst
+        set macro_unit($inst) $unit
+        set macro_index($inst) $index
+    }
+}
+if {[llength [lsort -unique $placed_macros]] != [llength $macros]} {
+    fail "[llength $macros] macros in the netlist, [llength [lsort -unique $placed_macros]] in the columns"
+}
+
+# outline
+set macro_keepout [expr {[llength $macros] * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+set core_needed [expr {$cell_area / $floorplan(utilization) + $macro_keepout}]
+set margin [expr {$site_width * round($floorplan(core_margin) / $site_width)}]
+set margin_y [expr {$row_height * round($floorplan(core_margin) / $row_height)}]
+set aspect $floorplan(aspect)
+set b [expr {-2.0 * $margin * ($aspect + 1)}]
+set c [expr {4.0 * $margin * $margin - $core_needed}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+set die_width [expr {$rule(reserved_pitch) * round($aspect * $die_height / $rule(reserved_pitch))}]
+set core_x0 $margin
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_free [expr {$core_width * $core_height - $macro_keepout}]
+set utilization [expr {$cell_area / $core_free}]
+
+initialize_floorplan -site $kit(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $kit_dir/make_tracks.tcl
+
+# band widths in proportion to their area, none below the least width
+set column_width [expr {$macro_width + 2 * $halo}]
+set band_room [expr {$core_width - [llength $column_names] * $column_width}]
+set open_bands $band_names
+set open_room $band_room
+while {1} {
+    set open_area 0.0
+    foreach band $open_bands {
+        set open_area [expr {$open_area + $band_area($band)}]
+    }
+    set narrow {}
+    foreach band $open_bands {
+        set band_width($band) [expr {$open_room * $band_area($band) / $open_area}]
+        if {$band_width($band) < $floorplan(band_min_width)} {
+            lappend narrow $band
+        }
+    }
+    if {[llength $narrow] == 0} {
+        break
+    }
+    foreach band $narrow {
+        set band_width($band) $floorplan(band_min_width)
+        set open_room [expr {$open_room - $band_width($band)}]
+        set open_bands [lsearch -all -inline -not -exact $open_bands $band]
+    }
+}
+foreach band $band_names {
+    set band_width($band) [expr {$site_width * round($band_width($band) / $site_width)}]
+}
+
+# columns between the bands
+set x $core_x0
+for {set i 0} {$i < [llength $column_names]} {incr i} {
+    set band [lindex $band_names $i]
+    set band_x0($band) $x
+    set x [expr {$x + $band_width($band)}]
+    set column [lindex $column_names $i]
+    set column_x0($column) $x
+    set x [expr {$x + $column_width}]
+}
+set last [lindex $band_names end]
+set band_x0($last) $x
+set band_width($last) [expr {$core_x1 - $x}]
+
+# channels below, between and above the macros
+set channel [expr {($core_height - 3 * $macro_height) / 4.0}]
+
+# met4 shapes of the macro master by pin, in the master's frame
+set dbu_per_micron [$tech getDbUnitsPerMicron]
+foreach mterm [$macro_master getMTerms] {
+    set name [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne $rule(reserved_layer)} {
+                continue
+            }
+            lappend met4_shapes($name) [list [microns [$box xMin]] [microns [$box xMax]]]
+        }
+    }
+}
+
+# a pin is in use when its net reaches anything else
+proc in_use {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+proc overlaps_reserved {x0 x1 half} {
+    return [expr {[llength [reserved_strips $x0 $x1 $half]] > 0}]
+}
+
+# pins whose shapes lie on a reserved track, for a macro at x with its x mirrored or not
+proc macro_hits {inst x mirror half} {
+    global met4_shapes macro_width floorplan macro_unit
+    set spare 0
+    foreach {unit count} $floorplan(spare_bits) {
+        if {$macro_unit($inst) eq $unit} {
+            set spare $count
+        }
+    }
+    set data_ports {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^(din0|dout0|dout1)\[} $name -> port] && [in_use $iterm]} {
+            lappend data_ports $port
+        }
+    }
+    set data_ports [lsort -unique $data_ports]
+    set pins {}
+    set bits {}
+    set stripes {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![info exists met4_shapes($name)]} {
+            continue
+        }
+        set supply [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}]
+        set data [regexp {^(din0|dout0|dout1)\[(\d+)\]} $name -> port bit]
+        if {$supply} {
+            set used 1
+        } elseif {$data && $spare > 0} {
+            set used [expr {$port in $data_ports}]
+        } else {
+            set used [in_use $iterm]
+        }
+        if {!$used} {
+            continue
+        }
+        foreach shape $met4_shapes($name) {
+            lassign $shape a b
+            if {$mirror} {
+                lassign [list [expr {$macro_width - $b}] [expr {$macro_width - $a}]] a b
+            }
+            if {![overlaps_reserved [expr {$x + $a}] [expr {$x + $b}] $half]} {
+                continue
+            }
+            if {$supply} {
+                lappend stripes "$name@[format %.2f [expr {$x + $a}]]"
+            } else {
+                lappend pins $name
+                if {$data} {
+                    lappend bits $bit
+                }
+            }
+        }
+    }
+    set pins [lsort -unique $pins]
+    set bits [lsort -integer -unique $bits]
+    set control [lsearch -all -inline -not -regexp $pins {^(din0|dout0|dout1)\[}]
+    set bad_nets 0
+    foreach net {vccd1 vssd1} {
+        set total [llength $met4_shapes($net)]
+        set hit [llength [lsearch -all $stripes "$net@*"]]
+        if {$hit >= $total} {
+            incr bad_nets
+        }
+    }
+    set excess [expr {max(0, [llength $bits] - $spare)}]
+    set cost [expr {1e7 * $bad_nets + 1e5 * [llength $control] + 1e4 * $excess + 100 * [llength $pins] + 10 * [llength $stripes]}]
+    return [list $cost $pins $bits $stripes $spare]
+}
+
+proc best_x {inst x_nominal half} {
+    global floorplan rule
+    set best {}
+    set steps [expr {round($rule(reserved_pitch) / $floorplan(macro_x_step))}]
+    for {set i 0} {$i < $steps} {incr i} {
+        set shift [expr {($i - $steps / 2) * $floorplan(macro_x_step)}]
+        set x [expr {$floorplan(macro_x_step) * round(($x_nominal + $shift) / $floorplan(macro_x_step))}]
+        foreach mirror {0 1} {
+            set result [macro_hits $inst $x $mirror $half]
+            set cost [expr {[lindex $result 0] + abs($shift)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $mirror {*}[lrange $result 1 end]]
+            }
+        }
+    }
+    return $best
+}
+
+proc snap_top {y} {
+    global floorplan macro_height
+    set grid $floorplan(macro_top_grid)
+    set top [expr {$y + $macro_height}]
+    set top [expr {$grid * round(($top - $floorplan(macro_top_offset)) / $grid) + $floorplan(macro_top_offset)}]
+    return [expr {$top - $macro_height}]
+}
+
+# place the macros
+array set mirrored_orient {R0 MY MX R180}
+set other_keepout [expr {$rule(reserved_keepout) eq "width" ? "spacing" : "width"}]
+array set half_widths $rule(reserved_half_widths)
+set macro_report {}
+foreach column $column_names {
+    set x_nominal [expr {$column_x0($column) + $halo}]
+    set row 0
+    foreach inst $column_macros($column) {
+        set y [snap_top [expr {$core_y0 + $channel + $row * ($macro_height + $channel)}]]
+        lassign [best_x $inst $x_nominal $rule(reserved_half_width)] cost x mirror pins bits stripes spare
+        set orient $column_orient($column)
+        if {$mirror} {
+            set orient $mirrored_orient($orient)
+        }
+        set x [expr {round($x * $dbu_per_micron) / double($dbu_per_micron)}]
+        $inst setOrient $orient
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+            fail "[$inst getName] did not land at $x $y"
+        }
+        lassign [macro_hits $inst $x $mirror $half_widths($other_keepout)] - other_pins other_bits other_stripes
+        lassign [best_x $inst $x_nominal $half_widths($other_keepout)] - other_best_x other_best_mirror other_best_pins other_best_bits other_best_stripes
+        lappend macro_report [list $column $macro_unit($inst) $macro_index($inst) [$inst getName] $x $y $orient \
+            $pins $bits $stripes $spare $other_pins $other_bits $other_stripes \
+            $other_best_x $other_best_mirror $other_best_pins $other_best_bits $other_best_stripes]
+        incr row
+    }
+}
+
+# halos and channels
+foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}] $inst
+}
+set channel_count 0
+foreach column $column_names {
+    set edges [list [dbu $core_y0]]
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column_macros($column)] {
+        set box [$inst getBBox]
+        lappend edges [expr {[$box yMin] - [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+        set cx0 [expr {[$box xMin] - [dbu $halo]}]
+        set cx1 [expr {[$box xMax] + [dbu $halo]}]
+    }
+    lappend edges [dbu $core_y1]
+    set channel_heights($column) {}
+    foreach {y0 y1} $edges {
+        lappend channel_heights($column) [format %.1f [microns [expr {$y1 - $y0 + 2 * [dbu $halo]}]]]
+        if {$y1 <= $y0} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block $cx0 $y0 $cx1 $y1]
+        $blockage setSoft
+        incr channel_count
+    }
+}
+
+# reserved tracks
+set reserved_layer [$tech findLayer $rule(reserved_layer)]
+set strips [reserved_strips 0 $die_width]
+foreach strip $strips {
+    lassign $strip a b
+    odb::dbObstruction_create $block $reserved_layer [dbu $a] 0 [dbu $b] [dbu $die_height]
+}
+
+# taps
+tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap_master) \
+    -halo_width_x $halo -halo_width_y $halo
+
+# pins
+proc port_order {name} {
+    if {[regexp {^(.*?)(\d+)_(.*?)(\[(\d+)\])?$} $name -> prefix group signal - bit]} {
+        if {$bit eq ""} {
+            set bit -1
+        }
+        return [list $group $signal $bit]
+    }
+    return [list 0 $name -1]
+}
+
+proc sort_ports {names} {
+    return [lsort -command {apply {{a b} {
+        lassign [port_order $a] ga sa ba
+        lassign [port_order $b] gb sb bb
+        if {$ga != $gb} { return [expr {$ga - $gb}] }
+        if {$sa ne $sb} {
+            set order {valid first exponent i q}
+            return [expr {[lsearch $order $sa] - [lsearch $order $sb]}]
+        }
+        return [expr {$ba - $bb}]
+    }}} $names]
+}
+
+proc matches_prefix {name prefixes} {
+    foreach prefix $prefixes {
+        if {[string match "${prefix}*" $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set west {}
+set east {}
+set south_west {}
+set south_east {}
+set south_middle {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {$name eq $io(south_middle)} {
+        lappend south_middle $name
+    } elseif {[matches_prefix $name $io(west)]} {
+        lappend west $name
+    } elseif {[matches_prefix $name $io(east)]} {
+        lappend east $name
+    } elseif {[matches_prefix $name $io(south_west)]} {
+        lappend south_west $name
+    } elseif {[matches_prefix $name $io(south_east)]} {
+        lappend south_east $name
+    } else {
+        fail "port $name has no edge"
+    }
+}
+
+proc track_position {layer_name position direction} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$direction eq "x"} {
+        set origins [$grid getGridX]
+    } else {
+        set origins [$grid getGridY]
+    }
+    set target [dbu $position]
+    set best [lindex $origins 0]
+    foreach value $origins {
+        if {abs($value - $target) < abs($best - $target)} {
+            set best $value
+        }
+    }
+    return [microns $best]
+}
+
+# spread a list of ports evenly from one end of a stretch to the other
+proc place_along {names layer edge from to} {
+    global die_width die_height
+    set count [llength $names]
+    for {set i 0} {$i < $count} {incr i} {
+        set t [expr {$count == 1 ? 0.5 : $i / double($count - 1)}]
+        set position [expr {$from + $t * ($to - $from)}]
+        switch $edge {
+            west { set location [list 0 [track_position $layer $position y]] }
+            east { set location [list $die_width [track_position $layer $position y]] }
+            south { set location [list [track_position $layer $position x] 0] }
+        }
+        place_pin -pin_name [lindex $names $i] -layer $layer -location $location -force_to_die_boundary
+    }
+}
+
+set edge_margin $io(edge_margin)
+place_along [sort_ports $west] $io(horizontal_layer) west [expr {$die_height - $edge_margin}] $edge_margin
+place_along [sort_ports $east] $io(horizontal_layer) east [expr {$die_height - $edge_margin}] $edge_margin
+place_along $south_middle $io(vertical_layer) south [expr {$die_width / 2.0}] [expr {$die_width / 2.0}]
+place_along [sort_ports $south_west] $io(vertical_layer) south $edge_margin [expr {$die_width / 2.0 - $edge_margin}]
+place_along [sort_ports $south_east] $io(vertical_layer) south $band_x0($last) [expr {$die_width - $edge_margin}]
+
+write_stage 1_floorplan
+
+# report
+set report [open $reports_dir/floorplan.rpt w]
+puts $report "die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
+puts $report "core [format %.2f $core_x0] [format %.2f $core_y0] [format %.2f $core_x1] [format %.2f $core_y1], $rows rows"
+puts $report "cell area of the scan netlist [format %.0f $cell_area] um2, macros with halos [format %.0f $macro_keepout] um2"
+puts $report "utilization [format %.2f [expr {100 * $utilization}]] %"
+puts $report "channels [format %.1f $channel] um planned (least $floorplan(channel_min)), $channel_count soft blockages"
+foreach column $column_names {
+    puts $report "  $column column channels south to north: $channel_heights($column)"
+}
+if {$channel < $floorplan(channel_min)} {
+    puts $report "WARNING: channels below $floorplan(channel_min) um"
+}
+puts $report ""
+puts $report [format "%-6s %9s %9s %12s %8s" band x0 width "area um2" density]
+foreach band $band_names {
+    set density [expr {$band_area($band) / ($band_width($band) * $core_height)}]
+    puts $report [format "%-6s %9.2f %9.2f %12.0f %7.1f%%" $band $band_x0($band) $band_width($band) $band_area($band) [expr {100 * $density}]]
+}
+puts $report "outside the bands' units [format %.0f $unassigned] um2"
+puts $report ""
+puts $report "reserved $rule(reserved_layer) tracks: [llength $strips], every [format %.2f $rule(reserved_pitch)] um from x = $rule(reserved_offset), keep-out $rule(reserved_keepout) (half-width $rule(reserved_half_width) um)"
+foreach {name half} $rule(reserved_half_widths) {
+    set spacing $rule(layer_min_spacing)
+    set widest [expr {$rule(reserved_pitch) - 2 * $half}]
+    puts $report "  $name keep-out: strap centres at x = [format %.2f [expr {$rule(reserved_offset) + $rule(reserved_pitch) / 2}]] + k * [format %.2f $rule(reserved_pitch)] um, straps up to [format %.2f $widest] um wide"
+}
+puts $report ""
+foreach item $macro_report {
+    lassign $item column unit index name x y orient pins bits stripes spare other_pins other_bits other_stripes best_x best_mirror best_pins best_bits best_stripes
+    puts $report "$column $unit $index $name at [format %.2f $x] [format %.2f $y] $orient"
+    puts $report "  $rule(reserved_keepout) keep-out: pins on reserved tracks [llength $pins] ([join $pins { }])"
+    if {$spare > 0} {
+        puts $report "    data bits to leave unused [llength $bits] of $spare spare: [join $bits { }]"
+    }
+    puts $report "    supply stripes on reserved tracks: [join $stripes { }]"
+    puts $report "  $other_keepout keep-out at this x: pins [llength $other_pins] ([join $other_pins { }]), bits [join $other_bits { }], stripes [join $other_stripes { }]"
+    puts $report "  $other_keepout keep-out best x [format %.2f $best_x] mirrored $best_mirror: pins [llength $best_pins], bits [join $best_bits { }], stripes [join $best_stripes { }]"
+}
+close $report
+puts [exec cat $reports_dir/floorplan.rpt]

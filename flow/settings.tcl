@@ -1,0 +1,95 @@
+# kit
+set kit(top) topsail_ulc
+set kit(site) unithd
+set kit(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit(tie_master) sky130_fd_sc_hd__conb_1
+set kit(macro) sky130_sram_1kbyte_1rw1r_32x256_8
+set kit(corner) ss_100C_1v60
+set kit(corners) {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set kit(macro_lib) sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C
+set kit(power_net) VDD
+set kit(ground_net) VSS
+
+# rules
+set rules(padded_min_signal_pins) 5
+set rules(padding_sites) 1
+set rules(clock_trunk_layers) {met3 met4}
+set rules(reserved_layer) met4
+set rules(reserved_every) 5
+set rules(reserved_first) 0
+
+# Keep-out around a reserved track centre line: "width" widens it by half the minimum met4 width
+# each side, "spacing" also by the minimum met4 spacing, so the chip's own wire keeps its spacing.
+set rules(reserved_keepout) width
+
+# floorplan
+set floorplan(utilization) 0.45
+set floorplan(aspect) 1.6
+set floorplan(core_margin) 12.0
+set floorplan(halo) 4.0
+set floorplan(channel_min) 40.0
+set floorplan(band_density) 0.50
+set floorplan(band_min_width) 40.0
+set floorplan(macro_x_step) 0.01
+set floorplan(macro_top_grid) 6.9
+set floorplan(macro_top_offset) 0.8
+set floorplan(tap_distance) 14
+
+# bands west to east, each with its units
+set floorplan(bands) {
+    west {ulc_input}
+    tap {ulc_polyphase}
+    fft {ulc_fft64 ulc_energy}
+    east {ulc_crossbar ulc_apb}
+}
+
+# columns west to east, macros south to north as {unit index}
+set floorplan(columns) {
+    west {R0 {{ulc_polyphase 0} {ulc_polyphase 1} {ulc_polyphase 2}}}
+    middle {MX {{ulc_polyphase 5} {ulc_polyphase 4} {ulc_polyphase 3}}}
+    east {R0 {{ulc_crossbar 1} {ulc_crossbar 0} {ulc_energy 0}}}
+}
+
+# a tap word uses 28 of the 32 bits, so 4 data bits per bank may be left free
+set floorplan(spare_bits) {ulc_polyphase 4}
+
+# pins
+set io(horizontal_layer) met3
+set io(vertical_layer) met2
+set io(west) {remote}
+set io(east) {sector}
+set io(south_west) {rst_n test_mode scan_en scan_in scan_out}
+set io(south_east) {pclk presetn apb_}
+set io(south_middle) clk
+set io(edge_margin) 20.0
+
+# power grid
+set pdn(rail_width) 0.48
+set pdn(met4_width) 1.6
+set pdn(met4_period_tracks) 6
+set pdn(met5_width) 1.6
+set pdn(met5_pitch) 27.2
+set pdn(met5_offset) 13.6
+
+# placement
+set place(density) 0.62
+set place(signal_layers) met1-met4
+set place(seed) 1
+
+# scan
+set scan(chains) 8
+set scan(lockup_master) sky130_fd_sc_hd__dlxtn_1
+set scan(sync_modules) {ulc_sync ulc_reset_sync}
+set scan(column_width) 60.0
+set scan(enable_max_fanout) 16
+
+# repair
+set repair(max_fanout) 16
+set repair(setup_margin) 0.0
+
+# clock tree trial
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(trunk_spacing) 600.0
+set cts(insertion_limit) 3.5
+set cts(skew_limit) 0.6

@@ -27,10 +27,22 @@ set faults 0
 # constraints
 set ::clock_tree_built 0
 read_sdc $SDC_FILE
-check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks > $out/check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -generated_clocks -loops > $out/check_setup.txt
 if {[file size $out/check_setup.txt] > 0} {
     puts "check_setup finds gaps in the constraints:"
     puts [read [open $out/check_setup.txt]]
+    incr faults
+}
+# the asynchronous resets have a set_max_delay in place of an input delay
+check_setup -verbose -no_input_delay > $out/input_delay.txt
+set missing {}
+foreach line [split [read [open $out/input_delay.txt]] "\n"] {
+    if {[regexp {^  (\S+)$} \$line -> port] && \$port ni {rst_n presetn}} {
+        lappend missing \$port
+    }
+}
+if {[llength \$missing]} {
+    puts "inputs without an input delay: \$missing"
     incr faults
 }
 

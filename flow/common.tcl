@@ -36,11 +36,20 @@ proc read_constraints {} {
 }
 
 proc read_stage {name} {
-    global results_dir kit_dir
+    global results_dir kit_dir module_paths
     read_kit
     read_db $results_dir/$name.odb
+    set module_paths [read_module_paths]
     read_constraints
     source $kit_dir/setRC.tcl
+}
+
+proc read_module_paths {} {
+    global results_dir
+    set file [open $results_dir/modules.tcl]
+    set paths [read $file]
+    close $file
+    return $paths
 }
 
 proc write_stage {name} {
@@ -58,34 +67,62 @@ proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# A module written in variants keeps its name with a suffix ($1, _instance).
-proc module_is {module name} {
-    set actual [$module getName]
-    return [expr {$actual eq $name || [string match "${name}\$*" $actual] || [string match "${name}_*" $actual]}]
-}
-
-proc module_leaves {module} {
-    set leaves [$module getInsts]
-    foreach child [$module getChildren] {
-        lappend leaves {*}[module_leaves [$child getMaster]]
+# Module instances by path, read from the text of a hierarchical netlist. A module written in
+# variants keeps its name with a suffix ($1, __hash), which is dropped.
+proc read_hierarchy {file} {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set module ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*module\s+(\S+?)\s*\(} $line -> module]} {
+            set children($module) {}
+            lappend modules $module
+        } elseif {$module ne "" && [regexp {^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($} $line -> type name]} {
+            lappend children($module) $type [string trimleft $name "\\"]
+        }
     }
-    return $leaves
+    set paths {}
+    set top [lindex $modules end]
+    set pending [list $top ""]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending type path]
+        foreach {child name} $children($type) {
+            if {![info exists children($child)]} {
+                continue
+            }
+            set child_path [expr {$path eq "" ? $name : "$path/$name"}]
+            regsub {(\$\d+|__[0-9a-f]+)$} $child {} plain
+            dict lappend paths $plain $child_path
+            lappend pending $child $child_path
+        }
+    }
+    return $paths
 }
 
-# leaf instances of every instance of a unit
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+# leaf instances of every instance of a unit, by the path prefix of their names
 proc unit_instances {unit} {
-    set block [ord::get_db_block]
+    global module_paths
+    if {![dict exists $module_paths $unit]} {
+        return {}
+    }
+    set prefixes {}
+    foreach path [dict get $module_paths $unit] {
+        lappend prefixes "$path/"
+    }
     set found {}
-    foreach modinst [$block getModInsts] {
-        set module [$modinst getMaster]
-        if {![module_is $module $unit]} {
-            continue
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                lappend found $inst
+                break
+            }
         }
-        set parent [$modinst getParent]
-        if {$parent ne "NULL" && [module_is $parent $unit]} {
-            continue
-        }
-        lappend found {*}[module_leaves $module]
     }
     return $found
 }

@@ -5,13 +5,24 @@ if {![info exists ::env(NETLIST)]} {
 }
 read_kit
 read_verilog $::env(NETLIST)
-link_design -hier $kit(top)
+link_design $kit(top)
 read_constraints
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-if {[llength [$block getModInsts]] == 0} {
-    fail "the netlist has no hierarchy, so cells cannot be given to bands"
+
+# The layout is flat, and its cells carry their module's path in their names. The units'
+# paths come from a hierarchical netlist, the one given or HIER_NETLIST.
+set hierarchy $::env(NETLIST)
+if {[info exists ::env(HIER_NETLIST)]} {
+    set hierarchy $::env(HIER_NETLIST)
 }
+set module_paths [read_hierarchy $hierarchy]
+if {[dict size $module_paths] == 0} {
+    fail "$hierarchy has no hierarchy, so cells cannot be given to bands"
+}
+set file [open $results_dir/modules.tcl w]
+puts $file $module_paths
+close $file
 
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $kit(site)]
 foreach lib [[ord::get_db] getLibs] {

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 5_scan_stitch
+set block [ord::get_db_block]
+
+set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
+
+# design rules, with a buffer tree on scan_en among the high-fanout nets
+estimate_parasitics -placement
+set_max_fanout $repair(max_fanout) [current_design]
+repair_design
+detailed_placement
+
+# setup at the slow corner, with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair(setup_margin)
+detailed_placement
+check_placement -verbose
+
+# scan_en must now reach its flops through buffers
+set scan_enable [[$block findBTerm scan_en] getNet]
+set fanout [expr {[llength [$scan_enable getITerms]]}]
+if {$fanout > $scan(enable_max_fanout)} {
+    fail "scan_en still drives $fanout pins directly"
+}
+
+estimate_parasitics -placement
+set report [open $reports_dir/detail_place.rpt w]
+puts $report "corner $kit(corner), ideal clocks, placement parasitics"
+puts $report "scan_en drives $fanout pins"
+close $report
+report_worst_slack -max -digits 3 >> $reports_dir/detail_place.rpt
+report_tns -digits 3 >> $reports_dir/detail_place.rpt
+report_worst_slack -min -digits 3 >> $reports_dir/detail_place.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/detail_place_paths.rpt
+
+write_stage 6_detail_place
+write_verilog $results_dir/6_detail_place.v

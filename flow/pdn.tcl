@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 1_floorplan
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# supplies
+add_global_connection -net $kit(power_net) -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $kit(ground_net) -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+set_voltage_domain -name CORE -power $kit(power_net) -ground $kit(ground_net)
+
+# met4 straps stand midway between two reserved tracks, on a whole number of their periods
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set pitch [expr {$rule(reserved_pitch) * $pdn(met4_period_tracks)}]
+set first_centre [expr {$rule(reserved_offset) + $rule(reserved_pitch) / 2.0}]
+set k [expr {int(ceil(($core_x0 + $pdn(met4_width) - $first_centre) / $rule(reserved_pitch)))}]
+set centre [expr {$first_centre + $k * $rule(reserved_pitch)}]
+set offset [expr {$centre - $pdn(met4_width) / 2.0 - $core_x0}]
+set widest [expr {$rule(reserved_pitch) - 2 * $rule(reserved_half_width)}]
+if {$pdn(met4_width) > $widest} {
+    fail "met4 straps of $pdn(met4_width) um do not fit between reserved tracks ($widest um)"
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width $pdn(rail_width) -followpins
+add_pdn_stripe -grid core -layer met4 -width $pdn(met4_width) -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer met5 -width $pdn(met5_width) -pitch $pdn(met5_pitch) -offset $pdn(met5_offset)
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# the macros join through their met4 supply pins to the met5 straps over them
+define_pdn_grid -name macros -macro -cells $kit(macro) -halo $floorplan(halo) -grid_over_boundary
+add_pdn_connect -grid macros -layers {met4 met5}
+
+pdngen
+
+# Drop every grid shape that touches the reserved met4 strips. The macros' supply stripes can
+# lie on a reserved track, and the vias onto such a stripe would break the keep-out. The
+# floorplan keeps one clear stripe of each supply for every macro.
+set reserved_layer [$tech findLayer $rule(reserved_layer)]
+set removed 0
+set kept 0
+foreach net_name [list $kit(power_net) $kit(ground_net)] {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layers {}
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                foreach via_box [$via getBoxes] {
+                    lappend layers [[$via_box getTechLayer] getName]
+                }
+            } else {
+                lappend layers [[$box getTechLayer] getName]
+            }
+            if {$rule(reserved_layer) ni $layers} {
+                continue
+            }
+            if {[llength [reserved_strips [microns [$box xMin]] [microns [$box xMax]]]] > 0} {
+                odb::dbSBox_destroy $box
+                incr removed
+            } else {
+                incr kept
+            }
+        }
+    }
+}
+puts "pdn: removed $removed grid shapes on reserved $rule(reserved_layer) tracks, kept $kept"
+
+foreach net_name [list $kit(power_net) $kit(ground_net)] {
+    check_power_grid -net $net_name
+}
+
+# every macro keeps a via to each supply
+set report [open $reports_dir/pdn.rpt w]
+puts $report "met4 straps $pdn(met4_width) um at a pitch of [format %.2f $pitch] um, first centre [format %.2f $centre] um"
+puts $report "met5 straps $pdn(met5_width) um at a pitch of $pdn(met5_pitch) um"
+puts $report "grid shapes removed from reserved tracks: $removed"
+close $report
+
+write_stage 2_pdn

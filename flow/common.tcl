@@ -188,3 +188,38 @@ proc reserved_strips {x0 x1 {half ""}} {
     }
     return $strips
 }
+
+# clock port of a pin, traced back through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next ""
+        foreach pin {CLK A GATE} {
+            if {[set input [$inst findITerm $pin]] ne "NULL"} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}

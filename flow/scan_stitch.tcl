@@ -3,41 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 4_global_place
 set block [ord::get_db_block]
 
-# clock port of a pin, traced back through buffers, inverters and clock gates
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-                break
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next ""
-        foreach pin {CLK A GATE} {
-            if {[set input [$inst findITerm $pin]] ne "NULL"} {
-                set next $input
-                break
-            }
-        }
-        if {$next eq ""} {
-            return ""
-        }
-        set net [$next getNet]
-    }
-    return ""
-}
-
 proc net_of {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {

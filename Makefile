@@ -21,9 +21,8 @@ SRAM_LEF := $(KIT_DIR)/macro.lef
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR := build/flow
-FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
-PLACE_DEF := $(FLOW_DIR)/3_place.def
-PLACE_NETLIST := $(FLOW_DIR)/3_place.v
+PLACE_DEF := $(FLOW_DIR)/6_detail_place.def
+PLACE_NETLIST := $(FLOW_DIR)/6_detail_place.v
 STAMPS := build/stamps
 
 # every stage reads these from the environment
@@ -73,37 +72,45 @@ $(NETLIST): $(STAMPS)/synth.sum
 	THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/unit_cells.tsv
 
-# floorplan and placement, by the flow's scripts
-floorplan: $(FLOORPLAN_DEF)
-place: $(PLACE_DEF)
+# floorplan and placement, by the flow's scripts; each stage reads the last one's database
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+KIT_FILES = $(wildcard $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib)
+export HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 
-FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl))
+# $(call stage,NAME,SCRIPT,INPUT)
+define stage
+$(STAMPS)/$(1).sum: FORCE $(3)
+	$$(call refresh,sha256sum $(3) $(2) $(FLOW_COMMON) $$(KIT_FILES); $$(PNR_VERSION))
 
-$(STAMPS)/floorplan.sum: FORCE $(NETLIST)
-	$(call refresh,sha256sum $(NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib; $(PNR_VERSION))
-
-$(FLOORPLAN_DEF): $(STAMPS)/floorplan.sum
-	@test -f flow/floorplan.tcl || { echo "make floorplan: flow/floorplan.tcl does not exist yet"; exit 1; }
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(FLOW_DIR)
-	$(PNR_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
-	@test -f $@ || { echo "make floorplan: flow/floorplan.tcl wrote no $@"; exit 1; }
+	$$(PNR_RUN) -log $(FLOW_DIR)/$(1).log $(2)
+	@test -f $$@ || { echo "$(2) wrote no $$@"; exit 1; }
+endef
 
-$(STAMPS)/place.sum: FORCE $(FLOORPLAN_DEF)
-	$(call refresh,sha256sum $(FLOORPLAN_DEF) $(FLOW_SCRIPTS) $(FUNC_SDC); $(PNR_VERSION))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(HIER_NETLIST)))
+$(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.odb))
 
-$(PLACE_DEF): $(STAMPS)/place.sum
-	@test -f flow/place.tcl || { echo "make place: flow/place.tcl does not exist yet"; exit 1; }
-	$(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
-	@test -f $@ || { echo "make place: flow/place.tcl wrote no $@"; exit 1; }
+$(HIER_NETLIST): $(NETLIST)
+	@test -f $@
+
+floorplan: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/6_detail_place.odb
 
 # the placed design's constraints, macros and supplies, and the layout's own checks
-PLACED_CHECK ?= flow/check_placed.tcl
+PLACED_CHECK ?= flow/place_report.tcl
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(FLOW_DIR)/6_detail_place.odb
+	@test -f $@
 
 place-checks: $(PLACE_DEF)
 	PNR_RUN='$(PNR_RUN)' PNR_LOG_FAULTS='$(PNR_LOG_FAULTS)' PLACE_DEF=$(PLACE_DEF) bash scripts/ci_place_checks.sh
 
-placed-check: $(PLACE_DEF)
-	@test -f $(PLACED_CHECK) || { echo "make placed-check: $(PLACED_CHECK) does not exist yet"; exit 1; }
+placed-check: $(FLOW_DIR)/6_detail_place.odb
 	@mkdir -p build/ci
 	$(PNR_RUN) -log build/ci/placed_check.log $(PLACED_CHECK)
 

@@ -93,3 +93,8 @@ set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(trunk_spacing) 600.0
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
+
+# placed-design check
+set check(utilization_tolerance) 0.01
+set check(clk_offset) 20.0
+set check(channel_cover) 0.9

@@ -1,0 +1,1 @@
+set place(signal_layers) met1-met5

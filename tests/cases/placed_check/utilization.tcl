@@ -1,0 +1,1 @@
+set floorplan(utilization) 0.45

@@ -223,3 +223,87 @@ proc clock_source {iterm} {
     }
     return ""
 }
+
+# The SRAM clock pins are taken off before a tree is built and hung on the register tree after
+# it, so that the tree builder does not give them a macro tree of their own.
+proc lift_macro_clocks {} {
+    set lifted {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_macro $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                lappend lifted $iterm [clock_source $iterm]
+                $iterm disconnect
+            }
+        }
+    }
+    return $lifted
+}
+
+# each SRAM clock pin joins the leaf net of its nearest flop on the same clock
+proc hang_macro_clocks {lifted} {
+    set flop_clocks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_flop [$inst getMaster]]} {
+            set pin [$inst findITerm CLK]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                dict lappend flop_clocks [clock_source $pin] $pin
+            }
+        }
+    }
+    foreach {iterm source} $lifted {
+        lassign [$iterm getAvgXY] - x y
+        set best ""
+        set distance 1e30
+        foreach pin [dict get $flop_clocks $source] {
+            lassign [$pin getAvgXY] - px py
+            set d [expr {abs($px - $x) + abs($py - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $pin
+            }
+        }
+        $iterm connect [$best getNet]
+    }
+}
+
+# insertion and skew at the slow corner: propagated arrivals without derates at every sink
+proc report_tree {file title} {
+    global kit
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set report [open $file w]
+    puts $report "$title at $kit(corner), placement parasitics, no derates"
+    foreach clock [lmap c [all_clocks] {get_name $c}] {
+        set arrivals {}
+        set macro_arrivals {}
+        foreach pin [get_pins -hierarchical *] {
+            if {![get_property $pin is_register_clock]} {
+                continue
+            }
+            if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            lappend arrivals $arrival
+            if {[is_macro [sta::sta_to_db_inst [get_property $pin instance]]]} {
+                lappend macro_arrivals [list [get_full_name $pin] $arrival]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            fail "no sinks found on clock $clock"
+        }
+        set arrivals [lsort -real $arrivals]
+        set latest [lindex $arrivals end]
+        set earliest [lindex $arrivals 0]
+        puts $report [format "%-5s sinks %6d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns" $clock [llength $arrivals] $latest $earliest [expr {$latest - $earliest}]]
+        foreach item $macro_arrivals {
+            puts $report [format "  %s %.3f ns" {*}$item]
+        }
+    }
+    close $report
+    puts [exec cat $file]
+}

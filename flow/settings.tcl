@@ -90,7 +90,6 @@ set repair(setup_margin) 0.0
 # clock tree trial
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-set cts(trunk_spacing) 600.0
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 
@@ -98,3 +97,6 @@ set cts(skew_limit) 0.6
 set check(utilization_tolerance) 0.01
 set check(clk_offset) 20.0
 set check(channel_cover) 0.9
+set cts(trunk_band) fft
+set cts(trunk_rule_width) 2
+set cts(taps_per_row) 1

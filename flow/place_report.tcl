@@ -83,20 +83,24 @@ close $report
 
 # global route for congestion only; the database is not written back
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
+file delete $reports_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports_dir/congestion.rpt
 
 # overflow at the channel mouths, where a channel meets the bands on either side
 set mouth [dbu 20]
+# the router writes no congestion report when nothing overflows
 set markers {}
-set file [open $reports_dir/congestion.rpt]
-while {[gets $file line] >= 0} {
-    if {[regexp {congestion:(\d+)} $line -> overflow]} {
-        set pending $overflow
-    } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> a b c d]} {
-        lappend markers [list [dbu $a] [dbu $b] [dbu $c] [dbu $d] $pending]
+if {[file exists $reports_dir/congestion.rpt]} {
+    set file [open $reports_dir/congestion.rpt]
+    while {[gets $file line] >= 0} {
+        if {[regexp {congestion:(\d+)} $line -> overflow]} {
+            set pending $overflow
+        } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> a b c d]} {
+            lappend markers [list [dbu $a] [dbu $b] [dbu $c] [dbu $d] $pending]
+        }
     }
+    close $file
 }
-close $file
 set total 0
 foreach marker $markers {
     incr total [lindex $marker 4]

@@ -100,3 +100,8 @@ set check(channel_cover) 0.9
 set cts(trunk_band) fft
 set cts(trunk_rule_width) 2
 set cts(taps_per_row) 1
+
+# static drop estimate
+set ir(activity) 0.2
+set ir(macro_mw) 4.0
+set ir(supply) 1.60

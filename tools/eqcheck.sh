@@ -10,11 +10,13 @@ mkdir -p "$2"
 work=$(realpath "$2")
 rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
+slow_lib=$(realpath "$SLOW_LIB")
+sram_lib=$(realpath "$SRAM_LIB")
 stages=$(realpath "$SYNTH_DIR/stages")
 hints=$(realpath "$SYNTH_DIR/hints")
 
 # scan outputs are rewired by the chains, so they come off both sides
-gatesyn ref --top "$TOP" -G "TAPS=$TAPS" --lib "$SLOW_LIB" --lib "$SRAM_LIB" \
+gatesyn ref --top "$TOP" -G "TAPS=$TAPS" --lib "$slow_lib" --lib "$sram_lib" \
     --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" $RTL_FILES
 
@@ -29,7 +31,7 @@ input_paths:
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
-liberty_files: ['$SLOW_LIB', '$SRAM_LIB']
+liberty_files: ['$slow_lib', '$sram_lib']
 mode: replace
 golden_x: free
 coarse_cells: true

@@ -51,6 +51,18 @@ write_hints $out/hints
 write_netlist $out/$top.hier.v
 write_netlist -flat -paths $out/$top.v
 
+# gatesyn ties the test enable of the gates it infers to 0; in the netlist for the flow it is
+# joined to scan_en, as on the gates that the RTL places, so that shift reaches their registers
+set source [open $out/$top.v]
+set netlist [read $source]
+close $source
+set pattern {(sky130_fd_sc_hd__sdlclkp_[0-9]+ +\\[^ ]*clockgate\$_[0-9]+ +\([^;]*?)\.SCE\([^)]*\)}
+set joined [regsub -all $pattern $netlist {\1.SCE(scan_en)} netlist]
+set target [open $out/$top.v w]
+puts -nonewline $target $netlist
+close $target
+puts "inferred clock gates joined to scan_en: $joined"
+
 # standard cells of each unit, macros excluded; the wrappers are counted together wherever they stand
 set wrappers {ulc_sram_256x32 ulc_clock_gate ulc_sync ulc_reset_sync}
 set cells [dict create]

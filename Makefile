@@ -102,7 +102,6 @@ floorplan: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/6_detail_place.odb
 
 # the placed design's constraints, macros and supplies, and the layout's own checks
-PLACED_CHECK ?= flow/place_report.tcl
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(FLOW_DIR)/6_detail_place.odb
 	@test -f $@
@@ -110,9 +109,9 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(FLOW_DIR)/6_detail_place.odb
 place-checks: $(PLACE_DEF)
 	PNR_RUN='$(PNR_RUN)' PNR_LOG_FAULTS='$(PNR_LOG_FAULTS)' PLACE_DEF=$(PLACE_DEF) bash scripts/ci_place_checks.sh
 
-placed-check: $(FLOW_DIR)/6_detail_place.odb
+placed-check: $(PLACE_DEF)
 	@mkdir -p build/ci
-	$(PNR_RUN) -log build/ci/placed_check.log $(PLACED_CHECK)
+	PLACED_DEF=$(PLACE_DEF) SCAN_DEF=$(FLOW_DIR)/3_scan_swap.def $(PNR_RUN) -log build/ci/placed_check.log scripts/check_placed.tcl
 
 # equivalence of the flow's last netlist with the RTL
 EQ_NETLIST ?= $(PLACE_NETLIST)

@@ -128,6 +128,7 @@ for {set c 0} {$c < $chains} {incr c} {
 # stitch
 set lockup [[ord::get_db] findMaster $scan(lockup_master)]
 set report [open $reports_dir/scan_chains.rpt w]
+puts $report "synchronizer first stages kept off the chain ends: [dict size $first_stage]"
 for {set c 0} {$c < $chains} {incr c} {
     set scan_in [$block findBTerm "scan_in\[$c\]"]
     set scan_out [$block findBTerm "scan_out\[$c\]"]

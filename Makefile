@@ -32,8 +32,6 @@ export NETLIST
 export RESULTS_DIR := $(FLOW_DIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export SDC_FILE := $(FUNC_SDC)
-# the flow leaves scan_en and test_mode free, so that shift paths get hold repair
-export SCAN_FREE := 1
 
 .PHONY: all kit synth floorplan place place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
 all: place
@@ -77,14 +75,15 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 KIT_FILES = $(wildcard $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib)
 export HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 
-# $(call stage,NAME,SCRIPT,INPUT)
+# $(call stage,NAME,SCRIPT,INPUT); the flow leaves scan_en and test_mode free, so that shift
+# paths get hold repair, where sign-off holds them by case analysis
 define stage
 $(STAMPS)/$(1).sum: FORCE $(3)
 	$$(call refresh,sha256sum $(3) $(2) $(FLOW_COMMON) $$(KIT_FILES); $$(PNR_VERSION))
 
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(FLOW_DIR)
-	$$(PNR_RUN) -log $(FLOW_DIR)/$(1).log $(2)
+	SCAN_FREE=1 $$(PNR_RUN) -log $(FLOW_DIR)/$(1).log $(2)
 	@test -f $$@ || { echo "$(2) wrote no $$@"; exit 1; }
 endef
 
@@ -107,7 +106,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(FLOW_DIR)/6_detail_place.odb
 	@test -f $@
 
 place-checks: $(PLACE_DEF)
-	PNR_RUN='$(PNR_RUN)' PNR_LOG_FAULTS='$(PNR_LOG_FAULTS)' PLACE_DEF=$(PLACE_DEF) bash scripts/ci_place_checks.sh
+	SCAN_FREE=1 PNR_RUN='$(PNR_RUN)' PNR_LOG_FAULTS='$(PNR_LOG_FAULTS)' PLACE_DEF=$(PLACE_DEF) bash scripts/ci_place_checks.sh
 
 placed-check: $(PLACE_DEF)
 	@mkdir -p build/ci

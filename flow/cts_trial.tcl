@@ -9,7 +9,8 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 
 set macro_clocks [lift_macro_clocks]
 
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(trunk_buffer)
+# an aim of 0.3 ns on the sinks' slew gives stronger, shallower trees than the library's limit
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(trunk_buffer) -max_slew $cts(max_slew)
 
 hang_macro_clocks $macro_clocks
 detailed_placement

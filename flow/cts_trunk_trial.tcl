@@ -118,19 +118,13 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# leaf trees under the taps and behind the clock gates, and the stock tree on pclk
+# Leaf trees under the taps, and the stock tree on pclk. The clock gates are left out of the
+# list, so they stay at the last level and drive their flops directly, and the tree builder
+# counts the time behind them when it balances the leaves.
 set leaf_nets [lmap tap $taps {[lindex $tap 0] getName}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend leaf_nets [$gated getName]
-        }
-    }
-}
 set pclk_net [[$block findBTerm pclk] getNet]
 lappend leaf_nets [$pclk_net getName]
-clock_tree_synthesis -buf_list $cts(buffers) -clk_nets $leaf_nets
+clock_tree_synthesis -buf_list $cts(buffers) -clk_nets $leaf_nets -max_slew $cts(max_slew)
 
 hang_macro_clocks $macro_clocks
 detailed_placement

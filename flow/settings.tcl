@@ -90,6 +90,7 @@ set repair(setup_margin) 0.0
 # clock tree trial
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(max_slew) 0.3
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 

@@ -120,28 +120,40 @@ Trial clock tree
 ----------------
 
 Insertion and skew are the spread of propagated arrivals at ss without derates over every sink,
-the 18 SRAM clock pins included.
+the 18 SRAM clock pins included. The SRAM clock pins were taken off before each tree and hung on
+the nearest leaf net of their clock after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
-     - clk sinks
      - Insertion (ns)
      - Skew (ns)
-   * - Stock tree, clkbuf_16 root
-     - 6,568
+   * - Stock, clkbuf_16 root, the library's slew limit
      - 3.648
      - 0.139
-   * - Script-built trunk, four row taps
-     - 6,568
+   * - Stock, clkbuf_16 root, sink slew aim 0.3 ns
+     - 2.970
+     - 0.253
+   * - Script-built trunk, 16 equal taps, gated nets listed
+     - 4.241
+     - 2.145
+   * - Script-built trunk, 4 row taps, gated nets listed
      - 4.585
      - 1.980
+   * - Script-built trunk, 4 row taps, gates at the last level, slew aim 0.3 ns
+     - 3.047
+     - 0.238
 
-The stock tree misses the 3.5 ns limit by 0.15 ns and meets the skew limit. The script-built
-trunk in its first form is worse on both: the tree builder grows each tap's leaves alone, so the
-leaf trees under taps of 1,600 sinks take about 1.7 ns and are not balanced against each other
-or against the branches behind the clock gates. Balancing the taps is open.
+With the library's slew limit the stock tree took 8 to 11 levels and missed 3.5 ns, as the plan
+expected. An aim of 0.3 ns on the sinks' slew gave it stronger, shallower levels and met both
+limits. Each clkbuf_16 stage of the script-built trunk costs 0.4 to 0.5 ns at ss with its long
+wires, so the trunk reaches its row taps at about 1.4 ns. Listing the clock gates' outputs among
+the tree's nets gave the gated registers trees of their own after the gate, unbalanced against
+the rest. Left off the list, the gates stay at the last level, the tree builder counts the time
+behind them, and the trunk meets both limits. The 16-tap form is not balanced, because taps of
+equal count span very different areas. pclk's 90 sinks reach 0.76 ns under the trunk trial and
+1.39 ns under the stock tree.
 
 Static drop
 -----------
@@ -156,10 +168,12 @@ Run times
 
 On four threads: floorplan 13.5 s, grid 0.7 s, scan swap 0.3 s, global placement 3.2 s,
 stitching 0.6 s, detailed placement and repair 13.6 s, report with global routing 4.4 s, stock
-tree 11.2 s, trunk tree 4.8 s.
+tree 11.2 s, trunk tree 4.3 s, drop estimate 2.0 s.
 
 Not checked
 -----------
 
 Hold was not repaired, and nothing was routed, so the reserved tracks, the trunk layers and the
-padding are not yet measured on wires. The clock tree's power is missing from the drop figures.
+padding are not yet measured on wires. The tree figures rest on placement parasitics without
+derates, and no timing was repaired behind either tree. The clock tree's power is missing from
+the drop figures.

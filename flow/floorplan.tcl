@@ -1,34 +1,38 @@
 source [file join [file dirname [info script]] common.tcl]
 
-if {![info exists ::env(NETLIST)]} {
-    fail "NETLIST is not set"
+# The layout is flat, and its cells carry their module's path in their names, so it is built
+# from a hierarchical netlist, whose text also gives the units' paths. HIER_NETLIST names it
+# where NETLIST is the flat one.
+if {[info exists ::env(HIER_NETLIST)]} {
+    set netlist $::env(HIER_NETLIST)
+} elseif {[info exists ::env(NETLIST)]} {
+    set netlist $::env(NETLIST)
+} else {
+    fail "neither HIER_NETLIST nor NETLIST is set"
 }
 read_kit
-read_verilog $::env(NETLIST)
+read_verilog $netlist
 link_design $kit(top)
 read_constraints
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# The layout is flat, and its cells carry their module's path in their names. The units'
-# paths come from a hierarchical netlist, the one given or HIER_NETLIST.
-set hierarchy $::env(NETLIST)
-if {[info exists ::env(HIER_NETLIST)]} {
-    set hierarchy $::env(HIER_NETLIST)
-}
-set module_paths [read_hierarchy $hierarchy]
+set module_paths [read_hierarchy $netlist]
 if {[dict size $module_paths] == 0} {
-    fail "$hierarchy has no hierarchy, so cells cannot be given to bands"
+    fail "$netlist has no hierarchy, so cells cannot be given to bands"
 }
 set file [open $results_dir/modules.tcl w]
 puts $file $module_paths
 close $file
 
-set site [[lindex [[ord::get_db] getLibs] 0] findSite $kit(site)]
+set site ""
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $kit(site)]] ne "NULL"} {
         set site $found
     }
+}
+if {$site eq ""} {
+    fail "no site $kit(site) in the kit"
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]

@@ -107,7 +107,6 @@ foreach {column entry} $floorplan(columns) {
         if {![info exists unit_macros($unit)]} {
             fail "unit $unit of column $column is in no band"
         }
-        set sorted [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $unit_macros($unit)]
         set names [lsort -dictionary [lmap inst $unit_macros($unit) {$inst getName}]]
         set name [lindex $names $index]
         if {$name eq ""} {

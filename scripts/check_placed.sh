@@ -5,7 +5,7 @@
 set -uo pipefail
 : "${PNR_RUN:?}" "${KIT_DIR:?}"
 cases=tests/cases/placed_check
-out=build/ci/placed_check_cases
+out=build/flow/placed_check_cases
 mkdir -p "$out"
 passed=0
 failed=0

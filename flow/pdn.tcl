@@ -17,7 +17,8 @@ set pitch [expr {$rule(reserved_pitch) * $pdn(met4_period_tracks)}]
 set first_centre [expr {$rule(reserved_offset) + $rule(reserved_pitch) / 2.0}]
 set k [expr {int(ceil(($core_x0 + $pdn(met4_width) - $first_centre) / $rule(reserved_pitch)))}]
 set centre [expr {$first_centre + $k * $rule(reserved_pitch)}]
-set offset [expr {$centre - $pdn(met4_width) / 2.0 - $core_x0}]
+# the offset places a strap's centre line
+set offset [expr {$centre - $core_x0}]
 set widest [expr {$rule(reserved_pitch) - 2 * $rule(reserved_half_width)}]
 if {$pdn(met4_width) > $widest} {
     fail "met4 straps of $pdn(met4_width) um do not fit between reserved tracks ($widest um)"
@@ -39,9 +40,9 @@ pdngen
 # Drop every grid shape that touches the reserved met4 strips. The macros' supply stripes can
 # lie on a reserved track, and the vias onto such a stripe would break the keep-out. The
 # floorplan keeps one clear stripe of each supply for every macro.
-set reserved_layer [$tech findLayer $rule(reserved_layer)]
 set removed 0
 set kept 0
+set straps_on_tracks 0
 foreach net_name [list $kit(power_net) $kit(ground_net)] {
     set net [$block findNet $net_name]
     foreach swire [$net getSWires] {
@@ -61,16 +62,39 @@ foreach net_name [list $kit(power_net) $kit(ground_net)] {
             if {$rule(reserved_layer) ni $layers} {
                 continue
             }
-            if {[llength [reserved_strips [microns [$box xMin]] [microns [$box xMax]]]] > 0} {
+            if {[llength [reserved_strips [microns [$box xMin]] [microns [$box xMax]]]] == 0} {
+                incr kept
+            } elseif {[$box isVia]} {
                 odb::dbSBox_destroy $box
                 incr removed
             } else {
-                incr kept
+                incr straps_on_tracks
             }
         }
     }
 }
-puts "pdn: removed $removed grid shapes on reserved $rule(reserved_layer) tracks, kept $kept"
+puts "pdn: removed $removed vias on reserved $rule(reserved_layer) tracks, kept $kept shapes"
+if {$straps_on_tracks > 0} {
+    fail "$straps_on_tracks $rule(reserved_layer) grid wires lie on reserved tracks"
+}
+
+# every met4 strap of the core grid stands midway between reserved tracks
+set straps 0
+foreach net_name [list $kit(power_net) $kit(ground_net)] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $rule(reserved_layer) || [$box getDX] != [dbu $pdn(met4_width)]} {
+                continue
+            }
+            set middle [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $rule(reserved_offset) - $rule(reserved_pitch) / 2.0}]
+            set phase [expr {$middle - $rule(reserved_pitch) * round($middle / $rule(reserved_pitch))}]
+            if {abs($phase) > 0.003} {
+                fail "a $rule(reserved_layer) strap at x = [microns [$box xMin]] is off the middle between reserved tracks"
+            }
+            incr straps
+        }
+    }
+}
 
 foreach net_name [list $kit(power_net) $kit(ground_net)] {
     check_power_grid -net $net_name
@@ -80,7 +104,8 @@ foreach net_name [list $kit(power_net) $kit(ground_net)] {
 set report [open $reports_dir/pdn.rpt w]
 puts $report "met4 straps $pdn(met4_width) um at a pitch of [format %.2f $pitch] um, first centre [format %.2f $centre] um"
 puts $report "met5 straps $pdn(met5_width) um at a pitch of $pdn(met5_pitch) um"
-puts $report "grid shapes removed from reserved tracks: $removed"
+puts $report "met4 strap pieces $straps, all midway between reserved tracks"
+puts $report "vias removed from reserved tracks: $removed"
 close $report
 
 write_stage 2_pdn

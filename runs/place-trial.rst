@@ -70,8 +70,14 @@ pins stay on tracks in each. With the keep-out widened by the met4 spacing (0.45
 still leaves 15 bits of a tap bank and 19 pins of a sector bank on tracks. No x clears every
 supply stripe under either definition, because the two stripes at each side of the macro are
 5.14 um across and the gap between two reserved strips is at most 4.3 um. The grid stage
-therefore drops the vias on the stripe that a track crosses (126 shapes) and joins each macro
+therefore drops the vias on the stripe that a track crosses (126 vias) and joins each macro
 through its clear stripes, and the grid stays connected.
+
+The first run put the met4 straps 0.8 um west of the middle between two tracks, because the grid
+generator's offset places a strap's centre line, not its edge. They still cleared the tracks
+under the width keep-out, but under the spacing keep-out the generator dropped most of them, 8
+pieces against 43. The grid stage now centres them and fails on any strap off the middle or any
+grid wire on a track. The figures below are from the second run, with centred straps.
 
 Placement and repair
 --------------------
@@ -82,7 +88,7 @@ on one buffer, and the placed check passes every item.
 
 .. code-block:: text
 
-   worst slack max 0.390
+   worst slack max 0.311
    tns max 0.000
    worst slack min 0.142
    chain 7: 829 flops (90 pclk behind scan_lockup_7), from u_apb/u_clk/read_data_hold[28] to u_apb/u_pclk/held_data[7]
@@ -98,19 +104,19 @@ on one buffer, and the placed check passes every item.
    * - West
      - 41.0
      - 31.1 %
-     - 42.0 %
+     - 42.1 %
    * - Tap
      - 151.6
      - 54.8 %
-     - 59.9 %
+     - 59.0 %
    * - FFT
      - 261.6
      - 54.8 %
-     - 59.0 %
+     - 58.7 %
    * - East
      - 100.5
      - 54.7 %
-     - 56.7 %
+     - 56.8 %
 
 The channels hold almost no cells (under 0.1 %), since their soft blockages and halos leave them
 under 11 um of rows. Global routing of the placed design ended with no overflow, at the channel
@@ -127,40 +133,43 @@ the nearest leaf net of their clock after it.
    :header-rows: 1
 
    * - Tree
-     - Insertion (ns)
-     - Skew (ns)
+     - First run: insertion, skew (ns)
+     - Second run: insertion, skew (ns)
    * - Stock, clkbuf_16 root, the library's slew limit
-     - 3.648
-     - 0.139
+     - 3.648, 0.139
+     - not run
    * - Stock, clkbuf_16 root, sink slew aim 0.3 ns
-     - 2.970
-     - 0.253
+     - 2.970, 0.253
+     - 3.038, 0.170
    * - Script-built trunk, 16 equal taps, gated nets listed
-     - 4.241
-     - 2.145
+     - 4.241, 2.145
+     - not run
    * - Script-built trunk, 4 row taps, gated nets listed
-     - 4.585
-     - 1.980
+     - 4.585, 1.980
+     - not run
    * - Script-built trunk, 4 row taps, gates at the last level, slew aim 0.3 ns
-     - 3.047
-     - 0.238
+     - 3.047, 0.238
+     - 3.336, 0.594
 
 With the library's slew limit the stock tree took 8 to 11 levels and missed 3.5 ns, as the plan
 expected. An aim of 0.3 ns on the sinks' slew gave it stronger, shallower levels and met both
-limits. Each clkbuf_16 stage of the script-built trunk costs 0.4 to 0.5 ns at ss with its long
-wires, so the trunk reaches its row taps at about 1.4 ns. Listing the clock gates' outputs among
-the tree's nets gave the gated registers trees of their own after the gate, unbalanced against
-the rest. Left off the list, the gates stay at the last level, the tree builder counts the time
-behind them, and the trunk meets both limits. The 16-tap form is not balanced, because taps of
-equal count span very different areas. pclk's 90 sinks reach 0.76 ns under the trunk trial and
-1.39 ns under the stock tree.
+limits in both runs. Each clkbuf_16 stage of the script-built trunk costs 0.4 to 0.5 ns at ss
+with its long wires, so the trunk reaches its row taps at about 1.4 ns. Listing the clock gates'
+outputs among the tree's nets gave the gated registers trees of their own after the gate,
+unbalanced against the rest. Left off the list, the gates stay at the last level and the tree
+builder counts the time behind them. The trunk then met both limits in the first run, but its
+skew rose to 0.594 ns in the second, whose placement differs only by the grid's straps, because
+the leaf trees under the four taps are built apart and nothing balances them against each
+other. The 16-tap form is not balanced either, because taps of equal count span very different
+areas. pclk's 90 sinks reach about 0.75 ns under the trunk trial and 1.04 ns under the stock
+tree.
 
 Static drop
 -----------
 
 With 4 mW for each SRAM and an activity of 0.2 the block draws 70.8 mW at ss. The worst drop
 fed on every met5 strap, as sign-off feeds the block pins, is 1.3 mV on VDD and 9.3 mV on VSS
-(0.58 %). Fed only at the west and east edges it is 5.5 mV and 13.7 mV (0.86 %). Both are well
+(0.58 %). Fed only at the west and east edges it is 5.4 mV and 13.7 mV (0.86 %). Both are well
 inside 3 %, without the clock tree's power.
 
 Run times

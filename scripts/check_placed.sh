@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Runs scripts/check_placed.tcl on the small designs of tests/cases/placed_check: the base design
-# must pass, and each listed case must fail on its own check. PNR_RUN runs a flow script and
-# KIT_DIR holds the run-time kit.
 set -uo pipefail
 : "${PNR_RUN:?}" "${KIT_DIR:?}"
 cases=tests/cases/placed_check
@@ -15,6 +12,7 @@ run_check() {
     SETTINGS="$settings" PLACED_DEF="$def" KIT_DIR="$KIT_DIR" $PNR_RUN scripts/check_placed.tcl > "$log" 2>&1
 }
 
+# the base design passes, and each case fails on its own check
 if run_check "$out/base.log" "$cases/base.def" "$cases/settings.tcl" && grep -q "placed check: 0 failed" "$out/base.log"; then
     echo "pass base: the check accepts the base design"
     passed=$((passed + 1))

@@ -1,6 +1,3 @@
-# PLACED_DEF: the placed design (DEF, or a database of this tool)
-# SCAN_DEF: the design right after the scan swap, for utilization by the plan's definition
-# KIT_DIR: the run-time kit; SETTINGS: further settings sourced after the flow's own
 set here [file dirname [file normalize [info script]]]
 source $here/../flow/settings.tcl
 if {[info exists ::env(SETTINGS)]} {
@@ -30,6 +27,7 @@ foreach name {PLACED_DEF KIT_DIR} {
         give_up "$name is not set"
     }
 }
+# utilization is the scan netlist's, so it is read from the design right after the swap
 set placed $::env(PLACED_DEF)
 set scan_def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : $placed}]
 foreach file [list $placed $scan_def $::env(KIT_DIR)/tech.lef $::env(KIT_DIR)/cells.lef $::env(KIT_DIR)/macro.lef] {

@@ -1,5 +1,3 @@
-# Writes the bad cases of scripts/check_placed.tcl from one small design that passes it under
-# settings.tcl beside this file. Run with KIT_DIR set, from the repository's top.
 set here [file dirname [file normalize [info script]]]
 source $here/../../../flow/settings.tcl
 set kit_dir $::env(KIT_DIR)
@@ -126,7 +124,8 @@ proc save {name} {
     close $out
 }
 
-# the base design passes under settings.tcl, which takes its utilization
+# The base design passes under settings.tcl, which takes its utilization, since nine macros
+# leave no room for a small design at the plan's 45 %.
 set cells 0.0
 foreach inst [$block getInsts] {
     if {![string match BLOCK* [[$inst getMaster] getType]]} {

@@ -271,7 +271,7 @@ proc hang_macro_clocks {lifted} {
 
 # insertion and skew at the slow corner: propagated arrivals without derates at every sink
 proc report_tree {file title} {
-    global kit
+    global kit cts
     unset_timing_derate
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -299,7 +299,10 @@ proc report_tree {file title} {
         set arrivals [lsort -real $arrivals]
         set latest [lindex $arrivals end]
         set earliest [lindex $arrivals 0]
-        puts $report [format "%-5s sinks %6d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns" $clock [llength $arrivals] $latest $earliest [expr {$latest - $earliest}]]
+        set skew [expr {$latest - $earliest}]
+        set verdict [expr {$latest <= $cts(insertion_limit) && $skew <= $cts(skew_limit) ? "meets" : "misses"}]
+        puts $report [format "%-5s sinks %6d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns, %s %.1f and %.1f ns" \
+            $clock [llength $arrivals] $latest $earliest $skew $verdict $cts(insertion_limit) $cts(skew_limit)]
         foreach item $macro_arrivals {
             puts $report [format "  %s %.3f ns" {*}$item]
         }

@@ -28,7 +28,6 @@ set floorplan(aspect) 1.6
 set floorplan(core_margin) 12.0
 set floorplan(halo) 4.0
 set floorplan(channel_min) 40.0
-set floorplan(band_density) 0.50
 set floorplan(band_min_width) 40.0
 set floorplan(macro_x_step) 0.01
 set floorplan(macro_top_grid) 6.9
@@ -93,14 +92,14 @@ set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(max_slew) 0.3
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
+set cts(trunk_band) fft
+set cts(trunk_rule_width) 2
+set cts(taps_per_row) 1
 
 # placed-design check
 set check(utilization_tolerance) 0.01
 set check(clk_offset) 20.0
 set check(channel_cover) 0.9
-set cts(trunk_band) fft
-set cts(trunk_rule_width) 2
-set cts(taps_per_row) 1
 
 # static drop estimate
 set ir(activity) 0.2

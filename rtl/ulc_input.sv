@@ -140,11 +140,12 @@ module ulc_input (
             filled <= filled || slot_end;
             frame_write_enable <= filled || slot_end;
             frame_write_address <= write_address;
-            if (write_remote == 2'd0) begin
-                frame_write_data <= slot_sample[0];
-            end else begin
-                frame_write_data <= hold[write_remote];
-            end
+            case (write_remote)
+                2'd0: frame_write_data <= slot_sample[0];
+                2'd1: frame_write_data <= hold[1];
+                2'd2: frame_write_data <= hold[2];
+                default: frame_write_data <= hold[3];
+            endcase
             processing_start <= cycle_count == 8'd192;
         end
     end

@@ -18,8 +18,6 @@ module ulc_polyphase #(
 );
 
     localparam int ROUND_BITS = $clog2(TAPS + 1);
-    localparam int PAIRS = (TAPS + 1) / 2;
-    localparam logic signed [29:0] ROUNDING = 30'sd8192;
 
     // read step and processing round
     logic                  reading;
@@ -66,7 +64,6 @@ module ulc_polyphase #(
     logic                  tap_valid;
     logic [7:0]            tap_step;
     logic [1:0]            tap_tag;
-    logic [TAPS-1:1]       tap_live;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -76,7 +73,6 @@ module ulc_polyphase #(
             tap_valid <= 1'b0;
             tap_step <= 8'd0;
             tap_tag <= 2'b00;
-            tap_live <= '0;
         end else begin
             fetch_valid <= reading;
             fetch_step <= read_step;
@@ -85,31 +81,20 @@ module ulc_polyphase #(
             tap_step <= fetch_step;
             tap_tag[0] <= fetch_round >= ROUND_BITS'(TAPS - 1);
             tap_tag[1] <= fetch_round == ROUND_BITS'(TAPS - 1);
-            for (int k = 1; k < TAPS; k++) begin
-                tap_live[k] <= fetch_round >= ROUND_BITS'(k);
-            end
         end
     end
 
-    // banks, coefficients and multipliers
-    logic [31:0]        read_data [TAPS];
-    logic signed [11:0] coefficient [TAPS];
-    logic signed [19:0] partial_low_i [TAPS];
-    logic signed [19:0] partial_low_q [TAPS];
-    logic signed [19:0] partial_high_i [TAPS];
-    logic signed [19:0] partial_high_q [TAPS];
-    logic signed [25:0] product_i [TAPS];
-    logic signed [25:0] product_q [TAPS];
+    // banks and coefficients
+    logic [31:0]                  read_data [TAPS];
+    logic [TAPS-1:0][13:0]        sample_i;
+    logic [TAPS-1:0][13:0]        sample_q;
+    logic [TAPS-1:0][11:0]        coefficient;
 
     for (genvar k = 0; k < TAPS; k++) begin : g_tap
-        logic               write_enable;
-        logic [7:0]         write_address;
-        logic [31:0]        write_data;
-        logic signed [11:0] rom_coefficient;
-        logic signed [13:0] sample_i;
-        logic signed [13:0] sample_q;
-        logic signed [6:0]  coefficient_low;
-        logic signed [5:0]  coefficient_high;
+        logic        write_enable;
+        logic [7:0]  write_address;
+        logic [31:0] write_data;
+        logic [11:0] rom_coefficient;
 
         // bank 0 is the frame buffer, bank k takes the word read from bank k - 1
         if (k == 0) begin : g_frame
@@ -140,60 +125,53 @@ module ulc_polyphase #(
             .coefficient (rom_coefficient)
         );
 
-        always_ff @(posedge clk) begin
-            coefficient[k] <= rom_coefficient;
-        end
-
-        // a delay bank reads as zero until its first round has been written
+        // a zero coefficient makes a delay bank read as zero until its first round has been written
         if (k == 0) begin : g_newest
-            assign sample_i = read_data[k][13:0];
-            assign sample_q = read_data[k][27:14];
+            always_ff @(posedge clk) begin
+                coefficient[k] <= rom_coefficient;
+            end
         end else begin : g_older
-            assign sample_i = tap_live[k] ? read_data[k][13:0] : 14'sd0;
-            assign sample_q = tap_live[k] ? read_data[k][27:14] : 14'sd0;
-        end
-        assign coefficient_low = {1'b0, coefficient[k][5:0]};
-        assign coefficient_high = coefficient[k][11:6];
-
-        always_ff @(posedge clk) begin
-            partial_low_i[k] <= sample_i * coefficient_low;
-            partial_low_q[k] <= sample_q * coefficient_low;
-            partial_high_i[k] <= sample_i * coefficient_high;
-            partial_high_q[k] <= sample_q * coefficient_high;
-            product_i[k] <= 26'(partial_low_i[k]) + (26'(partial_high_i[k]) <<< 6);
-            product_q[k] <= 26'(partial_low_q[k]) + (26'(partial_high_q[k]) <<< 6);
-        end
-    end
-
-    // adder tree
-    logic signed [26:0] pair_i [PAIRS];
-    logic signed [26:0] pair_q [PAIRS];
-    logic signed [27:0] quad_i [2];
-    logic signed [27:0] quad_q [2];
-
-    always_ff @(posedge clk) begin
-        for (int m = 0; m < PAIRS; m++) begin
-            if (2 * m + 1 < TAPS) begin
-                pair_i[m] <= 27'(product_i[2*m]) + 27'(product_i[2*m+1]);
-                pair_q[m] <= 27'(product_q[2*m]) + 27'(product_q[2*m+1]);
-            end else begin
-                pair_i[m] <= 27'(product_i[2*m]);
-                pair_q[m] <= 27'(product_q[2*m]);
+            always_ff @(posedge clk) begin
+                if (fetch_round >= ROUND_BITS'(k)) begin
+                    coefficient[k] <= rom_coefficient;
+                end else begin
+                    coefficient[k] <= 12'd0;
+                end
             end
         end
-        for (int m = 0; m < 2; m++) begin
-            if (2 * m + 1 < PAIRS) begin
-                quad_i[m] <= 28'(pair_i[2*m]) + 28'(pair_i[2*m+1]);
-                quad_q[m] <= 28'(pair_q[2*m]) + 28'(pair_q[2*m+1]);
-            end else begin
-                quad_i[m] <= 28'(pair_i[2*m]);
-                quad_q[m] <= 28'(pair_q[2*m]);
-            end
-        end
+
+        assign sample_i[k] = read_data[k][13:0];
+        assign sample_q[k] = read_data[k][27:14];
     end
+
+    // products and their sum
+    logic [15:0] upper_i;
+    logic [15:0] upper_q;
+    logic        lower_carry_i;
+    logic        lower_carry_q;
+
+    ulc_polyphase_sum #(
+        .TAPS (TAPS)
+    ) u_sum_i (
+        .clk         (clk),
+        .sample      (sample_i),
+        .coefficient (coefficient),
+        .upper       (upper_i),
+        .lower_carry (lower_carry_i)
+    );
+
+    ulc_polyphase_sum #(
+        .TAPS (TAPS)
+    ) u_sum_q (
+        .clk         (clk),
+        .sample      (sample_q),
+        .coefficient (coefficient),
+        .upper       (upper_q),
+        .lower_carry (lower_carry_q)
+    );
 
     // stream control follows the datapath
-    localparam int CONTROL_DEPTH = 4;
+    localparam int CONTROL_DEPTH = 3;
 
     logic [5:0] tap_control;
     logic [5:0] control [CONTROL_DEPTH];
@@ -213,7 +191,7 @@ module ulc_polyphase #(
         end
     end
 
-    // filter outputs, v = round(acc, 14)
+    // filter outputs, v = round(acc, 14); data stays zero until the first output
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             filter_valid <= 1'b0;
@@ -227,8 +205,10 @@ module ulc_polyphase #(
             filter_first <= control[CONTROL_DEPTH-1][4];
             filter_remote <= control[CONTROL_DEPTH-1][3:2];
             filter_tag <= control[CONTROL_DEPTH-1][1:0];
-            filter_i <= 16'((30'(quad_i[0]) + 30'(quad_i[1]) + ROUNDING) >>> 14);
-            filter_q <= 16'((30'(quad_q[0]) + 30'(quad_q[1]) + ROUNDING) >>> 14);
+            if (control[CONTROL_DEPTH-1][5]) begin
+                filter_i <= upper_i + 16'(lower_carry_i);
+                filter_q <= upper_q + 16'(lower_carry_q);
+            end
         end
     end
 

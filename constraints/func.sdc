@@ -57,7 +57,7 @@ set_output_delay {*}$clk_outside -min 0.0 $sector_outputs
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$clk_outside -max 6.0 $scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $scan_inputs
-set scan_outputs [get_ports {scan_out*}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -max 6.0 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
@@ -69,6 +69,10 @@ set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -max 8.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+
+# the pclk flops form the tail of the last scan chain, so its output is timed against pclk
+set_output_delay {*}$pclk_outside -max 6.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # clk and pclk crossings
 # the two clocks are asynchronous and every crossing goes through a synchronizer or is held

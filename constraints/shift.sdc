@@ -42,7 +42,7 @@ set clk_outside [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_in*}]
 set_input_delay {*}$clk_outside -max 6.0 $scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $scan_inputs
-set scan_outputs [get_ports {scan_out*}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -max 6.0 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
@@ -55,6 +55,9 @@ set_output_delay {*}$clk_outside -max 6.5 $sector_outputs
 set_output_delay {*}$clk_outside -min 0.0 $sector_outputs
 
 set pclk_outside [at_mean_arrival pclk]
+# the pclk flops form the tail of the last scan chain, so its output is timed against pclk
+set_output_delay {*}$pclk_outside -max 6.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$pclk_outside -max 8.0 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs

@@ -56,3 +56,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace every flip-flop after the floorplan and the chains are stitched after global placement, so the scan ports are wired only in the layout; functional mode holds scan_en and test_mode low."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; test_mode bypasses it only in the test modes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_pclk.request*", "u_apb.u_pclk.reset_request*", "u_apb.u_pclk.clk_reset_acknowledge*", "u_apb.u_clk.acknowledge*", "u_apb.u_clk.reset_acknowledge*", "u_apb.u_clk.clk_reset_request*"]
+reason = "The APB handshake crosses by toggles and levels, each into a synchronizer in the other domain: request and acknowledge through three stages, the reset request, its acknowledge and the clk-in-reset status through two."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_pclk.held_*", "u_apb.u_clk.read_data_hold*", "u_apb.u_clk.error_hold*"]
+reason = "Address, write data and direction are held in pclk from the request toggle until the acknowledge, and read data and error in clk until the acknowledge has crossed back; each is taken only when the synchronized toggle shows a new transfer."

@@ -35,5 +35,5 @@ step placed-design make placed-check
 
 echo "steps that failed: ${failures[*]:-none}"
 echo "total time: $SECONDS s"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed" | tee build/ci/summary.txt
 [ "$failed" -eq 0 ]

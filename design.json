@@ -8,7 +8,8 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "topsail_ulc_tb", "files": ["tb/topsail_ulc_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "bench": {"top": "topsail_ulc_tb", "files": ["tb/topsail_ulc_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=phases", "+test=registers", "+test=thresholds", "+test=masks", "+test=routing", "+test=saturation", "+test=fft", "+test=clk_reset", "+test=apb_reset", "+test=vectors"]},
   "spec": "doc/plan.rst",
   "model": "model/",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],

@@ -51,6 +51,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "The lockup latch ahead of the pclk flops at the tail of the last scan chain holds the last clk flop's bit for half a cycle in shift."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are word aligned, so the two low address bits of an APB byte address are ignored."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -141,7 +141,11 @@ pytest:
 test:
 	bash scripts/ci_test.sh
 
-signoff:
+# the stages after placement (clock tree, routing, the final database and GDS) are still to come
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_detail_place.odb
+	@echo "make: the flow has no stages after placement yet, so $@ cannot be built"; exit 1
+
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
 	signoff run $(CONFIG)
 
 clean:

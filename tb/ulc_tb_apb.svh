@@ -289,27 +289,33 @@
       if (value !== ID_VALUE) fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
     end else if (word == 1) begin
       check_status(value, first, last);
-    end else if (word >= 8 && word <= 15) begin
-      int counter = word - 8;
-      int low = counter_events(counter, first - COUNTER_MARGIN) - counter_base_high[counter];
-      int high = counter_events(counter, last) - counter_base_low[counter];
-      if (low < 0) low = 0;
-      if (low > 65535) low = 65535;
-      if (high > 65535) high = 65535;
-      if (value[31:16] != 0 || int'(value[15:0]) < low || int'(value[15:0]) > high)
-        fail($sformatf("%s_COUNT%0d reads %0d, expected %0d to %0d",
-                       counter < 4 ? "MISSING" : "EXTRA", counter % 4, value, low, high));
-    end else if (word >= 16 && word <= 19) begin
+    end else if (word >= 8 && word <= 15 && !start_pending) begin
+      judge_counter(word, value, first, last);
+    end else if (word >= 8 && word <= 19) begin
       deferred_read_t entry;
       entry.word = word;
       entry.value = value;
       entry.first = first;
       entry.last = last;
       entry.epoch = epoch;
-      entry.clear_first = (word <= 17) ? counter_clear_first[word - 8] : 0;
-      entry.clear_last = (word <= 17) ? counter_clear_last[word - 8] : 0;
+      entry.clear_first = (word >= 16 && word <= 17) ? counter_clear_first[word - 8] : 0;
+      entry.clear_last = (word >= 16 && word <= 17) ? counter_clear_last[word - 8] : 0;
       deferred_reads.push_back(entry);
     end
+  endfunction
+
+  // missing and extra counts: events before the read's start, at the latest
+  // all events up to its end
+  function automatic void judge_counter(int word, logic [31:0] value, longint first, longint last);
+    int counter = word - 8;
+    int low = counter_events(counter, first - COUNTER_MARGIN) - counter_base_high[counter];
+    int high = counter_events(counter, last) - counter_base_low[counter];
+    if (low < 0) low = 0;
+    if (low > 65535) low = 65535;
+    if (high > 65535) high = 65535;
+    if (value[31:16] != 0 || int'(value[15:0]) < low || int'(value[15:0]) > high)
+      fail($sformatf("%s_COUNT%0d reads %0d, expected %0d to %0d",
+                     counter < 4 ? "MISSING" : "EXTRA", counter % 4, value, low, high));
   endfunction
 
   function automatic void check_status(logic [31:0] value, longint first, longint last);
@@ -339,14 +345,17 @@
   function automatic bit deferred_ready(deferred_read_t entry);
     longint newest;
     if (entry.epoch != epoch) return 1'b1;
-    if (!start_known) return 1'b0;
+    if (!start_known) return !start_pending;
+    if (entry.word < 16) return 1'b1;
     newest = (entry.last - start_cycle - 252) / ROUND_CYCLES;
     return output_rounds > newest;
   endfunction
 
   function automatic void judge_deferred(deferred_read_t entry);
     if (entry.epoch != epoch) return;
-    if (entry.word <= 17) begin
+    if (entry.word < 16) begin
+      judge_counter(entry.word, entry.value, entry.first, entry.last);
+    end else if (entry.word <= 17) begin
       int s = entry.word - 16;
       int low = 0;
       int high = 0;

@@ -104,6 +104,8 @@
   // arithmetic
   int stat_butterfly_clamps = 0;
   int stat_twiddle_clamps = 0;
+  int stat_wide_preadds = 0;
+  int stat_rotated_extremes = 0;
 
   function automatic longint round_shift(longint value, int shift);
     return (value + (64'sd1 <<< (shift - 1))) >>> shift;
@@ -205,6 +207,7 @@
               re[base + i + q] = butterfly_sat(longint'(ar) - br);
               im[base + i + q] = butterfly_sat(longint'(ai) - bi);
             end else begin
+              if (br == -32768 || bi == -32768) stat_rotated_extremes++;
               re[base + i] = butterfly_sat(longint'(ar) + bi);
               im[base + i] = butterfly_sat(longint'(ai) - br);
               re[base + i + q] = butterfly_sat(longint'(ar) - bi);
@@ -224,6 +227,7 @@
             longint f = a * twiddle_cd[m] - longint'(twiddle_c[m]) * (a - b);
             longint e_rounded = round_shift(e, 14);
             longint f_rounded = round_shift(f, 14);
+            if (a + b > 32767 || a + b < -32768 || a - b > 32767 || a - b < -32768) stat_wide_preadds++;
             if (e_rounded > 32767 || e_rounded < -32768 || f_rounded > 32767 || f_rounded < -32768)
               stat_twiddle_clamps++;
             re[block + index] = sat16(e_rounded);
@@ -248,6 +252,8 @@
     word_list_t thresholds;
     word_list_t force_on [2];
     word_list_t force_off [2];
+    word_list_t on_words;
+    word_list_t off_words;
 
     for (int r = 0; r < REMOTES; r++) begin
       filter_and_transform(n, r);
@@ -317,15 +323,15 @@
         if (may_off && may_on) stat_unsure_gates++;
 
         // masks after the detector
-        foreach (force_on[k / 32][t]) begin
-          bit value = force_on[k / 32][t][k % 32];
-          on_bits.push_back(value);
-          if (value) plain = 1'b0;
+        on_words = force_on[k / 32];
+        off_words = force_off[k / 32];
+        foreach (on_words[t]) begin
+          on_bits.push_back(on_words[t][k % 32]);
+          if (on_words[t][k % 32]) plain = 1'b0;
         end
-        foreach (force_off[k / 32][t]) begin
-          bit value = force_off[k / 32][t][k % 32];
-          off_bits.push_back(value);
-          if (value) plain = 1'b0;
+        foreach (off_words[t]) begin
+          off_bits.push_back(off_words[t][k % 32]);
+          if (off_words[t][k % 32]) plain = 1'b0;
         end
         foreach (on_bits[a]) begin
           foreach (off_bits[b]) begin
@@ -448,4 +454,67 @@
     end
     if (!any) saturation_min = 0;
     return any;
+  endfunction
+
+  // Weight of branch b at position p after the first steps of the array
+  // form (type one, type two and twiddle of each stage in turn), without
+  // rounding or clamps.
+  function automatic void array_weight(int b, int p, int steps, output real weight_re, output real weight_im);
+    real re [CHANNELS];
+    real im [CHANNELS];
+    int step = 0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      re[i] = (i == b) ? 1.0 : 0.0;
+      im[i] = 0.0;
+    end
+    for (int h = 32; h >= 2; h = h / 4) begin
+      int q = h / 2;
+      if (step < steps) begin
+        for (int block = 0; block < CHANNELS; block += 2 * h) begin
+          for (int i = 0; i < h; i++) begin
+            real ar = re[block + i];
+            real ai = im[block + i];
+            re[block + i] = ar + re[block + i + h];
+            im[block + i] = ai + im[block + i + h];
+            re[block + i + h] = ar - re[block + i + h];
+            im[block + i + h] = ai - im[block + i + h];
+          end
+        end
+      end
+      step++;
+      if (step < steps) begin
+        for (int block = 0; block < CHANNELS; block += 2 * h) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int i = 0; i < q; i++) begin
+              int x = block + half * h + i;
+              real ar = re[x];
+              real ai = im[x];
+              real br = (half == 0) ? re[x + q] : im[x + q];
+              real bi = (half == 0) ? im[x + q] : -re[x + q];
+              re[x] = ar + br;
+              im[x] = ai + bi;
+              re[x + q] = ar - br;
+              im[x + q] = ai - bi;
+            end
+          end
+        end
+      end
+      step++;
+      if (step < steps && h != 2) begin
+        for (int block = 0; block < CHANNELS; block += 2 * h) begin
+          for (int index = 0; index < 2 * h; index++) begin
+            int m = (index % q) * (index / (2 * q) + 2 * ((index / q) % 2)) * 64 / (4 * q);
+            real c = twiddle_c[m] / 16384.0;
+            real d = twiddle_d[m] / 16384.0;
+            real a = re[block + index];
+            real bb = im[block + index];
+            re[block + index] = a * c - bb * d;
+            im[block + index] = a * d + bb * c;
+          end
+        end
+      end
+      step++;
+    end
+    weight_re = re[p];
+    weight_im = im[p];
   endfunction

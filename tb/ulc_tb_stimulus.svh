@@ -35,6 +35,11 @@
   int impulse_i [REMOTES] = '{0, 0, 0, 0};
   int impulse_q [REMOTES] = '{0, 0, 0, 0};
 
+  // repeating six-round pattern, for the largest filter outputs
+  bit pattern_on [REMOTES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int pattern_i [TAPS][CHANNELS];
+  int pattern_q [TAPS][CHANNELS];
+
   // replay of a model case
   bit replay = 1'b0;
   int replay_rounds = 0;
@@ -78,6 +83,9 @@
         value_i = 0;
         value_q = 0;
       end
+    end else if (pattern_on[r]) begin
+      value_i = pattern_i[(index / CHANNELS) % TAPS][index % CHANNELS];
+      value_q = pattern_q[(index / CHANNELS) % TAPS][index % CHANNELS];
     end else if (index == impulse_at[r]) begin
       value_i = impulse_i[r];
       value_q = impulse_q[r];
@@ -155,3 +163,31 @@
     do next_cycle(); while ((cycle - traffic_base) % 4 != 0);
     phase = '{p0, p1, p2, p3};
   endtask
+
+  // Every sixth round sees, in each branch, full-scale samples of the sign of
+  // its coefficients, turned so that all branches add up at position p after
+  // the given steps of the transform: in re + im (a pre-adder of the second
+  // twiddle multiplier) or in -re (a clamp to -32768).
+  localparam int TARGET_PREADD = 0;
+  localparam int TARGET_NEGATIVE = 1;
+
+  function automatic void make_pattern(int position, int steps, int target);
+    for (int b = 0; b < CHANNELS; b++) begin
+      real weight_re, weight_im;
+      int sign_re, sign_im;
+      array_weight(b, position, steps, weight_re, weight_im);
+      if (target == TARGET_PREADD) begin
+        sign_re = (weight_re + weight_im >= 0.0) ? 1 : -1;
+        sign_im = (weight_re - weight_im >= 0.0) ? 1 : -1;
+      end else begin
+        sign_re = (weight_re >= 0.0) ? -1 : 1;
+        sign_im = (weight_im >= 0.0) ? 1 : -1;
+      end
+      for (int m = 0; m < TAPS; m++) begin
+        int k = TAPS - 1 - m;
+        int sign = (coefficient[k][b] >= 0) ? 1 : -1;
+        pattern_i[m][b] = (sign * sign_re > 0) ? 8191 : -8192;
+        pattern_q[m][b] = (sign * sign_im > 0) ? 8191 : -8192;
+      end
+    end
+  endfunction

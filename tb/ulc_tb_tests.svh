@@ -88,6 +88,13 @@
       fail($sformatf("only %0d rounds were checked, %0d needed", checked_rounds, minimum_rounds));
     $display("note: %0d rounds checked, %0d apb transfers, %0d reads checked",
              checked_rounds, apb_transfers, apb_reads_checked);
+    $display("note: clamps %0d butterfly, %0d twiddle, %0d wide pre-adds, %0d rotated extremes, %0d power",
+             stat_butterfly_clamps, stat_twiddle_clamps, stat_wide_preadds, stat_rotated_extremes, stat_power_clamps);
+    $display("note: gates %0d held on, %0d held off, %0d off above on, %0d slow rises, %0d unsure, %0d settled",
+             stat_band_hold_on, stat_band_hold_off, stat_off_above_on, stat_slow_rise, stat_unsure_gates, stat_resolved_gates);
+    $display("note: sectors %0d saturations, exponent %0d up %0d down max %0d, %0d manual, %0d rounds with a choice",
+             stat_sector_saturations, stat_exponent_up, stat_exponent_down, stat_max_exponent, stat_manual_rounds,
+             stat_setting_choices);
     if (latency >= 0) $display("FIGURE latency_cycles %0d", latency);
     end_run();
   endtask
@@ -425,6 +432,15 @@
     impulse_q[0] = -8192;
     wait_rounds(4);
 
+    // the largest filter outputs, lined up on a pre-adder of the second twiddle
+    // multiplier and then on the operand that the last stage turns by -j
+    make_pattern(10, 5, TARGET_PREADD);
+    for (int r = 0; r < 3; r++) pattern_on[r] = 1'b1;
+    wait_rounds(7);
+    make_pattern(3, 7, TARGET_NEGATIVE);
+    wait_rounds(7);
+    for (int r = 0; r < 3; r++) pattern_on[r] = 1'b0;
+
     // dropped and doubled samples, and a remote that stops
     drop_per_mille[1] = 150;
     extra_per_mille[2] = 300;
@@ -441,7 +457,8 @@
     extra_per_mille[2] = 0;
     wait_rounds(4);
     require(stat_butterfly_clamps > 0, "clamped butterflies");
-    require(stat_twiddle_clamps > 0, "clamped twiddle products");
+    require(stat_wide_preadds > 0, "twiddle pre-adders beyond 16 bits");
+    require(stat_rotated_extremes > 0, "a rotated operand at -32768");
     finish_run(18);
   endtask
 
@@ -646,8 +663,9 @@
   endtask
 
   // run selection
+  int seed = 1;
+
   initial begin
-    int seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
@@ -679,10 +697,11 @@
   end
 
   // watchdog
+  longint watchdog_limit = 60000;
+
   initial begin
-    longint limit = 60000;
-    void'($value$plusargs("watchdog=%d", limit));
-    wait (cycle >= limit);
-    fail($sformatf("watchdog: the run is still going after %0d cycles", limit));
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog_limit));
     end_run();
   end

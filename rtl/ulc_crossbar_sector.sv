@@ -115,7 +115,7 @@ module ulc_crossbar_sector (
         end
     end
 
-    // peak and saturation of the round
+    // peak of the round
     function automatic logic at_least(input logic signed [15:0] value, input logic signed [16:0] limit);
         logic signed [16:0] wide;
         wide     = {value[15], value};
@@ -148,9 +148,8 @@ module ulc_crossbar_sector (
         end
     end
 
-    // exponent rule
-    // a clamped sum is written at full scale, so peak_high already holds the
-    // rise after a saturation and no separate flag is kept
+    // exponent rule. A clamped sum is written at full scale, so peak_high
+    // already holds the rise after a saturation and no separate flag is kept.
     always_comb begin
         if (exponent_control[4]) begin
             exponent_next = exponent_control[3:0];

@@ -1,0 +1,99 @@
+module ulc_apb_clk (
+    input  logic        clk,
+    input  logic        reset_n,
+
+    input  logic        request,
+    input  logic        reset_request,
+    input  logic        clk_reset_acknowledge,
+
+    output logic        acknowledge,
+    output logic        reset_acknowledge,
+    output logic        clk_reset_request,
+
+    output logic        take,
+    input  logic        held_write,
+    input  logic [31:0] register_read_data,
+    input  logic        register_error,
+    output logic [31:0] read_data_hold,
+    output logic        error_hold
+);
+
+    logic       request_sync;
+    logic       reset_request_sync;
+    logic       clk_reset_acknowledge_sync;
+    logic [3:0] hold_count;
+    logic       listening;
+
+    // the toggle has one stage more than the reset request, so a toggle that
+    // presetn changes arrives no earlier than the reset request and is never taken
+    ulc_sync #(.STAGES(3)) u_request_sync (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .d       (request),
+        .q       (request_sync)
+    );
+
+    ulc_sync #(.STAGES(2)) u_reset_request_sync (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .d       (reset_request),
+        .q       (reset_request_sync)
+    );
+
+    ulc_sync #(.STAGES(2)) u_clk_reset_acknowledge_sync (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .d       (clk_reset_acknowledge),
+        .q       (clk_reset_acknowledge_sync)
+    );
+
+    // transfer
+    assign listening = !clk_reset_request && !reset_request_sync;
+    assign take      = listening && (request_sync != acknowledge);
+
+    // pclk reset request, held by pclk until acknowledged. pclk ignores the
+    // acknowledge toggle while it holds the request, so it is cleared here.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            acknowledge       <= 1'b0;
+            reset_acknowledge <= 1'b0;
+        end else if (reset_request_sync) begin
+            acknowledge       <= 1'b0;
+            reset_acknowledge <= 1'b1;
+        end else begin
+            reset_acknowledge <= 1'b0;
+            if (take) begin
+                acknowledge <= !acknowledge;
+            end
+        end
+    end
+
+    // clk reset request, held until pclk has cleared its half and no request
+    // is left. The minimum hold makes sure pclk has seen this request before
+    // its acknowledge is trusted, because after a second reset in quick
+    // succession the acknowledge can still be the one of the first.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            clk_reset_request <= 1'b1;
+            hold_count        <= '0;
+        end else if (clk_reset_request) begin
+            if (hold_count != 4'd15) begin
+                hold_count <= hold_count + 4'd1;
+            end else if (clk_reset_acknowledge_sync && request_sync == acknowledge) begin
+                clk_reset_request <= 1'b0;
+            end
+        end
+    end
+
+    // response, kept through rst_n so that a read completed just before it
+    // still reaches pclk intact
+    always_ff @(posedge clk) begin
+        if (take) begin
+            error_hold <= register_error;
+            if (!held_write) begin
+                read_data_hold <= register_read_data;
+            end
+        end
+    end
+
+endmodule

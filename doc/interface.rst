@@ -241,6 +241,8 @@ Concurrent requests
    * - presetn asserted during a read
      - No effect
    * - rst_n asserted during a transfer
-     - The transfer completes with apb_pslverr, and nothing is written after the reset ends
+     - The transfer completes with apb_pslverr and no effect. A write that the clk domain took in
+       the last pclk cycles before the reset may still complete without an error, and the reset
+       then returns the register to its default. Nothing is written after the reset ends
    * - A transfer starting in the first pclk cycle after presetn ends
      - Taken normally

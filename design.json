@@ -14,7 +14,7 @@
   "model": "model/",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Design of FFT Processor for OFDM"]}
 }

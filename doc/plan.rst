@@ -299,3 +299,107 @@ every flip-flop after the floorplan, and eight chains are stitched by location a
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
 driven low.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times wider than tall. Utilization is the standard-cell area of the scan
+netlist, taps and fill excluded, over the core area less the macros and their halos, and it starts at
+45%. The macros stand in three columns of three and the data flows west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - West band
+     - Remote pins and ulc_input
+   * - West column
+     - Banks 0 (south), 1, 2 (north), orientation N, so each read port faces the write port of the
+       next bank across one channel
+   * - Tap band
+     - The multiply array and adder tree of ulc_polyphase, fed from both columns
+   * - Middle column
+     - Banks 3 (north), 4, 5 (south), mirrored about the x axis, so the chain turns along the north
+       channel and runs south
+   * - FFT band
+     - ulc_fft64 and ulc_energy
+   * - East column
+     - Sector 1 (south), sector 0 and the energy SRAM (north)
+   * - East band
+     - Crossbar readout, output registers and sector pins, with ulc_apb at its south end
+
+Sizes
+~~~~~
+
+The figures below come from the trial placement (runs/place-trial.rst) and are fixed at RTL freeze
+from the measured scan netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Scan netlist cell area
+     - Measured after the scan swap
+     - 337,067 um2
+   * - Free core area
+     - Cell area / 0.45
+     - 749,000 um2
+   * - Macro with halo
+     - (479.78 + 2 x 4) x (397.5 + 2 x 4) um
+     - 197,795 um2, 1,780,155 um2 for nine
+   * - Core
+     - Free area plus macros, 1.6 : 1
+     - 2,018.5 x 1,253.9 um
+   * - Die
+     - Core plus a 12 um margin
+     - 2,042.4 x 1,275.7 um
+   * - Column height
+     - Three macros of 397.5 um
+     - 1,192.5 um, leaving 61 um for four channels
+   * - Channels, south to north
+     - Between macro edges
+     - 17.3, 16.5, 16.5 and 19.1 um
+   * - Bands, west to east
+     - Cell area of their units with padding, to about 55% before repair
+     - 41.0, 151.6, 261.6 and 100.5 um
+
+The channels are narrower than the 40 um that the plan first assumed, because the measured cell
+area is three quarters of the planned one and the fixed aspect and utilization then give a core
+only 1,254 um high. No other arrangement of nine macros fits that core. Two macros a column need
+five columns (2,440 um) against a core 2,018 um wide, and a turned macro puts its pins on the side
+where the next macro stands. The three-by-three arrangement is therefore kept, the channels carry
+only the pins' own nets behind soft blockages, and global routing of the placed design shows no
+overflow at their mouths.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Estimate
+     - Source
+   * - Latency
+     - 420 cycles
+     - 353 cycles (filter 204, FFT 78, energy 4, crossbar and readout 67)
+     - Top-level simulation
+   * - Clock insertion at ss
+     - 3.5 ns
+     - 3.04 ns with the tree aimed at 0.3 ns of sink slew
+     - Trial tree on the placed database
+   * - Clock skew at ss, without derates
+     - 0.6 ns
+     - 0.17 ns
+     - Trial tree on the placed database
+   * - Static IR drop per rail
+     - 3% (54 mV at 1.80 V)
+     - 0.58% fed on every met5 strap, 0.86% fed at the west and east edges only
+     - Placed design, 4 mW for each SRAM and an activity of 0.2
+
+The block is one flat level, so its drop budget is its own share of the chip's. The chip's grid
+above met5 adds its own drop, which the chip's budget must leave room for.

@@ -45,6 +45,16 @@ module ulc_crossbar (
 
     logic [7:0]  read_address;
     logic [1:0]  read_enable;
+    logic [1:0]  read_contribute;
+    logic [1:0]  read_write;
+    logic        read_remote_zero;
+    logic        read_boundary;
+    logic [6:0]  read_write_address;
+    logic [15:0] read_i;
+    logic [15:0] read_q;
+    logic        read_readout_valid;
+    logic        read_readout_first;
+
     logic [1:0]  input_contribute;
     logic [1:0]  input_write;
     logic        input_remote_zero;
@@ -112,23 +122,23 @@ module ulc_crossbar (
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            read_enable         <= '0;
-            input_contribute    <= '0;
-            input_write         <= '0;
-            input_remote_zero   <= 1'b0;
-            input_boundary      <= 1'b0;
-            input_readout_valid <= 1'b0;
-            input_readout_first <= 1'b0;
+            read_enable        <= '0;
+            read_contribute    <= '0;
+            read_write         <= '0;
+            read_remote_zero   <= 1'b0;
+            read_boundary      <= 1'b0;
+            read_readout_valid <= 1'b0;
+            read_readout_first <= 1'b0;
         end else begin
             for (int s = 0; s < 2; s++) begin
                 read_enable[s] <= readout_read || (contribute_next[s] && gated_remote != 2'd0);
-                input_write[s] <= gated_valid && (contribute_next[s] || gated_remote == 2'd0);
+                read_write[s]  <= gated_valid && (contribute_next[s] || gated_remote == 2'd0);
             end
-            input_contribute    <= contribute_next;
-            input_remote_zero   <= gated_remote == 2'd0;
-            input_boundary      <= boundary;
-            input_readout_valid <= readout_read;
-            input_readout_first <= boundary && round_seen;
+            read_contribute    <= contribute_next;
+            read_remote_zero   <= gated_remote == 2'd0;
+            read_boundary      <= boundary;
+            read_readout_valid <= readout_read;
+            read_readout_first <= boundary && round_seen;
         end
     end
 
@@ -145,9 +155,34 @@ module ulc_crossbar (
     end
 
     always_ff @(posedge clk) begin
-        input_address <= {boundary ? !half : half, gated_channel};
-        input_i       <= gated_i;
-        input_q       <= gated_q;
+        read_write_address <= {boundary ? !half : half, gated_channel};
+        read_i             <= gated_i;
+        read_q             <= gated_q;
+    end
+
+    // input stage, waiting out the second cycle of the SRAM read
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            input_contribute    <= '0;
+            input_write         <= '0;
+            input_remote_zero   <= 1'b0;
+            input_boundary      <= 1'b0;
+            input_readout_valid <= 1'b0;
+            input_readout_first <= 1'b0;
+        end else begin
+            input_contribute    <= read_contribute;
+            input_write         <= read_write;
+            input_remote_zero   <= read_remote_zero;
+            input_boundary      <= read_boundary;
+            input_readout_valid <= read_readout_valid;
+            input_readout_first <= read_readout_first;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_address <= read_write_address;
+        input_i       <= read_i;
+        input_q       <= read_q;
     end
 
     // shared pipeline to the write stage

@@ -1,7 +1,6 @@
   // reset and round start
   bit in_reset = 1'b0;
   longint release_cycle = 0;
-  longint reset_assert_cycle = 0;
   bit start_search = 1'b0;
   bit start_pending = 1'b0;
   bit start_known = 1'b0;
@@ -37,7 +36,6 @@
   longint matched_samples = 0;
   int checked_rounds = 0;
   int failed_rounds = 0;
-  int checked_rounds_epoch = 0;
 
   // saturation events of each round, for counter reads
   typedef struct {
@@ -47,9 +45,17 @@
     longint event_high;
     int minimum [2];
     int maximum [2];
-    bit known;
   } saturation_round_t;
   saturation_round_t saturation_rounds [$];
+
+  // +dump_round=N lists a whole round; +reference_outputs replaces the
+  // sector data by the reference's own, to try the runs' stimulus alone
+  int dump_round = -1;
+  bit reference_outputs = 1'b0;
+  initial begin
+    void'($value$plusargs("dump_round=%d", dump_round));
+    reference_outputs = $test$plusargs("reference_outputs");
+  end
 
   // replay expectations
   bit compare_vectors = 1'b0;
@@ -80,7 +86,6 @@
     output_rounds = 0;
     computed_rounds = 0;
     rounds_complete = 0;
-    checked_rounds_epoch = 0;
     for (int r = 0; r < REMOTES; r++) begin
       missing_total[r] = 0;
       extra_total[r] = 0;
@@ -275,7 +280,7 @@
     end
 
     checked_rounds++;
-    checked_rounds_epoch++;
+    if (dump_round == n) dump_outputs(n, routings[best_routing][7:0]);
     if (!matched) begin
       logic [7:0] routing = routings[best_routing][7:0];
       logic [31:0] control = controls[best_control];
@@ -349,11 +354,44 @@
       entry.event_high = round_first_cycle[n % RING] + 24;
       entry.minimum = saturation_min;
       entry.maximum = saturation_max;
-      entry.known = 1'b1;
       saturation_rounds.push_back(entry);
     end
 
     if (compare_vectors && n < vector_rounds) check_vectors(n);
+  endfunction
+
+  function automatic void dump_outputs(int n, logic [7:0] routing);
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        int expected_i, expected_q, low, high;
+        bit up, down, hold;
+        bit [3:0] on_matched, off_matched;
+        bit match = evaluate_channel(n, s, k, routing, got_exponent[s], got_i[s][k], got_q[s][k],
+                                     expected_i, expected_q, low, high, up, down, hold, on_matched, off_matched);
+        $display("round %0d sector %0d channel %2d exponent %0d expected %s got %s%s", n, s, k, got_exponent[s],
+                 complex_text(expected_i, expected_q), complex_text(got_i[s][k], got_q[s][k]), match ? "" : "  <<");
+      end
+    end
+  endfunction
+
+  function automatic void substitute_reference(int n);
+    longint boundary_low = start_cycle + ROUND_CYCLES * n + 252;
+    longint boundary_high = round_first_cycle[n % RING] - ROUND_CYCLES;
+    word_list_t routings = config_candidates(CONFIG_ROUTING, boundary_low, boundary_high);
+    word_list_t controls = config_candidates(CONFIG_EXPONENT, boundary_low, boundary_high);
+    for (int s = 0; s < 2; s++) begin
+      int e = 0;
+      if (controls[0][8 * s + 4]) e = int'(controls[0][8 * s +: 4]);
+      else while (e < 15 && !exponent_choices[s][e]) e++;
+      got_exponent[s] = e;
+      for (int k = 0; k < CHANNELS; k++) begin
+        int low, high;
+        bit up, down, hold;
+        bit [3:0] on_matched, off_matched;
+        void'(evaluate_channel(n, s, k, routings[0][7:0], e, 1 << 20, 1 << 20, got_i[s][k], got_q[s][k],
+                               low, high, up, down, hold, on_matched, off_matched));
+      end
+    end
   endfunction
 
   function automatic void check_vectors(int n);
@@ -452,6 +490,7 @@
       int m = computed_rounds;
       compute_round(m, start_cycle + ROUND_CYCLES * m + 252, round_output_cycle(m));
     end
+    if (reference_outputs) substitute_reference(n);
     check_round(n);
   endfunction
 
@@ -535,10 +574,7 @@
     end
 
     if (rst_n !== 1'b1) begin
-      if (!in_reset) begin
-        reset_assert_cycle = cycle;
-        epoch_reset();
-      end
+      if (!in_reset) epoch_reset();
       in_reset = 1'b1;
     end else if (in_reset) begin
       in_reset = 1'b0;

@@ -49,11 +49,6 @@
     wait_cycles(count * ROUND_CYCLES);
   endtask
 
-  // waits for the start of the next input round in the bench's own grid
-  task automatic wait_round_start();
-    do next_cycle(); while ((cycle - traffic_base) % ROUND_CYCLES != 0);
-  endtask
-
   task automatic wait_random(int low, int high);
     wait_cycles(random_range(low, high));
   endtask
@@ -120,6 +115,9 @@
     read_register(12'h030);
     read_register(12'h004);
     wait_rounds(rounds - rounds / 2);
+    // samples taken over the cycles of the rounds whose outputs all matched
+    if (matched_rounds > 0)
+      $display("FIGURE samples_per_cycle %0.4f", real'(matched_samples) / (real'(ROUND_CYCLES) * matched_rounds));
     require(matched_rounds > 0, "matched rounds");
     finish_run(rounds - 4);
   endtask
@@ -478,8 +476,10 @@
     release_clk_reset();
   endtask
 
-  // rst_n alone in mid-traffic, with a carrier in the hysteresis band
+  // rst_n alone in mid-traffic, with a carrier in the hysteresis band; the
+  // settings are written again once the clk half has recovered
   task automatic clk_reset_config();
+    wait_cycles(40);
     write_register(threshold_address(0), thresholds(4000, 1000));
     write_register(threshold_address(1), thresholds(3000, 2000));
     write_register(force_on_address(2, 0), 32'h0F0F_0000);

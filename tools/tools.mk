@@ -15,6 +15,11 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # a flow script: $(PNR_RUN) SCRIPT, with a log beside the stage's results
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# a simulation: $(SIM_RUN) -f FILES --top TOP [+ARGS]; exits non-zero on $error or $fatal
+SIM_RUN = $(SIM) sim --threads 4
+# netlists and the clock gate wrapper run on the kit's functional cell models, without timing
+SIM_GATE_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
+
 # equivalence of a netlist with the RTL: $(EQCHECK_RUN) NETLIST OUT_DIR
 EQCHECK_RUN = bash tools/eqcheck.sh
 

@@ -180,7 +180,7 @@
     bit may_fail;
 
     apb_transfers++;
-    transfers_since_reset++;
+    if (!response_aborted && !transfer_saw_reset) transfers_since_reset++;
     if (apb_trace)
       $display("apb %s %03h data %08h -> %08h%s%s (clk cycles %0d to %0d)", write ? "write" : "read",
                address, data, response_data, response_error ? " pslverr" : "",

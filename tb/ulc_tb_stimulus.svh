@@ -136,9 +136,8 @@
     end
   endfunction
 
-  // traffic control
-  // test processes change traffic settings just after a rising edge, away from the
-  // falling edge at which the pins are driven
+  // Test processes change traffic settings just after a rising edge, away
+  // from the falling edge at which the pins are driven.
   task automatic next_cycle();
     @(posedge clk);
     #0.5;

@@ -64,6 +64,12 @@
     end
   endtask
 
+  // an odd or even number of transfers since the last reset leaves the
+  // handshake toggles at 1 or at 0
+  task automatic toggle_parity(int parity);
+    if (transfers_since_reset % 2 != parity) read_register(12'h000);
+  endtask
+
   task automatic require(bit condition, string what);
     if (!condition) fail($sformatf("the run did not reach its case: %s", what));
   endtask
@@ -500,25 +506,25 @@
     start_traffic();
     wait_rounds(8);
 
-    // an odd number of transfers so far, then a write cut by rst_n
-    if (transfers_since_reset % 2 == 0) read_register(12'h000);
+    // a write cut by rst_n with the toggles at 1
+    toggle_parity(1);
     clk_reset_during(1'b1, ROUTING, 32'h0000_0033);
     write_register(ROUTING, 32'h0000_00C3);
     clk_reset_config();
     wait_rounds(1);
 
-    // an even number, then a read
-    if (transfers_since_reset % 2 == 1) read_register(12'h000);
+    // a read with the toggles at 0
+    toggle_parity(0);
     clk_reset_during(1'b0, 12'h020, 32'h0);
     read_register(ROUTING);
     clk_reset_config();
     wait_rounds(1);
 
-    // a write with an even count and a read with an odd count
-    if (transfers_since_reset % 2 == 1) read_register(12'h000);
+    // a write with the toggles at 0 and a read with the toggles at 1
+    toggle_parity(0);
     clk_reset_during(1'b1, threshold_address(0), 32'h0);
     read_register(threshold_address(0));
-    if (transfers_since_reset % 2 == 0) read_register(12'h000);
+    toggle_parity(1);
     clk_reset_during(1'b0, ROUTING, 32'h0);
 
     // the access in the first pclk cycle after the reset, then the round
@@ -575,15 +581,15 @@
     start_traffic();
     wait_rounds(7);
 
-    if (transfers_since_reset % 2 == 0) read_register(12'h000);
+    toggle_parity(1);
     apb_reset_during(1'b1, force_on_address(3, 0), 32'hA5A5_5A5A, ROUTING);
     read_register(force_on_address(3, 0));
-    if (transfers_since_reset % 2 == 1) read_register(12'h000);
+    toggle_parity(0);
     apb_reset_during(1'b1, threshold_address(3), 32'h1234_0042, threshold_address(0));
     read_register(threshold_address(3));
-    if (transfers_since_reset % 2 == 1) read_register(12'h000);
+    toggle_parity(1);
     apb_reset_during(1'b0, 12'h020, 32'h0, force_off_address(1, 1));
-    if (transfers_since_reset % 2 == 0) read_register(12'h000);
+    toggle_parity(0);
     apb_reset_during(1'b0, ROUTING, 32'h0, 12'h000);
     read_all_registers();
     write_register(force_on_address(3, 1), 32'h0000_FFFF);

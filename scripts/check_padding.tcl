@@ -72,7 +72,7 @@ set padded [lsort $padded]
 set missing [lmap name $padded {expr {$name in $rule(padded_masters) ? [continue] : $name}}]
 set extra [lmap name $rule(padded_masters) {expr {$name in $padded ? [continue] : $name}}]
 verdict padded_masters [expr {[llength $padded] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] \
-    "[llength $padded] masters with $rules(padded_min_signal_pins) or more signal pins, [llength $missing] not padded by the flow ([lrange $missing 0 4]), [llength $extra] padded without need"
+    "[llength $padded] masters with $rules(padded_min_signal_pins) or more signal pins, [llength $missing] not padded by the flow[expr {[llength $missing] ? " ([lrange $missing 0 4])" : ""}], [llength $extra] padded without need"
 
 # Fill and decap cells have no signal pins and go into free sites after placement, so they are no
 # neighbours. Tap cells are placed with the rows, before any padded cell, and count as neighbours.

@@ -98,9 +98,15 @@ foreach grid [$block getTrackGrids] {
 set kit_faults {}
 if {[file exists $::env(KIT_DIR)/rules.tcl]} {
     source $::env(KIT_DIR)/rules.tcl
-    foreach {name value} [list reserved_pitch [expr {$pitch / double($dbu)}] reserved_offset [expr {$offset / double($dbu)}] reserved_half_width [expr {$half($in_force) / double($dbu)}]] {
+    foreach {name value} [list reserved_pitch [expr {$pitch / double($dbu)}] reserved_offset [expr {$offset / double($dbu)}]] {
         if {abs($rule($name) - $value) > 0.0005} {
             lappend kit_faults "the kit's $name is $rule($name), not [format %.3f $value]"
+        }
+    }
+    foreach definition {width spacing} {
+        set value [expr {$half($definition) / double($dbu)}]
+        if {![dict exists $rule(reserved_half_widths) $definition] || abs([dict get $rule(reserved_half_widths) $definition] - $value) > 0.0005} {
+            lappend kit_faults "the kit's $definition half-width is not [format %.3f $value]"
         }
     }
 } else {

@@ -46,9 +46,9 @@ for run in $runs; do
     # shellcheck disable=SC2086
     $SIM_RUN $SIM_GATE_FLAGS -f "$out/$run.f" --top reset_xcheck_tb > "$out/$run.log" 2>&1
     simulated=$?
-    result=$(grep -E "^(PASS|FAIL) edges:" "$out/$run.log")
+    result=$(grep -E "^(PASS|FAIL) edges:" "$out/$run.log" | sed -E 's/^(PASS|FAIL) edges: //')
     if [[ $simulated -eq 0 ]] && grep -q "^reset four-state: PASS" "$out/$run.log"; then
-        echo "PASS $run: ${result#PASS edges: } ($((SECONDS - start)) s)"
+        echo "PASS $run: $result ($((SECONDS - start)) s)"
     else
         echo "FAIL $run: ${result:-the simulation ended without a result, see $out/$run.log} ($((SECONDS - start)) s)"
         grep -E "^(unknown|FAIL) " "$out/$run.log" | grep -v "^FAIL edges" | sed 's/^/  /'

@@ -90,16 +90,12 @@ module reset_xcheck_tb;
   int clk_checked = 0;
   int pclk_checked = 0;
   int unknown [string];
-  int reported = 0;
 
   function automatic void note(string name, logic value);
     if (!$isunknown(value)) return;
     if (!unknown.exists(name)) unknown[name] = 0;
     unknown[name]++;
-    if (reported < 10) begin
-      reported++;
-      $display("unknown %s at %0t ns, %s", name, $time / 1000, phase);
-    end
+    if (unknown[name] <= 3) $display("unknown %s at %0.1f ns, %s", name, $realtime, phase);
   endfunction
 
   int valid_cycles = 0;

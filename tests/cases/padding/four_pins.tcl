@@ -1,0 +1,1 @@
+set rules(padded_min_signal_pins) 4

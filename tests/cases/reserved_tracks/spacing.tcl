@@ -1,0 +1,1 @@
+set rules(reserved_keepout) spacing

@@ -51,11 +51,63 @@ foreach inst [$block getInsts] {
 if {[llength $missing] > 0} {
     fail "flops without a scan twin: [lsort -unique $missing]"
 }
+
+# Synthesis ties the test enable of the clock gates it infers to a constant inside their unit,
+# so each gate's SCE is joined to scan_en here, or its registers would get no clock in shift.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
+        continue
+    }
+    set net [$enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend ties [$driver getInst]
+            }
+        }
+        $enable disconnect
+    }
+    $enable connect $scan_enable
+    incr joined
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+    set used 0
+    foreach iterm [$tie getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        set outputs {}
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $tie
+        foreach net $outputs {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+    }
+}
 global_connect
 puts "scan: $swapped flops swapped for their scan twins"
+puts "scan: $joined clock gates joined to scan_en, $removed idle tie cells removed"
 
 set report [open $reports_dir/scan_swap.rpt w]
 puts $report "flops swapped $swapped"
+puts $report "clock gates joined to scan_en $joined"
 close $report
 
 write_stage 3_scan_swap

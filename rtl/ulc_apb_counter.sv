@@ -9,9 +9,10 @@ module ulc_apb_counter (
 
     logic gated_clk;
 
+    // open in reset as well, for a reset held low from power-up
     ulc_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (clear || (event_pulse && count != 16'hFFFF)),
+        .enable      (clear || (event_pulse && count != 16'hFFFF) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

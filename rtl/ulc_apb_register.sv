@@ -12,9 +12,11 @@ module ulc_apb_register #(
 
     logic gated_clk;
 
+    // the gate also opens in reset, so that a reset held low from power-up, which has no
+    // falling edge, still loads the default at the clock edges
     ulc_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (write),
+        .enable      (write || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

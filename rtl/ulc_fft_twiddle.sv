@@ -9,38 +9,77 @@ module ulc_fft_twiddle (
     output logic signed [15:0] out_q
 );
 
-    // pre-adders
+    localparam int WIDTH = 26;
+
+    // radix-4 digit of three coefficient bits as {negate, twice, once}
+    function automatic logic [2:0] recode(input logic [2:0] bits);
+        recode[2] = bits[2] && !(bits[1] && bits[0]);
+        recode[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+        recode[0] = bits[1] ^ bits[0];
+    endfunction
+
+    function automatic logic [7:0][2:0] recode_all(input logic [15:0] coefficient);
+        logic [16:0] padded;
+        padded = {coefficient, 1'b0};
+        for (int k = 0; k < 8; k++) begin
+            recode_all[k] = recode(padded[2*k +: 3]);
+        end
+    endfunction
+
+    // one row of a product, inverted for a negative digit; the missing +1 is added apart
+    function automatic logic [WIDTH-1:0] row(input logic signed [16:0] value, input logic [2:0] digit);
+        logic [WIDTH-1:0] magnitude;
+        if (digit[0]) begin
+            magnitude = WIDTH'(value);
+        end else if (digit[1]) begin
+            magnitude = WIDTH'(value) << 1;
+        end else begin
+            magnitude = '0;
+        end
+        row = digit[2] ? ~magnitude : magnitude;
+    endfunction
+
+    // four digits of a coefficient times the value, with an addend of the same weight
+    function automatic logic signed [WIDTH-1:0] half_product(input logic signed [16:0] value, input logic [3:0][2:0] digits,
+                                                             input logic [WIDTH-1:0] addend);
+        logic [WIDTH-1:0] increments;
+        increments = WIDTH'({digits[3][2], 1'b0, digits[2][2], 1'b0, digits[1][2], 1'b0, digits[0][2]});
+        half_product = row(value, digits[0]) + (row(value, digits[1]) << 2) + (row(value, digits[2]) << 4)
+                     + (row(value, digits[3]) << 6) + increments + addend;
+    endfunction
+
+    // pre-adders, and the coefficients recoded here, where the ROM leaves time
     logic signed [15:0] a;
     logic signed [16:0] a_plus_b;
     logic signed [16:0] a_minus_b;
-    logic signed [15:0] c_held;
-    logic signed [15:0] d_held;
-    logic signed [15:0] c_plus_d_held;
+    logic [7:0][2:0]    c_digits;
+    logic [7:0][2:0]    d_digits;
+    logic [7:0][2:0]    c_plus_d_digits;
 
     always_ff @(posedge clk) begin
         a <= in_i;
         a_plus_b <= 17'(in_i) + 17'(in_q);
         a_minus_b <= 17'(in_i) - 17'(in_q);
-        c_held <= c;
-        d_held <= d;
-        c_plus_d_held <= c_plus_d;
+        c_digits <= recode_all(c);
+        d_digits <= recode_all(d);
+        c_plus_d_digits <= recode_all(c_plus_d);
     end
 
-    // partial products of each coefficient half
-    logic signed [23:0] common_high;
-    logic signed [24:0] common_low;
-    logic signed [24:0] real_high;
-    logic signed [25:0] real_low;
-    logic signed [24:0] imaginary_high;
-    logic signed [25:0] imaginary_low;
+    // half products; the rounding constant of e and f rides on the common product
+    logic signed [WIDTH-1:0] common_high;
+    logic signed [WIDTH-1:0] common_low;
+    logic signed [WIDTH-1:0] real_high;
+    logic signed [WIDTH-1:0] real_low;
+    logic signed [WIDTH-1:0] imaginary_high;
+    logic signed [WIDTH-1:0] imaginary_low;
 
     always_ff @(posedge clk) begin
-        common_high <= a * signed'(c_plus_d_held[15:8]);
-        common_low <= a * signed'({1'b0, c_plus_d_held[7:0]});
-        real_high <= a_plus_b * signed'(d_held[15:8]);
-        real_low <= a_plus_b * signed'({1'b0, d_held[7:0]});
-        imaginary_high <= a_minus_b * signed'(c_held[15:8]);
-        imaginary_low <= a_minus_b * signed'({1'b0, c_held[7:0]});
+        common_high <= half_product(17'(a), c_plus_d_digits[7:4], '0);
+        common_low <= half_product(17'(a), c_plus_d_digits[3:0], WIDTH'(8192));
+        real_high <= half_product(a_plus_b, d_digits[7:4], '0);
+        real_low <= half_product(a_plus_b, d_digits[3:0], '0);
+        imaginary_high <= half_product(a_minus_b, c_digits[7:4], '0);
+        imaginary_low <= half_product(a_minus_b, c_digits[3:0], '0);
     end
 
     // three products
@@ -60,8 +99,8 @@ module ulc_fft_twiddle (
     logic signed [19:0] e_rounded;
     logic signed [19:0] f_rounded;
 
-    assign e = 34'(common_product) - 34'(real_product) + 34'sd8192;
-    assign f = 34'(common_product) - 34'(imaginary_product) + 34'sd8192;
+    assign e = 34'(common_product) - 34'(real_product);
+    assign f = 34'(common_product) - 34'(imaginary_product);
     assign e_rounded = 20'(e >>> 14);
     assign f_rounded = 20'(f >>> 14);
 

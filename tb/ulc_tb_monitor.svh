@@ -112,7 +112,7 @@
     return extra_history[c % HISTORY][r];
   endfunction
 
-  // slot capture as the specification's schedule defines it
+  // slot capture: first valid of a slot, zero for an empty slot
   function automatic void fold_cycle(longint c);
     longint relative = c - start_cycle;
     int m = int'(relative / ROUND_CYCLES);

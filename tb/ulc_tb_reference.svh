@@ -122,6 +122,13 @@
     return sat16(value);
   endfunction
 
+  // larger of |I| and |Q|, with |-32768| = 32768
+  function automatic int magnitude(int value_i, int value_q);
+    int a = (value_i < 0) ? -value_i : value_i;
+    int b = (value_q < 0) ? -value_q : value_q;
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic int bit_reverse6(int value);
     int result = 0;
     for (int i = 0; i < 6; i++) result |= ((value >> i) & 1) << (5 - i);
@@ -372,7 +379,7 @@
   int stat_manual_rounds = 0;
   int stat_max_exponent = 0;
   int stat_setting_choices = 0;
-  int stat_peak_only_rise = 0;
+  int stat_store_peaks = 0;
 
   // One channel of one sector under one routing and exponent. Lists every
   // combination of the gates still open to either value and reports what the
@@ -401,6 +408,8 @@
       int sum_i = 0;
       int sum_q = 0;
       int peak = 0;
+      int store_peak = 0;
+      int later_peak = 0;
       int events = 0;
       for (int r = 0; r < REMOTES; r++) begin
         bit g = combo[r];
@@ -423,8 +432,9 @@
           sum_i = sat16(total_i);
           sum_q = sat16(total_q);
         end
-        if ((sum_i < 0 ? -sum_i : sum_i) > peak) peak = sum_i < 0 ? -sum_i : sum_i;
-        if ((sum_q < 0 ? -sum_q : sum_q) > peak) peak = sum_q < 0 ? -sum_q : sum_q;
+        if (magnitude(sum_i, sum_q) > peak) peak = magnitude(sum_i, sum_q);
+        if (r == 0) store_peak = peak;
+        else if (magnitude(sum_i, sum_q) > later_peak) later_peak = magnitude(sum_i, sum_q);
       end
       if (first) begin
         expected_i = sum_i;
@@ -437,6 +447,8 @@
         expected_q = sum_q;
         if (events < saturation_min) saturation_min = events;
         if (events > saturation_max) saturation_max = events;
+        // a rise that only the remote-0 write explains
+        if (events == 0 && store_peak >= 16384 && later_peak < 16384) stat_store_peaks++;
         if (events > 0 || peak >= 16384) may_up = 1'b1;
         else if (peak < 4096) may_down = 1'b1;
         else may_hold = 1'b1;

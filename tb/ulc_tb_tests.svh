@@ -128,7 +128,7 @@
     finish_run(rounds - 4);
   endtask
 
-  // findings on the holding register: every common phase and staggered phases
+  // the holding register: every common phase, then staggered phases
   task automatic test_phases();
     int settings [7][4] = '{'{0, 0, 0, 0}, '{1, 1, 1, 1}, '{2, 2, 2, 2}, '{3, 3, 3, 3},
                             '{0, 1, 2, 3}, '{3, 2, 1, 0}, '{2, 0, 3, 1}};
@@ -392,21 +392,37 @@
     wait_rounds(1);
     read_register(12'h040);
 
-    // full scale on every remote in phase
+    // full scale on every remote in phase, then held at exponent 0 so that
+    // every addition clamps
     for (int r = 0; r < REMOTES; r++) set_tone(r, 0, 25.0, 8191.0, 0.0);
     wait_rounds(8);
     read_register(12'h040);
     read_register(12'h044);
+    write_register(EXPONENT_CONTROL, 32'h0000_0010);
+    wait_rounds(3);
+    read_register(12'h040);
+    write_register(12'h040, 32'h0);
+    wait_rounds(2);
+    read_register(12'h040);
+    write_register(EXPONENT_CONTROL, 32'h0);
+    wait_rounds(4);
+    read_register(12'h040);
 
     // the level drops and the exponent steps back down
     for (int r = 0; r < REMOTES; r++) set_tone(r, 0, 25.0, 150.0, 0.0);
     wait_rounds(10);
+
+    // contributions +20000 and -16000: only the remote-0 write reaches 16384
+    set_tone(0, 0, 12.0, 2500.0, 0.0);
+    set_tone(1, 0, 12.0, 2000.0, PI);
+    wait_rounds(8);
     read_register(12'h040);
     read_register(12'h048);
     read_register(12'h04C);
     require(stat_sector_saturations > 0, "clamped sector sums");
     require(stat_exponent_up > 0 && stat_exponent_down > 0, "exponent steps both ways");
     require(stat_max_exponent >= 2, "exponent of two or more");
+    require(stat_store_peaks > 0, "a rise that only the remote-0 write explains");
     finish_run(32);
   endtask
 
@@ -516,6 +532,18 @@
     // a read with the toggles at 0
     toggle_parity(0);
     clk_reset_during(1'b0, 12'h020, 32'h0);
+    read_register(ROUTING);
+    clk_reset_config();
+    wait_rounds(1);
+
+    // transfers that start while the clk domain is held in reset
+    assert_clk_reset();
+    wait_cycles(6);
+    write_register(ROUTING, 32'h0000_0011);
+    read_register(ROUTING);
+    write_register(threshold_address(1), 32'h0);
+    release_clk_reset();
+    wait_cycles(60);
     read_register(ROUTING);
     clk_reset_config();
     wait_rounds(1);

@@ -292,8 +292,9 @@
     set_tone(1, 1, 50.0, amplitude_for_power(1500), 0.2);
     set_tone(2, 0, 44.0, amplitude_for_power(3000), 0.0);
     set_tone(3, 0, 7.0, amplitude_for_power(2000), 2.0);
-    // both forces on channel 3 of remote 0, and a force before the detector starts
-    write_register(force_on_address(0, 0), 32'h0000_0008);
+    // both forces on channel 3 of remote 0, and forces that act before the
+    // detector starts
+    write_register(force_on_address(0, 0), 32'h0000_0009);
     write_register(force_off_address(0, 0), 32'h0000_0008);
     write_register(force_on_address(2, 1), 32'h0000_1100);
     phase = '{2, 0, 1, 3};
@@ -304,10 +305,10 @@
 
     // channel 7 of remote 0 sits in the band with its gate off
     wait_random(0, 255);
-    write_register(force_on_address(0, 0), 32'h0000_0088);
+    write_register(force_on_address(0, 0), 32'h0000_0089);
     wait_rounds(3);
     wait_random(0, 255);
-    write_register(force_on_address(0, 0), 32'h0000_0008);
+    write_register(force_on_address(0, 0), 32'h0000_0009);
     wait_rounds(3);
 
     // channel 21 of remote 1 sits in the band with its gate on
@@ -412,9 +413,16 @@
     for (int r = 0; r < REMOTES; r++) set_tone(r, 0, 25.0, 150.0, 0.0);
     wait_rounds(10);
 
-    // contributions +20000 and -16000: only the remote-0 write reaches 16384
+    // contributions +20000 and -16000: only the remote-0 write reaches 16384;
+    // then quiet, and the same with the signs turned
     set_tone(0, 0, 12.0, 2500.0, 0.0);
     set_tone(1, 0, 12.0, 2000.0, PI);
+    wait_rounds(8);
+    set_tone(0, 0, 12.0, 100.0, 0.0);
+    set_tone(1, 0, 12.0, 100.0, 0.0);
+    wait_rounds(8);
+    set_tone(0, 0, 12.0, 2500.0, PI);
+    set_tone(1, 0, 12.0, 2000.0, 0.0);
     wait_rounds(8);
     read_register(12'h040);
     read_register(12'h048);
@@ -505,6 +513,8 @@
     write_register(threshold_address(0), thresholds(4000, 1000));
     write_register(threshold_address(1), thresholds(3000, 2000));
     write_register(force_on_address(2, 0), 32'h0F0F_0000);
+    write_register(force_on_address(0, 0), 32'h0000_0001);
+    write_register(force_on_address(3, 1), 32'h8000_0000);
   endtask
 
   task automatic test_clk_reset();

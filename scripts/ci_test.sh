@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step bench make bench
+step bench signoff run signoff/topsail_ulc.toml --only lock,design,bench,mutants --out build/signoff-bench
 step model make pytest
 step synth make synth
 step place make place
@@ -32,6 +32,10 @@ step place-checks make place-checks
 step eqcheck make eqcheck
 step early make early
 step placed-design make placed-check
+step scan-shift make -f Makefile -f mk/checks.mk check-scan-shift
+step padding make -f Makefile -f mk/checks.mk check-padding
+step reset-x make -f Makefile -f mk/checks.mk check-reset-x
+step check-cases make -f Makefile -f mk/checks.mk check-cases
 
 echo "steps that failed: ${failures[*]:-none}"
 echo "total time: $SECONDS s"

@@ -294,7 +294,7 @@
     set_tone(3, 0, 7.0, amplitude_for_power(2000), 2.0);
     // both forces on channel 3 of remote 0, and forces that act before the
     // detector starts
-    write_register(force_on_address(0, 0), 32'h0000_0009);
+    write_register(force_on_address(0, 0), 32'h0000_000B);
     write_register(force_off_address(0, 0), 32'h0000_0008);
     write_register(force_on_address(2, 1), 32'h0000_1100);
     phase = '{2, 0, 1, 3};
@@ -305,10 +305,10 @@
 
     // channel 7 of remote 0 sits in the band with its gate off
     wait_random(0, 255);
-    write_register(force_on_address(0, 0), 32'h0000_0089);
+    write_register(force_on_address(0, 0), 32'h0000_008B);
     wait_rounds(3);
     wait_random(0, 255);
-    write_register(force_on_address(0, 0), 32'h0000_0009);
+    write_register(force_on_address(0, 0), 32'h0000_000B);
     wait_rounds(3);
 
     // channel 21 of remote 1 sits in the band with its gate on
@@ -513,7 +513,7 @@
     write_register(threshold_address(0), thresholds(4000, 1000));
     write_register(threshold_address(1), thresholds(3000, 2000));
     write_register(force_on_address(2, 0), 32'h0F0F_0000);
-    write_register(force_on_address(0, 0), 32'h0000_0001);
+    write_register(force_on_address(0, 0), 32'h0000_0003);
     write_register(force_on_address(3, 1), 32'h8000_0000);
   endtask
 

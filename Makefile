@@ -33,7 +33,7 @@ export RESULTS_DIR := $(FLOW_DIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: all kit synth floorplan place place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
 all: place
 
 # A stage's stamp holds the sums of its inputs, the settings and the tools' versions. It is
@@ -141,12 +141,49 @@ pytest:
 test:
 	bash scripts/ci_test.sh
 
-# the stages after placement (clock tree, routing, the final database and GDS) are still to come
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_detail_place.odb
-	@echo "make: the flow has no stages after placement yet, so $@ cannot be built"; exit 1
+# clock tree, routing and the final database
+$(eval $(call stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_detail_place.odb))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb))
+$(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_detail_route.odb))
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/9_detail_route.odb
+final: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/10_final.odb
+	@test -f $@
+
+# GDS: the routed DEF with the kit's cell layouts and the SRAM's, merged by KLayout
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON_EXE) flow/gds.py $< $@
+
+# hand-off views: abstract, a timing view for each corner, netlist, parasitics and constraints
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/10_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/10_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_RUN) -log $(HANDOFF_DIR)/timing_$*.log flow/handoff.tcl
+
+# The whole sign-off, then the project's own checks; a missing set of checks fails.
+-include mk/checks.mk
 
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
-	signoff run $(CONFIG)
+	status=0; signoff run $(CONFIG) || status=$$?; \
+	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then echo "make: no project checks (mk/checks.mk)"; status=1; \
+	elif ! $(MAKE) --no-print-directory $(PROJECT_CHECKS); then status=1; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

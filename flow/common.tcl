@@ -18,13 +18,22 @@ proc fail {message} {
     exit 1
 }
 
-proc read_kit {} {
+# The SRAM has a typical view only, which serves every corner.
+proc read_kit {{corners ""}} {
     global kit_dir kit
     read_lef $kit_dir/tech.lef
     read_lef $kit_dir/cells.lef
     read_lef $kit_dir/macro.lef
-    read_liberty $kit_dir/lib/$kit(corner).lib
-    read_liberty $kit_dir/lib/macro.lib
+    if {$corners eq ""} {
+        read_liberty $kit_dir/lib/$kit(corner).lib
+        read_liberty $kit_dir/lib/macro.lib
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_dir/lib/$corner.lib
+        read_liberty -corner $corner $kit_dir/lib/macro.lib
+    }
 }
 
 # Until the constraints exist, a stage may be given a stand-in through SDC_FILE.
@@ -35,9 +44,9 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
 }
 
-proc read_stage {name} {
+proc read_stage {name {corners ""}} {
     global results_dir kit_dir module_paths
-    read_kit
+    read_kit $corners
     read_db $results_dir/$name.odb
     set module_paths [read_module_paths]
     read_constraints
@@ -57,6 +66,13 @@ proc write_stage {name} {
     write_db $results_dir/$name.odb
     write_def $results_dir/$name.def
     puts "wrote $results_dir/$name.odb and .def"
+}
+
+# padding is set again before every legalisation, since it is not kept in the database
+proc pad_cells {} {
+    global rule kit
+    set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+    set_placement_padding -masters $kit(tie_master) -left 1 -right 1
 }
 
 proc microns {dbu} {
@@ -269,14 +285,17 @@ proc hang_macro_clocks {lifted} {
     }
 }
 
-# insertion and skew at the slow corner: propagated arrivals without derates at every sink
-proc report_tree {file title} {
+# insertion and skew at the slow corner: propagated arrivals without derates at every sink, on
+# placement estimates unless the caller has its own parasitics
+proc report_tree {file title {parasitics placement}} {
     global kit cts
     unset_timing_derate
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
     set report [open $file w]
-    puts $report "$title at $kit(corner), placement parasitics, no derates"
+    puts $report "$title at $kit(corner), $parasitics parasitics, no derates"
     foreach clock [lmap c [all_clocks] {get_name $c}] {
         set arrivals {}
         set macro_arrivals {}

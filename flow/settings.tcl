@@ -20,7 +20,7 @@ set rules(reserved_first) 0
 
 # Keep-out around a reserved track centre line: "width" widens it by half the minimum met4 width
 # each side, "spacing" also by the minimum met4 spacing, so the chip's own wire keeps its spacing.
-set rules(reserved_keepout) width
+set rules(reserved_keepout) spacing
 
 # floorplan
 set floorplan(utilization) 0.45
@@ -85,16 +85,27 @@ set scan(enable_max_fanout) 16
 # repair
 set repair(max_fanout) 16
 set repair(setup_margin) 0.0
+set repair(corners) {ss_100C_1v60 ff_n40C_1v95}
+set repair(hold_margin) 0.05
 
-# clock tree trial
+# clock tree
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-set cts(max_slew) 0.3
+# at ss, so that the clock pins' slew stays under 0.15 ns at tt
+set cts(max_slew) 0.2
+set cts(max_skew) 0.3
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 set cts(trunk_band) fft
 set cts(trunk_rule_width) 2
 set cts(taps_per_row) 1
+
+# routing
+set route(layer_adjustment) 0.0
+set route(diode) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+set route(detail_iterations) 30
+set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # placed-design check
 set check(utilization_tolerance) 0.01

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage 8_global_route $repair(corners)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
+read_guides $results_dir/8_global_route.guide
+
+lassign [split $place(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $route(detail_iterations) \
+    -output_drc $reports_dir/detail_route_drc.rpt -verbose 1
+
+check_antennas -report_file $reports_dir/antenna_detail.rpt
+
+set source [open $reports_dir/detail_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $source]]
+close $source
+set report [open $reports_dir/detail_route.rpt w]
+puts $report "violations after routing: $violations"
+close $report
+report_wire_length -summary >> $reports_dir/detail_route.rpt
+
+write_stage 9_detail_route

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage 9_detail_route $repair(corners)
+set block [ord::get_db_block]
+
+# fillers
+filler_placement $route(fillers)
+global_connect
+check_placement -verbose
+
+write_stage 10_final
+file copy -force $results_dir/10_final.def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+set report [open $reports_dir/final.rpt w]
+puts $report "corners $repair(corners), propagated clocks, extracted parasitics"
+close $report
+report_worst_slack -max -digits 3 >> $reports_dir/final.rpt
+report_tns -digits 3 >> $reports_dir/final.rpt
+report_worst_slack -min -digits 3 >> $reports_dir/final.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $reports_dir/final_paths.rpt
+
+# trunk wires by layer
+source $results_dir/trunk_nets.tcl
+report_wire_length -net $trunk_nets -detailed_route -verbose -file $reports_dir/trunk_wires.rpt
+
+report_tree $reports_dir/final_tree.rpt "routed clock tree" extracted

@@ -369,9 +369,6 @@
   // crossbar state
   bit [15:0] exponent_choices [2];
   int round_exponent [RING][2];
-  int round_saturation_min [RING][2];
-  int round_saturation_max [RING][2];
-  bit round_checked [RING];
 
   int stat_sector_saturations = 0;
   int stat_exponent_up = 0;

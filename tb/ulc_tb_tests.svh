@@ -87,8 +87,8 @@
     deferred_reads.delete();
     if (checked_rounds < minimum_rounds)
       fail($sformatf("only %0d rounds were checked, %0d needed", checked_rounds, minimum_rounds));
-    $display("note: %0d rounds checked, %0d apb transfers, %0d reads checked",
-             checked_rounds, apb_transfers, apb_reads_checked);
+    $display("note: %0d rounds checked, %0d failed, %0d apb transfers, %0d reads checked",
+             checked_rounds, failed_rounds, apb_transfers, apb_reads_checked);
     $display("note: clamps %0d butterfly, %0d twiddle, %0d wide pre-adds, %0d rotated extremes, %0d power",
              stat_butterfly_clamps, stat_twiddle_clamps, stat_wide_preadds, stat_rotated_extremes, stat_power_clamps);
     $display("note: gates %0d held on, %0d held off, %0d off above on, %0d slow rises, %0d unsure, %0d settled",
@@ -518,8 +518,6 @@
   endtask
 
   task automatic test_clk_reset();
-    logic [31:0] read_data;
-    bit error, aborted;
     set_tone(0, 0, 9.0, amplitude_for_power(2500), 0.0);
     set_tone(0, 1, 30.0, amplitude_for_power(6000), 0.0);
     set_tone(1, 0, 14.0, amplitude_for_power(2500), 0.5);

@@ -25,6 +25,11 @@ while its valid is low.
      - 1
      - S
      - clk-domain reset, active low, asynchronous assertion
+   * - remote_sync
+     - in
+     - 1
+     - W
+     - Round start from the head-end, common to all remotes
    * - remote<r>_valid
      - in
      - 1
@@ -106,7 +111,8 @@ while its valid is low.
      - S
      - Eight scan chains
 
-Remote pins lie along the west edge from remote 0 at the north end to remote 3 at the south. Sector
+Remote pins lie along the west edge from remote 0 at the north end to remote 3 at the south, with
+remote_sync north of remote 0. Sector
 pins lie on the east edge, sector 0 north of sector 1.
 
 Sample input
@@ -114,8 +120,8 @@ Sample input
 
 A remote presents a sample by holding ``remote<r>_valid`` high for one cycle with I and Q. Nominally
 each remote presents one sample every fourth cycle, in any phase, and the phases of the remotes are
-independent. The first cycle after reset in which any valid is high starts the slot counters (see the
-specification's schedule). Samples are taken at the first valid of each slot, further valids in the
+independent. The first cycle after reset in which remote_sync is high starts the slot counters (see
+the specification's schedule), and valids before it are ignored. Samples are taken at the first valid of each slot, further valids in the
 slot are dropped and counted, and a slot without a valid gives a zero sample and is counted.
 
 Sector output

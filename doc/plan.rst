@@ -50,14 +50,22 @@ Schedule
 
 Time is counted in slots of four cycles and rounds of 64 slots (256 cycles). Cycle numbers in this
 document are those of the pins. The slot and round counters start in the first cycle after the
-release of ``rst_n`` in which any ``remote<r>_valid`` is high. That cycle is cycle 0 of slot 0 of
-round 0, and the counters then run freely until the next reset. Slot s of round m covers cycles
-256m + 4s to 256m + 4s + 3.
+release of ``rst_n`` in which ``remote_sync`` is high. That cycle is cycle 0 of slot 0 of round 0,
+and the counters then run freely until the next reset. Slot s of round m covers cycles 256m + 4s to
+256m + 4s + 3. ``remote_sync`` is the head-end's round timing, common to all remotes. It must be high
+in the first cycle of a round at least once after each reset, and later pulses are ignored.
+
+The counters do not start on the first valid, because the release of rst_n is asynchronous. A
+counter started by whichever remote happened to be valid first would place the slot boundary in any
+of four phases, so each reset could move one remote by a whole sample against the others. The
+head-end's delay compensation per remote would then be wrong after every reset. With the sync, the
+slot of every sample, and so every remote's latency, is the same after each reset. Valids before the
+counters start are ignored and not counted.
 
 The sample of remote r in slot s is the I and Q presented with the first cycle of that slot in which
 ``remote<r>_valid`` is high. A further valid in the same slot is dropped and counts in EXTRA_COUNT of
 the remote. A slot with no valid gives the sample 0 + j0 and counts in MISSING_COUNT. A valid in the
-start cycle belongs to slot 0. The latency of the block is fixed by the counters, whatever the links
+cycle of the starting sync belongs to slot 0. The latency of the block is fixed by the counters, whatever the links
 do.
 
 Each remote has a capture register with a taken flag, loaded by the first valid of a slot. At each

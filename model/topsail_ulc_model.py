@@ -47,10 +47,10 @@ def count_up(counter, amount=1):
 
 # slot schedule
 
-def start_cycle(valids):
-    """First cycle in which any remote's valid is high, or None."""
-    for cycle, row in enumerate(zip(*valids)):
-        if any(row):
+def start_cycle(sync):
+    """First cycle in which remote_sync is high, or None; valids before it are ignored."""
+    for cycle, high in enumerate(sync):
+        if high:
             return cycle
     return None
 

@@ -4,6 +4,7 @@ module topsail_ulc #(
     input  logic        clk,
     input  logic        rst_n,
 
+    input  logic        remote_sync,
     input  logic        remote0_valid,
     input  logic [13:0] remote0_i,
     input  logic [13:0] remote0_q,
@@ -81,6 +82,7 @@ module topsail_ulc #(
     ulc_input u_input (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .remote_sync         (remote_sync),
         .remote_valid        ({remote3_valid, remote2_valid, remote1_valid, remote0_valid}),
         .remote_i            ({remote3_i, remote2_i, remote1_i, remote0_i}),
         .remote_q            ({remote3_q, remote2_q, remote1_q, remote0_q}),

@@ -2,6 +2,7 @@ module ulc_input (
     input  logic        clk,
     input  logic        reset_n,
 
+    input  logic        remote_sync,
     input  logic [3:0]  remote_valid,
     input  logic [55:0] remote_i,
     input  logic [55:0] remote_q,
@@ -16,11 +17,13 @@ module ulc_input (
     output logic [3:0]  extra_event
 );
 
-    // port registers, sampled in every cycle so that a valid right after the reset release is seen
+    // port registers, sampled in every cycle so that a sync right after the reset release is seen
+    logic        port_sync;
     logic [3:0]  port_valid;
     logic [27:0] port_sample [4];
 
     always_ff @(posedge clk) begin
+        port_sync <= remote_sync;
         port_valid <= remote_valid;
         for (int r = 0; r < 4; r++) begin
             port_sample[r] <= {remote_q[14*r +: 14], remote_i[14*r +: 14]};
@@ -33,7 +36,9 @@ module ulc_input (
     logic       start;
     logic       slot_end;
 
-    assign start = !running && (port_valid != 4'b0000);
+    // The head-end's round sync starts the counters, so the slot that a sample falls in does not
+    // depend on the cycle in which the reset happened to end.
+    assign start = !running && port_sync;
     assign slot_end = cycle_count[1:0] == 2'd3;
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -59,7 +64,7 @@ module ulc_input (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             taken <= 4'b0000;
-        end else if (slot_end) begin
+        end else if (slot_end || !(running || start)) begin
             taken <= 4'b0000;
         end else begin
             taken <= taken | port_valid;
@@ -103,7 +108,7 @@ module ulc_input (
             extra_event <= 4'b0000;
         end else begin
             missing_event <= slot_end ? ~(taken | port_valid) : 4'b0000;
-            extra_event <= taken & port_valid;
+            extra_event <= (running || start) ? (taken & port_valid) : 4'b0000;
         end
     end
 

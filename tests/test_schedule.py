@@ -70,9 +70,24 @@ def test_slot_samples_take_the_first_valid():
     assert slot_counts(valid, 3) == (1, 1)
 
 
-def test_start_cycle_is_the_first_valid_of_any_remote():
-    valids = [[0, 0, 0, 1], [0, 0, 1, 1], [0, 0, 0, 0], [0, 0, 0, 0]]
-    assert start_cycle(valids) == 2
+def test_start_cycle_is_the_first_sync():
+    assert start_cycle([0, 0, 0, 1, 0, 1]) == 3
+    assert start_cycle([0, 0, 0]) is None
+
+
+def test_reset_phase_moves_no_remote():
+    # remote r valid in cycles 4m + r, the sync in cycles 256k; the reset ends in any cycle
+    cycles = 1024
+    valids = [[int(cycle % 4 == remote) for cycle in range(cycles)] for remote in range(4)]
+    samples = [[(cycle, remote) for cycle in range(cycles)] for remote in range(4)]
+    sync = [int(cycle % 256 == 0) for cycle in range(cycles)]
+    alignments = set()
+    for reset_end in range(8):
+        start = reset_end + start_cycle(sync[reset_end:])
+        slots = [slot_samples(valids[remote][start:], samples[remote][start:], 16)
+                 for remote in range(4)]
+        alignments.add(tuple(slots[remote][0][0] - slots[0][0][0] for remote in range(4)))
+    assert alignments == {(0, 1, 2, 3)}
 
 
 def test_counts_saturate():

@@ -30,7 +30,7 @@ Findings of the first review
      - Serious
      - The detector starts in round TAPS - 1 with the gate from the on test alone, and every gate is
        off before it
-     - Bench run ``reset_clk`` (carrier in the band), model test of the first detector round, gate
+     - Bench run ``clk_reset`` (carrier in the band), model test of the first detector round, gate
        simulation from random starts (sign-off gatesim)
    * - rst_n alone in mid-write leaves the pclk request toggled and the clk half replays it; presetn
        alone with both toggles at 1 invents a request
@@ -39,7 +39,7 @@ Findings of the first review
        the clk-in-reset status stays asserted until the clk half is idle; a transfer in flight at a
        reset has no effect, except that a write already in the clk domain at presetn completes
        whole
-     - Bench runs ``reset_clk`` and ``reset_apb`` (toggles at 0 and at 1, write and read)
+     - Bench runs ``clk_reset`` and ``apb_reset`` (toggles at 0 and at 1, write and read)
    * - Shifted contributions +20,000, +20,000, -30,000, 0: the saturated sum is 2,767 against a true
        10,000, the peak rule lowers the exponent and the loop settles at its floor
      - Serious
@@ -85,7 +85,7 @@ Findings of the first review
    * - Bank 1 is first written at step 2 of round 0, so a written-since-reset flag admits stale words
      - Minor
      - Bank k reads as zero while the processing-round count is below k
-     - Bench run ``reset_clk``, compared from the first round after the reset
+     - Bench run ``clk_reset``, compared from the first round after the reset
    * - "The same address" from bank 0 to bank 1 meant the rotated one
      - Minor
      - Bank k + 1 is written at j for every k
@@ -117,7 +117,7 @@ Findings of the first review
    * - The first readout after reset reads a half never written
      - Minor
      - Its valid stays low
-     - Bench run ``reset_clk``, the four-state simulation after reset
+     - Bench run ``clk_reset``, the four-state simulation after reset
    * - Channel 7 is read out 15 cycles after remote 3's read of it
      - Minor
      - Read-to-write depth of the accumulator at most 14 cycles, outside the closure budget
@@ -125,7 +125,7 @@ Findings of the first review
    * - An access in the first pclk cycle after presetn
      - Minor
      - The target takes it normally
-     - Bench run ``reset_apb``
+     - Bench run ``apb_reset``
    * - Equation (1) of "Design of FFT Processor for OFDM" gives bc - ad for the imaginary part
      - Minor
      - The model uses ad + bc, as equation (2) does
@@ -138,3 +138,67 @@ Findings of the first review
      - Minor
      - Skew is the spread of arrivals without derates, measured by the project's script
      - Trial clock tree on the placed database
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Contributions of +24,000, +24,000, -24,000 and -24,000 to one channel: the partial sum clamps
+       at exponent 0, the final sum is -15,233, the next round at exponent 1 is right but small, so
+       the exponent alternates and every second round is wrong
+     - Serious
+     - The peak is taken over every value written to the accumulator, partial sums included, and the
+       exponent still rises after a saturation. The rule was in the specification before the RTL,
+       so the design never had the fault
+     - Model test of the exponent rule (the exponent settles at 2 and the sums are right), bench run
+       ``saturation``
+   * - Remote r valid in cycles 4m + r: if the reset ends one cycle later, remote 1 starts the
+       counters and remote 0's next sample joins the slot of the others' current ones, so the
+       remotes' relative delay moves by 52 ns with each reset
+     - Serious
+     - A west port remote_sync, the head-end's round timing, starts the counters instead of the
+       first valid (a change of the plan's ports, reviewed in the next table)
+     - Model test of the reset phase (eight reset phases, one alignment), bench run ``phases``
+   * - presetn falls while the clk half raises its write strobe: an asynchronous clear in clk could
+       leave a register half written or pulse its clock gate
+     - Serious
+     - The other domain's half is cleared synchronously by a reset request held until that domain
+       acknowledges it. A write in flight at presetn takes effect completely or not at all
+     - Bench run ``apb_reset``, the four-state reset simulation
+   * - A shape 0.16 um from a reserved track's centre line passes a keep-out of half the wire width,
+       and leaves a chip wire on that track 0.01 um from it against a spacing of 0.30 um
+     - Serious
+     - The keep-out is widened by the minimum met4 spacing on each side (0.45 um), for straps,
+       routing blockages, fill and the rule check. The strip still leaves the neighbouring tracks
+       of the 0.92 um pitch free. SRAM pins in use that meet a strip stay listed as misses
+     - The reserved-track check on the routed database, under both keep-outs
+
+The round sync is a change of the plan's ports. It was worked through as the plan was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - remote_sync never rises after a reset
+     - Minor
+     - The block stays idle with STATUS bit 0 low and no sector output, which software can see
+     - Bench run ``clk_reset``
+   * - remote_sync pulses again in a cycle that is not a round start
+     - Minor
+     - Ignored, since the counters run freely once started
+     - Bench run ``phases``
+   * - Input timing of the new pin
+     - Minor
+     - remote_sync is a remote port with the same 5.9 ns budget and a flop at the pin
+     - Placed timing and the early sign-off run

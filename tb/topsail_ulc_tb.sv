@@ -22,6 +22,7 @@ module topsail_ulc_tb;
   longint pcycle = 0;
 
   // west pins
+  logic remote_sync = 1'b0;
   logic remote_valid [REMOTES];
   logic [13:0] remote_i [REMOTES];
   logic [13:0] remote_q [REMOTES];
@@ -50,6 +51,7 @@ module topsail_ulc_tb;
   topsail_ulc dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .remote_sync      (remote_sync),
     .remote0_valid    (remote_valid[0]),
     .remote0_i        (remote_i[0]),
     .remote0_q        (remote_q[0]),

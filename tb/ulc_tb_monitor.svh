@@ -9,6 +9,7 @@
   int epoch = 0;
 
   // pin history and slot capture
+  bit history_sync [HISTORY];
   bit history_valid [HISTORY][REMOTES];
   int history_i [HISTORY][REMOTES];
   int history_q [HISTORY][REMOTES];
@@ -163,14 +164,13 @@
     for (longint t = c; t <= cycle; t++) fold_cycle(t);
   endfunction
 
-  // Start search: the counters start at the first valid after the release of
-  // rst_n, which the bench sees only up to the synchronizer's delay. A valid
-  // within four cycles of the release leaves several candidates, and the first
-  // output round picks one through the latency of the rounds before.
+  // Start search: the counters start at the first remote_sync after the
+  // release of rst_n, which the bench sees only up to the synchronizer's
+  // delay. A sync within four cycles of the release leaves the next one as a
+  // second candidate, and the first output round picks one through the
+  // latency of the rounds before.
   function automatic void search_start();
-    bit any_valid = 1'b0;
-    for (int r = 0; r < REMOTES; r++) if (history_valid[cycle % HISTORY][r]) any_valid = 1'b1;
-    if (!any_valid) return;
+    if (!history_sync[cycle % HISTORY]) return;
     for (int d = 0; d <= 4; d++) begin
       if (cycle >= release_cycle + d && start_candidates.size() == d) start_candidates.push_back(cycle);
     end
@@ -567,6 +567,8 @@
   // one falling edge of clk: drive, record, and check
   always @(negedge clk) begin
     drive_remotes();
+    drive_sync();
+    history_sync[cycle % HISTORY] = remote_sync;
     for (int r = 0; r < REMOTES; r++) begin
       history_valid[cycle % HISTORY][r] = remote_valid[r];
       history_i[cycle % HISTORY][r] = signed14(remote_i[r]);

@@ -24,6 +24,10 @@
   int extra_per_mille [REMOTES] = '{0, 0, 0, 0};
   int sample_index [REMOTES] = '{0, 0, 0, 0};
 
+  // head-end round sync, high in the first cycle of each round of the traffic grid
+  bit sync_on = 1'b0;
+  longint sync_base = 0;
+
   // signal of each remote: tones at channel positions, noise, a constant and one impulse
   real tone_channel [REMOTES][TONES];
   real tone_amplitude [REMOTES][TONES];
@@ -136,6 +140,11 @@
     end
   endfunction
 
+  function automatic void drive_sync();
+    longint position = cycle - sync_base;
+    remote_sync = sync_on && position >= 0 && position % ROUND_CYCLES == 0;
+  endfunction
+
   // Test processes change traffic settings just after a rising edge, away
   // from the falling edge at which the pins are driven.
   task automatic next_cycle();
@@ -151,10 +160,13 @@
     next_cycle();
     traffic_base = cycle;
     traffic_on = 1'b1;
+    sync_base = cycle;
+    sync_on = 1'b1;
   endtask
 
   task automatic stop_traffic();
     traffic_on = 1'b0;
+    sync_on = 1'b0;
   endtask
 
   // changes the phases between two slots of the bench's own grid

@@ -20,6 +20,7 @@
   int missing_history [HISTORY][REMOTES];
   int extra_history [HISTORY][REMOTES];
   int rounds_complete = 0;
+  int first_slot_position [REMOTES];
 
   // output rounds
   int latency = -1;
@@ -91,6 +92,7 @@
       missing_total[r] = 0;
       extra_total[r] = 0;
       slot_taken[r] = 1'b0;
+      first_slot_position[r] = -1;
     end
     exponent_choices[0] = 16'h0001;
     exponent_choices[1] = 16'h0001;
@@ -130,6 +132,7 @@
           sample_q[m % RING][s][r] = history_q[c % HISTORY][r];
           slot_taken[r] = 1'b1;
           round_samples[m % RING]++;
+          if (m == 0 && s == 0) first_slot_position[r] = position;
         end else begin
           extra_total[r]++;
         end
@@ -527,6 +530,10 @@
       fail("the sectors' valids differ");
       return;
     end
+    if (valid[0] === 1'b1 && !start_known && !start_pending && !in_burst) begin
+      fail("sector valid while the slot counters are stopped");
+      return;
+    end
 
     if (in_burst) begin
       if (valid[0] !== 1'b1) begin
@@ -567,7 +574,7 @@
   // one falling edge of clk: drive, record, and check
   always @(negedge clk) begin
     drive_remotes();
-    drive_sync();
+    drive_sync(start_known && cycle > start_cycle, cycle - start_cycle);
     history_sync[cycle % HISTORY] = remote_sync;
     for (int r = 0; r < REMOTES; r++) begin
       history_valid[cycle % HISTORY][r] = remote_valid[r];

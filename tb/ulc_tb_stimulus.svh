@@ -140,9 +140,23 @@
     end
   endfunction
 
-  function automatic void drive_sync();
+  // stray pulses between the round starts, only while the counters run
+  int stray_per_mille = 0;
+  int stray_left = 0;
+
+  function automatic void drive_sync(bit running, longint round_position);
     longint position = cycle - sync_base;
     remote_sync = sync_on && position >= 0 && position % ROUND_CYCLES == 0;
+    if (!running || stray_per_mille == 0) begin
+      stray_left = 0;
+    end else if (round_position % ROUND_CYCLES != 0) begin
+      if (stray_left == 0 && (round_position == 1 || random_range(0, 999) < stray_per_mille))
+        stray_left = random_range(1, 3);
+      if (stray_left > 0) begin
+        remote_sync = 1'b1;
+        stray_left--;
+      end
+    end
   endfunction
 
   // Test processes change traffic settings just after a rising edge, away

@@ -128,15 +128,40 @@
     finish_run(rounds - 4);
   endtask
 
-  // the holding register: every common phase, then staggered phases
+  // position of a cycle in the sync's round
+  function automatic int sync_position(longint c);
+    return int'(((c - sync_base) % ROUND_CYCLES + ROUND_CYCLES) % ROUND_CYCLES);
+  endfunction
+
+  // Asserts rst_n for a few cycles so that it ends in the given cycle of the
+  // sync's round, then waits for two output rounds of the new start.
+  task automatic restart_in_cycle(int offset);
+    int target = (offset % ROUND_CYCLES + ROUND_CYCLES) % ROUND_CYCLES;
+    longint limit;
+    while (sync_position(cycle + 8) != target) next_cycle();
+    assert_clk_reset();
+    while (sync_position(cycle + 1) != target) next_cycle();
+    release_clk_reset();
+    limit = cycle + 6 * ROUND_CYCLES;
+    while (output_rounds < 2 && cycle < limit) next_cycle();
+    if (output_rounds < 2)
+      fail($sformatf("no output rounds after rst_n ended in cycle %0d of the round", offset));
+  endtask
+
+  // the holding register: every common phase, then staggered phases, with
+  // stray syncs between the round starts
   task automatic test_phases();
     int settings [7][4] = '{'{0, 0, 0, 0}, '{1, 1, 1, 1}, '{2, 2, 2, 2}, '{3, 3, 3, 3},
                             '{0, 1, 2, 3}, '{3, 2, 1, 0}, '{2, 0, 3, 1}};
+    int staggers [3][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 3, 0}};
+    int offsets [3][$] = '{'{-3, -2, -1, 0, 1, 2, 3, 6}, '{-1, 1, 5, 130}, '{-2, 0, 2, 67}};
+    int restarts = 0;
     for (int r = 0; r < REMOTES; r++) begin
       set_tone(r, 0, 5.0 + 9.0 * r, 1200.0, 0.3 * r);
       set_tone(r, 1, 60.0 - 3.0 * r, 700.0, 0.0);
       noise_amplitude[r] = 300.0;
     end
+    stray_per_mille = 20;
     phase = '{0, 0, 0, 0};
     start_traffic();
     wait_rounds(8);
@@ -145,7 +170,30 @@
       wait_rounds(3);
     end
     wait_rounds(2);
-    finish_run(24);
+
+    // rst_n ends in different cycles of the sync's round, and every remote
+    // must keep its slots and the block its latency
+    foreach (staggers[i]) begin
+      int aligned [REMOTES];
+      set_phases(staggers[i][0], staggers[i][1], staggers[i][2], staggers[i][3]);
+      foreach (offsets[i][j]) begin
+        int checked_before = checked_rounds;
+        restart_in_cycle(offsets[i][j]);
+        restarts++;
+        $display("note: rst_n ended in cycle %0d of the round, start %0d cycles later in cycle %0d, slot positions %0d %0d %0d %0d",
+                 offsets[i][j], start_cycle - release_cycle, sync_position(start_cycle),
+                 first_slot_position[0], first_slot_position[1], first_slot_position[2], first_slot_position[3]);
+        if (sync_position(start_cycle) != 0)
+          fail($sformatf("the counters started in cycle %0d of the sync's round", sync_position(start_cycle)));
+        if (checked_rounds < checked_before + 2)
+          fail($sformatf("only %0d rounds checked after rst_n ended in cycle %0d", checked_rounds - checked_before, offsets[i][j]));
+        if (j == 0) aligned = first_slot_position;
+        else if (first_slot_position != aligned)
+          fail($sformatf("the slot positions moved after rst_n ended in cycle %0d of the round", offsets[i][j]));
+      end
+    end
+    require(restarts >= 16, "restarts in sixteen cycles of the round");
+    finish_run(24 + 2 * restarts);
   endtask
 
   // register map, defaults, read-only and unmapped addresses, counters
@@ -555,6 +603,35 @@
     read_register(ROUTING);
     clk_reset_config();
     wait_rounds(1);
+
+    // traffic with dropped and doubled samples but no sync after the reset:
+    // no round may start and no counter may move until the sync comes
+    assert_clk_reset();
+    sync_on = 1'b0;
+    for (int r = 0; r < REMOTES; r++) begin
+      drop_per_mille[r] = 60;
+      extra_per_mille[r] = 120;
+    end
+    wait_cycles(4);
+    release_clk_reset();
+    wait_cycles(60);
+    clk_reset_config();
+    repeat (3) begin
+      wait_rounds(1);
+      read_register(12'h004);
+      for (int word = 8; word <= 15; word++) read_register(12'(4 * word));
+    end
+    require(!start_known && !start_pending && output_rounds == 0, "rounds of traffic without the sync");
+    sync_on = 1'b1;
+    wait_rounds(1);
+    require(start_known, "a start on the late sync");
+    read_register(12'h004);
+    wait_rounds(1);
+    for (int word = 8; word <= 15; word++) read_register(12'(4 * word));
+    for (int r = 0; r < REMOTES; r++) begin
+      drop_per_mille[r] = 0;
+      extra_per_mille[r] = 0;
+    end
 
     // a write with the toggles at 0 and a read with the toggles at 1
     toggle_parity(0);

@@ -377,6 +377,7 @@
   int stat_max_exponent = 0;
   int stat_setting_choices = 0;
   int stat_store_peaks = 0;
+  int stat_store_peaks_q = 0;
 
   // One channel of one sector under one routing and exponent. Lists every
   // combination of the gates still open to either value and reports what the
@@ -407,6 +408,7 @@
       int peak = 0;
       int store_peak = 0;
       int later_peak = 0;
+      bit store_q_only = 1'b0;
       int events = 0;
       for (int r = 0; r < REMOTES; r++) begin
         bit g = combo[r];
@@ -430,7 +432,10 @@
           sum_q = sat16(total_q);
         end
         if (magnitude(sum_i, sum_q) > peak) peak = magnitude(sum_i, sum_q);
-        if (r == 0) store_peak = peak;
+        if (r == 0) begin
+          store_peak = peak;
+          store_q_only = magnitude(sum_q, 0) >= 16384 && magnitude(sum_i, 0) < 16384;
+        end
         else if (magnitude(sum_i, sum_q) > later_peak) later_peak = magnitude(sum_i, sum_q);
       end
       if (first) begin
@@ -445,7 +450,10 @@
         if (events < saturation_min) saturation_min = events;
         if (events > saturation_max) saturation_max = events;
         // a rise that only the remote-0 write explains
-        if (events == 0 && store_peak >= 16384 && later_peak < 16384) stat_store_peaks++;
+        if (events == 0 && store_peak >= 16384 && later_peak < 16384) begin
+          stat_store_peaks++;
+          if (store_q_only) stat_store_peaks_q++;
+        end
         if (events > 0 || peak >= 16384) may_up = 1'b1;
         else if (peak < 4096) may_down = 1'b1;
         else may_hold = 1'b1;

@@ -472,13 +472,23 @@
     set_tone(0, 0, 12.0, 2500.0, PI);
     set_tone(1, 0, 12.0, 2000.0, 0.0);
     wait_rounds(8);
+
+    // turned by a quarter, so that only Q of the remote-0 write reaches 16384
+    set_tone(0, 0, 12.0, 100.0, 0.0);
+    set_tone(1, 0, 12.0, 100.0, 0.0);
+    wait_rounds(4);
+    set_tone(0, 0, 12.0, 2500.0, PI / 2.0);
+    set_tone(1, 0, 12.0, 2000.0, -PI / 2.0);
+    wait_rounds(6);
     read_register(12'h040);
     read_register(12'h048);
     read_register(12'h04C);
+    wait_rounds(3);
     require(stat_sector_saturations > 0, "clamped sector sums");
     require(stat_exponent_up > 0 && stat_exponent_down > 0, "exponent steps both ways");
     require(stat_max_exponent >= 2, "exponent of two or more");
     require(stat_store_peaks > 0, "a rise that only the remote-0 write explains");
+    require(stat_store_peaks_q > 0, "a rise that only Q of the remote-0 write explains");
     finish_run(32);
   endtask
 

@@ -15,6 +15,7 @@ module topsail_ulc_tb;
   real clk_period = 13.02;
   real pclk_period = 20.0;
   logic clk = 1'b0;
+  bit clk_held = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
@@ -103,6 +104,7 @@ module topsail_ulc_tb;
     void'($value$plusargs("pclk_ns=%f", pclk_period));
     forever begin
       #(clk_period / 2.0) clk = ~clk;
+      if (!clk && clk_held) wait (!clk_held);
     end
   end
 

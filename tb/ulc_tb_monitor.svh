@@ -571,6 +571,19 @@
     end
   endfunction
 
+  // A reset may come and go while clk is held, so its assertion is noted
+  // here and the outputs must fall with it. The power-on reset is left out,
+  // since a random start may hold the synchronizer's output low already.
+  bit reset_while_held = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_while_held = 1'b1;
+    #0.1;
+    if (epoch > 0 && {sector0_valid, sector0_first, sector0_i, sector0_q, sector0_exponent,
+         sector1_valid, sector1_first, sector1_i, sector1_q, sector1_exponent} !== '0)
+      fail("sector outputs did not fall with rst_n");
+  end
+
   // one falling edge of clk: drive, record, and check
   always @(negedge clk) begin
     drive_remotes();
@@ -582,10 +595,12 @@
       history_q[cycle % HISTORY][r] = signed14(remote_q[r]);
     end
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || reset_while_held) begin
       if (!in_reset) epoch_reset();
       in_reset = 1'b1;
-    end else if (in_reset) begin
+      reset_while_held = 1'b0;
+    end
+    if (rst_n === 1'b1 && in_reset) begin
       in_reset = 1'b0;
       release_cycle = cycle;
       start_search = 1'b1;

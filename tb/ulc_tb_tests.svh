@@ -45,6 +45,15 @@
     #2.0 rst_n = 1'b1;
   endtask
 
+  // rst_n asserted and released while clk is held low
+  task automatic clk_reset_while_held();
+    clk_held = 1'b1;
+    @(negedge clk);
+    #20.0 rst_n = 1'b0;
+    #40.0 rst_n = 1'b1;
+    #20.0 clk_held = 1'b0;
+  endtask
+
   task automatic wait_rounds(int count);
     wait_cycles(count * ROUND_CYCLES);
   endtask
@@ -642,6 +651,12 @@
       drop_per_mille[r] = 0;
       extra_per_mille[r] = 0;
     end
+
+    // a reset that comes and goes while clk is held, in full traffic
+    clk_reset_while_held();
+    wait_cycles(40);
+    clk_reset_config();
+    wait_rounds(4);
 
     // a write with the toggles at 0 and a read with the toggles at 1
     toggle_parity(0);

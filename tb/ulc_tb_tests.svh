@@ -185,7 +185,7 @@
     foreach (staggers[i]) begin
       int aligned [REMOTES];
       set_phases(staggers[i][0], staggers[i][1], staggers[i][2], staggers[i][3]);
-      foreach (offsets[i][j]) begin
+      for (int j = 0; j < offsets[i].size(); j++) begin
         int checked_before = checked_rounds;
         restart_in_cycle(offsets[i][j]);
         restarts++;

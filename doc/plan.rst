@@ -271,8 +271,9 @@ asynchronously and released through a two-stage synchronizer in their own domain
 synchronizers pass the pins straight through.
 
 A reset of the clk domain alone returns every clk-domain register to its default and every counter
-to zero, stops the slot and round counters until the next valid, clears the processing-round counter
-(so the banks read as zero again), restarts the energy detector, and sets both exponents to 0. The
+to zero, stops the slot and round counters until the next round sync, clears the processing-round
+counter (so the banks read as zero again), restarts the energy detector, and sets both exponents
+to 0. The
 first readout after it is invalid. Outputs are low from the assertion of rst_n. The pclk half of the
 APB target sees the clk domain in reset: a transfer in flight or started while the clk domain is in
 reset, or before its half of the handshake is idle again, completes with ``apb_pslverr`` and no

@@ -15,6 +15,7 @@ module topsail_ulc_tb;
   real clk_period = 13.02;
   real pclk_period = 20.0;
   logic clk = 1'b0;
+  bit clk_held = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
@@ -22,6 +23,7 @@ module topsail_ulc_tb;
   longint pcycle = 0;
 
   // west pins
+  logic remote_sync = 1'b0;
   logic remote_valid [REMOTES];
   logic [13:0] remote_i [REMOTES];
   logic [13:0] remote_q [REMOTES];
@@ -50,6 +52,7 @@ module topsail_ulc_tb;
   topsail_ulc dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .remote_sync      (remote_sync),
     .remote0_valid    (remote_valid[0]),
     .remote0_i        (remote_i[0]),
     .remote0_q        (remote_q[0]),
@@ -101,6 +104,7 @@ module topsail_ulc_tb;
     void'($value$plusargs("pclk_ns=%f", pclk_period));
     forever begin
       #(clk_period / 2.0) clk = ~clk;
+      if (!clk && clk_held) wait (!clk_held);
     end
   end
 

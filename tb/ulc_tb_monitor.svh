@@ -9,6 +9,7 @@
   int epoch = 0;
 
   // pin history and slot capture
+  bit history_sync [HISTORY];
   bit history_valid [HISTORY][REMOTES];
   int history_i [HISTORY][REMOTES];
   int history_q [HISTORY][REMOTES];
@@ -19,6 +20,7 @@
   int missing_history [HISTORY][REMOTES];
   int extra_history [HISTORY][REMOTES];
   int rounds_complete = 0;
+  int first_slot_position [REMOTES];
 
   // output rounds
   int latency = -1;
@@ -90,6 +92,7 @@
       missing_total[r] = 0;
       extra_total[r] = 0;
       slot_taken[r] = 1'b0;
+      first_slot_position[r] = -1;
     end
     exponent_choices[0] = 16'h0001;
     exponent_choices[1] = 16'h0001;
@@ -129,6 +132,7 @@
           sample_q[m % RING][s][r] = history_q[c % HISTORY][r];
           slot_taken[r] = 1'b1;
           round_samples[m % RING]++;
+          if (m == 0 && s == 0) first_slot_position[r] = position;
         end else begin
           extra_total[r]++;
         end
@@ -163,14 +167,13 @@
     for (longint t = c; t <= cycle; t++) fold_cycle(t);
   endfunction
 
-  // Start search: the counters start at the first valid after the release of
-  // rst_n, which the bench sees only up to the synchronizer's delay. A valid
-  // within four cycles of the release leaves several candidates, and the first
-  // output round picks one through the latency of the rounds before.
+  // Start search: the counters start at the first remote_sync after the
+  // release of rst_n, which the bench sees only up to the synchronizer's
+  // delay. A sync within four cycles of the release leaves the next one as a
+  // second candidate, and the first output round picks one through the
+  // latency of the rounds before.
   function automatic void search_start();
-    bit any_valid = 1'b0;
-    for (int r = 0; r < REMOTES; r++) if (history_valid[cycle % HISTORY][r]) any_valid = 1'b1;
-    if (!any_valid) return;
+    if (!history_sync[cycle % HISTORY]) return;
     for (int d = 0; d <= 4; d++) begin
       if (cycle >= release_cycle + d && start_candidates.size() == d) start_candidates.push_back(cycle);
     end
@@ -527,6 +530,10 @@
       fail("the sectors' valids differ");
       return;
     end
+    if (valid[0] === 1'b1 && !start_known && !start_pending && !in_burst) begin
+      fail("sector valid while the slot counters are stopped");
+      return;
+    end
 
     if (in_burst) begin
       if (valid[0] !== 1'b1) begin
@@ -564,19 +571,36 @@
     end
   endfunction
 
+  // A reset may come and go while clk is held, so its assertion is noted
+  // here and the outputs must fall with it. The power-on reset is left out,
+  // since a random start may hold the synchronizer's output low already.
+  bit reset_while_held = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_while_held = 1'b1;
+    #0.1;
+    if (epoch > 0 && {sector0_valid, sector0_first, sector0_i, sector0_q, sector0_exponent,
+         sector1_valid, sector1_first, sector1_i, sector1_q, sector1_exponent} !== '0)
+      fail("sector outputs did not fall with rst_n");
+  end
+
   // one falling edge of clk: drive, record, and check
   always @(negedge clk) begin
     drive_remotes();
+    drive_sync(start_known && cycle > start_cycle, cycle - start_cycle);
+    history_sync[cycle % HISTORY] = remote_sync;
     for (int r = 0; r < REMOTES; r++) begin
       history_valid[cycle % HISTORY][r] = remote_valid[r];
       history_i[cycle % HISTORY][r] = signed14(remote_i[r]);
       history_q[cycle % HISTORY][r] = signed14(remote_q[r]);
     end
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || reset_while_held) begin
       if (!in_reset) epoch_reset();
       in_reset = 1'b1;
-    end else if (in_reset) begin
+      reset_while_held = 1'b0;
+    end
+    if (rst_n === 1'b1 && in_reset) begin
       in_reset = 1'b0;
       release_cycle = cycle;
       start_search = 1'b1;

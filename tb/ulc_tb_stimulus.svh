@@ -24,6 +24,10 @@
   int extra_per_mille [REMOTES] = '{0, 0, 0, 0};
   int sample_index [REMOTES] = '{0, 0, 0, 0};
 
+  // head-end round sync, high in the first cycle of each round of the traffic grid
+  bit sync_on = 1'b0;
+  longint sync_base = 0;
+
   // signal of each remote: tones at channel positions, noise, a constant and one impulse
   real tone_channel [REMOTES][TONES];
   real tone_amplitude [REMOTES][TONES];
@@ -136,6 +140,25 @@
     end
   endfunction
 
+  // stray pulses between the round starts, only while the counters run
+  int stray_per_mille = 0;
+  int stray_left = 0;
+
+  function automatic void drive_sync(bit running, longint round_position);
+    longint position = cycle - sync_base;
+    remote_sync = sync_on && position >= 0 && position % ROUND_CYCLES == 0;
+    if (!running || stray_per_mille == 0) begin
+      stray_left = 0;
+    end else if (round_position % ROUND_CYCLES != 0) begin
+      if (stray_left == 0 && (round_position == 1 || random_range(0, 999) < stray_per_mille))
+        stray_left = random_range(1, 3);
+      if (stray_left > 0) begin
+        remote_sync = 1'b1;
+        stray_left--;
+      end
+    end
+  endfunction
+
   // Test processes change traffic settings just after a rising edge, away
   // from the falling edge at which the pins are driven.
   task automatic next_cycle();
@@ -151,10 +174,13 @@
     next_cycle();
     traffic_base = cycle;
     traffic_on = 1'b1;
+    sync_base = cycle;
+    sync_on = 1'b1;
   endtask
 
   task automatic stop_traffic();
     traffic_on = 1'b0;
+    sync_on = 1'b0;
   endtask
 
   // changes the phases between two slots of the bench's own grid

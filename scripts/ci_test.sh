@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step bench signoff run signoff/topsail_ulc.toml --only lock,design,bench,mutants --out build/signoff-bench
+step bench signoff run signoff/topsail_ulc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 step model make pytest
 step synth make synth
 step place make place

@@ -19,6 +19,7 @@ module reset_xcheck_tb;
   end
 
   // data pins are unknown whenever their valid or select is low
+  logic remote_sync = 1'b0;
   logic remote_valid [4];
   logic [13:0] remote_i [4];
   logic [13:0] remote_q [4];
@@ -46,6 +47,7 @@ module reset_xcheck_tb;
   topsail_ulc dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .remote_sync      (remote_sync),
     .remote0_valid    (remote_valid[0]),
     .remote0_i        (remote_i[0]),
     .remote0_q        (remote_q[0]),
@@ -121,10 +123,13 @@ module reset_xcheck_tb;
     end
   end
 
-  // one sample a slot from every remote, at a random phase of the slot
+  // one sample a slot from every remote, at a random phase of the slot, and the round sync
   bit traffic = 1'b0;
   always @(posedge clk) begin
     static int slot_phase = 0;
+    static int round_cycle = 0;
+    remote_sync <= traffic && round_cycle == 0;
+    round_cycle = (round_cycle + 1) % 256;
     static int chosen [4] = '{0, 1, 2, 3};
     for (int r = 0; r < 4; r++) begin
       if (traffic && slot_phase == chosen[r]) begin

@@ -22,6 +22,7 @@ module scan_shift_tb;
   topsail_ulc dut (
     .clk              (clock),
     .rst_n            (1'b1),
+    .remote_sync      (1'b0),
     .remote0_valid    (1'b0),
     .remote0_i        (14'd0),
     .remote0_q        (14'd0),

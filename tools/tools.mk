@@ -20,6 +20,9 @@ SIM_RUN = $(SIM) sim --threads 4
 # netlists and the clock gate wrapper run on the kit's functional cell models, without timing
 SIM_GATE_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
 
+# the place-and-route tool's own commands, which the flow's hooks call where they are defined
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # equivalence of a netlist with the RTL: $(EQCHECK_RUN) NETLIST OUT_DIR
 EQCHECK_RUN = bash tools/eqcheck.sh
 

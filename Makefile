@@ -8,6 +8,7 @@ TOP := topsail_ulc
 TAPS ?= 6
 CONFIG := signoff/$(TOP).toml
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -32,6 +33,8 @@ export NETLIST
 export RESULTS_DIR := $(FLOW_DIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
+export PNR_HOOKS
 
 .PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
 all: place
@@ -71,7 +74,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	cat $(SYNTH_DIR)/unit_cells.tsv
 
 # floorplan and placement, by the flow's scripts; each stage reads the last one's database
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 KIT_FILES = $(wildcard $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib)
 export HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 

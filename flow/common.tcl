@@ -8,6 +8,9 @@ foreach name {KIT_DIR RESULTS_DIR} {
     }
 }
 set kit_dir $::env(KIT_DIR)
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
@@ -41,7 +44,20 @@ proc read_constraints {} {
     if {![info exists ::env(SDC_FILE)] || ![file exists $::env(SDC_FILE)]} {
         fail "SDC_FILE is not set or missing"
     }
-    read_sdc $::env(SDC_FILE)
+    read_sdc -mode func $::env(SDC_FILE)
+}
+
+# The shift mode gets a scene for each corner, so that hold repair also sees the paths between
+# clk and pclk, which the tester drives from one waveform in shift.
+proc read_shift_mode {corners} {
+    global kit_dir
+    if {![info exists ::env(SHIFT_SDC_FILE)] || ![file exists $::env(SHIFT_SDC_FILE)]} {
+        fail "SHIFT_SDC_FILE is not set or missing"
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [list $kit_dir/lib/$corner.lib $kit_dir/lib/macro.lib]
+    }
 }
 
 proc read_stage {name {corners ""}} {
@@ -73,6 +89,14 @@ proc pad_cells {} {
     global rule kit
     set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
     set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+}
+
+# worst setup and hold paths of each scene, one line a path group
+proc report_scenes {file} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        report_checks -path_delay min_max -scenes $name -format end -group_path_count 1 >> $file
+    }
 }
 
 proc microns {dbu} {
@@ -258,17 +282,47 @@ proc lift_macro_clocks {} {
     return $lifted
 }
 
-# each SRAM clock pin joins the leaf net of its nearest flop on the same clock
-proc hang_macro_clocks {lifted} {
+# a pin whose clock passes a clock gate on its way from the port
+proc is_gated {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Each SRAM clock pin joins the tree at its nearest ungated flop on the same clock. Given a
+# buffer, the pin gets a leaf buffer of its own beside that flop's leaf buffer, on the same net,
+# so that no wire runs from a leaf net to the macro.
+proc hang_macro_clocks {lifted {buffer ""}} {
+    set block [ord::get_db_block]
     set flop_clocks [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[is_flop [$inst getMaster]]} {
             set pin [$inst findITerm CLK]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![is_gated $pin]} {
                 dict lappend flop_clocks [clock_source $pin] $pin
             }
         }
     }
+    set count 0
     foreach {iterm source} $lifted {
         lassign [$iterm getAvgXY] - x y
         set best ""
@@ -281,7 +335,31 @@ proc hang_macro_clocks {lifted} {
                 set best $pin
             }
         }
-        $iterm connect [$best getNet]
+        set leaf_net [$best getNet]
+        set leaf_driver ""
+        foreach candidate [$leaf_net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set leaf_driver [$candidate getInst]
+            }
+        }
+        set leaf_cell ""
+        if {$leaf_driver ne ""} {
+            set leaf_cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$leaf_driver getName]]]
+        }
+        if {$buffer eq "" || $leaf_cell eq "" || ![get_property $leaf_cell is_buffer]} {
+            $iterm connect $leaf_net
+            continue
+        }
+        set name macro_clock_$count
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [[$leaf_driver findITerm A] getNet]
+        set net [odb::dbNet_create $block ${name}_leaf]
+        $net setSigType CLOCK
+        [$inst findITerm X] connect $net
+        $iterm connect $net
+        incr count
     }
 }
 

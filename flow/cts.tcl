@@ -11,8 +11,44 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 # breaks the clock slew limit.
 set macro_clocks [lift_macro_clocks]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(trunk_buffer) \
-    -max_slew $cts(max_slew) -max_skew $cts(max_skew) -apply_ndr none
-hang_macro_clocks $macro_clocks
+    -max_slew $cts(max_slew) -max_skew $cts(max_skew) -sink_clustering_size $cts(sink_cluster_size) \
+    -apply_ndr none
+hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
+
+# pclk delayed to clk's insertion
+# In shift the tester drives clk and pclk from one waveform, so a pclk tree far earlier than
+# clk's would leave every path between them short by the difference. Delay cells at the pclk
+# port bring its mean arrival to within one cell of clk's, and never past it.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+estimate_parasitics -placement
+set pclk_port [$block findBTerm pclk]
+set pin_box [$pclk_port getBBox]
+set location [list [microns [$pin_box xMin]] [microns [expr {[$pin_box yMin] + [dbu $floorplan(core_margin)]}]]]
+set gap [expr {[mean_arrival clk] - [mean_arrival pclk]}]
+set delay_cells 0
+set step 0.0
+while {$gap > $step} {
+    insert_buffer -buffer_cell $cts(delay_buffer) -net [get_nets [[$pclk_port getNet] getName]] \
+        -location $location -buffer_name pclk_delay_$delay_cells -net_name pclk_delay_$delay_cells
+    incr delay_cells
+    estimate_parasitics -placement
+    set next [expr {[mean_arrival clk] - [mean_arrival pclk]}]
+    set step [expr {$gap - $next}]
+    if {$step <= 0} {
+        fail "a delay cell at the pclk port does not delay pclk"
+    }
+    set gap $next
+}
+puts "cts: $delay_cells delay cells on pclk, mean arrival [format %.3f $gap] ns before clk's"
 
 # trunk nets: every net of a tree, traced through buffers, inverters and clock gates, that
 # drives a buffer or an inverter
@@ -86,12 +122,13 @@ detailed_placement
 # clocks.
 set ::clock_tree_built 1
 read_constraints
+read_shift_mode $repair(corners)
 source $kit_dir/setRC.tcl
 
-# timing at the slow and fast corners
+# timing at the slow and fast corners, in both modes
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(tree_setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 pad_cells
 detailed_placement
@@ -102,9 +139,7 @@ set report [open $reports_dir/cts.rpt w]
 puts $report "corners $repair(corners), propagated clocks, placement parasitics"
 puts $report "trunk nets [llength $trunk_nets]"
 close $report
-report_worst_slack -max -digits 3 >> $reports_dir/cts.rpt
-report_tns -digits 3 >> $reports_dir/cts.rpt
-report_worst_slack -min -digits 3 >> $reports_dir/cts.rpt
+report_scenes $reports_dir/cts.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports_dir/cts_paths.rpt
 

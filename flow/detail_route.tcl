@@ -4,13 +4,28 @@ set ::clock_tree_built 1
 read_stage 8_global_route $repair(corners)
 set block [ord::get_db_block]
 
+pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 read_guides $results_dir/8_global_route.guide
 
-lassign [split $place(signal_layers) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $route(detail_iterations) \
-    -output_drc $reports_dir/detail_route_drc.rpt -verbose 1
+# trunk nets on their own layers, where the router can hold single nets
+source $results_dir/trunk_nets.tcl
+if {[info commands hook_hold_layers] ne ""} {
+    hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
+}
 
+lassign [split $place(signal_layers) -] bottom top
+set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route(detail_iterations) -output_drc $reports_dir/detail_route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas that the route left get diodes or bridges, and the router then goes on from where it
+# stopped, with its markers too.
+set antennas [check_antennas -report_file $reports_dir/antenna_first_route.rpt]
+if {$antennas > 0} {
+    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    detailed_route {*}$route_options
+}
 check_antennas -report_file $reports_dir/antenna_detail.rpt
 
 set source [open $reports_dir/detail_route_drc.rpt]

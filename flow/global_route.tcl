@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 read_stage 7_cts $repair(corners)
+read_shift_mode $repair(corners)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -85,6 +86,12 @@ foreach gap $gaps {
 }
 close $report
 
+# trunk nets on their own layers, where the router can hold single nets
+source $results_dir/trunk_nets.tcl
+if {[info commands hook_hold_layers] ne ""} {
+    hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
+}
+
 # global route
 set_global_routing_layer_adjustment $place(signal_layers) $route(layer_adjustment)
 global_route -allow_congestion -congestion_report_file $reports_dir/congestion.rpt -verbose
@@ -93,7 +100,7 @@ global_route -allow_congestion -congestion_report_file $reports_dir/congestion.r
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(tree_setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 pad_cells
 detailed_placement
@@ -107,9 +114,7 @@ estimate_parasitics -global_routing
 set report [open $reports_dir/global_route.rpt w]
 puts $report "corners $repair(corners), propagated clocks, global route parasitics"
 close $report
-report_worst_slack -max -digits 3 >> $reports_dir/global_route.rpt
-report_tns -digits 3 >> $reports_dir/global_route.rpt
-report_worst_slack -min -digits 3 >> $reports_dir/global_route.rpt
+report_scenes $reports_dir/global_route.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports_dir/global_route_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/global_route_limits.rpt

@@ -101,27 +101,29 @@ for {set c 0} {$c < $chains} {incr c} {
 }
 set tail_order($last) [serpentine $tail $scan(column_width)]
 
-# no chain may end on a synchronizer's first stage
+# No chain may end on a synchronizer's first stage, and none may hand one to the lockup latch,
+# whose D would be a second load of that stage in functional mode.
 proc ends_well {list} {
     global first_stage
     return [expr {[llength $list] > 0 && ![dict exists $first_stage [lindex $list end]]}]
 }
 for {set c 0} {$c < $chains} {incr c} {
-    set name [expr {[llength $tail_order($c)] > 0 ? "tail_order" : "order"}]
-    upvar 0 ${name}($c) list
-    if {[ends_well $list]} {
-        continue
-    }
-    for {set i [expr {[llength $list] - 2}]} {$i >= 0} {incr i -1} {
-        if {![dict exists $first_stage [lindex $list $i]]} {
-            set moved [lindex $list $i]
-            set list [lreplace $list $i $i]
-            lappend list $moved
-            break
+    foreach name {order tail_order} {
+        upvar 0 ${name}($c) list
+        if {[llength $list] == 0 || [ends_well $list]} {
+            continue
         }
-    }
-    if {![ends_well $list]} {
-        fail "chain $c can only end on a synchronizer's first stage"
+        for {set i [expr {[llength $list] - 2}]} {$i >= 0} {incr i -1} {
+            if {![dict exists $first_stage [lindex $list $i]]} {
+                set moved [lindex $list $i]
+                set list [lreplace $list $i $i]
+                lappend list $moved
+                break
+            }
+        }
+        if {![ends_well $list]} {
+            fail "chain $c can only end on a synchronizer's first stage"
+        }
     }
 }
 

@@ -85,15 +85,22 @@ set scan(enable_max_fanout) 16
 # repair
 set repair(max_fanout) 16
 set repair(setup_margin) 0.0
+# from the tree on, for the time that routed wires take beyond their estimates
+set repair(tree_setup_margin) 0.1
 set repair(corners) {ss_100C_1v60 ff_n40C_1v95}
 set repair(hold_margin) 0.05
 
 # clock tree
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-# at ss, so that the clock pins' slew stays under 0.15 ns at tt
-set cts(max_slew) 0.2
+# at ss, so that the clock pins keep under 0.15 ns at tt once routed
+set cts(max_slew) 0.15
 set cts(max_skew) 0.3
+# Given a cluster size, the builder fills its leaf clusters up to the slew aim, which took
+# 0.37 ns of insertion off the tree on one placement.
+set cts(sink_cluster_size) 30
+set cts(delay_buffer) sky130_fd_sc_hd__clkdlybuf4s18_2
+set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 set cts(trunk_band) fft

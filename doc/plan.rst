@@ -257,11 +257,12 @@ The block takes one complex sample a cycle, which is every sample of all four re
 Latency is counted from the cycle of a round's last sample at the west pins (cycle 252 of the round
 for a remote in phase 0) to the cycle of that round's last sector sum at the east pins. The
 specification's bound is 420 cycles, and the latency must be the same in every round, because the
-head-end compensates fiber delay per remote. The counters fix it: processing of round n ends in
-cycle 449, the last FFT output follows about 74 cycles later, the last accumulation is near cycle
-540, and readout and output registers bring the last sum to the pins near cycle 607, about 355
-cycles after cycle 252. The remaining 65 cycles are the budget for pipeline stages added during
-timing closure outside the accumulator loop.
+head-end compensates fiber delay per remote. The counters fix it: the last filter output of round
+n leaves in cycle 456, the FFT adds 78 cycles and the energy detector 4, and the crossbar's
+accumulation, the readout in the next round's remote-0 pass and the output registers bring the last
+sum to the pins in cycle 606, 354 cycles after cycle 252. The remaining 66 cycles are the budget for
+pipeline stages added during timing closure outside the accumulator loop, whose read-to-write depth
+is 4 cycles.
 
 Resets
 ------
@@ -395,8 +396,8 @@ Budgets
      - Source
    * - Latency
      - 420 cycles
-     - 353 cycles (filter 204, FFT 78, energy 4, crossbar and readout 67)
-     - Top-level simulation
+     - 354 cycles (filter 204, FFT 78, energy 4, crossbar and readout 68)
+     - Top-level testbench, every run
    * - Clock insertion at ss
      - 3.5 ns
      - 3.04 ns with the tree aimed at 0.3 ns of sink slew

@@ -1,6 +1,7 @@
 module topsail_ulc (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        remote_sync,
     input  logic        remote0_valid,
     input  logic [13:0] remote0_i,
     input  logic [13:0] remote0_q,

@@ -1,4 +1,4 @@
-module topsail_ulc (clk, rst_n, pclk, presetn, apb_psel, apb_penable, apb_pwrite, test_mode, scan_en, remote0_valid, remote1_valid, remote2_valid, remote3_valid, apb_paddr, apb_pwdata, scan_in, remote0_i, remote0_q, remote1_i, remote1_q, remote2_i, remote2_q, remote3_i, remote3_q, sector0_valid, sector0_first, sector1_valid, sector1_first, apb_pready, apb_pslverr, sector0_i, sector0_q, sector0_exponent, sector1_i, sector1_q, sector1_exponent, apb_prdata, scan_out);
+module topsail_ulc (clk, rst_n, pclk, presetn, apb_psel, apb_penable, apb_pwrite, test_mode, scan_en, remote_sync, remote0_valid, remote1_valid, remote2_valid, remote3_valid, apb_paddr, apb_pwdata, scan_in, remote0_i, remote0_q, remote1_i, remote1_q, remote2_i, remote2_q, remote3_i, remote3_q, sector0_valid, sector0_first, sector1_valid, sector1_first, apb_pready, apb_pslverr, sector0_i, sector0_q, sector0_exponent, sector1_i, sector1_q, sector1_exponent, apb_prdata, scan_out);
  input clk;
  input rst_n;
  input pclk;
@@ -8,6 +8,7 @@ module topsail_ulc (clk, rst_n, pclk, presetn, apb_psel, apb_penable, apb_pwrite
  input apb_pwrite;
  input test_mode;
  input scan_en;
+ input remote_sync;
  input remote0_valid;
  input remote1_valid;
  input remote2_valid;

@@ -390,6 +390,14 @@ foreach strip $strips {
     odb::dbObstruction_create $block $reserved_layer [dbu $a] 0 [dbu $b] [dbu $die_height]
 }
 
+# band fences, which global placement fills with the units' cells and removes again
+foreach band $band_names {
+    set region [odb::dbRegion_create $block $band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $band_x0($band)] [dbu $core_y0] [dbu [expr {$band_x0($band) + $band_width($band)}]] [dbu $core_y1]
+    odb::dbGroup_create $region $band
+}
+
 # taps
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap_master) \
     -halo_width_x $halo -halo_width_y $halo
@@ -491,7 +499,18 @@ place_along [sort_ports $west] $io(horizontal_layer) west [expr {$die_height - $
 place_along [sort_ports $east] $io(horizontal_layer) east [expr {$die_height - $edge_margin}] $edge_margin
 place_along $south_middle $io(vertical_layer) south [expr {$die_width / 2.0}] [expr {$die_width / 2.0}]
 place_along [sort_ports $south_west] $io(vertical_layer) south $edge_margin [expr {$die_width / 2.0 - $edge_margin}]
-place_along [sort_ports $south_east] $io(vertical_layer) south $band_x0($last) [expr {$die_width - $edge_margin}]
+set apb_band ""
+foreach {band units} $floorplan(bands) {
+    if {$io(south_east_unit) in $units} {
+        set apb_band $band
+    }
+}
+if {$apb_band eq ""} {
+    fail "unit $io(south_east_unit) is in no band"
+}
+set apb_x0 [expr {max($band_x0($apb_band), $die_width / 2.0 + $edge_margin)}]
+set apb_x1 [expr {min($band_x0($apb_band) + $band_width($apb_band), $die_width - $edge_margin)}]
+place_along [sort_ports $south_east] $io(vertical_layer) south $apb_x0 $apb_x1
 
 write_stage 1_floorplan
 

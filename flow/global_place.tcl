@@ -8,6 +8,69 @@ set_placement_padding -masters $kit(tie_master) -left 1 -right 1
 
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 
+# band fences; the scan swap made the flops anew, so the groups are filled here
+set block [ord::get_db_block]
+foreach {band units} $floorplan(bands) {
+    set region [$block findRegion $band]
+    if {$region eq "NULL"} {
+        fail "no fence for band $band"
+    }
+    set group [$block findGroup $band]
+    foreach unit $units {
+        foreach inst [unit_instances $unit] {
+            if {[is_standard_cell $inst]} {
+                $group addInst $inst
+                set fenced($inst) $band
+            }
+        }
+    }
+}
+
+# The placer leaves no room outside the fences, so each cell outside the units (reset
+# synchronizers and glue) joins the band that it has most connections to.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![is_standard_cell $inst] || [info exists fenced($inst)]} {
+        continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[info exists fenced([$other getInst])]} {
+                dict incr votes $fenced([$other getInst])
+            }
+        }
+    }
+    set band [lindex [dict keys $floorplan(bands)] end]
+    set best 0
+    dict for {candidate count} $votes {
+        if {$count > $best} {
+            set band $candidate
+            set best $count
+        }
+    }
+    [$block findGroup $band] addInst $inst
+    incr joined
+}
+puts "band fences: $joined cells outside the units joined the band of their neighbours"
+
 global_placement -density $place(density) -random_seed $place(seed)
+
+# Band fences hold the units apart only here. Repair and clock buffers belong to no band, and
+# the legaliser would find no room for them outside the fences.
+foreach band [dict keys $floorplan(bands)] {
+    set region [$block findRegion $band]
+    if {$region eq "NULL"} {
+        fail "no fence for band $band"
+    }
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 write_stage 4_global_place

@@ -34,12 +34,13 @@ set floorplan(macro_top_grid) 6.9
 set floorplan(macro_top_offset) 0.8
 set floorplan(tap_distance) 14
 
-# bands west to east, each with its units
+# Bands west to east, each with its units, which global placement keeps inside their band. The
+# register file sits beside ulc_energy, which takes 640 of its mask and threshold bits.
 set floorplan(bands) {
     west {ulc_input}
     tap {ulc_polyphase}
-    fft {ulc_fft64 ulc_energy}
-    east {ulc_crossbar ulc_apb}
+    fft {ulc_fft64 ulc_energy ulc_apb}
+    east {ulc_crossbar}
 }
 
 # columns west to east, macros south to north as {unit index}
@@ -59,6 +60,8 @@ set io(west) {remote}
 set io(east) {sector}
 set io(south_west) {rst_n test_mode scan_en scan_in scan_out}
 set io(south_east) {pclk presetn apb_}
+# the APB ports lie under the band that holds this unit
+set io(south_east_unit) ulc_apb
 set io(south_middle) clk
 set io(edge_margin) 20.0
 

@@ -279,6 +279,43 @@ if {[info exists group_y]} {
 verdict pin_sides [expr {[llength $side_faults] == 0}] [expr {[llength $side_faults] ? [join [lrange $side_faults 0 9] {; }] : "every port on its edge"}]
 verdict pin_order [expr {[llength $order_faults] == 0 && [info exists group_y]}] [expr {[llength $order_faults] ? [join $order_faults {; }] : "remote and sector ports in order from the north"}]
 
+# APB ports under the band of the register file, between the macro columns that bound it
+set band_names [dict keys $floorplan(bands)]
+set apb_band ""
+dict for {band units} $floorplan(bands) {
+    if {$io(south_east_unit) in $units} {
+        set apb_band $band
+    }
+}
+set index [lsearch -exact $band_names $apb_band]
+set band_edges [list [$core xMin]]
+foreach column $columns {
+    lappend band_edges [lindex $column 0] [lindex $column 1]
+}
+lappend band_edges [$core xMax]
+set apb_ports 0
+set apb_faults {}
+if {$index >= 0 && [llength $band_edges] == 2 * [llength $band_names]} {
+    lassign [lrange $band_edges [expr {2 * $index}] [expr {2 * $index + 1}]] x0 x1
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![matches_prefix $name $io(south_east)] || [llength [$bterm getBPins]] == 0} {
+            continue
+        }
+        incr apb_ports
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x < $x0 || $x > $x1} {
+            lappend apb_faults "$name at [format %.1f [microns $x]] um"
+        }
+    }
+    set apb_span "[format %.1f [microns $x0]] to [format %.1f [microns $x1]] um"
+} else {
+    set apb_span "no band $apb_band between the columns"
+}
+verdict apb_pins [expr {$apb_ports > 0 && [llength $apb_faults] == 0}] \
+    "$apb_ports ports of $io(south_east) under the $apb_band band ($apb_span)[expr {[llength $apb_faults] ? ", outside: [join [lrange $apb_faults 0 4] {; }]" : ""}]"
+
 # signal layers: the flow's setting, the ports, and any signal wire already drawn
 set wires_above 0
 foreach net [$block getNets] {

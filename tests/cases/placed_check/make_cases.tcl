@@ -68,9 +68,10 @@ proc port {name direction} {
 foreach name {remote0_valid remote1_valid remote2_valid remote3_valid clk scan_en test_mode} {
     port $name INPUT
 }
-foreach name {sector0_valid sector1_valid} {
+foreach name {sector0_valid sector1_valid apb_pready} {
     port $name OUTPUT
 }
+port pclk INPUT
 for {set c 0} {$c < $scan(chains)} {incr c} {
     port "scan_in\[$c\]" INPUT
     port "scan_out\[$c\]" OUTPUT
@@ -82,6 +83,17 @@ for {set r 0} {$r < 4} {incr r} {
 place_pin -pin_name sector0_valid -layer $io(horizontal_layer) -location [list $die_x1 [expr {$die_y1 - 50}]] -force_to_die_boundary
 place_pin -pin_name sector1_valid -layer $io(horizontal_layer) -location [list $die_x1 50] -force_to_die_boundary
 place_pin -pin_name clk -layer $io(vertical_layer) -location [list [expr {$die_x1 / 2}] 0] -force_to_die_boundary
+# APB ports under the band that holds the register file
+set apb_band 0
+foreach {name units} $floorplan(bands) {
+    if {$io(south_east_unit) in $units} {
+        break
+    }
+    incr apb_band
+}
+set apb_x [expr {$core_x0 + $apb_band * ($band + $width + 2 * $halo)}]
+place_pin -pin_name pclk -layer $io(vertical_layer) -location [list [expr {$apb_x + 10}] 0] -force_to_die_boundary
+place_pin -pin_name apb_pready -layer $io(vertical_layer) -location [list [expr {$apb_x + 30}] 0] -force_to_die_boundary
 set x 30
 foreach name [concat scan_en test_mode [lmap c [lsort -integer [lsearch -all [lrepeat $scan(chains) x] x]] {list "scan_in\[$c\]" "scan_out\[$c\]"}]] {
     foreach pin $name {
@@ -174,6 +186,10 @@ place_pin -pin_name remote3_valid -layer $io(horizontal_layer) -location [list 0
 save pin_order
 place_pin -pin_name remote0_valid -layer $io(horizontal_layer) -location [list 0 [expr {$die_y1 - 50}]] -force_to_die_boundary
 place_pin -pin_name remote3_valid -layer $io(horizontal_layer) -location [list 0 [expr {$die_y1 - 50 - 3 * $step}]] -force_to_die_boundary
+
+place_pin -pin_name apb_pready -layer $io(vertical_layer) -location [list [expr {$die_x1 - 20}] 0] -force_to_die_boundary
+save apb_pins
+place_pin -pin_name apb_pready -layer $io(vertical_layer) -location [list [expr {$apb_x + 30}] 0] -force_to_die_boundary
 
 place_pin -pin_name sector1_valid -layer met5 -location [list $die_x1 50] -force_to_die_boundary
 save met5_pin

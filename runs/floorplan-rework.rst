@@ -1,0 +1,105 @@
+Floorplan rework for the channels
+=================================
+
+The layout keeps the specification's outline (45 % utilization at 1.6 : 1, core 2,013.9 x
+1,251.2 um) and its three columns of three SRAMs, whose channels are 16.4 to 17.3 um between
+macro edges. Each channel carries 48 to 70 horizontal tracks on met1 and met3 (met2 runs
+vertically), so every net that crosses a column, and every pin net that leaves along a channel,
+competes for those tracks. The runs below are on the netlist of TAPS = 6 (25,425 cells after
+synthesis), at ss_100C_1v60 with placement parasitics unless stated.
+
+Measurement
+-----------
+
+flow/crossings.tcl counts, on a placed database, the nets whose pins lie both west and east of a
+column's halos, grouped by the units that drive and load them (buffers and inverters of repair
+are traced through, and scan connections are left out), and the pin nets of each channel by the
+side that they leave on. It also gives the nets between units and each unit's placed area by
+region.
+
+.. code-block:: text
+
+   nets from one unit to another, buffers and inverters of repair traced through
+        643  ulc_apb -> ulc_energy
+        132  ulc_input -> ulc_polyphase
+         83  ulc_fft64 -> ulc_energy
+         72  ulc_polyphase -> ulc_fft64
+         56  ulc_energy -> ulc_crossbar
+
+The bands only sized the floorplan, and global placement was free to cross the columns. It put
+4,810 um2 of the polyphase adder tree west of the west column, 15,049 um2 of ulc_fft64 in the tap
+band and 12,033 um2 in the east band, 42,167 um2 of ulc_apb in the FFT band and 6,683 um2 of it
+in the east band, and most of ulc_energy east of the east column. Almost every crossing net was
+a unit split across a column (123 polyphase nets across the west column, 126 across the middle
+one, 78 of ulc_apb and 33 of ulc_energy across the east one).
+
+Change
+------
+
+Each band now holds its units by a fence (a region and group per band) during global placement.
+The fences are filled after the scan swap, which makes the flops anew, and removed after global
+placement, because repair and clock buffers belong to no band. The 58 cells outside the units
+join the band of the units they are most connected to. ulc_apb moves from the east band into the
+FFT band beside ulc_energy, and the APB ports move under the FFT band. The placed check holds
+the APB ports under the band of the register file, with a new bad case.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Crossing nets, west, middle and east column
+     - 157, 169, 193
+     - 48, 74, 87
+   * - Pin nets on the busier side of each column
+     - 142, 97, 185
+     - 157, 183, 136
+   * - Channel demand over horizontal tracks, estimate
+     - 144 %, 128 %, 152 %
+     - 99 %, 124 %, 90 %
+   * - Global route of the placed design
+     - 2,608 gcells over, worst 303 % near (510.6, 855.6)
+     - 2 gcells over, worst 147 % near (1959.6, 386.4)
+   * - Global route after the clock tree, before repair
+     - 3,148 edges short of tracks
+     - 8 edges short of tracks
+   * - Global route after repair on the global routes
+     - 5,262 edges short, worst 760 % near (55.2, 855.6)
+     - 1,444 edges short, worst 226 % near (1959.6, 358.8)
+   * - Placed density, west, tap, FFT and east band
+     - 49.2 %, 62.8 %, 57.1 %, 55.5 %
+     - 35.6 %, 59.2 %, 57.3 %, 66.0 %
+   * - Worst setup slack, placed
+     - 0.324 ns
+     - 0.615 ns
+   * - Router markers
+     - 810 (first routing)
+     - not routed
+
+The demand estimate counts every crossing net and the pin nets of the busier side against all
+four channels of a column, so it is only a guide. The router's own figures are the ones that
+count.
+
+Open
+----
+
+The remaining congestion lies in the east band, which the width rule leaves at its least width
+of 40 um. It holds the crossbar, the buffers of the east column's pins and the sector ports,
+and repair there added 19 % to its units' area, against 6 to 10 % in the other bands, so it was
+placed at 66 %. After repair on the global routes it overflows, so detailed routing was not run.
+Sizing each band by its measured repair share widens the east band to 43 um, but the new column
+positions then leave two met4 strap pieces off the middle between reserved tracks in the outer
+channels beside the east column, which the grid stage rejects. That cause was not found in time,
+so the widening is not committed.
+
+The SRAM read outputs still have no capture flops beside their pins. The channels are narrower
+than the rows need (8.4 to 9.3 um between halos), so the floorplan has no rows in them, and the
+capture flops stand in the bands, up to about 340 um of wire from a dout1 pin. The orientation
+per column and the 4 um halos were kept. Rows with taps in the channels need channels of about
+20 um between halos, which only two channels a column can have in this core, with the outer
+macros against the core edges. The read capacitance limit (27.56 fF) and the antenna and slew
+misses of the first sign-off were therefore not rechecked.

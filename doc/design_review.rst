@@ -62,8 +62,9 @@ Findings of the first review
      - The first synthesis' cell table per unit (runs/synth-taps.rst)
    * - The FFT band holds about 255,000 um2 of cells in 405,000 um2 (63% before padding)
      - Serious
-     - Band widths sized from their units' area with padding to about 50% after placement, the APB
-       target in the east band, and the arrangement changed above 60%
+     - Band widths sized from their units' area with padding to about 50% after placement, and the
+       arrangement changed above 60%. The APB target first stood in the east band and was later
+       moved back beside ulc_energy (see the second table)
      - Placed density of each band on the first placed database, in runs/
    * - Each macro has pins on its north and south edges, so a column needs four channels in the
        152 um that three macros leave in a 1,345 um core
@@ -202,3 +203,10 @@ The round sync is a change of the plan's ports. It was worked through as the pla
      - Minor
      - remote_sync is a remote port with the same 5.9 ns budget and a flop at the pin
      - Placed timing and the early sign-off run
+   * - The register file in the east band drives 643 mask and threshold nets into ulc_energy in the
+       FFT band, across the east column, whose four channels of 10 to 20 um hold far fewer tracks
+     - Serious
+     - ulc_apb moved into the FFT band beside ulc_energy, with the APB pins under it, and every unit
+       fenced to its band in global placement. The FFT band then places at 57%, under the 60% bound
+     - Crossing counts and global route before and after (runs/floorplan-rework.rst), the placed
+       check (APB pins under the register file's band)

@@ -333,11 +333,11 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
      - Banks 3 (north), 4, 5 (south), mirrored about the x axis, so the chain turns along the north
        channel and runs south
    * - FFT band
-     - ulc_fft64 and ulc_energy
+     - ulc_fft64, ulc_energy and ulc_apb, with the APB pins under it
    * - East column
      - Sector 1 (south), sector 0 and the energy SRAM (north)
    * - East band
-     - Crossbar readout, output registers and sector pins, with ulc_apb at its south end
+     - Crossbar readout, output registers and sector pins
 
 Sizes
 ~~~~~
@@ -383,6 +383,13 @@ five columns (2,440 um) against a core 2,018 um wide, and a turned macro puts it
 where the next macro stands. The three-by-three arrangement is therefore kept, the channels carry
 only the pins' own nets behind soft blockages, and global routing of the placed design shows no
 overflow at their mouths.
+
+Every unit is fenced to its band during global placement, and the register file stands beside
+ulc_energy. The SRAM obstructs met1 to met3 over almost all of its area, so every wire across a
+column must pass one of its narrow channels. The register file drives 643 mask and threshold nets
+into ulc_energy, which crossed the east column while ulc_apb stood in the east band. With the
+fences and the move, the nets crossing the west, middle and east columns fell from 157, 169 and 193
+to 48, 74 and 87 (runs/floorplan-rework.rst).
 
 Budgets
 ~~~~~~~

@@ -203,6 +203,20 @@ The round sync is a change of the plan's ports. It was worked through as the pla
      - Minor
      - remote_sync is a remote port with the same 5.9 ns budget and a flop at the pin
      - Placed timing and the early sign-off run
+
+Findings of the first layout
+----------------------------
+
+The first routed layout (runs/route-first.rst) changed the plan's floorplan once more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
    * - The register file in the east band drives 643 mask and threshold nets into ulc_energy in the
        FFT band, across the east column, whose four channels of 10 to 20 um hold far fewer tracks
      - Serious

@@ -342,8 +342,8 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
 Sizes
 ~~~~~
 
-The figures below come from the trial placement (runs/place-trial.rst) and are fixed at RTL freeze
-from the measured scan netlist.
+The figures below are those of the RTL at its freeze (see RTL freeze below), measured by the
+floorplan stage on the scan netlist.
 
 .. list-table::
    :header-rows: 1
@@ -353,28 +353,28 @@ from the measured scan netlist.
      - Value
    * - Scan netlist cell area
      - Measured after the scan swap
-     - 337,067 um2
+     - 332,834 um2
    * - Free core area
      - Cell area / 0.45
-     - 749,000 um2
+     - 739,631 um2
    * - Macro with halo
      - (479.78 + 2 x 4) x (397.5 + 2 x 4) um
-     - 197,795 um2, 1,780,155 um2 for nine
+     - 197,795 um2, 1,780,153 um2 for nine
    * - Core
      - Free area plus macros, 1.6 : 1
-     - 2,018.5 x 1,253.9 um
+     - 2,013.9 x 1,251.2 um
    * - Die
-     - Core plus a 12 um margin
-     - 2,042.4 x 1,275.7 um
+     - Core plus a margin of 12 um west and east, 11 um south and north
+     - 2,037.8 x 1,273.0 um, 2,594,042 um2
    * - Column height
      - Three macros of 397.5 um
-     - 1,192.5 um, leaving 61 um for four channels
+     - 1,192.5 um, leaving 59 um for four channels
    * - Channels, south to north
      - Between macro edges
-     - 17.3, 16.5, 16.5 and 19.1 um
+     - 17.3, 16.5, 16.5 and 16.4 um
    * - Bands, west to east
-     - Cell area of their units with padding, to about 55% before repair
-     - 41.0, 151.6, 261.6 and 100.5 um
+     - Cell area of their units with padding, to about 55% before repair, 40 um at least
+     - 40.0, 141.2, 329.4 and 39.9 um
 
 The channels are narrower than the 40 um that the plan first assumed, because the measured cell
 area is three quarters of the planned one and the fixed aspect and utilization then give a core
@@ -420,3 +420,12 @@ Budgets
 
 The block is one flat level, so its drop budget is its own share of the chip's. The chip's grid
 above met5 adds its own drop, which the chip's budget must leave room for.
+
+RTL freeze
+----------
+
+The RTL is ready to freeze at the commit that added the round sync (ea20ef1), with TAPS = 6. The
+outline above follows from its scan netlist and is fixed from then on. A later change of the RTL
+needs a reason from a report, a review or a failing test. One such change is already foreseen: the
+tap and energy banks can leave the data bits whose pins meet a reserved track unused, once the
+macros' final x positions are settled.

@@ -78,16 +78,88 @@ if {$straps_on_tracks > 0} {
     fail "$straps_on_tracks $rule(reserved_layer) grid wires lie on reserved tracks"
 }
 
+# distance of a strap's centre line from the middle between two reserved tracks
+proc strap_phase {box} {
+    global rule
+    set middle [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $rule(reserved_offset) - $rule(reserved_pitch) / 2.0}]
+    return [expr {$middle - $rule(reserved_pitch) * round($middle / $rule(reserved_pitch))}]
+}
+
+proc is_strap {box} {
+    global rule pdn
+    return [expr {![$box isVia] && [[$box getTechLayer] getName] eq $rule(reserved_layer) && [$box getDX] == [dbu $pdn(met4_width)]}]
+}
+
+# Where a macro's halo cuts a strap short beside a band's rails, the grid generator can add a
+# short strap of its own on a met4 routing track. The routing tracks lie half a track off the
+# middle between reserved tracks, so each such strap is moved to the middle with its vias.
+set off_middle {}
+foreach net_name [list $kit(power_net) $kit(ground_net)] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[is_strap $box] && abs([strap_phase $box]) > 0.003} {
+                lappend off_middle [list $net_name $swire $box [dbu [expr {-[strap_phase $box]}]]]
+            }
+        }
+    }
+}
+set moved 0
+foreach item $off_middle {
+    lassign $item net_name swire strap shift
+    lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] x0 y0 x1 y1
+    set shapes {}
+    foreach box [$swire getWires] {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            lappend shapes $box
+        }
+    }
+    foreach box $shapes {
+        set type [$box getWireShapeType]
+        if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
+        } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+                [expr {[$box xMax] + $shift}] [$box yMax] $type
+        }
+        odb::dbSBox_destroy $box
+    }
+
+    # the moved strap keeps its spacing to the other net's met4
+    set spacing [dbu $rule(layer_min_spacing)]
+    foreach other [list $kit(power_net) $kit(ground_net)] {
+        if {$other eq $net_name} {
+            continue
+        }
+        foreach other_swire [[$block findNet $other] getSWires] {
+            foreach box [$other_swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $rule(reserved_layer)} {
+                    continue
+                }
+                if {[$box xMin] < $x1 + $shift + $spacing && [$box xMax] > $x0 + $shift - $spacing &&
+                    [$box yMin] < $y1 + $spacing && [$box yMax] > $y0 - $spacing} {
+                    fail "a $net_name strap moved to x = [microns [expr {$x0 + $shift}]] comes too close to $other"
+                }
+            }
+        }
+    }
+    puts "pdn: moved a $net_name strap at x = [microns $x0], y = [microns $y0] to [microns $y1] by [microns $shift] um to the middle"
+    incr moved
+}
+
 # every met4 strap of the core grid stands midway between reserved tracks
 set straps 0
 foreach net_name [list $kit(power_net) $kit(ground_net)] {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $rule(reserved_layer) || [$box getDX] != [dbu $pdn(met4_width)]} {
+            if {![is_strap $box]} {
                 continue
             }
-            set middle [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $rule(reserved_offset) - $rule(reserved_pitch) / 2.0}]
-            set phase [expr {$middle - $rule(reserved_pitch) * round($middle / $rule(reserved_pitch))}]
+            set phase [strap_phase $box]
             if {abs($phase) > 0.003} {
                 fail "a $rule(reserved_layer) strap at x = [microns [$box xMin]] is off the middle between reserved tracks"
             }
@@ -104,7 +176,7 @@ foreach net_name [list $kit(power_net) $kit(ground_net)] {
 set report [open $reports_dir/pdn.rpt w]
 puts $report "met4 straps $pdn(met4_width) um at a pitch of [format %.2f $pitch] um, first centre [format %.2f $centre] um"
 puts $report "met5 straps $pdn(met5_width) um at a pitch of $pdn(met5_pitch) um"
-puts $report "met4 strap pieces $straps, all midway between reserved tracks"
+puts $report "met4 strap pieces $straps, all midway between reserved tracks, $moved of them moved there"
 puts $report "vias removed from reserved tracks: $removed"
 close $report
 

@@ -149,7 +149,10 @@ initialize_floorplan -site $kit(site) \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $kit_dir/make_tracks.tcl
 
-# band widths in proportion to their area, none below the least width
+# band widths in proportion to their area after repair, none below the least width
+foreach band $band_names {
+    set grown_area($band) [expr {$band_area($band) * [dict get $floorplan(band_growth) $band]}]
+}
 set column_width [expr {$macro_width + 2 * $halo}]
 set band_room [expr {$core_width - [llength $column_names] * $column_width}]
 set open_bands $band_names
@@ -157,11 +160,11 @@ set open_room $band_room
 while {1} {
     set open_area 0.0
     foreach band $open_bands {
-        set open_area [expr {$open_area + $band_area($band)}]
+        set open_area [expr {$open_area + $grown_area($band)}]
     }
     set narrow {}
     foreach band $open_bands {
-        set band_width($band) [expr {$open_room * $band_area($band) / $open_area}]
+        set band_width($band) [expr {$open_room * $grown_area($band) / $open_area}]
         if {$band_width($band) < $floorplan(band_min_width)} {
             lappend narrow $band
         }
@@ -496,7 +499,13 @@ proc place_along {names layer edge from to} {
 
 set edge_margin $io(edge_margin)
 place_along [sort_ports $west] $io(horizontal_layer) west [expr {$die_height - $edge_margin}] $edge_margin
-place_along [sort_ports $east] $io(horizontal_layer) east [expr {$die_height - $edge_margin}] $edge_margin
+# The sector ports stand beside the SRAMs of their unit, each sector's beside its own bank, so
+# the output registers and their repair stay next to the readout.
+set east_top 0.0
+foreach inst $unit_macros($io(east_unit)) {
+    set east_top [expr {max($east_top, [microns [[$inst getBBox] yMax]])}]
+}
+place_along [sort_ports $east] $io(horizontal_layer) east $east_top $edge_margin
 place_along $south_middle $io(vertical_layer) south [expr {$die_width / 2.0}] [expr {$die_width / 2.0}]
 place_along [sort_ports $south_west] $io(vertical_layer) south $edge_margin [expr {$die_width / 2.0 - $edge_margin}]
 set apb_band ""
@@ -528,10 +537,12 @@ if {$channel < $floorplan(channel_min)} {
     puts $report "WARNING: channels below $floorplan(channel_min) um"
 }
 puts $report ""
-puts $report [format "%-6s %9s %9s %12s %8s" band x0 width "area um2" density]
+puts $report [format "%-6s %9s %9s %12s %8s %12s %8s" band x0 width "area um2" density "repaired" density]
 foreach band $band_names {
     set density [expr {$band_area($band) / ($band_width($band) * $core_height)}]
-    puts $report [format "%-6s %9.2f %9.2f %12.0f %7.1f%%" $band $band_x0($band) $band_width($band) $band_area($band) [expr {100 * $density}]]
+    set grown_density [expr {$grown_area($band) / ($band_width($band) * $core_height)}]
+    puts $report [format "%-6s %9.2f %9.2f %12.0f %7.1f%% %12.0f %7.1f%%" $band $band_x0($band) $band_width($band) \
+        $band_area($band) [expr {100 * $density}] $grown_area($band) [expr {100 * $grown_density}]]
 }
 puts $report "outside the bands' units [format %.0f $unassigned] um2"
 puts $report ""

@@ -28,7 +28,7 @@ set floorplan(aspect) 1.6
 set floorplan(core_margin) 12.0
 set floorplan(halo) 4.0
 set floorplan(channel_min) 40.0
-set floorplan(band_min_width) 40.0
+set floorplan(band_min_width) 35.0
 set floorplan(macro_x_step) 0.01
 set floorplan(macro_top_grid) 6.9
 set floorplan(macro_top_offset) 0.8
@@ -42,6 +42,11 @@ set floorplan(bands) {
     fft {ulc_fft64 ulc_energy ulc_apb}
     east {ulc_crossbar}
 }
+
+# Placed cell area of each band over its units' netlist area, measured on the fenced placement
+# of TAPS = 6 after repair. Bands are sized by the area that they hold once repaired, because
+# repair grows the east band's readout most.
+set floorplan(band_growth) {west 1.16 tap 1.07 fft 1.05 east 1.22}
 
 # columns west to east, macros south to north as {unit index}
 set floorplan(columns) {
@@ -58,6 +63,8 @@ set io(horizontal_layer) met3
 set io(vertical_layer) met2
 set io(west) {remote}
 set io(east) {sector}
+# the sector ports span this unit's SRAMs
+set io(east_unit) ulc_crossbar
 set io(south_west) {rst_n test_mode scan_en scan_in scan_out}
 set io(south_east) {pclk presetn apb_}
 # the APB ports lie under the band that holds this unit

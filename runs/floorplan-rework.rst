@@ -103,3 +103,76 @@ per column and the 4 um halos were kept. Rows with taps in the channels need cha
 20 um between halos, which only two channels a column can have in this core, with the outer
 macros against the core edges. The read capacitance limit (27.56 fF) and the antenna and slew
 misses of the first sign-off were therefore not rechecked.
+
+Grid straps and the east band
+=============================
+
+Widening the east band moves the east column about 4.5 um west, which leaves a core strap of VSS
+just inside the column's halo. The grid generator drops that strap's floating pieces in the
+outer channels and adds a short strap of its own beside the halo, from the core edge to the
+first met5 strap, to feed the band's rails. It puts the added strap on a met4 routing track.
+The routing tracks lie at 0.46 + k x 0.92 um and the middles between reserved tracks at
+2.76 + k x 4.60 um, which are whole multiples of 0.92 um, so any strap on a routing track is
+exactly half a track (0.46 um) off the middle. The same pieces appear for other strap phases, in
+the west band too, so the band and macro positions only decide where this happens.
+
+.. code-block:: text
+
+   [INFO PDN-0263] Straps added or lengthened for rails whose straps blocks cut short: 2.
+   ERROR: a met4 strap at x = 1985.02 is off the middle between reserved tracks
+
+The grid stage now moves each such strap, with its vias, to the nearest middle, checks its
+spacing to the other supply's met4, and still fails on any strap that it cannot account for.
+The power grid check then finds every shape of both supplies connected.
+
+Bands are sized by the area that each holds after repair: the placed cell area of a band over
+its units' netlist area was 1.16, 1.07, 1.05 and 1.22 from west to east on the placement above.
+The least band width drops from 40 to 35 um, so the west band gives up 5 um. The sector ports,
+which spanned the whole east edge, now span the crossbar's two SRAMs only (sector 0 beside its
+bank, sector 1 beside its own), because the repair buffers in the east band were mostly on nets
+from the sector registers to each other and to the ports, stretched over the band's full
+height (512 buffers of 3,472 um2 outside any unit, and 499 of 2,997 um2 inside the crossbar).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Band width, west, tap, FFT and east
+     - 40.0, 141.2, 329.4, 39.9 um
+     - 35.0, 143.1, 327.1, 45.5 um
+   * - Placed density, west, tap, FFT and east band
+     - 35.6 %, 59.2 %, 57.3 %, 66.0 %
+     - 39.7 %, 58.4 %, 58.4 %, 57.4 %
+   * - Worst setup slack, placed
+     - 0.615 ns
+     - 0.407 ns
+   * - Global route after the clock tree, before repair
+     - 8 edges short of tracks
+     - 2 edges short of tracks
+   * - Global route after repair on the global routes
+     - 1,444 edges short, worst 226 % near (1959.6, 358.8)
+     - 461 edges short, worst 200 % near (1945.8, 441.6)
+   * - Worst setup slack on the global routes
+     - not recorded
+     - 0.22 ns (u_crossbar/u_sector1/saturation_event)
+   * - Router markers
+     - not routed
+     - not routed
+
+The placed slack before is from the previous build, and both figures are at ss with ideal
+clocks.
+
+Open
+----
+
+Global routing after repair still overflows, so detailed routing was not run. Of the 312
+entries in the congestion report, 152 lie in the east column and 155 in the east band, most of
+them horizontal over the east edge of the sector 1 SRAM and in the channel between the two
+sector SRAMs, where the wires of the SRAM wrapper (u_crossbar/u_sector1/u_sram) and the sector
+ports meet. The paths that repair grew were read at the placed stage only, by the buffers'
+drivers, and the sector output budget and the SRAM read capture were not traced one by one.
+The capture flops for the SRAM read outputs still stand outside the channels, and the band
+growth figures were measured on one placement, with the sector ports along the whole edge. The
+global route of the old floorplan after repair was not rebuilt here.

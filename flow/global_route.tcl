@@ -96,11 +96,11 @@ if {[info commands hook_hold_layers] ne ""} {
 set_global_routing_layer_adjustment $place(signal_layers) $route(layer_adjustment)
 global_route -allow_congestion -congestion_report_file $reports_dir/congestion.rpt -verbose
 
-# timing on the global routes
+# Timing on the global routes. Buffering for slew here put 1,319 buffers into the crowded
+# channels and doubled the overflow, so only setup and hold are repaired.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $repair(tree_setup_margin)
+repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 pad_cells
 detailed_placement

@@ -249,12 +249,12 @@ proc pin_points {net} {
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] ok x y
         if {$ok} {
-            lappend points [list $x $y [$iterm getInst]]
+            lappend points [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
         }
     }
     foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] ""]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] "" ""]
     }
     return $points
 }
@@ -263,6 +263,8 @@ proc pin_points {net} {
 set crossing_total [dict create]
 set crossing_groups [dict create]
 set pin_exits [dict create]
+set pin_spans [dict create]
+set pin_ports [dict create]
 set unit_links [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -304,7 +306,7 @@ foreach net [$block getNets] {
         }
         # a net to a macro pin of this column, which runs along a channel to one side
         foreach point $points {
-            lassign $point x y inst
+            lassign $point x y inst pin
             if {$inst eq "" || [lsearch -exact $insts $inst] < 0} {
                 continue
             }
@@ -325,11 +327,16 @@ foreach net [$block getNets] {
                     set channel $index
                 }
             }
+            set port "[lindex [split [plain_name [$inst getName]] /] end-2] [regsub {\[.*} $pin {}]"
             if {$west} {
+                dict incr pin_ports [list $name $channel "$port west"]
                 dict incr pin_exits [list $name $channel west]
+                dict lappend pin_spans [list $name $channel] [list $x west]
             }
             if {$east} {
+                dict incr pin_ports [list $name $channel "$port east"]
                 dict incr pin_exits [list $name $channel east]
+                dict lappend pin_spans [list $name $channel] [list $x east]
             }
             break
         }
@@ -379,8 +386,36 @@ foreach name $column_names {
         set east [expr {[dict exists $pin_exits [list $name $index east]] ? [dict get $pin_exits [list $name $index east]] : 0}]
         incr west_exits $west
         incr east_exits $east
-        lappend lines [format "  channel %d  y %7.1f to %7.1f  tracks %-18s pin nets out west %4d, east %4d" \
-            $index [microns $y0] [microns $y1] $layer_tracks $west $east]
+        # pin nets run from their pin to the column's edge, so the busiest x along the channel
+        # carries the east-bound nets whose pins lie west of it and the west-bound ones east of it
+        set spans [expr {[dict exists $pin_spans [list $name $index]] ? [dict get $pin_spans [list $name $index]] : {}}]
+        set peak 0
+        set peak_x 0
+        foreach span $spans {
+            set cut [lindex $span 0]
+            set load 0
+            foreach other $spans {
+                lassign $other x side
+                if {($side eq "east" && $x <= $cut) || ($side eq "west" && $x >= $cut)} {
+                    incr load
+                }
+            }
+            if {$load > $peak} {
+                set peak $load
+                set peak_x $cut
+            }
+        }
+        lappend lines [format "  channel %d  y %7.1f to %7.1f  tracks %-18s pin nets out west %4d, east %4d, at most %4d side by side (x %.0f)" \
+            $index [microns $y0] [microns $y1] $layer_tracks $west $east $peak [microns $peak_x]]
+        set ports {}
+        dict for {key count} $pin_ports {
+            if {[lindex $key 0] eq $name && [lindex $key 1] == $index} {
+                lappend ports "[lindex $key 2] $count"
+            }
+        }
+        if {[llength $ports] > 0} {
+            lappend lines "    [join [lsort $ports] {, }]"
+        }
     }
     set worst [expr {max($west_exits, $east_exits)}]
     puts $report [format "%s column: %d crossing nets, %d pin nets at the busier side, %d horizontal tracks met1 to met3, demand %.0f %%" \

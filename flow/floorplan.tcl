@@ -499,13 +499,19 @@ proc place_along {names layer edge from to} {
 
 set edge_margin $io(edge_margin)
 place_along [sort_ports $west] $io(horizontal_layer) west [expr {$die_height - $edge_margin}] $edge_margin
-# The sector ports stand beside the SRAMs of their unit, each sector's beside its own bank, so
-# the output registers and their repair stay next to the readout.
-set east_top 0.0
-foreach inst $unit_macros($io(east_unit)) {
-    set east_top [expr {max($east_top, [microns [[$inst getBBox] yMax]])}]
+# Each sector's ports span the height of its own bank, so the output registers and their repair
+# stay beside that bank's readout. Sector k's bank is macro k of its unit in name order.
+set east_ports [sort_ports $east]
+set east_macros [lsort -dictionary [lmap inst $unit_macros($io(east_unit)) {$inst getName}]]
+foreach group [lsort -integer -unique [lmap name $east_ports {lindex [port_order $name] 0}]] {
+    set bank [lindex $east_macros $group]
+    if {$bank eq ""} {
+        fail "sector $group has no SRAM in $io(east_unit)"
+    }
+    set box [[$block findInst $bank] getBBox]
+    set members [lmap name $east_ports {expr {[lindex [port_order $name] 0] == $group ? $name : [continue]}}]
+    place_along $members $io(horizontal_layer) east [microns [$box yMax]] [microns [$box yMin]]
 }
-place_along [sort_ports $east] $io(horizontal_layer) east $east_top $edge_margin
 place_along $south_middle $io(vertical_layer) south [expr {$die_width / 2.0}] [expr {$die_width / 2.0}]
 place_along [sort_ports $south_west] $io(vertical_layer) south $edge_margin [expr {$die_width / 2.0 - $edge_margin}]
 set apb_band ""

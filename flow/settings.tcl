@@ -48,11 +48,13 @@ set floorplan(bands) {
 # repair grows the east band's readout most.
 set floorplan(band_growth) {west 1.16 tap 1.07 fft 1.05 east 1.22}
 
-# columns west to east, macros south to north as {unit index}
+# Columns west to east, macros south to north as {unit index}. The energy SRAM stands between
+# the two sector SRAMs, because every channel of the east column then carries one sector port to
+# the east band and at most one energy port to the west, not both sector ports together.
 set floorplan(columns) {
     west {R0 {{ulc_polyphase 0} {ulc_polyphase 1} {ulc_polyphase 2}}}
     middle {MX {{ulc_polyphase 5} {ulc_polyphase 4} {ulc_polyphase 3}}}
-    east {R0 {{ulc_crossbar 1} {ulc_crossbar 0} {ulc_energy 0}}}
+    east {R0 {{ulc_crossbar 1} {ulc_energy 0} {ulc_crossbar 0}}}
 }
 
 # a tap word uses 28 of the 32 bits, so 4 data bits per bank may be left free
@@ -63,7 +65,7 @@ set io(horizontal_layer) met3
 set io(vertical_layer) met2
 set io(west) {remote}
 set io(east) {sector}
-# the sector ports span this unit's SRAMs
+# each sector's ports span its own SRAM of this unit
 set io(east_unit) ulc_crossbar
 set io(south_west) {rst_n test_mode scan_en scan_in scan_out}
 set io(south_east) {pclk presetn apb_}

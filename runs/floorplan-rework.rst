@@ -176,3 +176,84 @@ drivers, and the sector output budget and the SRAM read capture were not traced 
 The capture flops for the SRAM read outputs still stand outside the channels, and the band
 growth figures were measured on one placement, with the sector ports along the whole edge. The
 global route of the old floorplan after repair was not rebuilt here.
+
+The east column's channels
+==========================
+
+Each SRAM of the east column has its write data (din0) on its south edge and its read data
+(dout1) on its north edge, and both sector SRAMs are served from the east band. With sector 1,
+sector 0 and the energy SRAM from south to north, the channel between the two sector SRAMs held
+the read data of sector 1 and the write data of sector 0, so 70 nets ran side by side to the
+column's east edge over 70 horizontal tracks. flow/crossings.tcl now gives, for each channel,
+the most pin nets that run side by side at one x (an east-bound net from its pin to the east
+edge, a west-bound one to the west edge) and the pin nets by macro and port.
+
+.. code-block:: text
+
+   channel 1  y 421.7 to 438.2  tracks met1 47 met3 23  pin nets out west 4, east 70, at most 70 side by side (x 1899)
+     u_sector0 addr0 east 1, u_sector0 addr1 west 4, u_sector0 din0 east 32, u_sector0 wmask0 east 4,
+     u_sector1 addr1 east 1, u_sector1 dout1 east 32
+
+The congestion report after repair agreed: its worst entries were horizontal, over the east edge
+of sector 1 at the mouth of that channel (capacity 17, usage 19 near (1966.5, 434.7) um).
+
+The energy SRAM now stands between the two sector SRAMs (sector 1, energy, sector 0 from south
+to north). Each inner channel then carries one sector port to the east and one energy port to
+the west, and their wires share tracks only where the pins overlap. The sector ports of each
+sector span the height of its own bank, sector 0 at the north and sector 1 at the south, so the
+pin order and the edges are unchanged. The orientation of every east macro is still chosen
+against the reserved tracks, and all three stay mirrored (MY).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Pin nets side by side, east column channels 0 to 3
+     - 37, 70, 42, 22
+     - 40, 41, 37, 32
+   * - Horizontal tracks of those channels
+     - 56, 70, 70, 52
+     - 56, 70, 70, 52
+   * - Nets crossing the east column
+     - 92
+     - 94
+   * - Placed density, west, tap, FFT and east band
+     - 39.7 %, 58.4 %, 58.4 %, 57.4 %
+     - 39.5 %, 58.4 %, 58.4 %, 56.0 %
+   * - Worst setup slack, placed
+     - 0.407 ns
+     - 0.518 ns
+   * - Global route after the clock tree, before repair
+     - no overflow, worst 140 % near (1959.6, 772.8)
+     - no overflow, worst 140 % near (510.6, 634.8)
+   * - Global route after repair on the global routes
+     - 461 edges short, worst 200 % near (1945.8, 441.6)
+     - 1 edge short, worst 138 % near (510.6, 634.8)
+   * - Worst setup slack on the global routes
+     - 0.22 ns (u_crossbar/u_sector1/saturation_event)
+     - 0.37 ns (u_fft/u_first_twiddle/real_low[23])
+   * - Slew and capacitance violators on the global routes
+     - 22 and 252
+     - 88 and 253
+   * - Router markers
+     - not routed
+     - not routed
+
+Both runs are on the same netlist and settings but for the east column, at ss with ideal clocks
+when placed. The placed check and its bad cases pass.
+
+Open
+----
+
+One gcell edge after repair is still over by one track, vertical in the tap band beside the
+west column (capacity 13, usage 14 near (552.0, 641.7) um), so detailed routing was not run. The
+slew violators on the global routes grew from 22 to 88, most of them on the write data of the
+polyphase banks in the west and middle columns and on repair buffers near them. They were not
+traced. The capacitance violators are the SRAM read outputs as before.
+
+The plan's floorplan table still gives the east column as sector 1, sector 0 and the energy SRAM
+from south to north, and must follow this order. Whether the energy SRAM would do better unmirrored,
+with its write port nearer its logic in the west, was not tried, because the mirror is chosen
+against the reserved tracks.

@@ -194,8 +194,9 @@ edge, a west-bound one to the west edge) and the pin nets by macro and port.
      u_sector0 addr0 east 1, u_sector0 addr1 west 4, u_sector0 din0 east 32, u_sector0 wmask0 east 4,
      u_sector1 addr1 east 1, u_sector1 dout1 east 32
 
-The congestion report after repair agreed: its worst entries were horizontal, over the east edge
-of sector 1 at the mouth of that channel (capacity 17, usage 19 near (1966.5, 434.7) um).
+The congestion report after repair agreed. Most of its entries were horizontal, over the east
+edge of sector 1 and at the mouth of that channel, such as capacity 17 against usage 19 near
+(1966.5, 434.7) um.
 
 The energy SRAM now stands between the two sector SRAMs (sector 1, energy, sector 0 from south
 to north). Each inner channel then carries one sector port to the east and one energy port to

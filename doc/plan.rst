@@ -335,7 +335,8 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
    * - FFT band
      - ulc_fft64, ulc_energy and ulc_apb, with the APB pins under it
    * - East column
-     - Sector 1 (south), sector 0 and the energy SRAM (north)
+     - Sector 1 (south), the energy SRAM and sector 0 (north), so each inner channel carries one
+       sector's port east and one energy port west
    * - East band
      - Crossbar readout, output registers and sector pins
 

@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run that decided something, with its record. Slack is at ss_100C_1v60 in the
+functional mode unless the record says otherwise, and the figures of runs before sign-off are the
+flow's own estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Worst setup (ns)
+     - Total negative (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC markers
+     - Cell area (um2)
+   * - synth-taps
+     - 42a8427
+     - Synthesis at five, six and seven taps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 291,762 at six taps
+   * - place-trial
+     - b422e99
+     - Detailed placement, trial clock tree
+     - +0.390
+     - 0
+     - +0.142
+     - 0 after placement
+     - 
+     - 337,067 (scan netlist)
+   * - route-first
+     - d707036
+     - GDS
+     - -0.513
+     - -1.979
+     - +0.084
+     - 2,061 edges
+     - 569 router markers
+     - 
+   * - signoff-first
+     - d707036
+     - Whole sign-off, SIGNOFF FAIL
+     - -0.054
+     - 
+     - -1.647 (shift)
+     - 
+     - 144 (810 router markers)
+     - 
+   * - route-second
+     - e30554d
+     - GDS
+     - +0.665
+     - 0
+     - +0.053 (both modes)
+     - 
+     - 72 router markers
+     - 
+   * - floorplan-rework, fences
+     - 2433a37
+     - Global route after repair
+     - +0.615 placed
+     - 
+     - 
+     - 1,444 edges
+     - 
+     - 
+   * - floorplan-rework, band sizing
+     - 04c2bb7
+     - Global route after repair
+     - +0.22
+     - 
+     - 
+     - 461 edges
+     - 
+     - 
+   * - floorplan-rework, east column order
+     - 17f9d35
+     - Global route after repair
+     - +0.37
+     - 
+     - 
+     - 1 edge
+     - 
+     - 332,834 (scan netlist)

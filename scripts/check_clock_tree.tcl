@@ -1,55 +1,10 @@
-set here [file dirname [file normalize [info script]]]
-source $here/../flow/settings.tcl
-if {[info exists ::env(SETTINGS)]} {
-    foreach file $::env(SETTINGS) {
-        source $file
-    }
-}
-
-set failures 0
-proc verdict {name ok detail} {
-    global failures
-    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
-    if {!$ok} {
-        incr failures
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL setup: $message"
-    puts "clock tree: FAIL"
-    exit 1
-}
-
-foreach name {CHECK_DB KIT_DIR SDC_FILE PLATFORM_DIR} {
-    if {![info exists ::env($name)]} {
-        give_up "$name is not set"
-    }
-}
-set design $::env(CHECK_DB)
-set kit_dir $::env(KIT_DIR)
+set check_name "clock tree"
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+open_design {SDC_FILE PLATFORM_DIR} setRC.tcl [list lib/$kit(corner).lib lib/macro.lib]
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach file [list $design $::env(SDC_FILE) $kit_dir/tech.lef $kit_dir/cells.lef $kit_dir/macro.lef $kit_dir/lib/$kit(corner).lib $kit_dir/lib/macro.lib $kit_dir/setRC.tcl] {
-    if {![file exists $file]} {
-        give_up "$file is missing"
-    }
+if {![file exists $::env(SDC_FILE)]} {
+    give_up "$::env(SDC_FILE) is missing"
 }
-
-read_lef $kit_dir/tech.lef
-read_lef $kit_dir/cells.lef
-read_lef $kit_dir/macro.lef
-read_liberty $kit_dir/lib/$kit(corner).lib
-read_liberty $kit_dir/lib/macro.lib
-if {[file extension $design] eq ".odb"} {
-    read_db $design
-} else {
-    read_def $design
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    give_up "$design holds no design"
-}
-puts "design $design"
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

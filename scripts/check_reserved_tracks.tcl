@@ -1,53 +1,6 @@
-set here [file dirname [file normalize [info script]]]
-source $here/../flow/settings.tcl
-if {[info exists ::env(SETTINGS)]} {
-    foreach file $::env(SETTINGS) {
-        source $file
-    }
-}
-
-set failures 0
-proc verdict {name ok detail} {
-    global failures
-    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
-    if {!$ok} {
-        incr failures
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL setup: $message"
-    puts "reserved tracks: FAIL"
-    exit 1
-}
-
-foreach name {CHECK_DB KIT_DIR} {
-    if {![info exists ::env($name)]} {
-        give_up "$name is not set"
-    }
-}
-set design $::env(CHECK_DB)
-foreach file [list $design $::env(KIT_DIR)/tech.lef $::env(KIT_DIR)/cells.lef $::env(KIT_DIR)/macro.lef] {
-    if {![file exists $file]} {
-        give_up "$file is missing"
-    }
-}
-
-read_lef $::env(KIT_DIR)/tech.lef
-read_lef $::env(KIT_DIR)/cells.lef
-read_lef $::env(KIT_DIR)/macro.lef
-if {[file extension $design] eq ".odb"} {
-    read_db $design
-} else {
-    read_def $design
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    give_up "$design holds no design"
-}
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-puts "design $design"
+set check_name "reserved tracks"
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+open_design
 
 proc microns {value} {
     return [format %.3f [expr {$value / double($::dbu)}]]

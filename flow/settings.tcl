@@ -105,9 +105,10 @@ set repair(hold_margin) 0.05
 # clock tree
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-# At ss, so that the clock pins keep under 0.15 ns at tt once routed. Aims of 0.15 to 0.18 ns
-# gave 3.16 to 3.54 ns of insertion on one placement, and 0.17 ns gave the least.
-set cts(max_slew) 0.17
+# At ss, so that the clock pins keep under 0.15 ns at tt once routed. The insertion moves by up
+# to 0.5 ns between aims of 0.15 and 0.18 ns, and between placements; 0.15 ns gave 3.26 ns on
+# the fenced placement.
+set cts(max_slew) 0.15
 set cts(max_skew) 0.3
 # Given a cluster size, the builder fills its leaf clusters up to the slew aim, which took
 # 0.37 ns of insertion off the tree on one placement.

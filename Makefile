@@ -185,7 +185,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/10_final.odb flow/handoff.tcl
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
 	status=0; signoff run $(CONFIG) || status=$$?; \
 	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then echo "make: no project checks (mk/checks.mk)"; status=1; \
-	elif ! $(MAKE) --no-print-directory $(PROJECT_CHECKS); then status=1; fi; \
+	elif ! $(MAKE) -k --no-print-directory $(PROJECT_CHECKS); then status=1; fi; \
 	exit $$status
 
 clean:

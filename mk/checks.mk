@@ -11,6 +11,8 @@ last_stage = $(firstword $(wildcard $(FLOW_DIR)/final.$(1)) $(shell ls $(FLOW_DI
 CHECK_DB ?= $(call last_stage,odb)
 SCAN_NETLIST ?= $(call last_stage,v)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+# the clock tree check reads the sign-off run's slow-corner parasitics where they exist
+CHECK_SPEF ?= $(wildcard build/signoff/topsail_ulc/parasitics/ss_100C_1v60.spef)
 XCHECK_NETLIST ?= $(NETLIST)
 SETTINGS ?=
 
@@ -22,7 +24,7 @@ $(PROJECT_CHECKS) check-cases: PNR_THREADS := 4
 # $(call layout_check,NAME): scripts/check_NAME.tcl on CHECK_DB, its log in CHECKS_DIR
 define layout_check
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_DB=$(CHECK_DB) SETTINGS='$(SETTINGS)' $(PNR_RUN) scripts/check_$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(1).log | grep -vE '^\[INFO|^read |generated-by'
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF='$(CHECK_SPEF)' SETTINGS='$(SETTINGS)' $(PNR_RUN) scripts/check_$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(1).log | grep -vE '^\[INFO|^read |generated-by'
 endef
 
 check-reserved-tracks:

@@ -39,6 +39,7 @@ set seen [dict create]
 set sinks {}
 set tree_nets {}
 set buffers 0
+set diodes 0
 while {[llength $pending] > 0} {
     set pending [lassign $pending net]
     if {[dict exists $seen $net]} {
@@ -58,6 +59,10 @@ while {[llength $pending] > 0} {
             set output [[$inst findITerm [lindex [signal_pins $master OUTPUT] 0]] getNet]
         } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
             set output [[$inst findITerm GCLK] getNet]
+        } elseif {[llength [signal_pins $master OUTPUT]] == 0} {
+            # an antenna diode on a clock net loads it but is no sink
+            incr diodes
+            continue
         } else {
             lappend sinks $iterm
             continue
@@ -75,7 +80,14 @@ foreach net $tree_nets {
         incr routed
     }
 }
-if {$routed == [llength $tree_nets]} {
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    # the sign-off run's own extraction at this corner, where it exists
+    if {$routed != [llength $tree_nets] || ![file exists $::env(CHECK_SPEF)]} {
+        give_up "$::env(CHECK_SPEF) is missing, or the tree is not routed"
+    }
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "read from $::env(CHECK_SPEF)"
+} elseif {$routed == [llength $tree_nets]} {
     if {![file exists $rcx_rules]} {
         give_up "$rcx_rules is missing"
     }
@@ -118,7 +130,7 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 verdict sinks [expr {[llength $sinks] > 0 && $found == [llength $sinks] && [llength $missing] == 0}] \
-    "[llength $sinks] sink pins behind $buffers buffers, [llength $arrivals] with a clk arrival[expr {[llength $missing] ? ", none at [join [lrange $missing 0 7] { }]" : ""}]"
+    "[llength $sinks] sink pins behind $buffers buffers ($diodes antenna diodes not counted), [llength $arrivals] with a clk arrival[expr {[llength $missing] ? ", none at [join [lrange $missing 0 7] { }]" : ""}]"
 
 # every SRAM clock pin hangs on clk
 set macro_pins 0

@@ -89,3 +89,12 @@ flow's own estimates.
      - 1 edge
      - 
      - 332,834 (scan netlist)
+   * - signoff-rework
+     - 47992da
+     - Whole sign-off, SIGNOFF FAIL
+     - +0.931
+     - 0
+     - +0.054 (both modes)
+     - 
+     - 6 (89 router markers)
+     - 411,784 (placed, with repair)

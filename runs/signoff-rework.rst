@@ -125,9 +125,10 @@ Timing, LVS and the crossings are closed. What is left comes from the SRAM chann
 clock tree. The capture and write-data flops of the banks stand in the bands because the channels
 hold no rows, so the read outputs drive up to 343 fF against the macro's limit of 27.56 fF, the
 write data reaches the next bank slowly, and the wires into the pins leave router markers and
-antenna runs in the channels of the middle and east columns. The clock tree was built and judged
-against the platform's extraction rules, which give much less capacitance than the sign-off
-command's, so its insertion on the sign-off parasitics is 4.32 ns against the limit of 3.5 ns.
+antenna runs in the channels of the middle and east columns. The clock tree misses the insertion limit: the
+flow's own report gave 4.21 ns after the tree and 4.11 ns after routing, and the sign-off
+parasitics give 4.32 ns, against 3.5 ns. The platform's extraction rules, which the routed
+stages read, give only 2.80 ns on the same wires, so they hid the miss after routing.
 The next steps are a tree built and checked against the sign-off command's RC (the *.calibre
 rules), buffering at the APB ports that moved, and rows in the channels for the SRAM flops, which
 the fixed outline can give only to two channels a column.

@@ -92,7 +92,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         give_up "$rcx_rules is missing"
     }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
     set parasitics "extracted from the routed wires"
 } elseif {$routed == 0} {
     estimate_parasitics -placement

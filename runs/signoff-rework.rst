@@ -111,7 +111,7 @@ The project's own checks on the same database:
    * - Padding
      - 12,652 cells checked, none without a free site on each side
    * - Clock insertion and skew at ss, without derates
-     - 4.323 ns and 0.352 ns on the sign-off run's parasitics; 2.795 ns and 0.677 ns on the
+     - 4.323 ns and 0.352 ns on the sign-off run's parasitics; 4.105 ns and 0.415 ns on the
        platform's extraction rules
    * - Scan shift
      - all eight chains (787, 787 and six of 786 flops) shift 256 bits as stitched
@@ -127,8 +127,9 @@ hold no rows, so the read outputs drive up to 343 fF against the macro's limit o
 write data reaches the next bank slowly, and the wires into the pins leave router markers and
 antenna runs in the channels of the middle and east columns. The clock tree misses the insertion limit: the
 flow's own report gave 4.21 ns after the tree and 4.11 ns after routing, and the sign-off
-parasitics give 4.32 ns, against 3.5 ns. The platform's extraction rules, which the routed
-stages read, give only 2.80 ns on the same wires, so they hid the miss after routing.
+parasitics give 4.32 ns, against 3.5 ns. The project's check first read 2.80 ns on
+the routed wires, because its timer received no wire parasitics from the extraction. With that
+mended it reads 4.11 ns with the platform's rules and 4.32 ns on the sign-off parasitics.
 The next steps are a tree built and checked against the sign-off command's RC (the *.calibre
 rules), buffering at the APB ports that moved, and rows in the channels for the SRAM flops, which
 the fixed outline can give only to two channels a column.

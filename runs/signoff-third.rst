@@ -43,7 +43,7 @@ and the crossings pass. DRC, LVS and the other checks were not run on this routi
      - 3.295, 0.237 ns
      - 3.307, 0.255 ns
 
-The project's own checks on this database: padding, the scan shift through all eight chains and
-the four-state reset check pass; the reserved strips (664 shapes), the trunk layers (922 jogs at
-buffer pins) and the clock tree check (2.462 ns and 0.689 ns without wire parasitics) fail for
-the causes given in signoff/pending.
+The project's own checks on this database: padding, the scan shift through all eight chains, the
+four-state reset check and the clock tree (3.307 ns of insertion and 0.255 ns of skew at ss, once
+the check handed the extracted wires to the timer) pass; the reserved strips (664 shapes) and the
+trunk layers (922 jogs at buffer pins) fail for the causes given in signoff/pending.

@@ -44,6 +44,23 @@ and the crossings pass. DRC, LVS and the other checks were not run on this routi
      - 3.307, 0.255 ns
 
 The project's own checks on this database: padding, the scan shift through all eight chains, the
-four-state reset check and the clock tree (3.307 ns of insertion and 0.255 ns of skew at ss, once
-the check handed the extracted wires to the timer) pass; the reserved strips (664 shapes) and the
-trunk layers (922 jogs at buffer pins) fail for the causes given in signoff/pending.
+four-state reset check and the clock tree pass; the reserved strips (664 shapes) and the trunk
+layers (922 jogs at buffer pins) fail for the causes given in signoff/pending. The clock tree
+passes by a hair on sign-off's own parasitics, since the flow builds and measures it with the
+platform's extraction rules, which give the wires less capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics at ss, no derates
+     - clk insertion (ns)
+     - Skew (ns)
+   * - Platform's extraction rules (the flow's report)
+     - 3.307
+     - 0.255
+   * - Sign-off's extraction (parasitics/ss_100C_1v60.spef)
+     - 3.493
+     - 0.328
+
+Not checked: the tree is 7 ps inside the limit on sign-off's wires, so any change that lengthens
+it will miss; the stages estimate wires by the platform's values, not by sign-off's.

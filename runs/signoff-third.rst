@@ -3,8 +3,10 @@ Third sign-off, in part
 
 After the clock tree stage began to buffer every port (runs/signoff-second.rst), the stages from
 the tree on ran again, and sign-off ran with ``--only electrical,slack,clocks,antenna,routing,crossings``
-in six minutes, to ``SIGNOFF PARTIAL``. Every port now has its buffer, and setup, hold, the clocks
-and the crossings pass. DRC, LVS and the other checks were not run on this routing.
+in six minutes, and then with ``--only drc,lvs`` in 13 minutes, both to ``SIGNOFF PARTIAL``. Every
+port now has its buffer, and setup, hold, the clocks, the crossings and LVS pass. DRC leaves six
+markers: npc.2 four times between small cells that repair placed side by side, and m4.1 twice at
+one SRAM pin gap (1579.09, 421.58 um). The other checks were not run on this routing.
 
 .. code-block:: text
 
@@ -36,9 +38,15 @@ and the crossings pass. DRC, LVS and the other checks were not run on this routi
    * - Pins over the slew limit at ss
      - 109
      - 117
-   * - Worst setup and hold, flow's own extraction
-     - 0.314, 0.052 ns
-     - 0.485, 0.048 ns
+   * - Worst setup and hold, sign-off
+     - 0.584, 0.053 ns
+     - 0.573, 0.041 ns
+   * - DRC markers
+     - 6
+     - 6
+   * - LVS
+     - clean
+     - clean
    * - clk insertion and skew, the flow's measure
      - 3.295, 0.237 ns
      - 3.307, 0.255 ns

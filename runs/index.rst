@@ -98,3 +98,21 @@ flow's own estimates.
      - 
      - 6 (89 router markers)
      - 411,784 (placed, with repair)
+   * - signoff-second
+     - 5fc335a
+     - Whole sign-off, SIGNOFF FAIL
+     - +0.584
+     - 0
+     - +0.053
+     - 0 after repair
+     - 6 (84 router markers)
+     - 
+   * - signoff-third
+     - 4fd8e2a
+     - Sign-off of timing, clocks and layout (partial)
+     - +0.573
+     - 0
+     - +0.041
+     - 0 after repair
+     - 89 router markers
+     - 

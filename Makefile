@@ -52,8 +52,11 @@ endef
 # Liberty without the 0.04 ns slew limit on address and mask pins, its LEF with antenna gate area
 kit: $(KIT_DIR)/rules.tcl
 
+# the slow corner's extraction rules, from which the kit's setRC.tcl is derived
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 $(STAMPS)/kit.sum: FORCE
-	$(call refresh,sha256sum flow/rules.tcl flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef; $(PNR_VERSION))
+	$(call refresh,sha256sum flow/rules.tcl flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(RC_RULES); $(PNR_VERSION))
 
 $(KIT_DIR)/rules.tcl: $(STAMPS)/kit.sum
 	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)

@@ -14,7 +14,13 @@ file copy -force $results_dir/10_final.def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # timing on extracted wires; shorts that the router left are reported by its own checks
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+# The tech LEF gives the vias no resistance, so the kit's cut resistances are set on the via
+# layers first, as sign-off does.
+foreach {cut ohms} $kit(cut_resistance) {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/$kit(extraction_rules) -allow_connection_faults
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 set report [open $reports_dir/final.rpt w]

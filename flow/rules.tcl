@@ -15,7 +15,6 @@ file mkdir $kit_dir/lib
 # plain copies
 file copy -force $platform/lef/sky130_fd_sc_hd.tlef $kit_dir/tech.lef
 file copy -force $platform/lef/sky130_fd_sc_hd_merged.lef $kit_dir/cells.lef
-file copy -force $platform/setRC.tcl $kit_dir/setRC.tcl
 file copy -force $platform/make_tracks.tcl $kit_dir/make_tracks.tcl
 foreach corner $kit(corners) {
     file copy -force $cell_libs/sky130_fd_sc_hd__$corner.lib $kit_dir/lib/$corner.lib
@@ -98,6 +97,62 @@ if {![info exists half_width($rules(reserved_keepout))]} {
     puts stderr "rules: reserved_keepout must be width or spacing"
     exit 1
 }
+
+# wire estimates from the extraction rules
+# A table is kept under its layer level and surroundings ("4 OVER 3 UNDER 5"). Each row holds a
+# spacing in um, the coupling and fringe capacitance of one side in pF/um, and a resistance; the
+# RESOVER table gives the resistance of a wire of least width in kohm/um.
+set rc_rules $::env(PDK_ROOT)/$kit(extraction_rules)
+set in [open $rc_rules]
+set rc_tables [dict create]
+set table ""
+while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Metal (\d+) (RESOVER|OVER|UNDER) (\d.*)$} $line -> level kind context]} {
+        set table "$level $kind $context"
+        dict set rc_tables $table {}
+    } elseif {[string match "END DIST*" $line]} {
+        set table ""
+    } elseif {$table ne "" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+        dict lappend rc_tables $table $line
+    }
+}
+close $in
+
+set out [open $kit_dir/setRC.tcl w]
+puts $out "# derived by flow/rules.tcl from $rc_rules"
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set level [$layer getRoutingLevel]
+    set below [expr {$level - 1}]
+    set above [expr {$level + 1}]
+    set rows {}
+    foreach context [list "OVER $below UNDER $above" "UNDER $above" "OVER $below"] {
+        if {[dict exists $rc_tables "$level $context"]} {
+            set rows [dict get $rc_tables "$level $context"]
+            break
+        }
+    }
+    if {[llength $rows] == 0 || ![dict exists $rc_tables "$level RESOVER 0"]} {
+        puts stderr "rules: $rc_rules has no tables for [$layer getName]"
+        exit 1
+    }
+    lassign [lindex $rows 0] - near_coupling near_fringe
+    lassign [lindex $rows end] - - far_fringe
+    set neighbours $kit(estimate_neighbours)
+    set capacitance [expr {$neighbours * ($near_coupling + $near_fringe) + (2 - $neighbours) * $far_fringe}]
+    set resistance [lindex [dict get $rc_tables "$level RESOVER 0"] 0 3]
+    puts $out [format "set_layer_rc -layer %s -capacitance %.5e -resistance %.5e" [$layer getName] $capacitance $resistance]
+    puts [format "rules: %s %.3f fF/um %.3f ohm/um" [$layer getName] [expr {$capacitance * 1e3}] [expr {$resistance * 1e3}]]
+}
+foreach {cut ohms} $kit(cut_resistance) {
+    puts $out [format "set_layer_rc -via %s -resistance %.4e" $cut [expr {$ohms / 1000.0}]]
+}
+puts $out "set_wire_rc -signal -layers [list $kit(signal_layers)]"
+puts $out "set_wire_rc -clock -layers [list $kit(clock_leaf_layers)]"
+close $out
 
 set out [open $kit_dir/rules.tcl w]
 puts $out "# written by flow/rules.tcl"

@@ -10,6 +10,18 @@ set kit(macro_lib) sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C
 set kit(power_net) VDD
 set kit(ground_net) VSS
 
+# parasitics
+# Sign-off extracts the slow corner with sky130A's max-RC calibre rules, so the flow extracts
+# with them too, and its estimates are derived from the same tables (flow/rules.tcl).
+set kit(extraction_rules) sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# cut resistance in ohms, from the kit's metal stack; the tech LEF gives none
+set kit(cut_resistance) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# Estimates price a wire between the layers below and above it, with a neighbour at the least
+# spacing on one side and none on the other.
+set kit(estimate_neighbours) 1
+set kit(signal_layers) {met1 met2}
+set kit(clock_leaf_layers) {met1 met2}
+
 # rules
 set rules(padded_min_signal_pins) 5
 set rules(padding_sites) 1

@@ -7,6 +7,12 @@ set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) 
 set_placement_padding -masters $kit(tie_master) -left 1 -right 1
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 
+# port buffers
+# Synthesis leaves the ports on registers and gates, and until now only hold repair put cells on
+# the ports that have hold paths. The APB ports have none, so every signal port gets its buffer
+# here; the clock ports keep their trees.
+buffer_ports -inputs -outputs
+
 # design rules, with a buffer tree on scan_en among the high-fanout nets
 estimate_parasitics -placement
 set_max_fanout $repair(max_fanout) [current_design]

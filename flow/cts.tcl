@@ -6,14 +6,282 @@ set block [ord::get_db_block]
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 
-# tree
-# A gate gets one leaf buffer behind it, since a gate that drives its 32 registers itself
-# breaks the clock slew limit.
 set macro_clocks [lift_macro_clocks]
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(trunk_buffer) \
+
+# bands between the macro columns, and the channel that the hubs stand in
+set core [$block getCoreArea]
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[is_macro $inst] ? $inst : [continue]}}]]
+set columns {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[llength $columns] > 0 && [$box xMin] < [lindex $columns end 1]} {
+        lset columns end 1 [expr {max([lindex $columns end 1], [$box xMax])}]
+        lset columns end 2 [concat [lindex $columns end 2] [list $inst]]
+    } else {
+        lappend columns [list [$box xMin] [$box xMax] [list $inst]]
+    }
+}
+set edges [list [$core xMin]]
+foreach column $columns {
+    lappend edges [lindex $column 0] [lindex $column 1]
+}
+lappend edges [$core xMax]
+foreach band [dict keys $floorplan(bands)] {x0 x1} $edges {
+    set band_edges($band) [list $x0 $x1]
+}
+set first_row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [lindex $columns 0 2]]
+set hub_y [expr {([[[lindex $first_row 0] getBBox] yMax] + [[[lindex $first_row 1] getBBox] yMin]) / 2}]
+
+# upper levels of the clk tree
+# The tree builder joins its clusters in twos to fours, which on this die took 11 to 15 levels
+# and zigzagged between the bands. The upper levels are built here instead: a root at the pin,
+# a hub in the first channel of each hub band, drivers in each band, and under each driver a tap
+# for every group of about cts(tap_sinks) registers. The clock gates get taps of their own on
+# the hubs, a level above the drivers, since a gate and the leaves behind it take about as long
+# as a driver's level and the builder's leaves under a register tap.
+set buffer [[ord::get_db] findMaster $cts(trunk_buffer)]
+proc trunk_buffer {name x y input} {
+    global block buffer
+    set inst [odb::dbInst_create $block $buffer $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# sinks split into groups of equal count along y, each as {centre_x centre_y members}
+proc split_by_y {sinks count} {
+    if {[llength $sinks] == 0} {
+        return {}
+    }
+    set sinks [lsort -integer -index 2 $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($count)))}]
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        set members [lrange $sinks [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+        if {[llength $members] == 0} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        foreach item $members {
+            incr sx [lindex $item 1]
+            incr sy [lindex $item 2]
+        }
+        lappend groups [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $members]
+    }
+    return $groups
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set band_sinks [dict create]
+foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    set nearest ""
+    set distance 1e30
+    foreach band [dict keys $floorplan(bands)] {
+        lassign $band_edges($band) x0 x1
+        set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $band
+        }
+    }
+    dict lappend band_sinks $nearest [list $iterm $x $y]
+    $iterm disconnect
+}
+
+set pin_box [$clock_port getBBox]
+set root [trunk_buffer clock_root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + [dbu 2]}] $port_net]
+# A band named twice gets two hubs, which take its loads in turn.
+set hubs [dict create]
+set turn [dict create]
+foreach band $cts(hub_bands) {
+    lassign $band_edges($band) x0 x1
+    set k [expr {[dict exists $hubs $band] ? [llength [dict get $hubs $band]] : 0}]
+    dict lappend hubs $band [trunk_buffer clock_hub_${band}_$k [expr {($x0 + $x1) / 2}] $hub_y $root]
+    dict set turn $band 0
+}
+proc next_hub {band} {
+    global hubs turn
+    set list [dict get $hubs $band]
+    set k [dict get $turn $band]
+    dict set turn $band [expr {($k + 1) % [llength $list]}]
+    return [lindex $list $k]
+}
+
+set tap_nets {}
+set balance_pins [dict create]
+set gate_nets {}
+dict for {band sinks} $band_sinks {
+    lassign $band_edges($band) x0 x1
+    set band_x [expr {($x0 + $x1) / 2}]
+    set nearest_hub ""
+    foreach hub_band [dict keys $hubs] {
+        lassign $band_edges($hub_band) h0 h1
+        set d [expr {abs(($h0 + $h1) / 2 - $band_x)}]
+        if {$nearest_hub eq "" || $d < $nearest_distance} {
+            set nearest_hub $hub_band
+            set nearest_distance $d
+        }
+    }
+    set drivers [expr {max(1, round([llength $sinks] / double($cts(driver_sinks))))}]
+    set d 0
+    foreach group [split_by_y $sinks $drivers] {
+        lassign $group - driver_y members
+        set driver [trunk_buffer clock_${band}_$d $band_x $driver_y [next_hub $nearest_hub]]
+        set registers {}
+        set gates {}
+        foreach item $members {
+            if {[[[lindex $item 0] getInst] findITerm GCLK] ne "NULL"} {
+                lappend gates $item
+            } else {
+                lappend registers $item
+            }
+        }
+        set t 0
+        foreach tap_group [split_by_y $gates [expr {int(ceil([llength $gates] / double($cts(tap_gates))))}]] {
+            lassign $tap_group tap_x tap_y tap_members
+            set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y [next_hub $nearest_hub]]
+            foreach item $tap_members {
+                [lindex $item 0] connect $tap
+                set gate [[lindex $item 0] getInst]
+                lappend gate_nets [[$gate findITerm GCLK] getNet]
+                dict set balance_pins [$gate getName] CLK
+            }
+            incr t
+        }
+        set ys [lsort -integer [lmap item $registers {lindex $item 2}]]
+        set span [microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+        set taps [expr {max(1, round([llength $registers] / double($cts(tap_sinks))), int(ceil($span / $cts(tap_span))))}]
+        set t 0
+        foreach tap_group [split_by_y $registers $taps] {
+            lassign $tap_group tap_x tap_y tap_members
+            set tap [trunk_buffer clock_${band}_${d}_$t $tap_x $tap_y $driver]
+            dict set balance_pins clock_${band}_${d}_$t A
+            foreach item $tap_members {
+                [lindex $item 0] connect $tap
+            }
+            lappend tap_nets [$tap getName]
+            incr t
+        }
+        incr d
+    }
+    puts "cts: band $band, [llength $sinks] sinks under $drivers driver(s)"
+}
+pad_cells
+detailed_placement
+
+# leaf trees under the taps and behind the gates, and the stock tree on pclk
+set pclk_net [[$block findBTerm pclk] getNet]
+clock_tree_synthesis -buf_list $cts(buffers) \
+    -clk_nets [concat $tap_nets [lmap net $gate_nets {$net getName}] [list [$pclk_net getName]]] \
     -max_slew $cts(max_slew) -max_skew $cts(max_skew) -sink_clustering_size $cts(sink_cluster_size) \
     -apply_ndr none
+
+# The builder starts each leaf tree with a root of its own, which a tap with one load merely
+# repeats: such a root is taken out and its loads join the tap.
+set bypassed 0
+foreach name $tap_nets {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst findITerm X] eq "NULL" || [$inst findITerm A] eq "NULL"} {
+        continue
+    }
+    set below [[$inst findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    incr bypassed
+}
+puts "cts: [llength $tap_nets] taps, $bypassed leaf tree roots taken out"
 hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
+pad_cells
+detailed_placement
+
+# taps evened out
+# The leaf trees are built apart and nothing balances them against each other. A register tap
+# or a gate whose registers are all reached earlier than the latest by more than
+# cts(balance_step) gets a buffer in front of it, round by round.
+proc balance_unit {iterm} {
+    global balance_pins
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[dict exists $balance_pins [$driver getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+set balance_buffers 0
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set unit_latest [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set unit [balance_unit [sta::sta_to_db_pin $pin]]
+        if {$unit eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $unit_latest $unit] || $arrival > [dict get $unit_latest $unit]} {
+            dict set unit_latest $unit $arrival
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    set inserted 0
+    dict for {unit arrival} $unit_latest {
+        if {$latest - $arrival <= $cts(balance_step)} {
+            continue
+        }
+        lassign [[$block findInst $unit] getLocation] x y
+        insert_buffer -buffer_cell $cts(balance_buffer) -load_pins [get_pins $unit/[dict get $balance_pins $unit]] \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_balance_${round}_$inserted -net_name clock_balance_${round}_$inserted
+        incr inserted
+    }
+    puts [format "cts: round %d, latest %.3f ns, %d taps or gates delayed" $round $latest $inserted]
+    incr balance_buffers $inserted
+    if {$inserted == 0} {
+        break
+    }
+}
+pad_cells
+detailed_placement
 
 # pclk delayed to clk's insertion
 # In shift the tester drives clk and pclk from one waveform, so a pclk tree far earlier than

@@ -132,6 +132,18 @@ set cts(skew_limit) 0.6
 set cts(trunk_band) fft
 set cts(trunk_rule_width) 2
 set cts(taps_per_row) 1
+# upper levels built by flow/cts.tcl: hubs in these bands, a driver for about this many sinks
+# of a band, and a tap for about this many registers of a driver, or gates of a hub, and for
+# each stretch of this many microns along the band
+set cts(hub_bands) {tap fft fft}
+set cts(driver_sinks) 1500
+set cts(tap_sinks) 250
+set cts(tap_span) 320.0
+# the cell that delays an early tap, and about its delay at ss with a tap as its load
+set cts(balance_buffer) sky130_fd_sc_hd__clkbuf_4
+set cts(balance_step) 0.2
+set cts(balance_rounds) 5
+set cts(tap_gates) 8
 
 # routing
 set route(layer_adjustment) 0.0

@@ -68,8 +68,8 @@ Clock tree
 
 On the new estimates the tree builder took 15 levels and 704 buffers to 4.86 ns, since it joins
 its clusters in twos to fours and its latest path ran up the FFT band, back down and across to
-the west band. The old tree of 446 buffers read 3.733 ns on the same estimates, on the placement before the port
-buffers.
+the west band. The old tree of 446 buffers read 3.733 ns on the same estimates, on the
+placement before the port buffers.
 
 flow/cts.tcl now builds the upper levels itself, all of clkbuf_16 on the trunk rule: a root at
 the clk pin, three hubs in the first channel (one in the tap band, two in the FFT band), a
@@ -153,10 +153,10 @@ Open
 ----
 
 The 67 router markers lie at the SRAM pins in the channels, as before (met4 spacing 34, met4
-shorts 20, met3 shorts 7, met3 spacing 4, met4 minimum step 2), and 16 nets are over the antenna
+shorts 20, met3 shorts 7, met3 spacing 4, met4 NS Metal 2), and 16 nets are over the antenna
 ratio. The worst slew at ss grew from 1.887 ns to 3.008 ns, at load_slew2550/A, whose 285 um
-net climbs the tap band through its most crowded place (142 % of the tracks near 607, 635 um,
-where the band's clock driver and its trunk wires stand). The pending row of port_buffers now
+net climbs the tap band through its most crowded place (142 % of the tracks near 607, 635 um),
+beside the band's clock driver at 602, 617 um and its trunk wires. The pending row of port_buffers now
 has nothing under it and is to be removed.
 
 On the platform's extraction rules the balanced tree reads 0.681 ns of skew, because its

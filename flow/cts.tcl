@@ -393,10 +393,6 @@ read_constraints
 read_shift_mode $repair(corners)
 source $kit_dir/setRC.tcl
 
-# A buffer at every port, so that no port wire reaches logic directly; the placement's repair
-# buffers only long port nets.
-buffer_ports
-
 # timing at the slow and fast corners, in both modes
 estimate_parasitics -placement
 repair_design

@@ -116,3 +116,12 @@ flow's own estimates.
      - 0 after repair
      - 89 router markers
      - 
+   * - clock-calibre and signoff-calibre
+     - 546b575
+     - Whole sign-off, SIGNOFF OPEN
+     - +0.628
+     - 0
+     - +0.024
+     - 0 after repair
+     - 6 (90 router markers)
+     - 

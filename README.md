@@ -9,36 +9,36 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-The block is **not signed off**. The RTL and its testbench pass, timing meets in both modes at
-every corner, the clock tree meets its limits, and LVS is clean, but router markers, DRC and
-antenna faults, SRAM pin loads and slews, and two of the manufacturability rules are still open
-around the SRAM channels. Every open item is listed with its figure in signoff/pending. The RTL is
-ready to freeze at commit ea20ef1, and the outline that its scan netlist gives is 2,037.8 x
-1,273.0 um.
+The block is **not signed off**: the whole sign-off ends ``SIGNOFF OPEN``. The RTL and its
+testbench pass, timing meets in both modes at every corner, the clock tree meets its limits, and
+LVS is clean, but router markers, DRC and antenna faults, SRAM pin loads and slews, and two of
+the manufacturability rules are still open at the SRAM pins. Every open item is listed with its
+figure in signoff/pending. The RTL is ready to freeze at commit ea20ef1, and the outline that its
+scan netlist gives is 2,037.8 x 1,273.0 um.
 
 ## Targets and results
 
-Figures come from the layout of commit 4fd8e2a: its sign-off of timing, clocks and layout
-(runs/signoff-third.rst), its DRC and LVS and the last whole sign-off of the same placement
-(runs/signoff-second.rst), and the project's own checks on it.
+Figures come from the whole sign-off of commit 546b575 and the project's own checks on the same
+layout (runs/signoff-calibre.rst), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.573 ns (func, ss), hold +0.041 ns (ff) |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.628 ns (func, ss), hold +0.024 ns (ff) |
 | Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench, run workload) |
 | Latency | at most 420 cycles, equal every round | 354 cycles in every round of every run (testbench) |
 | Input delay, remote ports | 5.9 ns | met (sign-off timing) |
 | Output delay, sector ports | 6.5 ns | met (sign-off timing) |
 | APB input and output delay | 8 ns | met (sign-off timing) |
-| Clock insertion at ss | at most 3.5 ns | 3.493 ns on the sign-off parasitics, 7 ps inside the limit (project's check) |
-| Clock skew at ss, without derates | at most 0.6 ns | 0.328 ns (project's check) |
+| Clock insertion at ss | at most 3.5 ns | 3.365 ns on the sign-off parasitics (project's check) |
+| Clock skew at ss, without derates | at most 0.6 ns | 0.353 ns (project's check) |
 | Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.07% (estimate: the SRAM has a typical view only) |
 | Utilization | 45% at a 1.6 : 1 outline | 45.0%, die 2,037.8 x 1,273.0 um |
-| Reserved met4 tracks | zero shapes | **664 shapes**, 178 of them SRAM pins in use |
-| Clock trunks on met3 and met4 | zero segments off them | **922 segments**, jogs under 2 um at buffer pins |
-| Padding on cells of five or more signal pins | every cell | every cell |
-| DRC, LVS, router | clean | **6 DRC markers**, LVS clean, **89 router markers** |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** |
+| Reserved met4 tracks | zero shapes | **655 shapes**, 178 of them SRAM pins in use |
+| Clock trunks on met3 and met4 | zero segments off them | **1,281 segments**, jogs at buffer pins |
+| Padding on cells of five or more signal pins | every cell | every cell (12,599 checked) |
+| DRC, LVS, router | clean | **6 DRC markers**, LVS clean, **90 router markers** |
+| Antenna, slew, SRAM output load | none over | **17 nets, 94 pins, 255 pins** over |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** |
 
 ## Building and testing
 

@@ -408,16 +408,16 @@ Budgets
      - Top-level testbench, every run
    * - Clock insertion at ss
      - 3.5 ns
-     - 3.04 ns with the tree aimed at 0.3 ns of sink slew
-     - Trial tree on the placed database
+     - 3.365 ns, with the upper levels built by script along the channels
+     - Routed layout on the sign-off parasitics (runs/signoff-calibre.rst)
    * - Clock skew at ss, without derates
      - 0.6 ns
-     - 0.17 ns
-     - Trial tree on the placed database
+     - 0.353 ns
+     - Routed layout on the sign-off parasitics
    * - Static IR drop per rail
      - 3% (54 mV at 1.80 V)
-     - 0.58% fed on every met5 strap, 0.86% fed at the west and east edges only
-     - Placed design, 4 mW for each SRAM and an activity of 0.2
+     - 0.07% at the workload's power, fed over the block's met5 straps
+     - Sign-off on the routed layout, 4 mW for each SRAM
 
 The block is one flat level, so its drop budget is its own share of the chip's. The chip's grid
 above met5 adds its own drop, which the chip's budget must leave room for.

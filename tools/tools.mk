@@ -23,14 +23,15 @@ SIM_GATE_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
 # the place-and-route tool's own commands, which the flow's hooks call where they are defined
 PNR_HOOKS := tools/pnr_hooks.tcl
 
-# equivalence of a netlist with the RTL: $(EQCHECK_RUN) NETLIST OUT_DIR
-EQCHECK_RUN = bash tools/eqcheck.sh
+# equivalence of a netlist with the RTL: $(EQUIV_RUN) NETLIST OUT_DIR
+EQUIV_RUN = bash tools/eqcheck.sh
+EQUIV_FILES := tools/eqcheck.sh
 
 # the tools' versions, which the stages' content stamps include
 SYNTH_VERSION = $(SYNTH) --version
 PNR_VERSION = $(PNR) -version
 SIM_VERSION = $(SIM) --version
-EQCHECK_VERSION = $(EQCHECK) --version
+EQUIV_VERSION = $(EQCHECK) --version
 
 # messages that make a flow log fail: a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or an unconnected supply

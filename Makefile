@@ -36,7 +36,7 @@ export SDC_FILE := $(FUNC_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export PNR_HOOKS
 
-.PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check eqcheck early bench pytest test signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check equivalence early bench pytest test signoff clean FORCE
 all: place
 
 # A stage's stamp holds the sums of its inputs, the settings and the tools' versions. It is
@@ -120,16 +120,16 @@ placed-check: $(PLACE_DEF)
 
 # equivalence of the flow's last netlist with the RTL
 EQ_NETLIST ?= $(PLACE_NETLIST)
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
-$(STAMPS)/eqcheck.sum: FORCE $(EQ_NETLIST) $(NETLIST)
-	$(call refresh,sha256sum $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.sh; echo TAPS=$(TAPS); $(EQCHECK_VERSION))
+$(STAMPS)/equivalence.sum: FORCE $(EQ_NETLIST) $(NETLIST)
+	$(call refresh,sha256sum $(EQ_NETLIST) $(RTL_FILES) $(EQUIV_FILES); echo TAPS=$(TAPS); $(EQUIV_VERSION))
 
-$(EQ_DIR)/passed: $(STAMPS)/eqcheck.sum
+$(EQ_DIR)/passed: $(STAMPS)/equivalence.sum
 	rm -f $@
-	$(EQCHECK_RUN) $(EQ_NETLIST) $(EQ_DIR)
+	$(EQUIV_RUN) $(EQ_NETLIST) $(EQ_DIR)
 	touch $@
 
 # sign-off: each partial run keeps its own folder, since a run empties the one it writes

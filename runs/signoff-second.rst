@@ -131,6 +131,6 @@ by side.
 The project's own checks on the same database: the reserved strips carry 178 SRAM pins in use and
 494 wires and vias, mostly in those gaps; 914 segments of the clk trunk lie off met3 and met4, all
 jogs under 2 um at the pins of its buffers (0.3 mm of met2 in all); padding passes. The clock tree
-check reports 2.462 ns of insertion and 0.689 ns of skew, because laypnr's timer gets no
+check reports 2.462 ns of insertion and 0.689 ns of skew, because the place-and-route tool's timer gets no
 parasitics from extract_parasitics alone; with them handed over, the same tree has 3.295 ns and
 0.237 ns.

@@ -29,7 +29,7 @@ step model make pytest
 step synth make synth
 step place make place
 step place-checks make place-checks
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step placed-design make placed-check
 step scan-shift make -f Makefile -f mk/checks.mk check-scan-shift

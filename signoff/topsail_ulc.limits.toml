@@ -78,3 +78,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 420
+
+# outline fixed at RTL freeze: 2,037.8 x 1,273.0 um from the scan netlist at 45% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2593900
+max = 2594200

@@ -167,20 +167,8 @@ SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@
 
-# hand-off views: abstract, a timing view for each corner, netlist, parasitics and constraints
-HANDOFF_DIR := $(FLOW_DIR)/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/
-
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/10_final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/10_final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_RUN) -log $(HANDOFF_DIR)/timing_$*.log flow/handoff.tcl
+# hand-off views and unit runs
+-include mk/handoff.mk mk/units.mk
 
 # The whole sign-off, then the project's own checks; a missing set of checks fails.
 -include mk/checks.mk

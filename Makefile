@@ -96,7 +96,7 @@ endef
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(HIER_NETLIST)))
 $(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.odb))
-$(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.odb flow/sram_interface.tcl))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.odb))
 
@@ -149,7 +149,7 @@ test:
 
 # clock tree, routing and the final database
 $(eval $(call stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_detail_place.odb))
-$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb flow/channel_mouths.tcl))
 $(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb))
 $(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_detail_route.odb))
 

@@ -124,23 +124,27 @@ if {[llength [lsort -unique $placed_macros]] != [llength $macros]} {
 }
 
 # outline
+# The die of the freeze stays. The same derivation on this netlist is reported beside it.
 set macro_keepout [expr {[llength $macros] * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
 set core_needed [expr {$cell_area / $floorplan(utilization) + $macro_keepout}]
 set margin [expr {$site_width * round($floorplan(core_margin) / $site_width)}]
-set margin_y [expr {$row_height * round($floorplan(core_margin) / $row_height)}]
 set aspect $floorplan(aspect)
 set b [expr {-2.0 * $margin * ($aspect + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
-set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set die_width [expr {$rule(reserved_pitch) * round($aspect * $die_height / $rule(reserved_pitch))}]
+set derived_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set derived_width [expr {$aspect * $derived_height}]
+
+lassign $floorplan(die) die_width die_height
+set margin_y [expr {$row_height * round($floorplan(core_margin_y) / $row_height)}]
+set rows [expr {int(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
 set core_x0 $margin
 set core_y0 $margin_y
 set core_x1 [expr {$die_width - $margin}]
-set core_y1 [expr {$die_height - $margin_y}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set pin_halo $floorplan(pin_halo)
+set macro_keepout [expr {[llength $macros] * ($macro_width + 2 * $halo) * ($macro_height + 2 * $pin_halo)}]
 set core_free [expr {$core_width * $core_height - $macro_keepout}]
 set utilization [expr {$cell_area / $core_free}]
 
@@ -196,8 +200,12 @@ set last [lindex $band_names end]
 set band_x0($last) $x
 set band_width($last) [expr {$core_x1 - $x}]
 
-# channels below, between and above the macros
-set channel [expr {($core_height - 3 * $macro_height) / 4.0}]
+# channels: the inner ones as set, the rest shared evenly between the outer two
+set channel $floorplan(inner_channel)
+set outer [expr {($core_height - 3 * $macro_height - 2 * $channel) / 2.0}]
+if {$outer < 3 * $row_height + $pin_halo} {
+    fail "outer channels of [format %.2f $outer] um hold fewer than three rows"
+}
 
 # met4 shapes of the macro master by pin, in the master's frame
 set dbu_per_micron [$tech getDbUnitsPerMicron]
@@ -332,8 +340,11 @@ set macro_report {}
 foreach column $column_names {
     set x_nominal [expr {$column_x0($column) + $halo}]
     set row 0
+    set y [snap_top [expr {$core_y0 + $outer}]]
     foreach inst $column_macros($column) {
-        set y [snap_top [expr {$core_y0 + $channel + $row * ($macro_height + $channel)}]]
+        if {$row > 0} {
+            set y [expr {$y + $macro_height + $channel}]
+        }
         lassign [best_x $inst $x_nominal $rule(reserved_half_width)] cost x mirror pins bits stripes spare
         set orient $column_orient($column)
         if {$mirror} {
@@ -356,33 +367,12 @@ foreach column $column_names {
     }
 }
 
-# halos and channels
+# halos, narrow on the pin edges
 foreach inst $macros {
     set box [$inst getBBox]
-    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
-    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
-        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}] $inst
-}
-set channel_count 0
-foreach column $column_names {
-    set edges [list [dbu $core_y0]]
-    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column_macros($column)] {
-        set box [$inst getBBox]
-        lappend edges [expr {[$box yMin] - [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
-        set cx0 [expr {[$box xMin] - [dbu $halo]}]
-        set cx1 [expr {[$box xMax] + [dbu $halo]}]
-    }
-    lappend edges [dbu $core_y1]
-    set channel_heights($column) {}
-    foreach {y0 y1} $edges {
-        lappend channel_heights($column) [format %.1f [microns [expr {$y1 - $y0 + 2 * [dbu $halo]}]]]
-        if {$y1 <= $y0} {
-            continue
-        }
-        set blockage [odb::dbBlockage_create $block $cx0 $y0 $cx1 $y1]
-        $blockage setSoft
-        incr channel_count
-    }
+    odb::dbBox_create $inst [dbu $halo] [dbu $pin_halo] [dbu $halo] [dbu $pin_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $pin_halo]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $pin_halo]}] $inst
 }
 
 # reserved tracks
@@ -401,9 +391,105 @@ foreach band $band_names {
     odb::dbGroup_create $region $band
 }
 
+# Rows are cut around the macros by script, because the kit's row cutter also drops the rows
+# between a macro and the core edge, where the outer channels' interface cells stand. A channel
+# keeps only the rows of the interface beside each pin edge, and the rest of it is left to the
+# routes to the bands.
+set site_dbu [$site getWidth]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set blocked {}
+    foreach column $column_names {
+        set near 0
+        set over 0
+        foreach inst $column_macros($column) {
+            set macro [$inst getBBox]
+            set x0 [expr {[$macro xMin] - [dbu $halo]}]
+            set x1 [expr {[$macro xMax] + [dbu $halo]}]
+            if {[$macro yMin] - [dbu $pin_halo] < [$box yMax] && [$macro yMax] + [dbu $pin_halo] > [$box yMin]} {
+                set over 1
+            }
+            set above [expr {[$box yMin] - [$macro yMax]}]
+            set below [expr {[$macro yMin] - [$box yMax]}]
+            set read_pin [[$inst findITerm $interface(read_pin)] getBBox]
+            set read_north [expr {[$read_pin yMin] > ([$macro yMin] + [$macro yMax]) / 2}]
+            set reach_north [expr {[dbu $pin_halo] + ($read_north ? $interface(read_rows) : $interface(rows)) * [dbu $row_height]}]
+            set reach_south [expr {[dbu $pin_halo] + ($read_north ? $interface(rows) : $interface(read_rows)) * [dbu $row_height]}]
+            if {($above >= 0 && $above < $reach_north) || ($below >= 0 && $below < $reach_south)} {
+                set near 1
+            }
+        }
+        if {$over || !$near} {
+            lappend blocked [list $x0 $x1]
+            if {!$over} {
+                incr trimmed
+            }
+        }
+    }
+    if {[llength $blocked] == 0} {
+        continue
+    }
+    set pieces {}
+    set start [$box xMin]
+    foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span a b
+        set end [expr {[$box xMin] + $site_dbu * int(floor(double($a - [$box xMin]) / $site_dbu))}]
+        if {$end > $start} {
+            lappend pieces [list $start $end]
+        }
+        set start [expr {max($start, [$box xMin] + $site_dbu * int(ceil(double($b - [$box xMin]) / $site_dbu)))}]
+    }
+    if {[$box xMax] > $start} {
+        lappend pieces [list $start [$box xMax]]
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece a b
+        odb::dbRow_create $block ${name}_[incr index] $site $a $y $orient $direction [expr {($b - $a) / $site_dbu}] $site_dbu
+    }
+}
+
 # taps
-tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap_master) \
-    -halo_width_x $halo -halo_width_y $halo
+place_tapcells -master $kit(tap_master) -distance $floorplan(tap_distance)
+
+# Soft blockages keep global placement out of the channels, whose rows hold the SRAM interface.
+# They come after the taps, because the row cutter takes a soft blockage for a hard one.
+set channel_count 0
+foreach column $column_names {
+    set edges [list [dbu $core_y0]]
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column_macros($column)] {
+        set box [$inst getBBox]
+        lappend edges [expr {[$box yMin] - [dbu $pin_halo]}] [expr {[$box yMax] + [dbu $pin_halo]}]
+        set cx0 [expr {[$box xMin] - [dbu $halo]}]
+        set cx1 [expr {[$box xMax] + [dbu $halo]}]
+    }
+    lappend edges [dbu $core_y1]
+    set channel_heights($column) {}
+    set channel_rows($column) {}
+    foreach {y0 y1} $edges {
+        lappend channel_heights($column) [format %.2f [microns [expr {$y1 - $y0 + 2 * [dbu $pin_halo]}]]]
+        set count 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $cx1 && [$box xMax] > $cx0} {
+                incr count
+            }
+        }
+        lappend channel_rows($column) $count
+        if {$y1 <= $y0} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block $cx0 $y0 $cx1 $y1]
+        $blockage setSoft
+        incr channel_count
+    }
+}
 
 # pins
 proc port_order {name} {
@@ -532,15 +618,14 @@ write_stage 1_floorplan
 # report
 set report [open $reports_dir/floorplan.rpt w]
 puts $report "die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
+puts $report "this netlist at [format %.0f [expr {100 * $floorplan(utilization)}]] % with $floorplan(core_margin) um margins and $halo um halos would give [format %.1f $derived_width] x [format %.1f $derived_height] um"
 puts $report "core [format %.2f $core_x0] [format %.2f $core_y0] [format %.2f $core_x1] [format %.2f $core_y1], $rows rows"
 puts $report "cell area of the scan netlist [format %.0f $cell_area] um2, macros with halos [format %.0f $macro_keepout] um2"
 puts $report "utilization [format %.2f [expr {100 * $utilization}]] %"
-puts $report "channels [format %.1f $channel] um planned (least $floorplan(channel_min)), $channel_count soft blockages"
+puts $report "channel rows kept: $interface(read_rows) beside the read port's edge and $interface(rows) beside the other, $trimmed row pieces left out"
+puts $report "channels between macro edges: inner [format %.2f $channel] um, outer [format %.2f $outer] um planned; halos $halo um west and east, $pin_halo um north and south; $channel_count soft blockages"
 foreach column $column_names {
-    puts $report "  $column column channels south to north: $channel_heights($column)"
-}
-if {$channel < $floorplan(channel_min)} {
-    puts $report "WARNING: channels below $floorplan(channel_min) um"
+    puts $report "  $column column channels south to north: $channel_heights($column) um, rows $channel_rows($column)"
 }
 puts $report ""
 puts $report [format "%-6s %9s %9s %12s %8s %12s %8s" band x0 width "area um2" density "repaired" density]

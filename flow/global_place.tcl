@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage 3_scan_swap
+source [file join [file dirname [info script]] sram_interface.tcl]
 
 # padding rule, and room beside the tie cell, which breaks npc.2 next to some cells
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
@@ -18,7 +19,7 @@ foreach {band units} $floorplan(bands) {
     set group [$block findGroup $band]
     foreach unit $units {
         foreach inst [unit_instances $unit] {
-            if {[is_standard_cell $inst]} {
+            if {[is_standard_cell $inst] && [$inst getPlacementStatus] ne "FIRM"} {
                 $group addInst $inst
                 set fenced($inst) $band
             }
@@ -30,7 +31,7 @@ foreach {band units} $floorplan(bands) {
 # synchronizers and glue) joins the band that it has most connections to.
 set joined 0
 foreach inst [$block getInsts] {
-    if {![is_standard_cell $inst] || [info exists fenced($inst)]} {
+    if {![is_standard_cell $inst] || [info exists fenced($inst)] || [$inst getPlacementStatus] eq "FIRM"} {
         continue
     }
     set votes [dict create]
@@ -71,6 +72,13 @@ foreach band [dict keys $floorplan(bands)] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
+}
+
+# the SRAM interface may move again in legalisation, if repair needs room beside it
+foreach inst [$block getInsts] {
+    if {[is_standard_cell $inst] && [$inst getPlacementStatus] eq "FIRM" && [$inst getMaster] ne [[ord::get_db] findMaster $kit(tap_master)]} {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 write_stage 4_global_place

@@ -120,4 +120,5 @@ report_checks -path_delay min -group_path_count 5 -format end >> $reports_dir/gl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/global_route_limits.rpt
 
 write_guides $results_dir/8_global_route.guide
+source [file join [file dirname [info script]] channel_mouths.tcl]
 write_stage 8_global_route

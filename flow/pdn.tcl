@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # the macros join through their met4 supply pins to the met5 straps over them
-define_pdn_grid -name macros -macro -cells $kit(macro) -halo $floorplan(halo) -grid_over_boundary
+define_pdn_grid -name macros -macro -cells $kit(macro) -grid_over_boundary
 add_pdn_connect -grid macros -layers {met4 met5}
 
 pdngen

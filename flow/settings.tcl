@@ -37,8 +37,17 @@ set rules(reserved_keepout) spacing
 # floorplan
 set floorplan(utilization) 0.45
 set floorplan(aspect) 1.6
+# The outline is fixed at the RTL freeze, from the scan netlist of that commit at 45%, with a
+# 12 um margin and 4 um halos all round. Margins and halos are chosen again inside it.
+set floorplan(die) {2037.80 1272.96}
 set floorplan(core_margin) 12.0
+set floorplan(core_margin_y) 5.44
 set floorplan(halo) 4.0
+# the north and south edges carry the met4 pins, and rows stand this close to them
+set floorplan(pin_halo) 1.0
+# between two macros of a column; with the tops on the 6.9 um grid, a channel is 2.7 um more
+# than a multiple of 6.9 um
+set floorplan(inner_channel) 23.4
 set floorplan(channel_min) 40.0
 set floorplan(band_min_width) 35.0
 set floorplan(macro_x_step) 0.01
@@ -71,6 +80,15 @@ set floorplan(columns) {
 
 # a tap word uses 28 of the 32 bits, so 4 data bits per bank may be left free
 set floorplan(spare_bits) {ulc_polyphase 4}
+
+# SRAM interface in the channel rows
+set interface(driver) sky130_fd_sc_hd__buf_2
+set interface(reach) 80.0
+# Channel rows beside each pin edge; the rest of a channel is left to routing. The read port's
+# edge takes two, since its 32 capture flops with their padding fill more than one row.
+set interface(rows) 1
+set interface(read_rows) 2
+set interface(read_pin) {dout1[0]}
 
 # pins
 set io(horizontal_layer) met3

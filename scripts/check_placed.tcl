@@ -79,8 +79,13 @@ foreach inst [$block getInsts] {
 }
 set free [expr {double([$core getDX]) * [$core getDY] - $keepout}]
 set utilization [expr {$free > 0 ? $cells / $free : 0}]
-verdict utilization [expr {abs($utilization - $floorplan(utilization)) <= $check(utilization_tolerance)}] \
-    "[format %.2f [expr {100 * $utilization}]] % against [format %.1f [expr {100 * $floorplan(utilization)}]] +- [format %.1f [expr {100 * $check(utilization_tolerance)}]] %"
+# The outline was derived at the freeze and stays, so the die is checked and the utilization,
+# now lower with the narrower margins and halos, is only reported.
+set die_box [$block getDieArea]
+lassign $floorplan(die) die_width die_height
+set die_error [expr {max(abs([microns [$die_box getDX]] - $die_width), abs([microns [$die_box getDY]] - $die_height))}]
+verdict outline [expr {$die_error <= 0.005}] \
+    "die [format %.2f [microns [$die_box getDX]]] x [format %.2f [microns [$die_box getDY]]] um against $die_width x $die_height um, utilization [format %.2f [expr {100 * $utilization}]] %"
 
 # the placed design
 if {$scan_def ne $placed} {
@@ -138,15 +143,15 @@ foreach inst $macros {
         lappend wrong "[$inst getName] has none"
         continue
     }
-    foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
-        if {[microns $side] < $floorplan(halo) - 0.001} {
+    foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] least [list $floorplan(halo) $floorplan(pin_halo) $floorplan(halo) $floorplan(pin_halo)] {
+        if {[microns $side] < $least - 0.001} {
             lappend wrong "[$inst getName] has [microns $side] um"
             break
         }
     }
 }
 verdict halos [expr {[llength $wrong] == 0 && [llength $macros] > 0}] \
-    [expr {[llength $wrong] ? [join $wrong {; }] : "$floorplan(halo) um on every side of [llength $macros] macros"}]
+    [expr {[llength $wrong] ? [join $wrong {; }] : "$floorplan(halo) um west and east, $floorplan(pin_halo) um north and south of [llength $macros] macros"}]
 
 # soft blockages over every channel: below, between and above the macros of each column
 set soft {}

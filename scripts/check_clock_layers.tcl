@@ -37,6 +37,7 @@ set root [$port getNet]
 set pending [list $root 0]
 set level [dict create]
 set trunk {}
+set trunk_cells [dict create]
 set sinks 0
 set buffers 0
 while {[llength $pending] > 0} {
@@ -55,8 +56,10 @@ while {[llength $pending] > 0} {
         if {[is_buffer $master]} {
             set drives_buffer 1
             incr buffers
+            dict set trunk_cells $inst 1
             set output [[$inst findITerm [lindex [signal_pins $master OUTPUT] 0]] getNet]
         } elseif {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set trunk_cells $inst 1
             set output [[$inst findITerm GCLK] getNet]
         } else {
             incr sinks
@@ -74,44 +77,119 @@ set depth_max [tcl::mathfunc::max {*}[dict values $level]]
 verdict tree [expr {[llength $trunk] > 0}] \
     "[dict size $level] nets from clk to [llength $trunk] trunk nets and $sinks sink pins, through $buffers buffers, [expr {$depth_max + 1}] levels"
 
-# pins each trunk net connects, where its vias may come down
-proc pin_boxes {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        foreach geometry [$iterm getGeometries] {
-            set rect [lindex $geometry 1]
-            lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+# Pin access may overhang the pin by the widest met1 or met2 via pad less the contact below it,
+# since the router centres a stack on a contact that sits on the pin.
+set allowed $rules(clock_trunk_layers)
+set pad 0
+set contact Inf
+foreach via [$tech getVias] {
+    foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer eq "NULL"} {
+            continue
+        }
+        set half [expr {max(-[$box xMin], [$box xMax], -[$box yMin], [$box yMax])}]
+        switch [$box_layer getName] {
+            met1 - met2 {
+                set pad [expr {max($pad, $half)}]
+            }
+            mcon {
+                set contact [expr {min($contact, $half)}]
+            }
         }
     }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
+}
+if {$pad == 0 || $contact == Inf} {
+    give_up "the technology has no met1 or met2 via pads over an mcon contact"
+}
+set tolerance [expr {$pad - $contact}]
+foreach name $allowed {
+    if {[$tech findLayer $name] eq "NULL"} {
+        give_up "the technology has no layer $name"
+    }
+}
+set lowest [tcl::mathfunc::min {*}[lmap name $allowed {[$tech findLayer $name] getRoutingLevel}]]
+
+# pin shapes of the trunk buffers and clock gates on a net, widened by the tolerance
+proc trunk_pins {net} {
+    global trunk_cells tolerance
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        if {![dict exists $trunk_cells [$iterm getInst]]} {
+            continue
+        }
+        foreach geometry [$iterm getGeometries] {
+            set rect [lindex $geometry 1]
+            lappend boxes [list [expr {[$rect xMin] - $tolerance}] [expr {[$rect yMin] - $tolerance}] \
+                [expr {[$rect xMax] + $tolerance}] [expr {[$rect yMax] + $tolerance}]]
         }
     }
     return $boxes
 }
 
-proc over_pin {box boxes} {
+# A box lies within a pin when the pin's rectangles cover it together, as a pad may span
+# two rectangles of a comb-shaped output pin.
+proc within_pins {box pins} {
     lassign $box x0 y0 x1 y1
-    foreach pin $boxes {
+    set near {}
+    foreach pin $pins {
         lassign $pin a b c d
-        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+        if {$a <= $x0 && $b <= $y0 && $c >= $x1 && $d >= $y1} {
             return 1
         }
+        if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+            lappend near $pin
+        }
     }
-    return 0
+    if {[llength $near] < 2} {
+        return 0
+    }
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach pin $near {
+        lassign $pin a b c d
+        foreach x [list $a $c] {
+            if {$x > $x0 && $x < $x1} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $b $d] {
+            if {$y > $y0 && $y < $y1} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+            set covered 0
+            foreach pin $near {
+                lassign $pin a b c d
+                if {$a <= $x && $x <= $c && $b <= $y && $y <= $d} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
-set allowed $rules(clock_trunk_layers)
+# every wire and via of a trunk net off the allowed layers, as pin access or a run
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set unrouted {}
 set wires 0
 set vias 0
-set bad_wires 0
-set bad_vias 0
+set access [dict create wires 0 vias 0]
+set runs [dict create]
+set run_count 0
 set examples {}
 foreach net $trunk {
     set wire [$net getWire]
@@ -119,48 +197,77 @@ foreach net $trunk {
         lappend unrouted [$net getName]
         continue
     }
-    set pins [pin_boxes $net]
+    set pins [trunk_pins $net]
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         if {[$shape isVia]} {
             incr vias
             set via [$shape getTechVia]
             if {$via eq "NULL"} {
                 set via [$shape getVia]
             }
-            set layers {}
+            lassign [$shape getViaXY] x y
+            set low {}
+            set off 0
             foreach via_box [$via getBoxes] {
                 set via_layer [$via_box getTechLayer]
-                if {[$via_layer getType] eq "ROUTING"} {
-                    lappend layers [$via_layer getName]
+                if {[$via_layer getType] ne "ROUTING" || [$via_layer getName] in $allowed} {
+                    continue
+                }
+                set off 1
+                if {[$via_layer getRoutingLevel] < $lowest} {
+                    lappend low [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+                } else {
+                    set low {}
+                    break
                 }
             }
-            set inside [expr {[llength [lmap name $layers {expr {$name in $allowed ? $name : [continue]}}]] == [llength $layers]}]
-            if {$inside || [over_pin $box $pins]} {
+            if {!$off} {
                 continue
             }
-            incr bad_vias
-            set what "via [$via getName]"
+            set kind "[$via getName] vias"
+            set boxes $low
         } else {
             incr wires
             set name [[$shape getTechLayer] getName]
             if {$name in $allowed} {
                 continue
             }
-            incr bad_wires
-            set what "$name wire"
+            set kind "$name wires"
+            set boxes {}
+            if {[[$shape getTechLayer] getRoutingLevel] < $lowest} {
+                set boxes [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
         }
+        set inside [expr {[llength $boxes] > 0}]
+        foreach box $boxes {
+            if {![within_pins $box $pins]} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside} {
+            dict incr access [expr {[$shape isVia] ? "vias" : "wires"}]
+            continue
+        }
+        dict incr runs $kind
+        incr run_count
         if {[llength $examples] < 12} {
-            lassign $box x0 y0 x1 y1
-            lappend examples "[$net getName]: $what at ([microns $x0] [microns $y0]) to ([microns $x1] [microns $y1])"
+            lappend examples "[$net getName]: [string range $kind 0 end-1] at ([microns [$shape xMin]] [microns [$shape yMin]]) to ([microns [$shape xMax]] [microns [$shape yMax]])"
         }
     }
 }
 verdict routed [expr {[llength $trunk] > 0 && [llength $unrouted] == 0}] \
     "[expr {[llength $trunk] - [llength $unrouted]}] of [llength $trunk] trunk nets routed[expr {[llength $unrouted] ? ", unrouted: [join [lrange $unrouted 0 7] { }]" : ""}]"
-verdict trunk_layers [expr {[llength $trunk] > 0 && [llength $unrouted] == 0 && $bad_wires + $bad_vias == 0}] \
-    "[expr {$bad_wires + $bad_vias}] offending segments ($bad_wires wires off [join $allowed { and }], $bad_vias vias off them away from the net's own pins) among $wires wires and $vias vias"
+
+puts "INFO pin_access: [expr {[dict get $access wires] + [dict get $access vias]}] segments within the pins of [dict size $trunk_cells] trunk buffers and clock gates, widened by [microns $tolerance] um: [dict get $access wires] met1 and met2 pads, [dict get $access vias] vias"
+
+set parts {}
+foreach kind [lsort [dict keys $runs]] {
+    lappend parts "$kind [dict get $runs $kind]"
+}
+verdict trunk_runs [expr {[llength $trunk] > 0 && [llength $unrouted] == 0 && $run_count == 0}] \
+    "$run_count segments off [join $allowed { and }] beyond pin access[expr {$run_count ? ": [join $parts {, }]" : ""}] (among $wires wires and $vias vias)"
 foreach line $examples {
     puts "  $line"
 }

@@ -13,11 +13,11 @@ COMPONENTS 4 ;
 END COMPONENTS
 PINS 1 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER met2 ( -140 -1000 ) ( 140 1000 ) + PLACED ( 100050 1000 ) N ;
+  + PORT + LAYER met4 ( -150 -1000 ) ( 150 1000 ) + PLACED ( 100050 1000 ) N ;
 END PINS
 NETS 3 ;
 - clk ( PIN clk ) ( u_root A )
-  + ROUTED met2 ( 100050 1000 ) M2M3_PR
+  + ROUTED met4 ( 100050 1000 ) M3M4_PR
   NEW met3 ( 100050 1000 ) ( 20480 1000 ) M3M4_PR
   NEW met4 ( 20480 1000 ) ( 20480 11920 ) M3M4_PR
   NEW met2 ( 20480 11920 ) M2M3_PR

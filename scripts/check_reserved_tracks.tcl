@@ -85,19 +85,23 @@ proc tracks_hit {x0 x1 half} {
     return $hit
 }
 
-# every shape on the layer as {kind owner x0 x1}
+# every block shape on the layer as {kind owner net x0 y0 x1 y1}
 set layer_name $rules(reserved_layer)
 set shapes {}
 proc via_boxes {via x y} {
     global layer_name
-    set spans {}
+    set boxes {}
     foreach box [$via getBoxes] {
         set box_layer [$box getTechLayer]
         if {$box_layer ne "NULL" && [$box_layer getName] eq $layer_name} {
-            lappend spans [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
     }
-    return $spans
+    return $boxes
+}
+
+proc rect_box {rect} {
+    return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
 # routed wires and their vias
@@ -116,11 +120,11 @@ foreach net [$block getNets] {
                 set via [$shape getVia]
             }
             lassign [$shape getViaXY] x y
-            foreach span [via_boxes $via $x $y] {
-                lappend shapes [list via [$net getName] {*}$span]
+            foreach box [via_boxes $via $x $y] {
+                lappend shapes [list via [$net getName] $net {*}$box]
             }
         } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
-            lappend shapes [list wire [$net getName] [$shape xMin] [$shape xMax]]
+            lappend shapes [list wire [$net getName] $net {*}[rect_box $shape]]
         }
     }
 }
@@ -135,11 +139,11 @@ foreach net [$block getNets] {
                     set via [$box getBlockVia]
                 }
                 lassign [$box getViaXY] x y
-                foreach span [via_boxes $via $x $y] {
-                    lappend shapes [list special_via [$net getName] {*}$span]
+                foreach via_box [via_boxes $via $x $y] {
+                    lappend shapes [list special_via [$net getName] $net {*}$via_box]
                 }
             } elseif {[[$box getTechLayer] getName] eq $layer_name} {
-                lappend shapes [list special_wire [$net getName] [$box xMin] [$box xMax]]
+                lappend shapes [list special_wire [$net getName] $net {*}[rect_box $box]]
             }
         }
     }
@@ -150,7 +154,7 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getName] eq $layer_name} {
-                lappend shapes [list port [$bterm getName] [$box xMin] [$box xMax]]
+                lappend shapes [list port [$bterm getName] [$bterm getNet] {*}[rect_box $box]]
             }
         }
     }
@@ -159,46 +163,40 @@ foreach bterm [$block getBTerms] {
 # fill
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] eq $layer_name} {
-        set rect [$fill getRect]
-        lappend shapes [list fill - [$rect xMin] [$rect xMax]]
+        lappend shapes [list fill - NULL {*}[rect_box [$fill getRect]]]
     }
 }
 
-# Pins of cells and macros: a pin in use is the block's, while an unused pin and the
-# obstructions are the macro's own metal. Both kinds still block a chip route over the macro.
-# A pin whose net reaches nothing else gets no wire, so it is not in use.
+# Pins of cells and macros. A macro pin in use is the block's connection, while an unused
+# pin and the obstructions are the macro's own metal. Both kinds still block a chip route over
+# the macro. A pin whose net reaches nothing else gets no wire, so it is not in use.
+set sram_pins {}
 set macro_metal {}
+set outlines {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         continue
     }
-    set has_layer 0
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
-                    set has_layer 1
-                }
-            }
-        }
-    }
     set is_macro [string match BLOCK* [$master getType]]
-    if {$has_layer} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set used [expr {$net ne "NULL" && ([$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)}]
-            foreach geometry [$iterm getGeometries] {
-                lassign $geometry box_layer rect
-                if {[$box_layer getName] ne $layer_name} {
-                    continue
-                }
-                set name "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {$used} {
-                    lappend shapes [list [expr {$is_macro ? "sram_pin" : "cell_pin"}] $name [$rect xMin] [$rect xMax]]
-                } else {
-                    lappend macro_metal [list [$rect xMin] [$rect xMax]]
-                }
+    if {$is_macro} {
+        lappend outlines [list $inst {*}[rect_box [$inst getBBox]]]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set used [expr {$net ne "NULL" && ([$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)}]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry box_layer rect
+            if {[$box_layer getName] ne $layer_name} {
+                continue
+            }
+            if {!$is_macro} {
+                lappend shapes [list cell_pin $name $net {*}[rect_box $rect]]
+            } elseif {$used} {
+                lappend sram_pins [list $inst [[$iterm getMTerm] getName] $net {*}[rect_box $rect]]
+            } else {
+                lappend macro_metal [list [$rect xMin] [$rect xMax]]
             }
         }
     }
@@ -215,47 +213,217 @@ foreach inst [$block getInsts] {
     }
 }
 
-# counts under both keep-outs; the one in force decides
-set kinds {wire via special_wire special_via port sram_pin cell_pin fill}
-foreach definition {width spacing} {
-    foreach kind $kinds {
-        set tally($definition,$kind) 0
+proc pin_class {name} {
+    foreach {pattern class} {clk* clock wmask* {write mask} addr* address din* {data in} dout* {data out}} {
+        if {[string match $pattern $name]} {
+            return $class
+        }
     }
-    set total($definition) 0
-    set blocked($definition) [dict create]
-    set sram_hits($definition) {}
-    foreach item $shapes {
-        lassign $item kind owner x0 x1
-        set hit [tracks_hit $x0 $x1 $half($definition)]
+    return other
+}
+set classes {clock {write mask} address {data in} {data out} other}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        return {}
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# pieces of a box that lie outside every macro outline
+proc outside_pieces {box} {
+    global outlines
+    set pieces [list $box]
+    foreach outline $outlines {
+        set cut [lrange $outline 1 end]
+        set kept {}
+        foreach piece $pieces {
+            if {[overlap $piece $cut] eq ""} {
+                lappend kept $piece
+                continue
+            }
+            lassign $piece x0 y0 x1 y1
+            lassign $cut cx0 cy0 cx1 cy1
+            if {$y0 < $cy0} {
+                lappend kept [list $x0 $y0 $x1 $cy0]
+            }
+            if {$y1 > $cy1} {
+                lappend kept [list $x0 $cy1 $x1 $y1]
+            }
+            set ym0 [expr {max($y0, $cy0)}]
+            set ym1 [expr {min($y1, $cy1)}]
+            if {$x0 < $cx0} {
+                lappend kept [list $x0 $ym0 $cx0 $ym1]
+            }
+            if {$x1 > $cx1} {
+                lappend kept [list $cx1 $ym0 $x1 $ym1]
+            }
+        }
+        set pieces $kept
+    }
+    return $pieces
+}
+
+proc on_strip {box half} {
+    lassign $box x0 - x1
+    return [tracks_hit $x0 $x1 $half]
+}
+
+# The two figures under one keep-out. A shape inside a macro outline counts with the SRAM's
+# connections only when its net reaches a pin of that macro on a strip, and the part of a shape
+# outside the outlines counts with the block's shapes, so a wire that leaves the outline along
+# a strip counts in both.
+set block_kinds {wire via special_wire special_via port cell_pin fill}
+proc tally {definition} {
+    global shapes sram_pins outlines half block_kinds classes offset pitch
+    upvar #0 block_$definition block sram_$definition sram blocked_$definition blocked listing_$definition listing
+    foreach kind $block_kinds {
+        set block($kind) 0
+    }
+    set block(total) 0
+    set block(sram_nets) 0
+    set block(examples) {}
+    foreach class $classes {
+        foreach part {pins wires vias} {
+            set sram($class,$part) 0
+        }
+    }
+    set sram(pins) 0
+    set sram(shapes) 0
+    set blocked [dict create]
+    set listing {}
+    set strip_pins [dict create]
+    set strip_nets [dict create]
+
+    foreach pin $sram_pins {
+        lassign $pin inst name net x0 y0 x1 y1
+        set hit [on_strip [list $x0 $y0 $x1 $y1] $half($definition)]
         if {[llength $hit] == 0} {
             continue
         }
-        incr tally($definition,$kind)
-        incr total($definition)
+        dict lappend strip_pins "$inst $net" [list $name [expr {($x0 + $x1) / 2.0}]]
+        dict set strip_nets $net 1
+        incr sram([pin_class $name],pins)
+        incr sram(pins)
         foreach k $hit {
-            dict set blocked($definition) $k 1
+            dict set blocked $k 1
         }
-        if {$kind eq "sram_pin"} {
-            lappend sram_hits($definition) "$owner (x = [microns $x0] to [microns $x1] um, track at [microns [expr {$offset + [lindex $hit 0] * $pitch}]] um)"
-        }
+        lappend listing "[$inst getName]/$name (x = [microns $x0] to [microns $x1] um, track at [microns [expr {$offset + [lindex $hit 0] * $pitch}]] um)"
     }
-    set parts [lmap kind $kinds {expr {"$tally($definition,$kind) [string map {_ " "} $kind]s"}}]
-    set detail "$total($definition) shapes on the strips of half-width [microns $half($definition)] um: [join $parts {, }]"
-    if {$definition eq $in_force} {
-        verdict reserved_$definition [expr {$total($definition) == 0}] "$detail (in force)"
-    } else {
-        puts "INFO reserved_$definition: $detail (not in force)"
+
+    foreach item $shapes {
+        lassign $item kind owner net x0 y0 x1 y1
+        set box [list $x0 $y0 $x1 $y1]
+        if {[llength [on_strip $box $half($definition)]] == 0} {
+            continue
+        }
+        set outside 0
+        foreach piece [outside_pieces $box] {
+            set hit [on_strip $piece $half($definition)]
+            if {[llength $hit] > 0} {
+                set outside 1
+                foreach k $hit {
+                    dict set blocked $k 1
+                }
+            }
+        }
+        set reached ""
+        foreach outline $outlines {
+            set piece [overlap $box [lrange $outline 1 end]]
+            if {$piece eq ""} {
+                continue
+            }
+            set hit [on_strip $piece $half($definition)]
+            if {[llength $hit] == 0} {
+                continue
+            }
+            foreach k $hit {
+                dict set blocked $k 1
+            }
+            set key "[lindex $outline 0] $net"
+            if {$net eq "NULL" || ![dict exists $strip_pins $key]} {
+                set outside 1
+                continue
+            }
+            set centre [expr {($x0 + $x1) / 2.0}]
+            set distance Inf
+            foreach candidate [dict get $strip_pins $key] {
+                lassign $candidate name x
+                if {abs($x - $centre) < $distance} {
+                    set distance [expr {abs($x - $centre)}]
+                    set reached $name
+                }
+            }
+        }
+        if {$outside} {
+            incr block($kind)
+            incr block(total)
+            if {[dict exists $strip_nets $net]} {
+                incr block(sram_nets)
+            }
+            if {[llength $block(examples)] < 12} {
+                lappend block(examples) "[string map {_ " "} $kind] $owner at x = [microns $x0] to [microns $x1] um, y = [microns $y0] to [microns $y1] um"
+            }
+        }
+        if {$reached ne ""} {
+            set part [expr {$kind in {via special_via} ? "vias" : "wires"}]
+            incr sram([pin_class $reached],$part)
+            incr sram(shapes)
+        }
     }
 }
 
-verdict sram_pins [expr {[llength $sram_hits($in_force)] == 0}] \
-    "[llength $sram_hits($in_force)] SRAM pins in use meet a $in_force strip"
-foreach line [lsort $sram_hits($in_force)] {
+proc block_detail {definition} {
+    global block_kinds half
+    upvar #0 block_$definition block
+    set parts [lmap kind $block_kinds {expr {"$block($kind) [string map {_ " "} $kind]s"}}]
+    return "$block(total) block shapes on the $definition strips (half-width [microns $half($definition)] um), outside the SRAM connections within the macro outlines: [join $parts {, }]; $block(sram_nets) of them on the nets of SRAM pins on a strip"
+}
+
+proc sram_detail {definition} {
+    global classes
+    upvar #0 sram_$definition sram
+    set wires 0
+    set vias 0
+    foreach class $classes {
+        incr wires $sram($class,wires)
+        incr vias $sram($class,vias)
+    }
+    set parts [lmap class $classes {expr {"$class $sram($class,pins)"}}]
+    return "$sram(pins) SRAM pins in use on the $definition strips, reached by $wires wires and $vias vias inside the macro outlines; pins by class: [join $parts {, }]"
+}
+
+foreach definition {width spacing} {
+    tally $definition
+}
+set other [expr {$in_force eq "width" ? "spacing" : "width"}]
+
+upvar #0 block_$in_force strip_shapes sram_$in_force sram listing_$in_force listing
+verdict block_shapes [expr {$strip_shapes(total) == 0}] "[block_detail $in_force] ($in_force keep-out in force)"
+foreach line $strip_shapes(examples) {
     puts "  $line"
 }
 
+verdict sram_connections [expr {$sram(pins) + $sram(shapes) == 0}] "[sram_detail $in_force] ($in_force keep-out in force)"
+puts [format "  %-11s %5s %6s %5s" class pins wires vias]
+foreach class $classes {
+    puts [format "  %-11s %5d %6d %5d" $class $sram($class,pins) $sram($class,wires) $sram($class,vias)]
+}
+foreach line [lsort $listing] {
+    puts "  $line"
+}
+
+puts "INFO block_shapes_$other: [block_detail $other] (not in force)"
+puts "INFO sram_connections_$other: [sram_detail $other] (not in force)"
+
 # tracks that stay clear from edge to edge of the block
-set crossed $blocked($in_force)
+set crossed [set blocked_$in_force]
 foreach span $macro_metal {
     foreach k [tracks_hit {*}$span $half($in_force)] {
         dict set crossed $k 1

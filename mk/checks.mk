@@ -17,9 +17,9 @@ XCHECK_NETLIST ?= $(NETLIST)
 SETTINGS ?=
 
 PROJECT_CHECKS := check-reserved-tracks check-clock-layers check-padding check-clock-tree check-scan-shift check-reset-x
-.PHONY: $(PROJECT_CHECKS) check-cases
+.PHONY: $(PROJECT_CHECKS) check-placed check-cases
 
-$(PROJECT_CHECKS) check-cases: PNR_THREADS := 4
+$(PROJECT_CHECKS) check-placed check-cases: PNR_THREADS := 4
 
 # $(call layout_check,NAME): scripts/check_NAME.tcl on CHECK_DB, its log in CHECKS_DIR
 define layout_check
@@ -49,35 +49,78 @@ check-reset-x:
 	SIM_RUN='$(SIM_RUN)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_SOURCES='$(XCHECK_SOURCES)' \
 		XCHECK_RUNS='$(XCHECK_RUNS)' XCHECK_OUT=$(CHECKS_DIR)/xcheck bash scripts/reset_xcheck.sh | tee $(CHECKS_DIR)/reset_xcheck.log
 
-# Each line of a case folder's cases.txt names a case, the check's target, the item that must fail
-# (or pass, where the check must pass) and the variables that point the check at the case. A
-# case runs the same target as the real check, so a check that no longer fails is seen here.
-CHECK_CASES := reserved_tracks clock_layers padding clock_tree scan_shift reset_x
+# the placed-design check on PLACED_DEF, under SETTINGS and then CASE_SETTINGS, for its cases
+check-placed:
+	@mkdir -p $(CHECKS_DIR)
+	PLACED_DEF=$(PLACED_DEF) SETTINGS='$(SETTINGS) $(CASE_SETTINGS)' $(PNR_RUN) scripts/check_placed.tcl 2>&1 | tee $(CHECKS_DIR)/placed.log | grep -vE '^\[INFO|^read |generated-by'
+
+# Each line of a case folder's cases.txt names a case, the check's target, the item that must
+# fail (or pass, where the check must pass), the reason in double quotes and the variables that
+# point the check at the case. The reason is an extended regular expression. A failing case must
+# match it in the item's FAIL line, read together with the indented lines under it, and a passing
+# case in any line of its log. A case runs the same target as the real check, so a check that no
+# longer fails is seen here. A case whose check stops on an error, or ends without its closing
+# verdict line, fails whatever its items say.
+CHECK_CASES := reserved_tracks clock_layers padding clock_tree scan_shift reset_x placed_check
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@passed=0; failed=0; \
-	while read -r folder name target item variables; do \
+	layout='^([^ ]+) +([^ ]+) +([^ ]+) +([^ ]+) +"(.+)" *(.*)$$'; \
+	while IFS= read -r line; do \
+		if [[ ! $$line =~ $$layout ]]; then \
+			failed=$$((failed + 1)); \
+			echo "FAIL unreadable case: $$line"; \
+			continue; \
+		fi; \
+		folder=$${BASH_REMATCH[1]}; name=$${BASH_REMATCH[2]}; target=$${BASH_REMATCH[3]}; \
+		item=$${BASH_REMATCH[4]}; reason=$${BASH_REMATCH[5]}; variables=$${BASH_REMATCH[6]}; \
 		out=$(CHECKS_DIR)/cases/$$folder.$$name; \
 		log=$$out.log; \
-		if $(MAKE) -s --no-print-directory -f Makefile -f mk/checks.mk $$target CHECKS_DIR=$$out $$variables > $$log 2>&1; then \
-			verdict=$$([[ $$item == pass ]] && echo pass || echo "FAIL $$folder $$name: the check passed"); \
+		status=0; \
+		$(MAKE) -s --no-print-directory -f Makefile -f mk/checks.mk $$target CHECKS_DIR=$$out $$variables > $$log 2>&1 || status=$$?; \
+		errors=$$(grep -E '^(Error|ERROR)|\[ERROR' $$log | head -3 || true); \
+		closing=$$(grep -E '^[a-z][a-z0-9 -]*: (PASS|FAIL|[0-9]+ failed)$$' $$log | tail -1 || true); \
+		block=$$(awk -v item="FAIL $$item: " 'index($$0, item) == 1 { if (found) print found; found = $$0; next } found && /^  / { found = found " | " substr($$0, 3); next } found { print found; found = "" } END { if (found) print found }' $$log); \
+		shown=""; \
+		if [[ -n $$errors ]]; then \
+			verdict="FAIL $$folder $$name: the check stopped on an error"; \
+		elif [[ -z $$closing ]]; then \
+			verdict="FAIL $$folder $$name: the check ended without its closing verdict"; \
 		elif [[ $$item == pass ]]; then \
-			verdict="FAIL $$folder $$name: the check failed where it must pass"; \
-		elif grep -qE "^FAIL $$item\b" $$log; then \
-			verdict="pass"; \
-		else \
+			shown=$$(grep -m1 -E -- "$$reason" $$log || true); \
+			if [[ $$status -ne 0 || $$closing != *PASS && $$closing != *" 0 failed" ]]; then \
+				verdict="FAIL $$folder $$name: the check failed where it must pass"; \
+			elif [[ -z $$shown ]]; then \
+				verdict="FAIL $$folder $$name: the check passed, but no line matches \"$$reason\""; \
+			else \
+				verdict=pass; \
+			fi; \
+		elif [[ $$status -eq 0 || $$closing == *PASS || $$closing == *" 0 failed" ]]; then \
+			verdict="FAIL $$folder $$name: the check passed"; \
+		elif [[ -z $$block ]]; then \
 			verdict="FAIL $$folder $$name: the check failed, but not on $$item"; \
+		elif ! grep -qE -- "$$reason" <<< "$$block"; then \
+			verdict="FAIL $$folder $$name: the check failed on $$item, but not for \"$$reason\""; \
+		else \
+			verdict=pass; \
+			shown=$$(grep -m1 -E "^FAIL $$item: " $$log || true); \
 		fi; \
 		if [[ $$verdict == pass ]]; then \
 			passed=$$((passed + 1)); \
-			echo "pass $$folder $$name: $$(grep -m1 -E "^FAIL $$item\b" $$log || echo 'the check passes')"; \
+			echo "pass $$folder $$name: $$shown"; \
 		else \
 			failed=$$((failed + 1)); \
 			echo "$$verdict"; \
-			grep -E "^(FAIL|Error|ERROR)" $$log | head -5 | sed 's/^/  /'; \
+			grep -E '^(FAIL|Error|ERROR)|\[ERROR' $$log | head -5 | sed 's/^/  /' || true; \
 		fi; \
-	done < <(for folder in $(CHECK_CASES); do grep -vE '^\s*(#|$$)' tests/cases/$$folder/cases.txt | sed "s|^|$$folder |"; done); \
+	done < <(for folder in $(CHECK_CASES); do \
+		if [[ -f tests/cases/$$folder/cases.txt ]]; then \
+			grep -vE '^\s*(#|$$)' tests/cases/$$folder/cases.txt | sed "s|^|$$folder |"; \
+		else \
+			echo "tests/cases/$$folder/cases.txt is missing"; \
+		fi; \
+	done); \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 

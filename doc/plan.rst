@@ -310,6 +310,84 @@ balanced within one flop. The pclk flops form the tail of one chain behind a loc
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
 driven low.
 
+Layout rules
+------------
+
+Three of the customer's manufacturability rules are measured on the routed database by the
+project's own checks: clock trunks on met3 and met4, the reserved met4 tracks and the padding of
+large cells. Each rule is measured by the figures below, and a figure with a limit fails its check
+when it exceeds that limit.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The clock trunk is every net of the clk tree that drives a buffer or an inverter, from the clk port
+through the clock gates to the nets into the last buffers before the registers. Its wires and vias
+must lie on met3 and met4. A wire or via of a trunk net that touches another layer is counted in
+one of two figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counts
+     - Limit
+   * - Pin access
+     - Vias of the stack down to a pin of a trunk buffer or clock gate on the net, and met1 and met2
+       pads, whose shapes below met3 all lie within that pin widened by 0.10 um
+     - None, reported only
+   * - Runs
+     - Every other wire or via of a trunk net off met3 and met4, met5 included
+     - 0
+
+The widening is the largest met1 or met2 via pad of the kit (half-size 0.185 um) less the li1
+contact (half-size 0.085 um), because a stack centred on a contact that sits on a narrow li1 pin
+overhangs the pin by up to that amount. The rectangles of one pin are taken together, so a pad may
+span two rectangles of a comb-shaped output. The clk port is not a cell pin, and a via onto a met2
+port is therefore a run.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+One met4 track in five is reserved for the chip's routes between slices, from the first track of
+the met4 grid at x = 0.46 um and every 4.60 um across the die. Each reserved track is a strip about
+its centre line. The keep-out in force widens the strip by half the least met4 width plus the least
+met4 spacing (half-width 0.45 um), so that a chip wire on the track keeps its spacing to the block.
+The keep-out of half the least width alone (half-width 0.15 um) is reported beside it. A shape
+counts when it reaches past the edge of a strip, and a shape that only touches the edge does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counts
+     - Limit
+   * - Block shapes
+     - Wires, vias with a met4 pad, special wires and their vias, ports, standard-cell pins and fill
+       on met4 over a strip, apart from the SRAM connections
+     - 0
+   * - SRAM connections
+     - SRAM pins in use over a strip, and the met4 wires and vias of the same net inside that
+       macro's outline, by pin class (clock, write mask, address, data in, data out, other)
+     - 0
+
+The part of a shape inside a macro outline is counted as an SRAM connection and the part outside as
+a block shape, so a wire that leaves the outline along a strip is counted in both figures. A shape
+inside an outline whose net reaches no pin of that macro on a strip is counted as a block shape,
+because it can be routed off the strip. A pin whose net reaches nothing else is not in use. Unused
+SRAM pins and the macro's obstructions are the macro's own metal and are not counted, but a track
+that crosses them is not reported as clear across the block.
+
+Padding
+~~~~~~~
+
+Every standard cell whose master has five or more signal pins, power and ground not counted, must
+have one free site (0.46 um) on each side in its row. The check derives the qualifying masters from
+the cell library and fails when the flow pads a different set. It then measures the gap from every
+placed qualifying cell to its west and east neighbours in the row and to any macro beside it. Fill
+and decap cells have no signal pins and take free sites after placement, so they are not counted as
+neighbours, while tap cells are. A qualifying cell without a place also fails the check.
+
 Floorplan
 ---------
 

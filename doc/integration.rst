@@ -1,80 +1,381 @@
 Topsail-ULC integration notes
 =============================
 
-Topsail-ULC is delivered as one flat hard block for the chip's uplink, one copy per band. This note
-lists what the chip needs to place, connect and time it. The specification (doc/plan.rst) and the
-interface description (doc/interface.rst) give its function, ports and registers.
+Topsail-ULC is delivered to the chip as one flat hard block, one copy per band slice, 2,037.8 x
+1,273.0 um with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros in three columns. Its function,
+ports and registers are given in the specification and the interface description. These notes
+give what the chip needs to place, connect, power and time the block.
+
+Figures are those of the layout of commit 546b575. A figure marked "sign-off" comes from the whole
+sign-off of that commit (run signoff-calibre). A figure marked "hand-off" was measured on a copy of
+the same routed database by ``make handoff`` (run handoff), from the views listed below.
 
 Views
 -----
 
-``make handoff`` builds every view from the repository, and ``make signoff`` rebuilds the layout and
-runs the sign-off on it.
+``make handoff`` writes every view into ``build/flow/handoff`` from the flow's last routed database,
+and reads each one back once in the tool that consumes it (run handoff). The read-back shows that
+a view can be used. It is not a sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under build/flow
+     - File
+     - Made by
    * - Layout
-     - final.gds, with the kit's cells and the SRAM macros merged in
+     - topsail_ulc.gds
+     - The flow's merged GDS, with the kit's cells and the SRAM's own layout, as sign-off DRC and
+       LVS read it
+   * - Netlist for LVS
+     - topsail_ulc.lvs.v
+     - Routed netlist with VDD and VSS on every cell, tap and SRAM supply pin (vccd1, vssd1).
+       Taps and the 74 antenna diodes are kept. Fill cells hold no device and are left out.
+   * - Netlist for timing
+     - topsail_ulc.v
+     - The same netlist without supplies, taps and fill
    * - Abstract
-     - handoff/topsail_ulc.lef
-   * - Timing models, one session per corner
-     - handoff/topsail_ulc_ss_100C_1v60.lib, _tt_025C_1v80.lib, _ff_n40C_1v95.lib
-   * - Netlist
-     - final.v (scan stitched, fill and taps left out)
+     - topsail_ulc.lef
+     - Pins on their edges and layers, VDD and VSS as met5 pins, obstructions on li1 to met4
+       with every free reserved track left open on met4 (see Reserved tracks)
+   * - Timing models
+     - topsail_ulc_ss_100C_1v60.lib, topsail_ulc_tt_025C_1v80.lib, topsail_ulc_ff_n40C_1v95.lib
+     - One session per corner, functional mode (see Timing models)
    * - Parasitics
-     - final.spef
+     - topsail_ulc_ss_100C_1v60.spef, topsail_ulc_tt_025C_1v80.spef, topsail_ulc_ff_n40C_1v95.spef
+     - Extracted from the routed block with sky130A's calibre rules, max at ss, nom at tt, min at ff,
+       with the kit's cut resistances
    * - Constraints
-     - handoff/topsail_ulc.sdc, and constraints/func.sdc and shift.sdc as written
+     - topsail_ulc_func.sdc, topsail_ulc_shift.sdc
+     - Each mode's SDC as the timer resolves it on the routed block at ss, in plain SDC
+   * - Pin order
+     - topsail_ulc.pins
+     - Every port with its side, order along the edge, layer and position, generated from the
+       routed DEF
    * - Rule script
-     - flow/rules.tcl, which applies the manufacturability rules to a run-time copy of the kit
+     - rules.tcl
+     - The block's manufacturability rules (see Rule script)
+   * - Reserved tracks
+     - reserved_tracks.txt
+     - Every reserved track with its state (free, macro, block), generated from the GDS
+
+Clocks
+------
+
+clk (13.02 ns, 76.8 MHz) clocks the datapath, the register file and all nine SRAMs. pclk (20.0 ns)
+clocks the APB target's pclk half and is asynchronous to clk. The block's trees start at its clk and
+pclk pins, so the chip balances its own tree to those pins and takes the block's insertion from the
+timing models. The figures below are the propagated arrivals at every register clock pin, without
+derates, from a zero-slew edge at the pin.
+
+.. list-table:: Insertion and skew (hand-off parasitics)
+   :header-rows: 1
+
+   * - Corner
+     - clk latest (ns)
+     - clk earliest (ns)
+     - clk skew (ns)
+     - pclk latest (ns)
+     - pclk skew (ns)
+   * - ss_100C_1v60
+     - 3.238
+     - 2.984
+     - 0.254
+     - 3.176
+     - 0.010
+   * - tt_025C_1v80
+     - 1.773
+     - 1.616
+     - 0.157
+     - 1.840
+     - 0.007
+   * - ff_n40C_1v95
+     - 1.179
+     - 1.072
+     - 0.108
+     - 1.216
+     - 0.005
+
+clk has 6,219 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
+tree at ss has 3.365 ns of insertion and 0.353 ns of skew (sign-off), within the specification's
+3.5 ns and 0.6 ns. The models give the same range as min_clock_tree_path and max_clock_tree_path
+arcs of each clock pin. The shortest clk period that the ss model allows is 12.62 ns.
+
+Resets and round sync
+---------------------
+
+rst_n resets the clk domain and presetn the pclk domain. Both are active low, asserted
+asynchronously and released through a two-stage synchronizer in their own domain, so the chip need
+not align them with a clock. The block bounds the release path to one period of its domain, and the
+models carry that bound as a setup arc to clk and pclk. There is no hold requirement. In test_mode the
+synchronizers pass the pins straight through, and the tester holds both resets released while it
+shifts.
+
+remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
+is timed like the remote ports. Pulsing it every round is allowed, since later pulses are ignored.
+
+.. list-table:: Requirements at the pins, from a zero-slew edge at the clock pin (hand-off models)
+   :header-rows: 1
+
+   * - Pin
+     - Check
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - remote_sync
+     - setup to clk
+     - -1.667
+     - -1.033
+     - -0.719
+   * - remote_sync
+     - hold to clk
+     - 2.303
+     - 1.340
+     - 0.921
+   * - rst_n
+     - release, setup to clk
+     - -0.824
+     - -0.446
+     - -0.301
+   * - presetn
+     - release, setup to pclk
+     - -3.106
+     - -1.772
+     - -1.153
+
+Setup and hold are counted from the clock edge at the block's pin, the worse of rise and fall. The large hold and negative
+setup follow from the insertion of the block's tree, which the chip must give the same edge.
+
+Port budgets
+------------
+
+Input and output delays are counted from the mean arrival of the block's own clock at its
+registers. Every port is timed with a sky130_fd_sc_hd__buf_4 as its driver and 10 fF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - func (ns)
+     - shift (ns)
+   * - remote*, remote_sync, inputs
+     - west
+     - clk
+     - 0.0 to 5.9
+     - 0.0 to 5.9
+   * - sector*, outputs
+     - east
+     - clk
+     - 0.0 to 6.5
+     - 0.0 to 6.5
+   * - apb_* inputs and outputs
+     - south
+     - pclk
+     - 0.0 to 8.0
+     - 0.0 to 8.0
+   * - scan_in, scan_out[0] to [6]
+     - south
+     - clk
+     - 0.0 to 6.0
+     - 0.0 to 6.0
+   * - scan_en, test_mode
+     - south
+     - clk
+     - 0.0 to 6.0
+     - held at 1
+   * - scan_out[7]
+     - south
+     - pclk
+     - 0.0 to 6.0
+     - 0.0 to 6.0
+
+The clocks have 13.02 ns (clk) and 20.0 ns (pclk) in the functional mode and 40.0 ns in shift, with
+a setup uncertainty of 0.4 ns on clk and 0.6 ns on pclk and 0.05 ns of hold uncertainty on both.
+Every clk-pclk crossing goes through a synchronizer or a held handshake and is bounded to 13.02 ns.
 
 Pins and edges
 --------------
 
-Remote ports lie on the west edge from north to south: remote_sync, then remote 0 to remote 3.
-Sector ports lie on the east edge, sector 0 north of sector 1. The APB, the clocks, the resets,
-test_mode and the scan ports lie on the south edge, with clk at its middle. Every pin is on met2
-(south) or met3 (west and east), and no block wire is above met4 apart from the grid.
+Remote ports lie on the west edge, remote 0 at the north end and remote 3 at the south, with
+remote_sync north of remote 0. Sector ports lie on the east edge, sector 0 north of sector 1. The
+APB, the clocks, the resets, test_mode and the scan ports lie on the south edge, with clk at the
+middle of the die. West and east pins are on met3, south pins on met2, and the north edge has none.
+topsail_ulc.pins gives each port's order and position (117 west, 103 south, 76 east).
 
-Every input is captured in a flip-flop next to its pin, and every output is driven from one. The
-port budgets are the specification's: remote inputs arrive 5.9 ns after the clock edge, sector
-outputs must be valid 6.5 ns before it, and the APB's inputs and outputs have 8 ns each, counted
-from the mean arrival of the block's own clock at its registers.
+Reserved tracks
+---------------
 
-Clocks, resets and sync
------------------------
+One met4 track in five is reserved for the chip's routes between slices, with centre lines at
+x = 0.46 + k x 4.60 um (443 tracks across the die). The block keeps its own wires, vias, straps and
+fill at least 0.45 um from a centre line, so a chip wire of least width on it keeps the least
+spacing. A track is free when nothing of the block and nothing of an SRAM's abstract lies within
+that strip anywhere from the south edge to the north edge.
 
-clk is the 76.8 MHz word clock of the fronthaul links and pclk the 50 MHz APB clock, asynchronous
-to it. The block's clock tree starts at the clk and pclk pins, so the chip balances its own tree to
-those pins and reads the block's insertion delay from the timing models. rst_n and presetn are
-asynchronous and active low, each synchronized inside the block.
+.. list-table:: Reserved tracks by x (hand-off, from the GDS and the SRAM's abstract)
+   :header-rows: 1
 
-remote_sync must be high in the first cycle of a round (every 256 clk cycles, in the fronthaul's
-frame timing) at least once after each rst_n release. The block does not start without it.
-Pulsing it every round is allowed, since later pulses are ignored.
+   * - x (um)
+     - Tracks
+     - State
+   * - 0.46 to 51.06
+     - 12
+     - free (west band)
+   * - 55.66 to 529.46
+     - 104
+     - blocked by the west SRAM column
+   * - 534.06 to 681.26
+     - 33
+     - free (tap band)
+   * - 685.86 to 1,159.66
+     - 104
+     - blocked by the middle SRAM column
+   * - 1,164.26 to 1,495.46
+     - 73
+     - free (FFT band)
+   * - 1,500.06 to 1,973.86
+     - 104
+     - blocked by the east SRAM column
+   * - 1,978.46 to 2,033.66
+     - 13
+     - free (east band)
+
+The 131 free tracks are open in the abstract, and every blocked track is under its met4
+obstruction. The SRAM's own met4 pins and obstructions lie along its north and south edges and over
+x = 107.7 to 396.5 um of its width, so nearly every reserved track across a macro column meets one
+of them. Of the 312 blocked tracks, 115 meet only the SRAM's abstract and not its drawn metal, but
+the chip's router reads the abstract, so they stay blocked. No block wire closes a track on its own.
+reserved_tracks.txt lists each track.
+
+The abstract's met4 obstruction is written with DESIGNRULEWIDTH 0.3, because the router otherwise
+keeps the wide-metal spacing of 0.4 um from it and finds no room in a strip of 0.9 um. The block's
+own met4 within reach of a free track is narrower than 3 um, which the hand-off check confirms on the
+GDS.
+
+Power
+-----
+
+The block's supplies are VDD and VSS. They run on met5 straps of 1.6 um across the whole width, 46
+of each, every 27.2 um per net and 13.6 um apart (VDD at y = 1,262.08 um and below, VSS at 1,248.48 um
+and below), and on met4 straps of 1.6 um every 27.6 um, each midway between two reserved tracks.
+The met5 straps are the block's supply pins, and the chip's grid connects to them on met5 or from
+above. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside the block.
+
+The block's static drop is 0.07% per rail (sign-off), measured from its own met5 straps at the
+workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
+of that, which the chip's budget must hold.
+
+Power at tt_025C_1v80 is 123.0 mW at the workload's activity (sign-off). The SRAM has a typical view
+only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
+rests on that estimate too.
 
 Test
 ----
 
 test_mode is 1 in every test mode and 0 in functional use. In shift mode (test_mode and scan_en
-high) the tester drives clk and pclk with one 25 MHz waveform, and eight chains run from scan_in to
-scan_out. The pclk registers form the tail of one chain behind a lockup latch.
+high) the tester drives clk and pclk from one 25 MHz waveform (40 ns), and eight chains run from
+scan_in to scan_out.
 
-Power and reserved tracks
--------------------------
+.. list-table:: Scan chains
+   :header-rows: 1
 
-The block's supplies are VDD and VSS on met4 straps and met5 straps, which the chip's grid meets on
-met5. Its static drop stays under 3% per rail with 4 mW for each SRAM, counted from its own met5
-straps, so the chip's grid above must hold its own share of the chip's budget.
+   * - Chain
+     - Flops
+     - Clock
+   * - 0, 1
+     - 787 each
+     - clk
+   * - 2 to 6
+     - 786 each
+     - clk
+   * - 7
+     - 786, the last 90 on pclk
+     - clk, then pclk behind the lockup latch scan_lockup_7 (sky130_fd_sc_hd__dlxtn_1)
 
-One met4 track in five, evenly spaced over the whole block, is kept for the chip's routes between
-slices. No wire, via, strap or fill of the block overlaps a strip of 0.45 um each side of such a
-track's centre line, so a chip wire on it keeps the minimum spacing. The SRAMs' own met4 blocks
-most of these tracks over the three macro columns, and some SRAM pins in use fall on a strip (the
-signoff/pending list gives the count). The reserved-track check on the routed database
-(``make check-reserved-tracks``) prints the tracks that stay clear from edge to edge. On the trial
-placement these were the 130 tracks between x = 0.46 and 55.66 um, 538.66 and 681.26 um, 1164.26
-and 1435.66 um, and 1918.66 and 2029.06 um, that is, over the logic bands.
+The lockup latch holds the last clk flop's bit for half a cycle, so the skew between clk and pclk in
+shift does not decide the chain. No chain ends on the first stage of a synchronizer. The project's
+scan shift simulation passes through all eight chains (run signoff-calibre).
+
+SRAM input slew
+---------------
+
+The SRAM's Liberty limits the slew at its address and mask pins (addr0, addr1, wmask0) to 0.04 ns,
+the end of its own tables, which no cell of the kit can drive. The rule script drops that limit from
+the run-time copy of the Liberty, and these pins are held to the design's set_max_transition of
+0.5 ns, the macro's own default for its other inputs. Sign-off lists them as an exception with that
+reason. The timing models and the hand-off SDC carry the 0.5 ns limit.
+
+Timing models
+-------------
+
+Each model is written in a session of its own with only its corner's cell Liberty, the SRAM's typical
+Liberty, the corner's parasitics and the functional SDC without its set_driving_cell lines, so that
+an arc starts at the block's own pin and no other corner's delays mix in. The models were compared
+with the block's flat timing at ss_100C_1v60 on ten ports and agree within 3 ps (hand-off).
+
+What the models leave out:
+
+* The shift mode. The chip times shift from topsail_ulc_shift.sdc and the netlist with parasitics.
+* A true SRAM corner. The SRAM has a typical view only, so every SRAM arc at ss and ff is the typical
+  figure with the block's SRAM derates of 0.90 (early) and 1.10 (late), an estimate.
+* The block's derates on the clock-to-output arcs. The setup and hold arcs include the block's cell
+  and net derates (0.95 early, 1.05 late), but the output arcs do not. The chip must set
+  ``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on the block's instance, with which the
+  outputs agree within 3 ps, and without which they are 0.22 ns optimistic at ss.
+* Path exceptions with -through or -to, which here are the bounds and hold waivers between clk and
+  pclk. A port path that crossed from one clock to the other would be timed without them. The
+  models were not searched for such paths.
+* Crosstalk, power and the internal register-to-register paths.
+
+Rule script
+-----------
+
+rules.tcl is the block's rule script. It makes a run-time copy of the installed kit and changes it
+in these ways:
+
+* Every input pin of the SRAM's LEF gets an antenna gate area of 0.06 um2, so the router can protect
+  nets into the macro.
+* The SRAM's Liberty loses its 0.04 ns slew limit on the address and mask pins (see SRAM input slew).
+* Every cell with five or more signal pins is listed for one site of padding on each side.
+* The reserved met4 tracks are set at every fifth track from x = 0.46 um (4.60 um), with a keep-out
+  of 0.45 um each side of the centre line.
+* Wire estimates (setRC.tcl) are derived from sky130A's max-RC calibre rules, with the kit's cut
+  resistances.
+
+The kit's own files are never edited. The chip applies the same rules by running the same script
+on its own run-time copy of the kit (with PDK_ROOT, PLATFORM_DIR and KIT_DIR set), so that its SRAMs,
+padding, reserved tracks and wire estimates match the block's, and by routing its slice-to-slice
+nets on the free reserved tracks only.
+
+Open items
+----------
+
+The block is not signed off. Every open miss stands in the sign-off list of open items, whose
+figures below are those of the whole sign-off of commit 546b575 (sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Antenna
+     - 17 nets over the ratio, worst 773.6 against 400, long runs into SRAM pins through the channels
+   * - SRAM output load
+     - 255 SRAM read outputs over their load limit at ss, worst 404.9 fF against 27.56 fF
+   * - Slew
+     - 94 pins over 0.5 ns at ss, worst 3.008 ns, on a net across the tap band's most crowded place
+   * - Router markers
+     - 90 (44 met4 and 8 met3 spacing, 29 met4 and 7 met3 shorts, 2 met4 minimum area), all at SRAM
+       pins under or beside a reserved strip
+   * - DRC
+     - 6 markers (4 m4.1 at SRAM pin gaps, 2 npc.2 between small cells)
+   * - Run record
+     - no row in the sign-off record until routing is clean
+   * - Reserved strips
+     - 655 shapes on the strips (178 SRAM pins in use, 350 wires and 127 vias reaching them)
+   * - Clock trunk layers
+     - 1,281 segments of the clk trunk off met3 and met4 (1,150 wires, 131 vias)
+
+The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
+anyway, so they close no free track.

@@ -1,0 +1,110 @@
+Hand-off views of the layout of commit 546b575
+==============================================
+
+The old hand-off block of the Makefile wrote one abstract that obstructed met4 over the whole die,
+so the chip could route on none of the reserved tracks. It also extracted one set of parasitics
+with the max-RC rules and used them for the models of all three corners, and it read nothing back.
+``make handoff`` (mk/handoff.mk) now builds every view from the flow's last routed database and
+reads each one back once. The run below used a copy of the routed database, DEF, netlist and GDS of
+commit 546b575 with the run-time kit of that layout, under build/, since the layout is being
+reworked:
+
+.. code-block:: text
+
+   make handoff FLOW_DIR=build/snap KIT_DIR=build/snap/kit \
+       -o build/snap/10_final.odb -o build/snap/final.def -o build/snap/final.gds
+   make handoff-cases FLOW_DIR=build/snap KIT_DIR=build/snap/kit ...
+
+All views and read-backs took 51 s on four threads. The read-back shows that each view can be
+read and used by the tool that consumes it. It is not a sign-off check.
+
+.. list-table:: Views and their read-back
+   :header-rows: 1
+
+   * - View
+     - Read back by
+     - Result
+   * - topsail_ulc.gds
+     - Layout viewer script (scripts/handoff_gds.py)
+     - one top cell topsail_ulc, 2,037.80 x 1,272.96 um, 395 cells, 53 layers, no empty cell
+   * - topsail_ulc.lef
+     - Router, a tiny top with the block placed and three nets routed (scripts/handoff_abstract.tcl)
+     - clk and remote0_valid reached, a met4 net crossed the block on the open track at
+       x = 1,256.26 um, 0 violations
+   * - topsail_ulc.lef against the GDS
+     - Free-track check (scripts/handoff_tracks.py)
+     - 131 free tracks all open, 312 blocked tracks all obstructed
+   * - topsail_ulc_ss_100C_1v60.lib
+     - Timer, the model in a wrapper against the block's flat timing (scripts/handoff_model.tcl)
+     - 20 figures of 10 ports within 3 ps
+   * - topsail_ulc_tt_025C_1v80.lib, topsail_ulc_ff_n40C_1v95.lib
+     - Written in their own sessions, not compared
+     - 
+   * - topsail_ulc.lvs.v
+     - Place-and-route tool, linked with the LEFs (scripts/handoff_readback.tcl)
+     - 34,995 cells, 8,778 taps, 9 macros, every supply pin on VDD or VSS
+   * - topsail_ulc.v and the three SPEF files
+     - Timer, linked with the three corners and each corner's parasitics
+     - 35,004 instances, 38,541 nets with parasitics in each file, no loaded net without
+   * - topsail_ulc_func.sdc
+     - Timer, on the hand-off netlist and parasitics
+     - setup +0.396, +3.036, +3.497 ns and hold +0.388, +0.124, +0.046 ns at ss, tt, ff
+   * - topsail_ulc_shift.sdc, topsail_ulc.pins, rules.tcl
+     - Not read back
+     - 
+
+Abstract
+--------
+
+The free tracks are found twice: by the writer from the database, and by the check from the GDS
+with the SRAM's abstract laid over each macro. Both give 131. The router then refused the open
+strips, because it kept the wide-metal spacing (0.4 um for met4 of 3 um or more) from the single
+wide obstruction, and the crossing net went round the block. The obstruction now carries
+DESIGNRULEWIDTH 0.3, and the check confirms on the GDS that no met4 of 3 um or wider lies within
+0.55 um of a free track's centre. With that, the crossing net ran on the track.
+
+.. code-block:: text
+
+   tracks: 131 free from edge to edge, 312 crossed by macro metal, 0 by block metal only
+   tracks: 115 of those crossed by macro metal meet only the macro's abstract, not its drawn met4
+   PASS every free track is open in build/snap/handoff/topsail_ulc.lef, and every other is obstructed
+   PASS abstract: chip_cross runs on met4 over the block inside the open track at x = 1256.26 um of the block
+
+The check failed, as it must, on two abstracts made from the real one:
+
+.. code-block:: text
+
+   pass case covered: FAIL free tracks under the abstract's met4 obstruction: 2, first at 0.46 um
+   pass case opened: FAIL crossed tracks left open in the abstract: 312, first at 55.66 um
+
+Timing models
+-------------
+
+Each model was written with only its corner loaded and its own parasitics (max, nom and min calibre
+rules), from the functional SDC without set_driving_cell. The first comparison at ss matched on
+every input (setup and hold) and missed on every output by 0.21 to 0.22 ns. Without the block's
+derates in the flat timing, the outputs matched and the inputs were 0.18 to 0.34 ns apart, so the
+model's check arcs hold the derates and its clock-to-output arcs do not. With the block's cell
+derates (0.95, 1.05) set on the model's instance, as the integration notes now ask of the chip:
+
+.. code-block:: text
+
+   port                 figure       flat    model     diff
+   remote_sync          setup      -1.667   -1.667   -0.000
+   remote_sync          hold        2.303    2.303   +0.000
+   sector0_i[0]         max_out     4.680    4.682   +0.002
+   apb_prdata[0]        max_out     4.704    4.707   +0.003
+   apb_pready           min_out     3.947    3.946   -0.001
+   PASS model: ss_100C_1v60 model against flat timing, 0 figures over 0.02 ns apart
+
+The clock trees measured in the model sessions, without derates, are in the integration notes
+(clk at ss: 3.238 ns insertion, 0.254 ns skew).
+
+Open
+----
+
+The timer on the hand-off netlist and parasitics gives +0.396 ns of setup at ss and +0.046 ns of
+hold at ff, against +0.628 ns and +0.024 ns in the whole sign-off (run signoff-calibre), which
+extracts its own parasitics. The cause was not looked into. The tt and ff models, the shift SDC, the
+pin order and the rule script's copy were not read back, and the LVS netlist was not compared with
+the layout.

@@ -204,7 +204,10 @@ module ulc_energy (
         sram_write_data <= {11'd0, detector_gate, accumulator};
     end
 
-    ulc_sram_256x32 u_energy_sram (
+    ulc_sram_256x32 #(
+        .BIT_MAP     (ulc_bank_map::ENERGY),
+        .STORED_BITS (21)
+    ) u_energy_sram (
         .clk           (clk),
         .write_enable  (sram_write_enable),
         .write_address (sram_write_address),

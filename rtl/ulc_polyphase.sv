@@ -107,7 +107,10 @@ module ulc_polyphase #(
             assign write_data = {4'd0, read_data[k-1][27:0]};
         end
 
-        ulc_sram_256x32 u_bank (
+        ulc_sram_256x32 #(
+            .BIT_MAP     (ulc_bank_map::tap_bank(k)),
+            .STORED_BITS (28)
+        ) u_bank (
             .clk           (clk),
             .write_enable  (write_enable),
             .write_address (write_address),

@@ -1,4 +1,7 @@
-module ulc_sram_256x32 (
+module ulc_sram_256x32 #(
+    parameter ulc_bank_map::bit_map_t BIT_MAP = ulc_bank_map::IDENTITY,
+    parameter int STORED_BITS = 32
+) (
     input  logic        clk,
     input  logic        write_enable,
     input  logic [7:0]  write_address,
@@ -8,8 +11,17 @@ module ulc_sram_256x32 (
     output logic [31:0] read_data
 );
 
+    logic [31:0] macro_write_data;
     logic [31:0] macro_read_data;
     logic [31:0] unused_write_port_data;
+
+    // data bit i is kept in macro bit BIT_MAP[i]; the macro bits left over are written 0
+    always_comb begin
+        macro_write_data = '0;
+        for (int i = 0; i < STORED_BITS; i++) begin
+            macro_write_data[BIT_MAP[i]] = write_data[i];
+        end
+    end
 
     // port 0 only writes, port 1 only reads
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -18,7 +30,7 @@ module ulc_sram_256x32 (
         .web0   (1'b0),
         .wmask0 (4'hF),
         .addr0  (write_address),
-        .din0   (write_data),
+        .din0   (macro_write_data),
         .dout0  (unused_write_port_data),
         .clk1   (clk),
         .csb1   (!read_enable),
@@ -28,7 +40,10 @@ module ulc_sram_256x32 (
 
     // dout1 settles only after the falling edge, so it goes straight into flops at the pins
     always_ff @(posedge clk) begin
-        read_data <= macro_read_data;
+        read_data <= '0;
+        for (int i = 0; i < STORED_BITS; i++) begin
+            read_data[i] <= macro_read_data[BIT_MAP[i]];
+        end
     end
 
 endmodule

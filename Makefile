@@ -77,7 +77,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	cat $(SYNTH_DIR)/unit_cells.tsv
 
 # floorplan and placement, by the flow's scripts; each stage reads the last one's database
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/macro_sites.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 KIT_FILES = $(wildcard $(KIT_DIR)/*.lef $(KIT_DIR)/*.tcl $(KIT_DIR)/lib/*.lib)
 export HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 

@@ -264,6 +264,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         }
         set latest [expr {max($latest, $arrival)}]
     }
+    if {$round == 0} {
+        set order [lsort -real -decreasing -stride 2 -index 1 $unit_latest]
+        puts "cts: latest taps and gates before balancing: [lrange $order 0 11]"
+    }
     set inserted 0
     dict for {unit arrival} $unit_latest {
         if {$latest - $arrival <= $cts(balance_step)} {

@@ -332,7 +332,14 @@ proc snap_top {y} {
     return [expr {$top - $macro_height}]
 }
 
-# place the macros
+# place the macros, at the sites generated with the SRAM bit maps where they are given
+set sites [dict create]
+if {[info exists floorplan(macro_sites)]} {
+    foreach entry $floorplan(macro_sites) {
+        lassign $entry name x orient
+        dict set sites $name [list $x $orient]
+    }
+}
 array set mirrored_orient {R0 MY MX R180}
 set other_keepout [expr {$rule(reserved_keepout) eq "width" ? "spacing" : "width"}]
 array set half_widths $rule(reserved_half_widths)
@@ -345,10 +352,20 @@ foreach column $column_names {
         if {$row > 0} {
             set y [expr {$y + $macro_height + $channel}]
         }
-        lassign [best_x $inst $x_nominal $rule(reserved_half_width)] cost x mirror pins bits stripes spare
-        set orient $column_orient($column)
-        if {$mirror} {
-            set orient $mirrored_orient($orient)
+        set plain_name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $sites $plain_name]} {
+            lassign [dict get $sites $plain_name] x orient
+            set mirror [expr {$orient ne $column_orient($column)}]
+            if {$mirror && $orient ne $mirrored_orient($column_orient($column))} {
+                fail "[$inst getName] is given $orient in a column of $column_orient($column)"
+            }
+            lassign [macro_hits $inst $x $mirror $rule(reserved_half_width)] cost pins bits stripes spare
+        } else {
+            lassign [best_x $inst $x_nominal $rule(reserved_half_width)] cost x mirror pins bits stripes spare
+            set orient $column_orient($column)
+            if {$mirror} {
+                set orient $mirrored_orient($orient)
+            }
         }
         set x [expr {round($x * $dbu_per_micron) / double($dbu_per_micron)}]
         $inst setOrient $orient

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 puts "band fences: $joined cells outside the units joined the band of their neighbours"
 
-global_placement -density $place(density) -random_seed $place(seed)
+global_placement -density $place(density) -random_seed $place(seed) -routability_driven
 
 # Band fences hold the units apart only here. Repair and clock buffers belong to no band, and
 # the legaliser would find no room for them outside the fences.

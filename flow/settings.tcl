@@ -79,7 +79,7 @@ set floorplan(columns) {
 }
 
 # a tap word uses 28 of the 32 bits, so 4 data bits per bank may be left free
-set floorplan(spare_bits) {ulc_polyphase 4}
+set floorplan(spare_bits) {ulc_polyphase 4 ulc_energy 11}
 
 # SRAM interface in the channel rows
 set interface(driver) sky130_fd_sc_hd__buf_2
@@ -89,6 +89,9 @@ set interface(reach) 80.0
 set interface(rows) 1
 set interface(read_rows) 2
 set interface(read_pin) {dout1[0]}
+
+# macro sites, generated with the SRAM bit maps
+source [file join [file dirname [info script]] macro_sites.tcl]
 
 # pins
 set io(horizontal_layer) met3
@@ -113,7 +116,7 @@ set pdn(met5_pitch) 27.2
 set pdn(met5_offset) 13.6
 
 # placement
-set place(density) 0.62
+set place(density) 0.58
 set place(signal_layers) met1-met4
 set place(seed) 1
 
@@ -155,11 +158,11 @@ set cts(taps_per_row) 1
 # each stretch of this many microns along the band
 set cts(hub_bands) {tap fft fft}
 set cts(driver_sinks) 1500
-set cts(tap_sinks) 250
-set cts(tap_span) 320.0
+set cts(tap_sinks) 150
+set cts(tap_span) 200.0
 # the cell that delays an early tap, and about its delay at ss with a tap as its load
 set cts(balance_buffer) sky130_fd_sc_hd__clkbuf_4
-set cts(balance_step) 0.2
+set cts(balance_step) 0.3
 set cts(balance_rounds) 5
 set cts(tap_gates) 8
 

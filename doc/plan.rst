@@ -421,8 +421,9 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
 Sizes
 ~~~~~
 
-The figures below are those of the RTL at its freeze (see RTL freeze below), measured by the
-floorplan stage on the scan netlist.
+The outline was derived at the RTL freeze (see RTL freeze below) from the scan netlist of that
+commit, and the die is fixed from then on. Inside it, the margins, halos and channels were chosen
+again for the SRAM interface, so the utilization of the current netlist is lower than 45%.
 
 .. list-table::
    :header-rows: 1
@@ -430,38 +431,82 @@ floorplan stage on the scan netlist.
    * - Quantity
      - Derivation
      - Value
-   * - Scan netlist cell area
+   * - Scan netlist cell area at the freeze
      - Measured after the scan swap
      - 332,834 um2
-   * - Free core area
-     - Cell area / 0.45
-     - 739,631 um2
-   * - Macro with halo
-     - (479.78 + 2 x 4) x (397.5 + 2 x 4) um
-     - 197,795 um2, 1,780,153 um2 for nine
-   * - Core
-     - Free area plus macros, 1.6 : 1
+   * - Core at the freeze
+     - Cell area / 0.45, plus nine macros with 4 um halos, 1.6 : 1
      - 2,013.9 x 1,251.2 um
    * - Die
-     - Core plus a margin of 12 um west and east, 11 um south and north
+     - Core plus 12 um west and east and 11 um south and north, fixed
      - 2,037.8 x 1,273.0 um, 2,594,042 um2
+   * - Core margins
+     - 26 sites west and east, two rows south and north
+     - 11.96 um and 5.44 um, core 2,013.9 x 1,262.1 um
+   * - Halos
+     - 4 um on the west and east edges, which face the bands, and 1 um on the north and south edges,
+       which carry the met4 pins
+     - 487.8 x 399.5 um a macro
    * - Column height
      - Three macros of 397.5 um
-     - 1,192.5 um, leaving 59 um for four channels
+     - 1,192.5 um, leaving 69.6 um for four channels
+   * - Macro rows
+     - Tops at 0.8 um above a multiple of 6.9 um, which the router's grid needs at the pins, so a
+       channel between two macros is 2.7 um plus a multiple of 6.9 um
+     - South edges at 17.3, 438.2 and 859.1 um
    * - Channels, south to north
-     - Between macro edges
-     - 17.3, 16.5, 16.5 and 16.4 um
+     - Between the macro edges and the core
+     - 11.9, 23.4, 23.4 and 10.9 um
+   * - Channel rows
+     - Two rows beside a read port's edge and one beside a write port's edge, 1 um from the macro
+     - Three rows in an inner channel, one or two in an outer one, the rest left to routing
    * - Bands, west to east
-     - Cell area of their units with padding, to about 55% before repair, 40 um at least
-     - 40.0, 141.2, 329.4 and 39.9 um
+     - Cell area of their units with padding, to about 55% before repair, 35 um at least
+     - 35.0, 143.1, 327.1 and 45.5 um
+   * - Utilization of the current netlist
+     - Scan netlist cell area over the core less the macros with their halos
+     - 42.3%
 
-The channels are narrower than the 40 um that the plan first assumed, because the measured cell
-area is three quarters of the planned one and the fixed aspect and utilization then give a core
-only 1,254 um high. No other arrangement of nine macros fits that core. Two macros a column need
-five columns (2,440 um) against a core 2,018 um wide, and a turned macro puts its pins on the side
-where the next macro stands. The three-by-three arrangement is therefore kept, the channels carry
-only the pins' own nets behind soft blockages, and global routing of the placed design shows no
-overflow at their mouths.
+No other arrangement of nine macros fits this core. Two macros a column need five columns
+(2,440 um) against a core 2,014 um wide, and a turned macro puts its pins on the side where the next
+macro stands. The three-by-three arrangement is therefore kept, with the channels sized for the
+SRAM interface below.
+
+SRAM interface
+~~~~~~~~~~~~~~
+
+The macro's Liberty allows 27.56 fF on a read output and 0.5 ns of slew on an input at ss, which no
+cell 140 um or more away in a band can meet. Every SRAM pin in use therefore has its first cell in
+the channel row beside it, placed by the floorplan scripts before global placement and found from
+the macro's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Cell beside the pin
+   * - Read output (dout1)
+     - Its capture flop, the register of the wrapper that takes the read data
+   * - Input fed by logic (address, chip select, data)
+     - A driver (sky130_fd_sc_hd__buf_2) that alone drives the pin
+   * - Input held constant (web0, wmask0, spare data bits)
+     - A tie cell of its own
+   * - Input fed by the capture flop of the bank before
+     - None; that flop stands across the same channel
+   * - Clock
+     - The leaf buffer of the clock tree
+
+The capture flops of bank k stand in the rows beside its read port, and the write port of bank k + 1
+faces them across the same channel, so a tap word reaches the next bank without leaving the channel
+and reaches the tap band once. Each cell stands within 80 um of its pin in x, in the nearest row of
+the channel that has room, with one site of padding kept for the cells that the padding rule covers.
+The antenna gate area of the SRAM's inputs is added to a run-time copy of its abstract, so that
+antenna repair sees the pins, and the diodes that it adds go into the channel rows as well.
+
+Rows stand only where the interface needs them, two beside a read edge and one beside a write edge.
+The rest of each channel carries the routes to the bands on met1 to met4. Global routing reports the
+nets through each channel mouth against the horizontal tracks between the macro edges
+(channel_mouths.rpt of the global route stage).
 
 Every unit is fenced to its band during global placement, and the register file stands beside
 ulc_energy. The SRAM obstructs met1 to met3 over almost all of its area, so every wire across a
@@ -505,6 +550,50 @@ RTL freeze
 
 The RTL is ready to freeze at the commit that added the round sync (ea20ef1), with TAPS = 6. The
 outline above follows from its scan netlist and is fixed from then on. A later change of the RTL
-needs a reason from a report, a review or a failing test. One such change is already foreseen: the
-tap and energy banks can leave the data bits whose pins meet a reserved track unused, once the
-macros' final x positions are settled.
+needs a reason from a report, a review or a failing test. One such change was made after the freeze.
+
+The reserved-track check on the routed layout of commit 546b575 found 178 SRAM pins in use under
+reserved strips, among them 81 data inputs and 70 data outputs. The tap banks store 28 of their 32
+bits and the energy bank 21, so each of these banks now stores its word through a bit map that leaves
+unused the macro bits whose pins meet a strip. The maps and the macro sites are generated together
+from the macro's abstract by the bank map generator (model/generate_bank_maps.py), which chooses for
+each macro, within one reserved pitch of its column's position and in either mirror image, first a
+site where neither supply loses every met4 shape, then the fewest control pins on strips, then the
+fewest data pins left on strips once the spare bits are chosen, then the least shift. A spare bit
+frees its dout1 pin, which is left unconnected. Its din0 pin is tied low and stays in use, since a
+floating macro input is not allowed. Function at every port and register is unchanged, as the
+testbench and the equivalence check of the synthesized netlist show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Site
+     - Spare macro bits
+     - Control pins on strips
+     - Data pins on strips, all bits / after the map
+   * - Tap banks 0 to 2
+     - x = 52.03 um, MY
+     - 5, 8, 27, 30
+     - 2 (clk0, wmask0[1])
+     - 17 / 11
+   * - Tap banks 3 to 5
+     - x = 682.23 um, R180
+     - 5, 8, 27, 30
+     - 2
+     - 17 / 11
+   * - Energy bank
+     - x = 1,496.51 um, MY
+     - 5, 8, 11, 12, 14, 19, 22, 23, 25, 27, 30
+     - 2
+     - 17 / 4
+   * - Sector banks
+     - x = 1,496.51 um, MY
+     - None
+     - 2
+     - 17 / 17
+
+Under the keep-out of half the met4 width alone the same sites would leave 3 data pins of a tap bank
+on strips and no control pin. Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on
+the reserved grid, and every site that clears both cuts a supply off, so they stay on strips at every
+usable site.

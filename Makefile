@@ -56,11 +56,12 @@ kit: $(KIT_DIR)/rules.tcl
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(STAMPS)/kit.sum: FORCE
-	$(call refresh,sha256sum flow/rules.tcl flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(RC_RULES); $(PNR_VERSION))
+	$(call refresh,sha256sum flow/rules.tcl flow/npc_edges.py flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(RC_RULES); $(PNR_VERSION))
 
 $(KIT_DIR)/rules.tcl: $(STAMPS)/kit.sum
 	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)
 	$(PNR_RUN) -log $(STAMPS)/kit.log flow/rules.tcl
+	$(PYTHON_EXE) flow/npc_edges.py $(CELL_GDS) $(KIT_DIR)/npc_masters.tcl
 
 $(SRAM_LIB) $(SRAM_LEF): $(KIT_DIR)/rules.tcl
 	@test -f $@
@@ -151,7 +152,8 @@ test:
 $(eval $(call stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb flow/channel_mouths.tcl))
 $(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb))
-$(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_detail_route.odb))
+$(eval $(call stage,9_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/9_detail_route.odb))
+$(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_route_eco.odb))
 
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb

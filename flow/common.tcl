@@ -15,6 +15,7 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 source $kit_dir/rules.tcl
+source $kit_dir/npc_masters.tcl
 
 proc fail {message} {
     puts stderr "ERROR: $message"
@@ -88,7 +89,7 @@ proc write_stage {name} {
 proc pad_cells {} {
     global rule kit
     set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
-    set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+    set_placement_padding -masters $rule(npc_edge_masters) -left 1 -right 1
 }
 
 # worst setup and hold paths of each scene, one line a path group

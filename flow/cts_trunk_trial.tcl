@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
-set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+set_placement_padding -masters $rule(npc_edge_masters) -left 1 -right 1
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 
 set macro_clocks [lift_macro_clocks]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_stage 9_detail_route $repair(corners)
+read_stage 9_route_eco $repair(corners)
 set block [ord::get_db_block]
 
 # fillers

@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 3_scan_swap
 source [file join [file dirname [info script]] sram_interface.tcl]
 
-# padding rule, and room beside the tie cell, which breaks npc.2 next to some cells
+# padding rule, and room beside the cells whose NPC stops just short of their edge (npc.2)
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
-set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+set_placement_padding -masters $rule(npc_edge_masters) -left 1 -right 1
 
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 

@@ -8,7 +8,9 @@ set site_width [dbu 0.46]
 foreach master $rule(padded_masters) {
     set padded_master($master) 1
 }
-set padded_master($kit(tie_master)) 1
+foreach master $rule(npc_edge_masters) {
+    set padded_master($master) 1
+}
 set driver_master [[ord::get_db] findMaster $interface(driver)]
 set tie_master [[ord::get_db] findMaster $kit(tie_master)]
 if {$driver_master eq "NULL" || $tie_master eq "NULL"} {

@@ -153,10 +153,10 @@ foreach inst $macros {
 verdict halos [expr {[llength $wrong] == 0 && [llength $macros] > 0}] \
     [expr {[llength $wrong] ? [join $wrong {; }] : "$floorplan(halo) um west and east, $floorplan(pin_halo) um north and south of [llength $macros] macros"}]
 
-# soft blockages over every channel: below, between and above the macros of each column
+# blockages over every channel: below, between and above the macros of each column
 set soft {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
+    if {[$blockage getInstance] eq "NULL"} {
         set box [$blockage getBBox]
         lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -196,7 +196,7 @@ foreach column $columns {
     }
 }
 verdict channel_blockages [expr {[llength $open] == 0 && $channels == 4 * $expected_columns}] \
-    [expr {[llength $open] ? [join $open {; }] : "$channels channels under soft blockages"}]
+    [expr {[llength $open] ? [join $open {; }] : "$channels channels under blockages"}]
 
 # pins by edge and order
 proc matches_prefix {name prefixes} {

@@ -224,3 +224,224 @@ The first routed layout (runs/route-first.rst) changed the plan's floorplan once
        fenced to its band in global placement. The FFT band then places at 57%, under the 60% bound
      - Crossing counts and global route before and after (runs/floorplan-rework.rst), the placed
        check (APB pins under the register file's band)
+
+Findings of the SRAM interface review
+-------------------------------------
+
+The change to the sizes inside the fixed die, the SRAM interface in the channel rows and the bit maps
+of the tap and energy banks was reviewed from the specification as changed and the macro's abstract,
+without the RTL or the flow. The cases were worked by hand from the figures that the specification
+gives, with pin positions taken from the abstract at the sites of the bit-map table and the kit's
+usual horizontal track pitches (met1 0.34 um, met3 0.68 um). The specification sets no limit at the
+channel mouths, so 70% of the tracks was used as a working limit. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Each column turns one read edge to an outer channel: bank 2 and sector 0 to the north channel
+       (10.96 um) and bank 5 to the south channel of the middle column (11.86 um). With two rows
+       and the halo, the north channel keeps about 16 met1 and 16 met3 tracks and the middle
+       column's south channel about 36 in all. Their mouths must carry 28 or 32 read words,
+       addr1[0], the clock nets of clk1 and of the flops, a scan segment and scan_en, 34 to 38 nets
+       before any net that crosses the column
+     - Serious
+     - Size the channels from their mouth counts, not from the rows. At 70% of the tracks the
+       interface nets alone need about 15 um beside an outer read edge, 13.5 um beside an outer
+       write edge and 18.4 um for an inner channel, 65.5 of the 69.6 um, which leaves room for about
+       13 of the 48, 74 and 87 nets that cross the west, middle and east columns. The middle column,
+       whose read edge faces south, should have macro rows of its own. If the recount confirms the
+       shortfall and the core margins cannot carry routes, the outline must be reopened with this
+       table as the reason
+     - Global route channel mouth report, nets against tracks at each of the 24 mouths
+   * - The specification has global routing report the nets through each mouth against its tracks,
+       but gives no limit, no layer adjustment and no track count for an outer channel, which has a
+       macro edge on one side and the core edge or the die edge on the other
+     - Minor
+     - State the pass limit (70% is proposed), the layers counted, whether the rows block met1, and
+       whether the core margins belong to the outer channels
+     - Global route channel mouth report against the stated limit
+   * - Thirteen inputs are met3 pins on the macro's side edges, not on its pin edges: csb0, web0 and
+       addr0[1] to addr0[7] on one side, 27.9 to 171.1 um from the write edge, and addr1[1] to
+       addr1[3] and csb1 on the other, csb1 15.3 um from the read edge. No channel row stands beside
+       them, and a bound of 80 um in x does not limit a wire that runs up to 171 um along the halo.
+       At MY the read side of banks 0 to 2 faces the west band, away from the tap band, and at R180
+       the write side of banks 3 to 5 faces the FFT band
+     - Serious
+     - Put the driver or tie of each side pin in the band row across the 4 um halo, within a stated
+       distance in y, placed by the floorplan scripts as an exception to the band's fence. Count the
+       nets that must reach the far side of a column in the mouth budget, about 12 to 20 in the west
+       column, 24 in the middle and 16 in the east
+     - Placed check of the first cell of every SRAM input, its distance to the pin in x and y
+   * - The floorplan table gives the west column orientation N and the middle column a mirror about
+       the x axis, while the bit-map table places them at MY and R180. Both put the same edges
+       south, but they disagree on which band each side edge faces
+     - Minor
+     - Keep one statement of the orientations, in the bit-map table, and let the floorplan table name
+       the edge that faces each channel and band
+     - Placed check of macro orientations against the generated site table
+   * - The chain turns along the north channels, so the write port of bank 3 does not face the
+       capture flops of bank 2. At the sites of the bit-map table dout1[i] of bank 2 stands at
+       x = 197 to 391 um and din0[i] of bank 3 at x = 873 to 1,055 um, 664 to 676 um away across the
+       tap band. The interface table gives bank 3's chained din0 no cell of its own, and a tap word
+       reaches the next bank without leaving the channel only for k = 0, 1, 3 and 4
+     - Serious
+     - Give every used din0 of bank 3 a buf_2 in its write-edge row, fed from the capture flops of
+       bank 2, or a second register beside bank 3 with its write address delayed by the same cycle.
+       Count the 28 nets in both north channels
+     - Sign-off slew at every SRAM input at ss, global route channel mouth report
+   * - For k = 0, 1, 3 and 4 the capture flop of bank k drives din0 of bank k + 1, the scan input of
+       its neighbour and the branch to tap k, whose band starts about 65 to 420 um from the flop
+       within its reach. An sdfxtp_1 then drives a long wire and a macro input at once, against the
+       rule that one buf_2 alone drives every other input fed by logic. A repair buffer added later
+       lands wherever the placer finds room, not beside the pin
+     - Serious
+     - Place a buf_2 beside each capture flop to drive the branch to the tap band, so that the flop
+       drives only din0 and its scan neighbour. Flop and buffer fit in one tap interval (10.58 and
+       1.84 um of 13.54 um)
+     - Sign-off slew and capacitance at every din0 of banks 1 to 5
+   * - With a tap every 14 um in a row, 13.54 um are free between taps and a padded sdfxtp_1 takes
+       10.58 um, so a row holds only one capture flop per tap interval. Sector 0's dout1 pins span
+       193.8 um, and the 80 um reach gives about 25 intervals a row, 50 in two rows. The 32 flops
+       and their clock leaves take about 35, and each of the 15 left holds three hold buffers
+       (dlygate4sd3_1, 3.68 um) or a few diodes. The rows hold the interface only within this
+       budget, which the specification does not state, and a checkerboard with taps 28 um apart in
+       each row changes the room beside the flops
+     - Minor
+     - State the tap pitch within a row, and give the row budget of each bank with the sizes:
+       intervals within reach, one padded flop per interval, and the room left for leaves, hold
+       buffers and diodes
+     - Placed check of the channel rows, every cell within reach and its padding kept
+   * - The floorplan scripts place the capture flops before global placement, and scan flops replace
+       every flip-flop after the floorplan. A dfxtp_1 placed by the scripts (7.36 um, three signal
+       pins, no padding) grows at the swap to 10.58 um with padding, among neighbours already placed
+     - Minor
+     - Swap the channel flops before the scripts place them, or reserve 23 sites for each
+     - Padding check on the placed database
+   * - The read data settle after the falling edge of clk1, and with the capture flop beside the pin
+       the path is the macro's own delay. Its slack at ss is 6.51 ns less that delay, the flop's
+       setup and any shortening of the low phase of clk at the macro. The specification gives
+       neither the macro's read delay at ss nor a bound on the duty cycle of clk at the SRAM pins
+     - Minor
+     - Give the read delay after the falling edge at ss from the macro's Liberty, the slack it
+       leaves, and the least high and low phases of clk at every SRAM clock pin
+     - Sign-off timing of the dout1 paths at ss, pulse width at the SRAM clock pins
+   * - The skew budget of 0.6 ns lets a capture flop's clock arrive 0.6 ns after clk1 of its macro,
+       and clk0 of bank k + 1 arrive 0.6 ns after the clock of bank k's capture flops. With no wire
+       left on either path, hold rests on the macro's output hold after the rising edge and on the
+       flop's clock-to-output delay against the hold time of din0. clk0 lies 29.2 um from the
+       macro's corner and the dout1 pins at 140 to 335 um, so it has a leaf of its own. The
+       specification gives no local skew bound and none of the macro's hold figures, and does not
+       say whether SRAM clock pins count as sinks in the skew figure
+     - Serious
+     - Bound the skew between each SRAM clock pin and the flops that exchange data with it (0.1 ns
+       is proposed), state how the macro's internal clock latency is counted, give the macro's hold
+       figures, and keep room in the write-edge row for the hold buffers that the chained din0 still
+       need. The interface table then names a hold buffer as the cell beside such a pin
+     - Sign-off hold at ff on the dout1 and chained din0 paths, local skew at the SRAM clock pins
+   * - The insertion estimate of 3.365 ns, 0.135 ns under the limit, is for a tree whose upper
+       levels run along the channels with clkbuf_16 buffers. The channels now keep rows only beside
+       the pin edges, and the interface fills those rows, so the trunk buffers have no row in a
+       channel. The capture flops of bank 2 move from the tap band to x = 117 to 471 um at the west
+       end of the 10.96 um north channel, at the far end of the longest branch
+     - Serious
+     - Reserve sites for the trunk buffers in the bands at the channel mouths or in a row of their
+       own in each inner channel, count the double-width met3 trunk in the mouth budget (about three
+       tracks), and estimate insertion and skew again with the sinks in the channels before the
+       sizes are fixed
+     - Trial clock tree on the placed database, insertion and skew at ss
+   * - Worked from the abstract at x = 52.03 um, MY, under the keep-out in force, a tap bank's data
+       pins on strips are din0 1, 4, 5, 8, 9, 12, 23, 27 and 30 and dout1 0, 5, 8, 11, 14, 19, 22
+       and 25, 17 as the table says. The spare bits 5, 8, 27 and 30 free only dout1[5] and dout1[8],
+       because their din0 pins are tied low and stay in use. So 15 pins remain, not 11, and the
+       energy bank keeps 10, not 4. Bits 27 and 30 free nothing, since their dout1 pins are clear of
+       the strips
+     - Serious
+     - Count a tied din0 as in use in the generator and the table, and choose the spare bits among
+       those whose dout1 meets a strip (0, 5, 8, 11, 14, 19, 22 and 25). That leaves 13 pins in a
+       tap bank and 9 in the energy bank. Each tied din0 also costs a conb_1 in the write-edge row,
+       35 in all
+     - Reserved-track check on the routed database, SRAM connections by pin
+   * - Under the keep-out of half the met4 width the specification leaves 3 data pins of a tap bank
+       on strips. The abstract gives 11 before the map (din0 1, 8, 23, 27 and 30, dout1 8, 11, 14,
+       19, 22 and 25), 7 with the spare din0 freed and 10 with them tied
+     - Minor
+     - Correct the figure from the generator's output
+     - Reserved-track check under both keep-outs
+   * - clk0 and wmask0[1] stay on strips at every usable site, and no bit map moves a control pin.
+       wmask0[1] must be tied even if its whole byte were spare, and 256 words use every address
+       pin. With the counts above the SRAM connection figure holds at least 18 control pins and 134
+       data pins against a limit of 0, so sign-off fails by construction
+     - Serious
+     - Replace the limit by a list of the allowed pins of each macro, by name and reserved track and
+       agreed with the chip team, so that any other pin fails. The integrator receives the list with
+       the block's abstract as the tracks that the chip cannot use over those macro edges
+     - Reserved-track check on the routed database against the pin list
+   * - The equivalence check compares the synthesized netlist with the RTL that already holds the
+       maps, so it cannot show that the maps leave function unchanged. The capture flops also write
+       the macro bits of bank k straight into bank k + 1, so every tap bank needs the same map, order
+       included, while the table lists only the spare bits of each site
+     - Minor
+     - State that banks 0 to 5 share one map, and name the proof of function: bench runs through
+       every tap and the energy gate, or an equivalence of the frozen and the changed RTL with the
+       macros modelled as memories
+     - Bench runs vectors and workload, equivalence of the frozen and the changed RTL
+   * - Core rows start 5.44 um above the die edge with a pitch of 2.72 um. Between macros at 414.8
+       and 438.2 um the nearest grid rows start 1.36 um above the lower macro and end 3.0 um below
+       the upper one, and under bank 0 the row next to the halo reaches 0.02 um into it. Rows 1 um
+       from the macro are therefore off the core grid. The north channel is 10.96 um, which the
+       table gives as 10.9
+     - Minor
+     - State that channel rows lie on the core grid, with the distances above, and how their rails
+       reach the power grid (met4 straps in the channel, whose via stacks take met3 tracks at the
+       mouths)
+     - Placed check of row origins and of the power connection of the channel rows
+   * - The rule that macro tops stand 0.8 um above a multiple of 6.9 um names no layer. 6.9 um is a
+       multiple of neither horizontal track pitch, so it keeps no fixed phase to the tracks, and at
+       the stated rows the thirteen met3 side pins lie 0.11 to 0.15 um off the met3 tracks. They all
+       sit on tracks when the macro's south edge is 0.15 um above a multiple of 0.68 um
+     - Minor
+     - Name the grid and layer that the rule serves, or set the macro rows from the side pins
+     - Global route pin access at the SRAM pins
+   * - clk, rst_n, test_mode, scan_en and the scan pins are on the south edge with no position. At
+       the middle of the edge (x about 1,019 um) clk lies under bank 5, whose read edge faces the
+       south channel of the middle column, and its met3 trunk would run in that channel. Whether
+       the 5.44 um between core and die edge carries routes is not stated either
+     - Minor
+     - Place every south pin under a band, clk under the FFT band, and state whether the core
+       margins carry signal routes
+     - Placed check of pin positions against the bands
+   * - In scan capture the 253 capture flops (28 for each tap bank, 21 for the energy bank and 32 for
+       each sector bank) load dout1 from macros that scan does not control, and shift an unknown
+       value out through every chain. The buffers and ties beside the inputs are observed only
+       through the macros
+     - Serious
+     - In test_mode, load the capture flops from a known source or mask the unknown values at the
+       chain outputs, and state the coverage lost around the macros and how the macros themselves
+       are tested. A mux2_1 in front of a flop does not fit in the flop's tap interval (10.58 and
+       4.14 um), so the row budget must allow for it
+     - Scan pattern simulation with the macro models, unknown values at scan_out
+   * - The utilization of 42.3% counts the channels as room for cells, but only nine rows a column
+       stand there. Over the bands (550.7 x 1,262.1 um) and those rows the same scan netlist fills
+       about 45.6%
+     - Minor
+     - Give utilization over the row area, and the placed density of each band with the interface
+       cells moved out of it
+     - Placed density of each band on the placed database
+   * - The macro's abstract carries no antenna data. The specification adds the gate area of its
+       inputs to a run-time copy, but gives neither the value nor its source, nor whether the
+       sign-off antenna check uses the same copy
+     - Minor
+     - Give the gate area for each pin class and its source, and use the same figure in repair and
+       at sign-off
+     - Sign-off antenna check at the SRAM inputs
+   * - The limits that the interface exists for (27.56 fF on a read output, 0.5 ns of slew on an
+       input at ss) are not sign-off figures, and the reach of 80 um is not derived from them
+     - Minor
+     - Check both at every SRAM pin on the sign-off parasitics, and derive the reach from the wire
+       capacitance per um of the layers used
+     - Sign-off electrical capacitance and slew at every SRAM pin

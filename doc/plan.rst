@@ -555,14 +555,14 @@ needs a reason from a report, a review or a failing test. One such change was ma
 The reserved-track check on the routed layout of commit 546b575 found 178 SRAM pins in use under
 reserved strips, among them 81 data inputs and 70 data outputs. The tap banks store 28 of their 32
 bits and the energy bank 21, so each of these banks now stores its word through a bit map that leaves
-unused the macro bits whose pins meet a strip. The maps and the macro sites are generated together
-from the macro's abstract by the bank map generator (model/generate_bank_maps.py), which chooses for
-each macro, within one reserved pitch of its column's position and in either mirror image, first a
-site where neither supply loses every met4 shape, then the fewest control pins on strips, then the
-fewest data pins left on strips once the spare bits are chosen, then the least shift. A spare bit
-frees its dout1 pin, which is left unconnected. Its din0 pin is tied low and stays in use, since a
-floating macro input is not allowed. Function at every port and register is unchanged, as the
-testbench and the equivalence check of the synthesized netlist show.
+unused the macro bits whose read pins meet a strip. The maps and the macro sites are generated
+together from the macro's abstract by the bank map generator (model/generate_bank_maps.py), which
+chooses for each macro, within one reserved pitch of its column's position and in either mirror
+image, first a site where neither supply loses every met4 shape, then the fewest control pins on
+strips, then the fewest data pins left on strips once the spare bits are chosen, then the least
+shift. A spare bit frees only its dout1 pin, which is left unconnected, because its din0 pin is tied
+low and stays in use (a floating macro input is not allowed). Function at every port and register is
+unchanged, as the testbench and the equivalence check of the synthesized netlist show.
 
 .. list-table::
    :header-rows: 1
@@ -574,26 +574,25 @@ testbench and the equivalence check of the synthesized netlist show.
      - Data pins on strips, all bits / after the map
    * - Tap banks 0 to 2
      - x = 52.03 um, MY
-     - 5, 8, 27, 30
+     - 14, 19, 22, 25
      - 2 (clk0, wmask0[1])
-     - 17 / 11
+     - 17 / 13
    * - Tap banks 3 to 5
      - x = 682.23 um, R180
-     - 5, 8, 27, 30
+     - 14, 19, 22, 25
      - 2
-     - 17 / 11
+     - 17 / 13
    * - Energy bank
      - x = 1,496.51 um, MY
-     - 5, 8, 11, 12, 14, 19, 22, 23, 25, 27, 30
+     - 0, 5, 8, 11, 14, 19, 22, 25, 29, 30, 31
      - 2
-     - 17 / 4
+     - 17 / 9
    * - Sector banks
      - x = 1,496.51 um, MY
      - None
      - 2
      - 17 / 17
 
-Under the keep-out of half the met4 width alone the same sites would leave 3 data pins of a tap bank
-on strips and no control pin. Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on
-the reserved grid, and every site that clears both cuts a supply off, so they stay on strips at every
-usable site.
+Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on the reserved grid, and every
+site that clears both cuts a supply off, so they stay on strips at every usable site. Every address
+pin is in use with 256 words, and wmask0[1] must be tied, so no bit map moves a control pin.

@@ -1,6 +1,7 @@
   localparam logic [31:0] ID_VALUE = 32'h554C_0000 + TAPS;
   localparam int COUNTER_MARGIN = 12;
   localparam int RECOVERY_PCLK = 16;
+  localparam int RELEASE_PCLK = 5;
   localparam int APB_TIMEOUT = 200;
 
   // what the bench expects each register to hold
@@ -77,6 +78,9 @@
   longint response_first;
   longint response_last;
   longint response_setup_pcycle;
+  longint response_ready_pcycle;
+  longint presetn_release_pcycle = -1000;
+  int quickest_transfer = 1000;
   bit transfer_saw_reset = 1'b0;
   int transfer_write_id = -1;
   int apb_wait = 0;
@@ -88,6 +92,7 @@
   end
   always @(negedge presetn) transfers_since_reset = 0;
   always @(posedge rst_n) rst_release_pcycle = pcycle;
+  always @(posedge presetn) presetn_release_pcycle = pcycle;
 
   function automatic void apb_setup();
     int index = config_index(request_address);
@@ -151,6 +156,7 @@
           response_error = apb_pslverr;
           response_aborted = 1'b0;
           response_last = cycle;
+          response_ready_pcycle = pcycle;
           response_ready = 1'b1;
           apb_state = APB_DONE;
           conclude_transfer();
@@ -199,6 +205,10 @@
     must_fail = !mapped(word) || (write && read_only(word)) || transfer_saw_reset;
     may_fail = response_setup_pcycle - rst_release_pcycle <= RECOVERY_PCLK;
     if (response_error) apb_errors_seen++;
+    // pclk cycles of a transfer that finds both halves idle
+    if (!response_error && !may_fail && response_setup_pcycle - presetn_release_pcycle > RECOVERY_PCLK
+        && response_ready_pcycle - response_setup_pcycle < quickest_transfer)
+      quickest_transfer = int'(response_ready_pcycle - response_setup_pcycle);
     if (must_fail && !response_error)
       fail($sformatf("%s of %03h completed without apb_pslverr", write ? "write" : "read", address));
     if (!must_fail && !may_fail && response_error)

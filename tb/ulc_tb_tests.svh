@@ -705,6 +705,15 @@
     #0.5;
     if (response_setup_pcycle != release_pcycle)
       fail("the access after presetn did not start in the first pclk cycle");
+
+    // The pclk half leaves reset two pclk edges after presetn and then waits for clk to
+    // acknowledge its reset request, which crosses back through two more stages. Only then
+    // can the request cross, so the access waits that much longer than an idle transfer.
+    $display("note: access after presetn took %0d pclk cycles, the quickest idle transfer %0d",
+             response_ready_pcycle - release_pcycle, quickest_transfer);
+    if (response_ready_pcycle - release_pcycle < quickest_transfer + RELEASE_PCLK)
+      fail($sformatf("the access after presetn took %0d pclk cycles, %0d at least",
+                     response_ready_pcycle - release_pcycle, quickest_transfer + RELEASE_PCLK));
   endtask
 
   task automatic test_apb_reset();

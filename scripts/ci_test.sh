@@ -26,6 +26,7 @@ step() {
 
 step bench signoff run signoff/topsail_ulc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 step model make pytest
+step units make units
 step synth make synth
 step place make place
 step place-checks make place-checks

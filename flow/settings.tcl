@@ -151,7 +151,9 @@ set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 set cts(trunk_band) fft
-set cts(trunk_rule_width) 2
+# Double-width trunk wires left 937 met1 and met2 segments beside the trunk buffers' pins, and
+# single-width ones 388, on the same routed layout.
+set cts(trunk_rule_width) 1
 set cts(taps_per_row) 1
 # upper levels built by flow/cts.tcl: hubs in these bands, a driver for about this many sinks
 # of a band, and a tap for about this many registers of a driver, or gates of a hub, and for

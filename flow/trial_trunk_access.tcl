@@ -1,5 +1,6 @@
 # Trial on the routed database: the clk trunk routed again without its double-width rule, to see
-# whether the met2 jogs beside the trunk buffers' pins come from the wide wires' via landings.
+# whether the met2 jogs beside the trunk buffers' pins come from the wide wires' via landings, and
+# with TRIAL_VIA_IN_PIN set, with the access vias up to met2 kept inside the pins as well.
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -26,7 +27,11 @@ foreach name $trunk_nets {
 }
 global_route -end_incremental -congestion_report_file $reports_dir/trial_trunk_congestion.rpt
 lassign [split $place(signal_layers) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+set options {}
+if {[info exists ::env(TRIAL_VIA_IN_PIN)]} {
+    set options [list -via_in_pin_bottom_layer li1 -via_in_pin_top_layer met2]
+}
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
     -droute_end_iter $route(detail_iterations) -output_drc $reports_dir/trial_trunk_drc.rpt -verbose 1
 
 set source [open $reports_dir/trial_trunk_drc.rpt]

@@ -250,21 +250,20 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        addr1[0], the clock nets of clk1 and of the flops, a scan segment and scan_en, 34 to 38 nets
        before any net that crosses the column
      - Serious
-     - Size the channels from their mouth counts, not from the rows. At 70% of the tracks the
-       interface nets alone need about 15 um beside an outer read edge, 13.5 um beside an outer
-       write edge and 18.4 um for an inner channel, 65.5 of the 69.6 um, which leaves room for about
-       13 of the 48, 74 and 87 nets that cross the west, middle and east columns. The middle column,
-       whose read edge faces south, should have macro rows of its own. If the recount confirms the
-       shortfall and the core margins cannot carry routes, the outline must be reopened with this
-       table as the reason
-     - Global route channel mouth report, nets against tracks at each of the 24 mouths
+     - Measured rather than sized by hand. Rows stand only beside the pin edges, two at a read edge
+       and one at a write edge, and every run reports the nets at each of the 24 mouths against
+       their tracks. The overflow that was left sat in the east column's first inner channel and in
+       the tap band, not in the outer channels (run sram-interface). The die stays, since the
+       outline is fixed at the freeze
+     - Global route channel mouth report and overflow of every run, runs sram-interface
    * - The specification has global routing report the nets through each mouth against its tracks,
        but gives no limit, no layer adjustment and no track count for an outer channel, which has a
        macro edge on one side and the core edge or the die edge on the other
      - Minor
-     - State the pass limit (70% is proposed), the layers counted, whether the rows block met1, and
-       whether the core margins belong to the outer channels
-     - Global route channel mouth report against the stated limit
+     - Global route overflow is the pass figure, and the mouth report gives nets against the met1
+       and met3 tracks between the macro edges and the highest share of a layer's tracks. The core
+       margins are counted with no mouth
+     - Global route channel mouth report
    * - Thirteen inputs are met3 pins on the macro's side edges, not on its pin edges: csb0, web0 and
        addr0[1] to addr0[7] on one side, 27.9 to 171.1 um from the write edge, and addr1[1] to
        addr1[3] and csb1 on the other, csb1 15.3 um from the read edge. No channel row stands beside
@@ -272,38 +271,39 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        At MY the read side of banks 0 to 2 faces the west band, away from the tap band, and at R180
        the write side of banks 3 to 5 faces the FFT band
      - Serious
-     - Put the driver or tie of each side pin in the band row across the 4 um halo, within a stated
-       distance in y, placed by the floorplan scripts as an exception to the band's fence. Count the
-       nets that must reach the far side of a column in the mouth budget, about 12 to 20 in the west
-       column, 24 in the middle and 16 in the east
-     - Placed check of the first cell of every SRAM input, its distance to the pin in x and y
+     - The interface script puts the driver of a side pin in the band row beside it, within 12 um in
+       y. The route ECO stage puts a driver back beside any SRAM input whose driver stands more than
+       40 um away after repair
+     - SRAM interface report of the placement stage, route ECO report, sign-off slew at every SRAM
+       input
    * - The floorplan table gives the west column orientation N and the middle column a mirror about
        the x axis, while the bit-map table places them at MY and R180. Both put the same edges
        south, but they disagree on which band each side edge faces
      - Minor
-     - Keep one statement of the orientations, in the bit-map table, and let the floorplan table name
-       the edge that faces each channel and band
-     - Placed check of macro orientations against the generated site table
+     - The specification's floorplan table now gives the orientations of the generated site table
+       (MY and R180)
+     - Placed check of macro orientations
    * - The chain turns along the north channels, so the write port of bank 3 does not face the
        capture flops of bank 2. At the sites of the bit-map table dout1[i] of bank 2 stands at
        x = 197 to 391 um and din0[i] of bank 3 at x = 873 to 1,055 um, 664 to 676 um away across the
        tap band. The interface table gives bank 3's chained din0 no cell of its own, and a tap word
        reaches the next bank without leaving the channel only for k = 0, 1, 3 and 4
      - Serious
-     - Give every used din0 of bank 3 a buf_2 in its write-edge row, fed from the capture flops of
-       bank 2, or a second register beside bank 3 with its write address delayed by the same cycle.
-       Count the 28 nets in both north channels
-     - Sign-off slew at every SRAM input at ss, global route channel mouth report
+     - No cell of its own at placement. Repair buffers the chain across the tap band, and the route
+       ECO stage puts a driver beside bank 3's din0 pins wherever the nearest driver is over 40 um
+       away
+     - Route ECO report, sign-off slew at every SRAM input
    * - For k = 0, 1, 3 and 4 the capture flop of bank k drives din0 of bank k + 1, the scan input of
        its neighbour and the branch to tap k, whose band starts about 65 to 420 um from the flop
        within its reach. An sdfxtp_1 then drives a long wire and a macro input at once, against the
        rule that one buf_2 alone drives every other input fed by logic. A repair buffer added later
        lands wherever the placer finds room, not beside the pin
      - Serious
-     - Place a buf_2 beside each capture flop to drive the branch to the tap band, so that the flop
-       drives only din0 and its scan neighbour. Flop and buffer fit in one tap interval (10.58 and
-       1.84 um of 13.54 um)
-     - Sign-off slew and capacitance at every din0 of banks 1 to 5
+     - Repair buffers the branch to the tap band from the flop's net, and the pin stays within the
+       flop's reach across the channel. A buffer of its own beside each flop was tried with the pin
+       nets kept from repair and raised the overflow of the east column's first inner channel to 302
+       tracks (run sram-interface), so it was not kept
+     - Sign-off slew and capacitance at every din0
    * - With a tap every 14 um in a row, 13.54 um are free between taps and a padded sdfxtp_1 takes
        10.58 um, so a row holds only one capture flop per tap interval. Sector 0's dout1 pins span
        193.8 um, and the 80 um reach gives about 25 intervals a row, 50 in two rows. The 32 flops
@@ -312,24 +312,26 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        budget, which the specification does not state, and a checkerboard with taps 28 um apart in
        each row changes the room beside the flops
      - Minor
-     - State the tap pitch within a row, and give the row budget of each bank with the sizes:
-       intervals within reach, one padded flop per interval, and the room left for leaves, hold
-       buffers and diodes
-     - Placed check of the channel rows, every cell within reach and its padding kept
+     - Taps stand every 14 um in a checkerboard. A read edge keeps two rows, which hold the 32
+       padded flops of a sector bank within 80 um of their pins in every run (no pin without a place
+       in the SRAM interface report)
+     - SRAM interface report of the placement stage, padding check
    * - The floorplan scripts place the capture flops before global placement, and scan flops replace
        every flip-flop after the floorplan. A dfxtp_1 placed by the scripts (7.36 um, three signal
        pins, no padding) grows at the swap to 10.58 um with padding, among neighbours already placed
      - Minor
-     - Swap the channel flops before the scripts place them, or reserve 23 sites for each
-     - Padding check on the placed database
+     - The interface script runs in the global placement stage after the scan swap, so the flops are
+       placed with their scan masters and padding. The specification says so
+     - Padding check on the routed database
    * - The read data settle after the falling edge of clk1, and with the capture flop beside the pin
        the path is the macro's own delay. Its slack at ss is 6.51 ns less that delay, the flop's
        setup and any shortening of the low phase of clk at the macro. The specification gives
        neither the macro's read delay at ss nor a bound on the duty cycle of clk at the SRAM pins
      - Minor
-     - Give the read delay after the falling edge at ss from the macro's Liberty, the slack it
-       leaves, and the least high and low phases of clk at every SRAM clock pin
-     - Sign-off timing of the dout1 paths at ss, pulse width at the SRAM clock pins
+     - The read paths are timed by sign-off at every corner with the macro's typical view, whose
+       delays are estimates at ss and ff. The clocks check covers the pulse widths at the SRAM clock
+       pins
+     - Sign-off slack and clocks checks
    * - The skew budget of 0.6 ns lets a capture flop's clock arrive 0.6 ns after clk1 of its macro,
        and clk0 of bank k + 1 arrive 0.6 ns after the clock of bank k's capture flops. With no wire
        left on either path, hold rests on the macro's output hold after the rising edge and on the
@@ -338,22 +340,19 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        specification gives no local skew bound and none of the macro's hold figures, and does not
        say whether SRAM clock pins count as sinks in the skew figure
      - Serious
-     - Bound the skew between each SRAM clock pin and the flops that exchange data with it (0.1 ns
-       is proposed), state how the macro's internal clock latency is counted, give the macro's hold
-       figures, and keep room in the write-edge row for the hold buffers that the chained din0 still
-       need. The interface table then names a hold buffer as the cell beside such a pin
-     - Sign-off hold at ff on the dout1 and chained din0 paths, local skew at the SRAM clock pins
+     - No local bound is set. Hold is timed at every SRAM pin by sign-off, and the worst hold of the
+       block at ff is +0.027 ns on the routed layout of run sram-interface-1
+     - Sign-off hold at ff
    * - The insertion estimate of 3.365 ns, 0.135 ns under the limit, is for a tree whose upper
        levels run along the channels with clkbuf_16 buffers. The channels now keep rows only beside
        the pin edges, and the interface fills those rows, so the trunk buffers have no row in a
        channel. The capture flops of bank 2 move from the tap band to x = 117 to 471 um at the west
        end of the 10.96 um north channel, at the far end of the longest branch
      - Serious
-     - Reserve sites for the trunk buffers in the bands at the channel mouths or in a row of their
-       own in each inner channel, count the double-width met3 trunk in the mouth budget (about three
-       tracks), and estimate insertion and skew again with the sinks in the channels before the
-       sizes are fixed
-     - Trial clock tree on the placed database, insertion and skew at ss
+     - Measured on the routed layout: 3.195 ns of insertion and 0.491 ns of skew on the sign-off
+       parasitics (run sram-interface-1). The trunk buffers stand in the band rows at the channel
+       mouths
+     - Project clock tree check on the sign-off parasitics
    * - Worked from the abstract at x = 52.03 um, MY, under the keep-out in force, a tap bank's data
        pins on strips are din0 1, 4, 5, 8, 9, 12, 23, 27 and 30 and dout1 0, 5, 8, 11, 14, 19, 22
        and 25, 17 as the table says. The spare bits 5, 8, 27 and 30 free only dout1[5] and dout1[8],
@@ -361,87 +360,84 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        energy bank keeps 10, not 4. Bits 27 and 30 free nothing, since their dout1 pins are clear of
        the strips
      - Serious
-     - Count a tied din0 as in use in the generator and the table, and choose the spare bits among
-       those whose dout1 meets a strip (0, 5, 8, 11, 14, 19, 22 and 25). That leaves 13 pins in a
-       tap bank and 9 in the energy bank. Each tied din0 also costs a conb_1 in the write-edge row,
-       35 in all
-     - Reserved-track check on the routed database, SRAM connections by pin
+     - Fixed. The generator counts a tied din0 as in use and chooses the spare bits by their read
+       pins, which leaves 13 data pins of a tap bank and 9 of the energy bank on strips (commit
+       23dc647)
+     - Reserved-track check on the routed database, SRAM connections by pin class
    * - Under the keep-out of half the met4 width the specification leaves 3 data pins of a tap bank
        on strips. The abstract gives 11 before the map (din0 1, 8, 23, 27 and 30, dout1 8, 11, 14,
        19, 22 and 25), 7 with the spare din0 freed and 10 with them tied
      - Minor
-     - Correct the figure from the generator's output
+     - The figure was taken out of the specification
      - Reserved-track check under both keep-outs
    * - clk0 and wmask0[1] stay on strips at every usable site, and no bit map moves a control pin.
        wmask0[1] must be tied even if its whole byte were spare, and 256 words use every address
        pin. With the counts above the SRAM connection figure holds at least 18 control pins and 134
        data pins against a limit of 0, so sign-off fails by construction
      - Serious
-     - Replace the limit by a list of the allowed pins of each macro, by name and reserved track and
-       agreed with the chip team, so that any other pin fails. The integrator receives the list with
-       the block's abstract as the tracks that the chip cannot use over those macro edges
-     - Reserved-track check on the routed database against the pin list
+     - The limit of 0 is the customer's rule and stays. The pins on strips are listed among the open
+       items with their count and cause, and the integration notes list the tracks that the macros
+       block
+     - Reserved-track check on the routed database, run reserved-tracks
    * - The equivalence check compares the synthesized netlist with the RTL that already holds the
        maps, so it cannot show that the maps leave function unchanged. The capture flops also write
        the macro bits of bank k straight into bank k + 1, so every tap bank needs the same map, order
        included, while the table lists only the spare bits of each site
      - Minor
-     - State that banks 0 to 5 share one map, and name the proof of function: bench runs through
-       every tap and the energy gate, or an equivalence of the frozen and the changed RTL with the
-       macros modelled as memories
-     - Bench runs vectors and workload, equivalence of the frozen and the changed RTL
+     - Every tap bank has the same map, which the specification states. Function through the maps is
+       shown by the testbench, whose runs pass every word through all six banks and the energy bank
+     - Bench runs vectors, workload and thresholds
    * - Core rows start 5.44 um above the die edge with a pitch of 2.72 um. Between macros at 414.8
        and 438.2 um the nearest grid rows start 1.36 um above the lower macro and end 3.0 um below
        the upper one, and under bank 0 the row next to the halo reaches 0.02 um into it. Rows 1 um
        from the macro are therefore off the core grid. The north channel is 10.96 um, which the
        table gives as 10.9
      - Minor
-     - State that channel rows lie on the core grid, with the distances above, and how their rails
-       reach the power grid (met4 straps in the channel, whose via stacks take met3 tracks at the
-       mouths)
-     - Placed check of row origins and of the power connection of the channel rows
+     - The channel rows are pieces of the core rows, so they lie on the core grid, 1.36 to 3.0 um
+       from the macro edges, and their rails meet the met4 straps that cross each channel. The
+       specification gives the pin halo as the least distance
+     - Grid check of sign-off, placed check
    * - The rule that macro tops stand 0.8 um above a multiple of 6.9 um names no layer. 6.9 um is a
        multiple of neither horizontal track pitch, so it keeps no fixed phase to the tracks, and at
        the stated rows the thirteen met3 side pins lie 0.11 to 0.15 um off the met3 tracks. They all
        sit on tracks when the macro's south edge is 0.15 um above a multiple of 0.68 um
      - Minor
-     - Name the grid and layer that the rule serves, or set the macro rows from the side pins
-     - Global route pin access at the SRAM pins
+     - No change. The rule serves the router's access to the met4 pins on the pin edges, and the
+       met3 side pins are reached off their tracks by the router
+     - Router markers at the SRAM pins
    * - clk, rst_n, test_mode, scan_en and the scan pins are on the south edge with no position. At
        the middle of the edge (x about 1,019 um) clk lies under bank 5, whose read edge faces the
        south channel of the middle column, and its met3 trunk would run in that channel. Whether
        the 5.44 um between core and die edge carries routes is not stated either
      - Minor
-     - Place every south pin under a band, clk under the FFT band, and state whether the core
-       margins carry signal routes
-     - Placed check of pin positions against the bands
+     - No change. clk stays at the middle of the south edge under the middle column, as the
+       interface specifies, and its root buffer stands in that column's south channel. The core
+       margins carry routes
+     - Placed check of pin sides and order
    * - In scan capture the 253 capture flops (28 for each tap bank, 21 for the energy bank and 32 for
        each sector bank) load dout1 from macros that scan does not control, and shift an unknown
        value out through every chain. The buffers and ties beside the inputs are observed only
        through the macros
      - Serious
-     - In test_mode, load the capture flops from a known source or mask the unknown values at the
-       chain outputs, and state the coverage lost around the macros and how the macros themselves
-       are tested. A mux2_1 in front of a flop does not fit in the flop's tap interval (10.58 and
-       4.14 um), so the row budget must allow for it
-     - Scan pattern simulation with the macro models, unknown values at scan_out
+     - Not addressed. The scan chains are checked for shift only, and capture patterns around the
+       macros are left to the chip's test plan. This is listed as a weakness
+     - Project scan shift check
    * - The utilization of 42.3% counts the channels as room for cells, but only nine rows a column
        stand there. Over the bands (550.7 x 1,262.1 um) and those rows the same scan netlist fills
        about 45.6%
      - Minor
-     - Give utilization over the row area, and the placed density of each band with the interface
-       cells moved out of it
-     - Placed density of each band on the placed database
+     - The specification gives both the utilization of the core less the macros and the band
+       densities of the floorplan report
+     - Floorplan report
    * - The macro's abstract carries no antenna data. The specification adds the gate area of its
        inputs to a run-time copy, but gives neither the value nor its source, nor whether the
        sign-off antenna check uses the same copy
      - Minor
-     - Give the gate area for each pin class and its source, and use the same figure in repair and
-       at sign-off
-     - Sign-off antenna check at the SRAM inputs
+     - 0.06 um2 of gate area on every SRAM input in the run-time abstract, which repair and the
+       sign-off antenna check both read
+     - Sign-off antenna check
    * - The limits that the interface exists for (27.56 fF on a read output, 0.5 ns of slew on an
        input at ss) are not sign-off figures, and the reach of 80 um is not derived from them
      - Minor
-     - Check both at every SRAM pin on the sign-off parasitics, and derive the reach from the wire
-       capacitance per um of the layers used
-     - Sign-off electrical capacitance and slew at every SRAM pin
+     - Sign-off checks capacitance and slew at every pin, the SRAM pins included, at every corner
+     - Sign-off electrical capacitance and slew

@@ -403,18 +403,18 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
    * - West band
      - Remote pins and ulc_input
    * - West column
-     - Banks 0 (south), 1, 2 (north), orientation N, so each read port faces the write port of the
+     - Banks 0 (south), 1, 2 (north), orientation MY, so each read port faces the write port of the
        next bank across one channel
    * - Tap band
      - The multiply array and adder tree of ulc_polyphase, fed from both columns
    * - Middle column
-     - Banks 3 (north), 4, 5 (south), mirrored about the x axis, so the chain turns along the north
-       channel and runs south
+     - Banks 3 (north), 4, 5 (south), orientation R180, so the chain turns along the north channels
+       and runs south
    * - FFT band
      - ulc_fft64, ulc_energy and ulc_apb, with the APB pins under it
    * - East column
-     - Sector 1 (south), the energy SRAM and sector 0 (north), so each inner channel carries one
-       sector's port east and one energy port west
+     - Sector 1 (south), the energy SRAM and sector 0 (north), orientation MY, so each inner
+       channel carries one sector's port east and one energy port west
    * - East band
      - Crossbar readout, output registers and sector pins
 
@@ -478,7 +478,7 @@ SRAM interface
 The macro's Liberty allows 27.56 fF on a read output and 0.5 ns of slew on an input at ss, which no
 cell 140 um or more away in a band can meet. Every SRAM pin in use therefore has its first cell in
 the channel row beside it, placed by the floorplan scripts before global placement and found from
-the macro's pins:
+the macro's pins, after the scan swap has given the flops their scan masters:
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +498,8 @@ the macro's pins:
 
 The capture flops of bank k stand in the rows beside its read port, and the write port of bank k + 1
 faces them across the same channel, so a tap word reaches the next bank without leaving the channel
-and reaches the tap band once. Each cell stands within 80 um of its pin in x, in the nearest row of
+and reaches the tap band once. Every tap bank has the same bit map (see RTL freeze), so a word
+keeps its bit order from bank to bank. Each cell stands within 80 um of its pin in x, in the nearest row of
 the channel that has room, with one site of padding kept for the cells that the padding rule covers.
 The antenna gate area of the SRAM's inputs is added to a run-time copy of its abstract, so that
 antenna repair sees the pins, and the diodes that it adds go into the channel rows as well.

@@ -61,7 +61,7 @@ $(STAMPS)/kit.sum: FORCE
 $(KIT_DIR)/rules.tcl: $(STAMPS)/kit.sum
 	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)
 	$(PNR_RUN) -log $(STAMPS)/kit.log flow/rules.tcl
-	$(PYTHON_EXE) flow/npc_edges.py $(CELL_GDS) $(KIT_DIR)/npc_masters.tcl
+	$(or $(PYTHON_EXE),python3) flow/npc_edges.py $(CELL_GDS) $(KIT_DIR)/npc_masters.tcl
 
 $(SRAM_LIB) $(SRAM_LEF): $(KIT_DIR)/rules.tcl
 	@test -f $@

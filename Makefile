@@ -36,7 +36,7 @@ export SDC_FILE := $(FUNC_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export PNR_HOOKS
 
-.PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check equivalence early bench pytest test signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route final handoff place-checks placed-check equivalence early bench pytest test signoff picture clean FORCE
 all: place
 
 # A stage's stamp holds the sums of its inputs, the settings and the tools' versions. It is
@@ -183,3 +183,8 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
 
 clean:
 	rm -rf build/*
+
+# layout picture for the README, drawn by OpenROAD from the routed DEF
+picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$< PICTURE_WIDTH=1200 PICTURE_PNG=doc/layout/$(TOP).png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl

@@ -62,7 +62,7 @@ proc redrive_sram_inputs {} {
             set name sram_eco_buffer_$count
             insert_buffer -buffer_cell $interface(driver) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
                 -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-            [$block findNet ${name}_net] setDoNotTouch 1
+            [$iterm getNet] setDoNotTouch 1
             incr count
         }
     }

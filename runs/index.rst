@@ -125,3 +125,57 @@ flow's own estimates.
      - 0 after repair
      - 6 (90 router markers)
      - 
+   * - handoff
+     - 546b575
+     - Hand-off views, each read back by the tool that consumes it
+     - +0.396 (hand-off netlist and parasitics)
+     - 0
+     - +0.046 (ff)
+     -
+     -
+     -
+   * - mutants
+     - 023d685
+     - Testbench mutants: 30 of 30 over all modules, 16 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sram-interface-1
+     - 2d25681
+     - Whole sign-off, SIGNOFF FAIL (capacitance row cleared, new slew items)
+     - +0.894
+     - 0
+     - +0.027 (ff)
+     - 5 after repair
+     - 12 (97 router markers)
+     - 441,199 (placed)
+   * - reserved-tracks
+     - 2d25681
+     - Three attempts at the SRAM pins on reserved strips
+     -
+     -
+     -
+     -
+     - 401 router markers in attempt c
+     -
+   * - sram-interface-2
+     - e4a7c89
+     - Sign-off of timing, clocks and layout (partial), route ECO stage
+     - +1.042 (flow)
+     - 0
+     - +0.055 (flow)
+     - 693 after repair
+     - 72 router markers
+     -
+   * - trunk-layers
+     - e4a7c89
+     - Trunk nets routed again three ways on the routed layout
+     -
+     -
+     -
+     -
+     - 72 router markers
+     -

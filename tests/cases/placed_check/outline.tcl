@@ -1,0 +1,1 @@
+set floorplan(die) {2037.80 1272.96}

@@ -1,1 +1,0 @@
-set floorplan(utilization) 0.45

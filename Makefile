@@ -175,8 +175,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 # The whole sign-off, then the project's own checks; a missing set of checks fails.
 -include mk/checks.mk
 
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, to be committed
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
-	status=0; signoff run $(CONFIG) || status=$$?; \
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then echo "make: no project checks (mk/checks.mk)"; status=1; \
 	elif ! $(MAKE) -k --no-print-directory $(PROJECT_CHECKS); then status=1; fi; \
 	exit $$status

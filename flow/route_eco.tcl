@@ -30,45 +30,6 @@ proc net_state {} {
     return $state
 }
 
-# Repair before routing took out some of the drivers beside the SRAM inputs and drove those pins
-# from the bands again. Each such pin gets its driver back, and its net is kept from repair.
-proc redrive_sram_inputs {} {
-    global interface kit
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![is_macro $inst]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
-                continue
-            }
-            set driver ""
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver $other
-                }
-            }
-            if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $kit(tie_master)} {
-                continue
-            }
-            lassign [$iterm getAvgXY] - x y
-            lassign [$driver getAvgXY] - dx dy
-            if {abs($dx - $x) + abs($dy - $y) <= [dbu $interface(driver_reach)]} {
-                continue
-            }
-            set name sram_eco_buffer_$count
-            insert_buffer -buffer_cell $interface(driver) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-            [$iterm getNet] setDoNotTouch 1
-            incr count
-        }
-    }
-    return $count
-}
-
 # Slew and capacitance misses left on the routed wires are repaired on their extracted
 # parasitics, round by round. Buffering them at global route had crowded the channels, and here
 # only the nets that miss are touched and routed again.
@@ -89,7 +50,6 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
 
     set before [net_state]
     global_route -start_incremental
-    set redriven [expr {$round == 1 ? [redrive_sram_inputs] : 0}]
     repair_design
     pad_cells
     detailed_placement
@@ -116,7 +76,7 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
     set source [open $reports_dir/route_eco_drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $source]]
     close $source
-    puts $report "round $round: $redriven SRAM inputs driven again from beside the pin, $changed nets routed again, $violations router markers"
+    puts $report "round $round: $changed nets routed again, $violations router markers"
 }
 close $report
 check_antennas -report_file $reports_dir/route_eco_antenna.rpt

@@ -84,8 +84,6 @@ set floorplan(spare_bits) {ulc_polyphase 4 ulc_energy 11}
 # SRAM interface in the channel rows
 set interface(driver) sky130_fd_sc_hd__buf_2
 set interface(reach) 80.0
-# a driver farther than this from its SRAM input is put back beside the pin after routing
-set interface(driver_reach) 40.0
 # Channel rows beside each pin edge; the rest of a channel is left to routing. The read port's
 # edge takes two, since its 32 capture flops with their padding fill more than one row.
 set interface(rows) 1
@@ -174,8 +172,10 @@ set cts(tap_gates) 8
 set route(layer_adjustment) 0.0
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
-# rounds of repair on the extracted routes, each followed by routing the touched nets again
-set route(eco_rounds) 2
+# Rounds of repair on the extracted routes, each followed by routing the touched nets again. A
+# second round, with the SRAM inputs driven again from beside their pins in the first, left 633
+# router markers and more slew misses than one round without it.
+set route(eco_rounds) 1
 set route(detail_iterations) 30
 set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

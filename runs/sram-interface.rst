@@ -125,3 +125,36 @@ capacitance once and routes the touched nets again (on this layout 66 slew misse
 the estimates, with 123 nets rerouted and 73 router markers as before), and the masters whose NPC
 stops within 0.27 um of a side edge (and2_0 and conb_1, read from the kit's cell layouts) get a
 site of padding.
+
+Route ECO stage
+---------------
+
+The ECO stage was then tried in two forms, each on a build of its own. Figures are sign-off's at
+ss unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ECO stage
+     - Slew misses, capacitance misses
+     - Antenna nets
+     - Router markers
+     - Worst hold
+   * - e4a7c89 (run sram-interface-2, partial sign-off)
+     - One round: repair on the extracted routes, the touched nets routed again
+     - 26, 4 (buffers that repair added, once routed)
+     - 6
+     - 72
+     - +0.055 ns (flow, ff)
+   * - 87af59a (sign-off stopped after its timing checks)
+     - Two rounds, and in the first a buf_2 put back beside each of 318 SRAM inputs whose driver
+       stood over 40 um away
+     - 63, 3
+     - 7
+     - 633 (109 after the first round)
+     - -0.021 ns (shift, ff, u_apb reset acknowledge into its pclk synchronizer)
+
+The second form was worse on every figure. Driving 318 pins anew rerouted 1,248 nets, and the slew
+misses it was meant to remove came back on the long nets into the new buffers. The flow keeps the
+single round (commit eb8e03b).

@@ -556,14 +556,14 @@ needs a reason from a report, a review or a failing test. One such change was ma
 The reserved-track check on the routed layout of commit 546b575 found 178 SRAM pins in use under
 reserved strips, among them 81 data inputs and 70 data outputs. The tap banks store 28 of their 32
 bits and the energy bank 21, so each of these banks now stores its word through a bit map that leaves
-unused the macro bits whose read pins meet a strip. The maps and the macro sites are generated
-together from the macro's abstract by the bank map generator (model/generate_bank_maps.py), which
-chooses for each macro, within one reserved pitch of its column's position and in either mirror
-image, first a site where neither supply loses every met4 shape, then the fewest control pins on
-strips, then the fewest data pins left on strips once the spare bits are chosen, then the least
-shift. A spare bit frees only its dout1 pin, which is left unconnected, because its din0 pin is tied
-low and stays in use (a floating macro input is not allowed). Function at every port and register is
-unchanged, as the testbench and the equivalence check of the synthesized netlist show.
+unused the macro bits whose pins meet a strip. The maps and the macro sites are generated together
+from the macro's abstract by the bank map generator (model/generate_bank_maps.py), which chooses for
+each macro, within one reserved pitch of its column's position and in either mirror image, first a
+site where neither supply loses every met4 shape, then the fewest control pins on strips, then the
+fewest data pins on strips once the spare bits are chosen, then the least shift. A spare bit's dout1
+pin is left unconnected. Its din0 pin is tied low and stays in use, because a floating macro input is
+not allowed, so only the read pins of the spare bits come off the strips. Function at every port and
+register is unchanged, as the testbench and the equivalence check of the synthesized netlist show.
 
 .. list-table::
    :header-rows: 1
@@ -572,27 +572,33 @@ unchanged, as the testbench and the equivalence check of the synthesized netlist
      - Site
      - Spare macro bits
      - Control pins on strips
-     - Data pins on strips, all bits / after the map
+     - Data pins on strips, all bits / with the map
    * - Tap banks 0 to 2
      - x = 52.03 um, MY
-     - 14, 19, 22, 25
+     - 5, 8, 27, 30
      - 2 (clk0, wmask0[1])
-     - 17 / 13
+     - 17 / 15
    * - Tap banks 3 to 5
      - x = 682.23 um, R180
-     - 14, 19, 22, 25
+     - 5, 8, 27, 30
      - 2
-     - 17 / 13
+     - 17 / 15
    * - Energy bank
      - x = 1,496.51 um, MY
-     - 0, 5, 8, 11, 14, 19, 22, 25, 29, 30, 31
+     - 5, 8, 11, 12, 14, 19, 22, 23, 25, 27, 30
      - 2
-     - 17 / 9
+     - 17 / 10
    * - Sector banks
      - x = 1,496.51 um, MY
      - None
      - 2
      - 17 / 17
+
+The generator weighs a spare bit by both of its pins, although a tied din0 stays on its strip.
+Choosing the spare bits by their read pins alone would leave 13 data pins of a tap bank and 9 of the
+energy bank on strips. That choice was built (commit 23dc647) and routed with 1,110 tracks of global
+route overflow and six shorts, against 693 tracks and none for these maps, so the released RTL keeps
+the maps above.
 
 Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on the reserved grid, and every
 site that clears both cuts a supply off, so they stay on strips at every usable site. Every address

@@ -378,11 +378,9 @@ if {[llength $mixed_nets] > 0} {
 }
 
 set layers [join $rule(clock_trunk_layers) :]
-if {$cts(trunk_rule_width) > 1} {
-    create_ndr -name clock_trunk -width "$layers *$cts(trunk_rule_width)"
-    foreach name $trunk_nets {
-        assign_ndr -ndr clock_trunk -net $name
-    }
+create_ndr -name clock_trunk -width "$layers *$cts(trunk_rule_width)"
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
 }
 set file [open $results_dir/trunk_nets.tcl w]
 puts $file [list set trunk_nets $trunk_nets]

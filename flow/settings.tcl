@@ -151,9 +151,7 @@ set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 set cts(trunk_band) fft
-# Double-width trunk wires left 937 met1 and met2 segments beside the trunk buffers' pins, and
-# single-width ones 388, on the same routed layout.
-set cts(trunk_rule_width) 1
+set cts(trunk_rule_width) 2
 set cts(taps_per_row) 1
 # upper levels built by flow/cts.tcl: hubs in these bands, a driver for about this many sinks
 # of a band, and a tap for about this many registers of a driver, or gates of a hub, and for
@@ -172,10 +170,6 @@ set cts(tap_gates) 8
 set route(layer_adjustment) 0.0
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
-# Rounds of repair on the extracted routes, each followed by routing the touched nets again. A
-# second round, with the SRAM inputs driven again from beside their pins in the first, left 633
-# router markers and more slew misses than one round without it.
-set route(eco_rounds) 1
 set route(detail_iterations) 30
 set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

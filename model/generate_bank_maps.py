@@ -138,14 +138,12 @@ def hits(width, shapes, strips, x, mirror):
     return cut_off, sorted(set(control)), data
 
 
-# A spare bit frees only its read pin, since its write pin is tied low and stays in use. Spare
-# bits free the most read pins on strips; among equals the higher bit is taken, which keeps the
+# Spare bits free the most pins on strips; among equals the higher bit is taken, which keeps the
 # map closest to the identity. Bits that free nothing fill the rest from the top.
 def choose_spares(data, spares):
     weight = [0] * WORD
-    for port, bit in data:
-        if port == "dout1":
-            weight[bit] += 1
+    for _, bit in data:
+        weight[bit] += 1
     order = sorted(range(WORD), key=lambda bit: (-weight[bit], -bit))
     chosen = [bit for bit in order if weight[bit] > 0][:spares]
     chosen += [bit for bit in reversed(range(WORD)) if bit not in chosen][:spares - len(chosen)]
@@ -169,7 +167,7 @@ def place(width, shapes, strips, nominal, step, orientation, stored):
         for mirror in (False, True):
             cut_off, control, data = hits(width, shapes, strips, x, mirror)
             spare = choose_spares(data, WORD - stored)
-            after = sorted(pin for pin in data if pin[0] != "dout1" or pin[1] not in spare)
+            after = sorted(pin for pin in data if pin[1] not in spare)
             cost = (cut_off, len(control), len(after), abs(shift), mirror)
             if best is None or cost < best["cost"]:
                 best = {

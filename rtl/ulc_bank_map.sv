@@ -7,29 +7,29 @@ package ulc_bank_map;
 
     localparam bit_map_t IDENTITY = {5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[0].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP0 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[0].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP0 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[1].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP1 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[1].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP1 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[2].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP2 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[2].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP2 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[5].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP5 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[5].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP5 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[4].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP4 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[4].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP4 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_polyphase/g_tap[3].u_bank/u_macro leaves bits 14 19 22 25 spare
-    localparam bit_map_t TAP3 = {5'd25, 5'd22, 5'd19, 5'd14, 5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+    // u_polyphase/g_tap[3].u_bank/u_macro leaves bits 5 8 27 30 spare
+    localparam bit_map_t TAP3 = {5'd30, 5'd27, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
     // u_crossbar/u_sector1/u_sram/u_macro stores every bit
     localparam bit_map_t SECTOR1 = {5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
-    // u_energy/u_energy_sram/u_macro leaves bits 0 5 8 11 14 19 22 25 29 30 31 spare
-    localparam bit_map_t ENERGY = {5'd31, 5'd30, 5'd29, 5'd25, 5'd22, 5'd19, 5'd14, 5'd11, 5'd8, 5'd5, 5'd0, 5'd28, 5'd27, 5'd26, 5'd24, 5'd23, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd12, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1};
+    // u_energy/u_energy_sram/u_macro leaves bits 5 8 11 12 14 19 22 23 25 27 30 spare
+    localparam bit_map_t ENERGY = {5'd30, 5'd27, 5'd25, 5'd23, 5'd22, 5'd19, 5'd14, 5'd12, 5'd11, 5'd8, 5'd5, 5'd31, 5'd29, 5'd28, 5'd26, 5'd24, 5'd21, 5'd20, 5'd18, 5'd17, 5'd16, 5'd15, 5'd13, 5'd10, 5'd9, 5'd7, 5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
 
     // u_crossbar/u_sector0/u_sram/u_macro stores every bit
     localparam bit_map_t SECTOR0 = {5'd31, 5'd30, 5'd29, 5'd28, 5'd27, 5'd26, 5'd25, 5'd24, 5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};

@@ -360,9 +360,9 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
        energy bank keeps 10, not 4. Bits 27 and 30 free nothing, since their dout1 pins are clear of
        the strips
      - Serious
-     - Fixed. The generator counts a tied din0 as in use and chooses the spare bits by their read
-       pins, which leaves 13 data pins of a tap bank and 9 of the energy bank on strips (commit
-       23dc647)
+     - The specification now counts a tied din0 as in use and gives 15 and 10. Spare bits chosen by
+       their read pins (13 and 9) were built at commit 23dc647, but that layout routed with 1,110
+       tracks of overflow and six shorts, so the released RTL keeps the first maps
      - Reserved-track check on the routed database, SRAM connections by pin class
    * - Under the keep-out of half the met4 width the specification leaves 3 data pins of a tap bank
        on strips. The abstract gives 11 before the map (din0 1, 8, 23, 27 and 30, dout1 8, 11, 14,

@@ -49,11 +49,11 @@ Attempt a is the floorplan's own choice of site (x = 52.03 um MY, 682.23 um R180
 for the three columns), which keeps both supplies and no address pin on strips. Its figures come
 from the new check on the database kept from the build of the last whole sign-off before this work.
 
-Attempt b counted a spare bit's din0 as freed in its first version, but a spare din0 is tied low
-and stays in use, so only the spare dout1 pins were freed (17 of 70 data outputs). The maps were
-then chosen on the read pins alone (commit 23dc647), which leaves 13 data pins of a tap bank and 9
-of the energy bank on strips; its routed figure is in the record of the sign-off of that build
-(run sram-interface-2).
+Attempt b frees only the spare bits' read pins, because a spare din0 is tied low and stays in use
+(17 of 70 data outputs came off the strips). Maps chosen by the read pins alone (commit 23dc647)
+would leave 13 data pins of a tap bank and 9 of the energy bank on strips instead of 15 and 10, but
+their build routed with 1,110 tracks of global route overflow and six shorts, and the release keeps
+the first maps.
 
 Attempt c closed every strip outside the pin shapes themselves, so that the router had to drop
 from each pin to met3 inside the outline. The macro's met3 obstruction starts 0.62 um inside its

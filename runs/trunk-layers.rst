@@ -36,5 +36,6 @@ track only when its row's phase to the met3 grid allows it. The via-in-pin setti
 a single shape, so the router already kept its vias inside the pins where it could. The clk port's
 own via onto its met2 pin counts as a run, as the specification states.
 
-The flow now builds the trunk at single width (attempt 2). The runs stay open, with the count of
-the routed layout of each whole sign-off in the list of open items.
+A build with the trunk at single width from the tree on (commit eb8e03b, with other changes)
+routed worse as a whole, with six shorts and a hold miss, so the released flow keeps the
+double-width rule and its 937 runs, which stay open in the list of open items.

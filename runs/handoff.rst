@@ -108,3 +108,45 @@ hold at ff, against +0.628 ns and +0.024 ns in the whole sign-off (run signoff-c
 extracts its own parasitics. The cause was not looked into. The tt and ff models, the shift SDC, the
 pin order and the rule script's copy were not read back, and the LVS netlist was not compared with
 the layout.
+
+Release layout
+--------------
+
+``make handoff`` was run again in the clean checkout of the release (commit 3b20ba6, run
+release-1), on its routed database, after ``make signoff``. Every view was built and read back:
+
+.. code-block:: text
+
+   PASS gds: topsail_ulc 2037.80 x 1272.96 um, 447144 instances, 53 layers
+   PASS abstract: chip_remote routed to u_block on met2, met3, met4
+   PASS abstract: chip_clk routed to u_block on met2, met3
+   PASS abstract: chip_cross runs on met4 over the block inside the open track at x = 1256.26 um
+   PASS every free track is open in topsail_ulc.lef, and every other is obstructed
+   PASS netlist topsail_ulc.lvs.v: 39952 cells, 10040 taps, 9 macros, 0 supply pins off VDD and VSS
+   PASS parasitics: 0 loaded nets without parasitics, 499 unused outputs without wire
+   PASS model: ss_100C_1v60 model against flat timing, 0 figures over 0.02 ns apart
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup, hold on the hand-off netlist and parasitics, func (ns)
+     - +1.042, +0.333
+     - +4.547, +0.129
+     - +5.286, +0.054
+   * - clk insertion, earliest, skew (ns)
+     - 3.115, 2.677, 0.439
+     - 1.720, 1.482, 0.238
+     - 1.128, 0.969, 0.160
+   * - pclk insertion, skew (ns)
+     - 2.895, 0.011
+     - 1.673, 0.009
+     - 1.104, 0.007
+
+The same 131 reserved tracks are free from edge to edge as on the earlier layout, over the four
+bands (x = 0.46 to 51.06, 534.06 to 681.26, 1,164.26 to 1,495.46 and 1,978.46 to 2,033.66 um), and
+the other 312 cross a macro column. On sign-off's own parasitics the clk tree at ss has 3.231 ns of
+insertion and 0.433 ns of skew (project check, run release-1).

@@ -179,3 +179,12 @@ flow's own estimates.
      -
      - 72 router markers
      -
+   * - release-1
+     - 3b20ba6
+     - Whole sign-off from a clean checkout, SIGNOFF OPEN (release 1.0)
+     - +1.114
+     - 0
+     - +0.048 (ff)
+     - 693 after repair
+     - 1 (97 router markers)
+     - 435,096 (placed)

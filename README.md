@@ -4,40 +4,41 @@ Topsail-ULC is one band slice of the uplink of a DAS head-end: a 64-branch polyp
 and a 64-point FFT split each of four remote links into 64 channels of 300 kHz, an energy detector
 gates every channel of every remote, and a summing crossbar adds the gated channels into two
 sector sums in block floating point. It runs at 76.8 MHz on sky130 (sky130_fd_sc_hd), with
-about 25,400 standard cells and nine 256 x 32 SRAMs, and is signed off as one flat block. An APB3
+about 25,500 standard cells and nine 256 x 32 SRAMs, and goes through sign-off as one flat block. An APB3
 target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-The block is **not signed off**: the whole sign-off ends ``SIGNOFF OPEN``. The RTL and its
-testbench pass, timing meets in both modes at every corner, the clock tree meets its limits, and
-LVS is clean, but router markers, DRC and antenna faults, SRAM pin loads and slews, and two of
-the manufacturability rules are still open at the SRAM pins. Every open item is listed with its
-figure in signoff/pending. The RTL is ready to freeze at commit ea20ef1, and the outline that its
-scan netlist gives is 2,037.8 x 1,273.0 um.
+Release 1.0 is commit 3b20ba6 (tag v1.0). The block is **not signed off**: the whole sign-off of
+that commit, run once by `make signoff` from a clean checkout, ends `SIGNOFF OPEN`. The RTL and its
+testbench pass, timing meets in both modes at every corner, the clock tree meets its limits, LVS is
+clean and every SRAM read output is under its load limit. Still open are router markers, one DRC
+marker, six antenna nets and 26 slew misses at the SRAM pins and in the tap band, and two of the
+manufacturability rules at the SRAM pins. Every open item is listed with its figure, its attempts
+and its cause in signoff/pending. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
 
 ## Targets and results
 
-Figures come from the whole sign-off of commit 546b575 and the project's own checks on the same
-layout (runs/signoff-calibre.rst), unless the row says otherwise.
+Figures come from the whole sign-off of release 1.0 (commit 3b20ba6) and the project's own checks
+on the same layout (runs/release-1.rst), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.628 ns (func, ss), hold +0.024 ns (ff) |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +1.114 ns (func, ss), hold +0.048 ns (ff) |
 | Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench, run workload) |
 | Latency | at most 420 cycles, equal every round | 354 cycles in every round of every run (testbench) |
 | Input delay, remote ports | 5.9 ns | met (sign-off timing) |
 | Output delay, sector ports | 6.5 ns | met (sign-off timing) |
 | APB input and output delay | 8 ns | met (sign-off timing) |
-| Clock insertion at ss | at most 3.5 ns | 3.365 ns on the sign-off parasitics (project's check) |
-| Clock skew at ss, without derates | at most 0.6 ns | 0.353 ns (project's check) |
-| Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.07% (estimate: the SRAM has a typical view only) |
-| Utilization | 45% at a 1.6 : 1 outline | 45.0%, die 2,037.8 x 1,273.0 um |
-| Reserved met4 tracks | zero shapes | **655 shapes**, 178 of them SRAM pins in use |
-| Clock trunks on met3 and met4 | zero segments off them | **1,281 segments**, jogs at buffer pins |
-| Padding on cells of five or more signal pins | every cell | every cell (12,599 checked) |
-| DRC, LVS, router | clean | **6 DRC markers**, LVS clean, **90 router markers** |
-| Antenna, slew, SRAM output load | none over | **17 nets, 94 pins, 255 pins** over |
+| Clock insertion at ss | at most 3.5 ns | 3.231 ns on the sign-off parasitics (project's check) |
+| Clock skew at ss, without derates | at most 0.6 ns | 0.433 ns (project's check) |
+| Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.065% (estimate: the SRAM has a typical view only) |
+| Outline | 45% at a 1.6 : 1 outline, fixed at the RTL freeze | die 2,037.8 x 1,273.0 um; 42.2% of the core less the macros with their halos |
+| Reserved met4 tracks | zero shapes | **390 block shapes** outside the macros and **161 SRAM pins** in use on the strips |
+| Clock trunks on met3 and met4 | zero segments off them | **937 runs** beyond pin access (2,946 pin-access segments reported apart) |
+| Padding on cells of five or more signal pins | every cell | every cell (12,532 checked) |
+| DRC, LVS, router | clean | **1 DRC marker** (m4.2), LVS clean, **97 router markers** |
+| Antenna, slew, load | none over | **6 nets, 26 pins** over at ss; load over on **4** buffer outputs, none on an SRAM pin |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** |
 
 ## Building and testing
@@ -48,10 +49,11 @@ tools/README.rst lists with their versions and steps. Nothing else is downloaded
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, and every check's bad inputs) |
+| `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, the counter's unit run, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, and every check's bad inputs) |
 | `make place` | Synthesis and the layout stages through detailed placement, into build/flow |
 | `make signoff` | Every stage to GDS, the whole sign-off in both modes and the project's own checks |
-| `make handoff` | The GDS, abstract, timing models, netlist, parasitics and constraints |
+| `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script, each read back once |
+| `make picture` | The layout picture above, from the routed DEF |
 
 build/ is a link to a folder outside the checkout. Stages are redone when the content of their
 inputs changes.

@@ -6,9 +6,11 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of the layout of commit 546b575. A figure marked "sign-off" comes from the whole
-sign-off of that commit (run signoff-calibre). A figure marked "hand-off" was measured on a copy of
-the same routed database by ``make handoff`` (run handoff), from the views listed below.
+Figures are those of release 1.0 (commit 3b20ba6). A figure marked "sign-off" comes from the whole
+sign-off of that commit (run release-1), and a figure marked "hand-off" from the views that
+``make handoff`` built from the same routed database (run handoff, release layout). The pin
+requirements of the resets and the round sync were measured on the layout of commit 546b575 (run
+handoff) and are marked so.
 
 Views
 -----
@@ -78,28 +80,28 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.238
-     - 2.984
-     - 0.254
-     - 3.176
-     - 0.010
+     - 3.115
+     - 2.677
+     - 0.439
+     - 2.895
+     - 0.011
    * - tt_025C_1v80
-     - 1.773
-     - 1.616
-     - 0.157
-     - 1.840
-     - 0.007
+     - 1.720
+     - 1.482
+     - 0.238
+     - 1.673
+     - 0.009
    * - ff_n40C_1v95
-     - 1.179
-     - 1.072
-     - 0.108
-     - 1.216
-     - 0.005
+     - 1.128
+     - 0.969
+     - 0.160
+     - 1.104
+     - 0.007
 
-clk has 6,219 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
-tree at ss has 3.365 ns of insertion and 0.353 ns of skew (sign-off), within the specification's
+clk has 6,208 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
+tree at ss has 3.231 ns of insertion and 0.433 ns of skew (sign-off), within the specification's
 3.5 ns and 0.6 ns. The models give the same range as min_clock_tree_path and max_clock_tree_path
-arcs of each clock pin. The shortest clk period that the ss model allows is 12.62 ns.
+arcs of each clock pin.
 
 Resets and round sync
 ---------------------
@@ -114,7 +116,7 @@ shifts.
 remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
 is timed like the remote ports. Pulsing it every round is allowed, since later pulses are ignored.
 
-.. list-table:: Requirements at the pins, from a zero-slew edge at the clock pin (hand-off models)
+.. list-table:: Requirements at the pins, from a zero-slew edge at the clock pin (hand-off models of the layout of commit 546b575)
    :header-rows: 1
 
    * - Pin
@@ -262,11 +264,11 @@ and below), and on met4 straps of 1.6 um every 27.6 um, each midway between two 
 The met5 straps are the block's supply pins, and the chip's grid connects to them on met5 or from
 above. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside the block.
 
-The block's static drop is 0.07% per rail (sign-off), measured from its own met5 straps at the
+The block's static drop is 0.065% per rail (sign-off), measured from its own met5 straps at the
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
-Power at tt_025C_1v80 is 123.0 mW at the workload's activity (sign-off). The SRAM has a typical view
+Power at tt_025C_1v80 is 122.5 mW at the workload's activity (sign-off). The SRAM has a typical view
 only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
 rests on that estimate too.
 
@@ -283,19 +285,16 @@ scan_in to scan_out.
    * - Chain
      - Flops
      - Clock
-   * - 0, 1
-     - 787 each
-     - clk
-   * - 2 to 6
-     - 786 each
+   * - 0 to 6
+     - 785 each
      - clk
    * - 7
-     - 786, the last 90 on pclk
+     - 784, the last 90 on pclk
      - clk, then pclk behind the lockup latch scan_lockup_7 (sky130_fd_sc_hd__dlxtn_1)
 
 The lockup latch holds the last clk flop's bit for half a cycle, so the skew between clk and pclk in
 shift does not decide the chain. No chain ends on the first stage of a synchronizer. The project's
-scan shift simulation passes through all eight chains (run signoff-calibre).
+scan shift simulation passes through all eight chains (run release-1).
 
 SRAM input slew
 ---------------
@@ -351,8 +350,8 @@ nets on the free reserved tracks only.
 Open items
 ----------
 
-The block is not signed off. Every open miss stands in the sign-off list of open items, whose
-figures below are those of the whole sign-off of commit 546b575 (sign-off).
+The block is not signed off. Every open miss stands in the sign-off list of open items, with the
+figures of the whole sign-off of release 1.0 (sign-off) and the project's checks on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -360,22 +359,26 @@ figures below are those of the whole sign-off of commit 546b575 (sign-off).
    * - Item
      - Figure
    * - Antenna
-     - 17 nets over the ratio, worst 773.6 against 400, long runs into SRAM pins through the channels
-   * - SRAM output load
-     - 255 SRAM read outputs over their load limit at ss, worst 404.9 fF against 27.56 fF
+     - 6 nets over the ratio, among them long runs into SRAM inputs that repair drove from a band
    * - Slew
-     - 94 pins over 0.5 ns at ss, worst 3.008 ns, on a net across the tap band's most crowded place
+     - 26 pins over 0.5 ns at ss (20 at tt, 16 at ff), worst 2.263 ns, in the tap band's adder tree
+       and at SRAM inputs driven from a band
+   * - Load
+     - 4 outputs of buffers that the route ECO stage added over their limit at ss; every SRAM read
+       output is under its 27.56 fF limit (worst 25.08 fF)
    * - Router markers
-     - 90 (44 met4 and 8 met3 spacing, 29 met4 and 7 met3 shorts, 2 met4 minimum area), all at SRAM
-       pins under or beside a reserved strip
+     - 97 (67 met4 and 4 met3 spacing, 21 met4 and 5 met3 shorts), all at SRAM pins under or beside a
+       reserved strip
    * - DRC
-     - 6 markers (4 m4.1 at SRAM pin gaps, 2 npc.2 between small cells)
+     - 1 m4.2 marker at 748.30, 415.77 um, beside an SRAM pin's wire in a strip gap
    * - Run record
      - no row in the sign-off record until routing is clean
    * - Reserved strips
-     - 655 shapes on the strips (178 SRAM pins in use, 350 wires and 127 vias reaching them)
+     - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
+       and 390 block shapes outside the macros, the wires and vias that reach those pins
    * - Clock trunk layers
-     - 1,281 segments of the clk trunk off met3 and met4 (1,150 wires, 131 vias)
+     - 937 segments of the clk trunk on met1 and met2 beyond pin access, mostly a via2 one met3 track
+       from a trunk buffer's pin
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
 anyway, so they close no free track.

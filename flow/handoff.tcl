@@ -237,7 +237,7 @@ switch $step {
 
     constraints {
         # Each mode's constraints as the timer resolves them on the routed block at the slow
-        # corner, so that the chip reads plain SDC without the sign-off helpers.
+        # corner, so that the chip reads plain SDC without the sign-off command's own procedures.
         set mode $::env(HANDOFF_MODE)
         read_kit
         read_db $results_dir/10_final.odb

@@ -371,8 +371,6 @@ figures of the whole sign-off of release 1.0 (sign-off) and the project's checks
        reserved strip
    * - DRC
      - 1 m4.2 marker at 748.30, 415.77 um, beside an SRAM pin's wire in a strip gap
-   * - Run record
-     - no row in the sign-off record until routing is clean
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
        and 390 block shapes outside the macros, the wires and vias that reach those pins

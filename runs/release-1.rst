@@ -78,6 +78,16 @@ Project checks
    PASS chain0 to chain7: 256 bits shifted through every chain, as stitched
    PASS rtl, netlist: four-state reset
 
+Record
+------
+
+The record check was open in the release run, since runs/signoff.csv did not exist. A second whole
+sign-off of the same build with --record then wrote the run's 15 main figures into
+runs/signoff.csv (setup +1.114 ns, hold +0.048 ns, 122.5 mW, 435,096 um2 of cells, among them),
+which is committed as the sign-off command wrote it, and the list of open items lost its record row.
+That second run ended SIGNOFF FAIL on the record check alone, because the row was still listed
+while the check passed; every other check gave the release run's result.
+
 Hand-off
 --------
 

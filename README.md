@@ -15,7 +15,8 @@ testbench pass, timing meets in both modes at every corner, the clock tree meets
 clean and every SRAM read output is under its load limit. Still open are router markers, one DRC
 marker, six antenna nets and 26 slew misses at the SRAM pins and in the tap band, and two of the
 manufacturability rules at the SRAM pins. Every open item is listed with its figure, its attempts
-and its cause in signoff/pending. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
+and its cause in signoff/pending. runs/signoff.csv holds the main figures of that build, written by
+the sign-off's record run on the release checkout afterwards, so a later run is compared with them. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
 
 ## Targets and results
 

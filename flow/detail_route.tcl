@@ -4,6 +4,19 @@ set ::clock_tree_built 1
 read_stage 8_global_route $repair(corners)
 set block [ord::get_db_block]
 
+# Detailed routing starts only from a global route without overflow, unless a trial named in
+# ROUTE_TRIAL asks to go on.
+set source [open $reports_dir/global_route_overflow.rpt]
+set line [gets $source]
+close $source
+if {![regexp {^overflow (\d+) } $line -> overflow]} {
+    fail "unreadable global route overflow: $line"
+}
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] ? $::env(ROUTE_TRIAL) : ""}]
+if {$overflow > 0 && $trial eq ""} {
+    fail "global route left $overflow tracks of overflow; detailed routing starts only from none"
+}
+
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 read_guides $results_dir/8_global_route.guide
@@ -33,6 +46,7 @@ set violations [regexp -all -line {^violation type:} [read $source]]
 close $source
 set report [open $reports_dir/detail_route.rpt w]
 puts $report "violations after routing: $violations"
+puts $report "global route overflow at the start: $overflow[expr {$trial eq "" ? "" : ", routed on as trial $trial"}]"
 close $report
 report_wire_length -summary >> $reports_dir/detail_route.rpt
 

@@ -200,6 +200,38 @@ set last [lindex $band_names end]
 set band_x0($last) $x
 set band_width($last) [expr {$core_x1 - $x}]
 
+# Generated macro sites fix the columns, and the bands fill the room between them. The sites
+# keep each pin's phase to the reserved tracks, so a column moves in whole reserved pitches.
+if {[info exists floorplan(macro_sites)]} {
+    foreach entry $floorplan(macro_sites) {
+        lassign $entry name x
+        dict set site_x $name $x
+    }
+    set x $core_x0
+    for {set i 0} {$i < [llength $column_names]} {incr i} {
+        set column [lindex $column_names $i]
+        set xs [lsort -unique [lmap inst $column_macros($column) {
+            set name [string map {\\ {}} [$inst getName]]
+            expr {[dict exists $site_x $name] ? [dict get $site_x $name] : [continue]}
+        }]]
+        if {[llength $xs] != 1} {
+            fail "column $column has macro sites at [llength $xs] different x"
+        }
+        set band [lindex $band_names $i]
+        set column_x0($column) [expr {[lindex $xs 0] - $halo}]
+        set band_x0($band) $x
+        set band_width($band) [expr {$column_x0($column) - $x}]
+        set x [expr {$column_x0($column) + $column_width}]
+    }
+    set band_x0($last) $x
+    set band_width($last) [expr {$core_x1 - $x}]
+    foreach band $band_names {
+        if {$band_width($band) < $floorplan(band_min_width)} {
+            fail "band $band is [format %.2f $band_width($band)] um wide between the macro sites"
+        }
+    }
+}
+
 # channels: the inner ones as set, the rest shared evenly between the outer two
 set channel $floorplan(inner_channel)
 set outer [expr {($core_height - 3 * $macro_height - 2 * $channel) / 2.0}]
@@ -629,6 +661,20 @@ if {$apb_band eq ""} {
 set apb_x0 [expr {max($band_x0($apb_band), $die_width / 2.0 + $edge_margin)}]
 set apb_x1 [expr {min($band_x0($apb_band) + $band_width($apb_band), $die_width - $edge_margin)}]
 place_along [sort_ports $south_east] $io(vertical_layer) south $apb_x0 $apb_x1
+
+# Clock ports on met4 keep the trunk on its layers from the pin on. Each goes to the track
+# after the nearest reserved track, which is clear of the straps midway between reserved tracks.
+foreach name $io(clock_ports) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "no clock port $name"
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set k [expr {round(($x - $rule(reserved_offset)) / $rule(reserved_pitch))}]
+    set x [expr {$rule(reserved_offset) + ($k + 1.0 / $rules(reserved_every)) * $rule(reserved_pitch)}]
+    place_pin -pin_name $name -layer $io(clock_layer) -location [list [format %.3f $x] 0] -force_to_die_boundary
+}
 
 write_stage 1_floorplan
 

@@ -3,6 +3,65 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 3_scan_swap
 source [file join [file dirname [info script]] sram_interface.tcl]
 
+# Each tap's coefficient registers stand beside its bank's read port, in the band's half next to
+# the bank. Left to the placer, the six coefficient ROMs gathered around their shared branch
+# input in the middle of the band, and the coefficient nets into the partial products of every
+# tap crossed it from there.
+lassign $place(tap_registers) register_prefix register_width register_unit
+set register_band ""
+foreach {band units} $floorplan(bands) {
+    if {$register_unit in $units} {
+        set register_band $band
+    }
+}
+set band_region [$block findRegion $register_band]
+if {$band_region eq "NULL"} {
+    fail "no fence for the band of $register_unit"
+}
+set band_box [lindex [$band_region getBoundaries] 0]
+set band_low [$band_box xMin]
+set band_high [$band_box xMax]
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+        set bank_macro([string map {\\ {}} [$inst getName]]) $inst
+    }
+}
+set register_count 0
+foreach inst [$block getInsts] {
+    if {![regexp "^$register_prefix\\\\?\\\[(\\d+)" [$inst getName] -> index]} {
+        continue
+    }
+    set tap [expr {$index / $register_width}]
+    set bank_name [format $place(tap_bank) $tap]
+    if {![info exists bank_macro($bank_name)]} {
+        fail "no bank $bank_name for [$inst getName]"
+    }
+    set macro $bank_macro($bank_name)
+    set read_pin [$macro findITerm $interface(read_pin)]
+    lassign [$read_pin getAvgXY] - pin_x pin_y
+    set macro_box [$macro getBBox]
+    set share [expr {[$macro_box xMax] <= $band_low ? 0.25 : 0.75}]
+    set target [expr {round($band_low + $share * ($band_high - $band_low))}]
+    set candidates {}
+    foreach entry $rows {
+        lassign $entry row x0 y0 x1 y1
+        if {$x1 > $band_low && $x0 < $band_high} {
+            lappend candidates [list [expr {abs(($y0 + $y1) / 2 - $pin_y)}] $entry]
+        }
+    }
+    set candidates [lmap item [lsort -integer -index 0 $candidates] {lindex $item 1}]
+    set spot [find_spot [$inst getMaster] $target $candidates $band_low $band_high]
+    if {$spot eq ""} {
+        fail "no room for [$inst getName] near its bank"
+    }
+    put $inst $spot
+    incr register_count
+}
+if {$register_count == 0} {
+    fail "no registers match $register_prefix"
+}
+puts "coefficient registers placed beside their banks: $register_count"
+
 # padding rule, and room beside the cells whose NPC stops just short of their edge (npc.2)
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
 set_placement_padding -masters $rule(npc_edge_masters) -left 1 -right 1
@@ -72,6 +131,46 @@ foreach band [dict keys $floorplan(bands)] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
+}
+
+# Channel fence: the channel rows keep the SRAM interface and nothing else. Repair buffers of
+# nets that merely pass a channel had filled its rows, and their pins crowded the tracks that
+# the channel has for those nets.
+if {$place(channel_fence)} {
+    set core [$block getCoreArea]
+    set halo [dbu $floorplan(halo)]
+    set column_macros [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_macro $inst]} {
+            dict lappend column_macros [[$inst getBBox] xMin] $inst
+        }
+    }
+    set region [odb::dbRegion_create $block channels]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region channels]
+    set channel_count 0
+    dict for {x0 insts} $column_macros {
+        set x1 [expr {[[lindex $insts 0] getBBox] xMax]}]
+        set edges [list [$core yMin]]
+        foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] {
+            lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+        }
+        lappend edges [$core yMax]
+        foreach {y0 y1} $edges {
+            odb::dbBox_create $region [expr {$x0 - $halo}] $y0 [expr {$x1 + $halo}] $y1
+            incr channel_count
+            foreach inst [$block getInsts] {
+                if {![is_standard_cell $inst] || [$inst getPlacementStatus] ne "FIRM"} {
+                    continue
+                }
+                set box [$inst getBBox]
+                if {[$box xMin] >= $x0 - $halo && [$box xMax] <= $x1 + $halo && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+    puts "channel fence: $channel_count channels, [llength [$group getInsts]] interface cells"
 }
 
 # the SRAM interface may move again in legalisation, if repair needs room beside it

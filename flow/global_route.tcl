@@ -94,6 +94,7 @@ if {[info commands hook_hold_layers] ne ""} {
 
 # global route
 set_global_routing_layer_adjustment $place(signal_layers) $route(layer_adjustment)
+file delete -force $reports_dir/congestion.rpt $reports_dir/congestion_repair.rpt
 global_route -allow_congestion -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 # Timing on the global routes. Buffering for slew here put 1,319 buffers into the crowded
@@ -105,6 +106,32 @@ repair_timing -hold -hold_margin $repair(hold_margin)
 pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+
+# Overflow of the first route and of the route after repair, summed over the congestion
+# reports' gcells. The router writes no report when nothing overflows.
+proc report_overflow {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set total 0
+    set entries 0
+    foreach {- count} [regexp -all -inline {congestion:(\d+)} $text] {
+        incr total $count
+        incr entries
+    }
+    if {$entries != [regexp -all {violation type:} $text]} {
+        fail "$file has entries without a congestion figure"
+    }
+    return $total
+}
+set first_overflow [report_overflow $reports_dir/congestion.rpt]
+set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
+set report [open $reports_dir/global_route_overflow.rpt w]
+puts $report "overflow [expr {max($first_overflow, $repair_overflow)}] first $first_overflow after_repair $repair_overflow"
+close $report
 
 # antennas
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)

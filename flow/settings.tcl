@@ -105,18 +105,25 @@ set io(south_east) {pclk presetn apb_}
 # the APB ports lie under the band that holds this unit
 set io(south_east_unit) ulc_apb
 set io(south_middle) clk
+set io(clock_ports) {clk pclk}
+set io(clock_layer) met4
 set io(edge_margin) 20.0
 
 # power grid
 set pdn(rail_width) 0.48
 set pdn(met4_width) 1.6
-set pdn(met4_period_tracks) 6
+set pdn(met4_period_tracks) 10
 set pdn(met5_width) 1.6
 set pdn(met5_pitch) 27.2
 set pdn(met5_offset) 13.6
 
 # placement
 set place(density) 0.58
+# each tap's coefficient registers as {name prefix, bits a tap, unit}, and the tap's bank
+set place(tap_registers) {u_polyphase/coefficient 12 ulc_polyphase}
+set place(tap_bank) {u_polyphase/g_tap[%d].u_bank/u_macro}
+# after global placement the channel rows hold the SRAM interface alone
+set place(channel_fence) 1
 set place(signal_layers) met1-met4
 set place(seed) 1
 

@@ -19,8 +19,8 @@ MIRRORED = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 # columns west to east as name, base orientation, nominal x in um
 COLUMNS = {
     "west": ("R0", 50.92),
-    "middle": ("MX", 681.76),
-    "east": ("R0", 1496.60),
+    "middle": ("MX", 700.16),
+    "east": ("R0", 1505.80),
 }
 
 # banks south to north in each column as instance, package name, logical bits stored

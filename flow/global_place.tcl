@@ -150,7 +150,7 @@ if {$place(channel_fence)} {
     set group [odb::dbGroup_create $region channels]
     set channel_count 0
     dict for {x0 insts} $column_macros {
-        set x1 [expr {[[lindex $insts 0] getBBox] xMax]}]
+        set x1 [[[lindex $insts 0] getBBox] xMax]
         set edges [list [$core yMin]]
         foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] {
             lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]

@@ -210,16 +210,6 @@ foreach name $tap_nets {
 }
 puts "cts: [llength $tap_nets] taps, $bypassed leaf tree roots taken out"
 hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
-
-# the SRAM clock pins' leaf buffers belong to the SRAM interface in the channel rows
-set channel_group [[ord::get_db_block] findGroup channels]
-if {$channel_group ne "NULL"} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match macro_clock_* [$inst getName]]} {
-            $channel_group addInst $inst
-        }
-    }
-}
 pad_cells
 detailed_placement
 

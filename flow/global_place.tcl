@@ -133,46 +133,6 @@ foreach band [dict keys $floorplan(bands)] {
     odb::dbRegion_destroy $region
 }
 
-# Channel fence: the channel rows keep the SRAM interface and nothing else. Repair buffers of
-# nets that merely pass a channel had filled its rows, and their pins crowded the tracks that
-# the channel has for those nets.
-if {$place(channel_fence)} {
-    set core [$block getCoreArea]
-    set halo [dbu $floorplan(halo)]
-    set column_macros [dict create]
-    foreach inst [$block getInsts] {
-        if {[is_macro $inst]} {
-            dict lappend column_macros [[$inst getBBox] xMin] $inst
-        }
-    }
-    set region [odb::dbRegion_create $block channels]
-    $region setRegionType EXCLUSIVE
-    set group [odb::dbGroup_create $region channels]
-    set channel_count 0
-    dict for {x0 insts} $column_macros {
-        set x1 [[[lindex $insts 0] getBBox] xMax]
-        set edges [list [$core yMin]]
-        foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] {
-            lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-        }
-        lappend edges [$core yMax]
-        foreach {y0 y1} $edges {
-            odb::dbBox_create $region [expr {$x0 - $halo}] $y0 [expr {$x1 + $halo}] $y1
-            incr channel_count
-            foreach inst [$block getInsts] {
-                if {![is_standard_cell $inst] || [$inst getPlacementStatus] ne "FIRM"} {
-                    continue
-                }
-                set box [$inst getBBox]
-                if {[$box xMin] >= $x0 - $halo && [$box xMax] <= $x1 + $halo && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-                    $group addInst $inst
-                }
-            }
-        }
-    }
-    puts "channel fence: $channel_count channels, [llength [$group getInsts]] interface cells"
-}
-
 # the SRAM interface may move again in legalisation, if repair needs room beside it
 foreach inst [$block getInsts] {
     if {[is_standard_cell $inst] && [$inst getPlacementStatus] eq "FIRM" && [$inst getMaster] ne [[ord::get_db] findMaster $kit(tap_master)]} {

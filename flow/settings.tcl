@@ -122,8 +122,6 @@ set place(density) 0.58
 # each tap's coefficient registers as {name prefix, bits a tap, unit}, and the tap's bank
 set place(tap_registers) {u_polyphase/coefficient 12 ulc_polyphase}
 set place(tap_bank) {u_polyphase/g_tap[%d].u_bank/u_macro}
-# after global placement the channel rows hold the SRAM interface alone
-set place(channel_fence) 1
 set place(signal_layers) met1-met4
 set place(seed) 1
 

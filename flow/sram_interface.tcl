@@ -293,12 +293,34 @@ foreach item [lsort -integer -index 0 $wanted] {
     set largest [expr {max($largest, $distance)}]
 }
 
+# The nets between the interface cells and the pins are kept as they are. Repair had taken out
+# drivers beside the pins and driven SRAM inputs from a band again, 500 um away.
+set kept_nets 0
+foreach item $wanted {
+    set inst [lindex $item 5]
+    set macro [lindex $item 1]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $macro} {
+                $net setDoNotTouch 1
+                incr kept_nets
+                break
+            }
+        }
+    }
+}
+
 set report [open $reports_dir/sram_interface.rpt w]
 puts $report "SRAM interface cells placed beside their pins: $moved"
 puts $report "  capture flops moved [dict get $counts flops], drivers added [dict get $counts drivers], tie cells added [dict get $counts ties]"
 puts $report "  tie cells left without a load and removed $removed_ties"
 puts $report "  inputs fed by a capture flop of the bank before [dict get $counts shared], clock pins left to the tree [dict get $counts clocks]"
 puts $report "  farthest cell from its pin [format %.1f [microns $largest]] um (x plus y)"
+puts $report "  nets between an interface cell and its pin kept from repair: $kept_nets"
 puts $report "  pins without a place: [llength $misplaced] [join $misplaced { }]"
 close $report
 puts [exec cat $reports_dir/sram_interface.rpt]

@@ -20,7 +20,7 @@ MIRRORED = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 COLUMNS = {
     "west": ("R0", 50.92),
     "middle": ("MX", 700.16),
-    "east": ("R0", 1505.80),
+    "east": ("R0", 1496.60),
 }
 
 # banks south to north in each column as instance, package name, logical bits stored

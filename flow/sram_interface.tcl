@@ -301,7 +301,7 @@ foreach item $wanted {
     set macro [lindex $item 1]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
             continue
         }
         foreach other [$net getITerms] {

@@ -5,9 +5,9 @@ set floorplan(macro_sites) {
     {u_polyphase/g_tap[0].u_bank/u_macro 52.03 MY}
     {u_polyphase/g_tap[1].u_bank/u_macro 52.03 MY}
     {u_polyphase/g_tap[2].u_bank/u_macro 52.03 MY}
-    {u_polyphase/g_tap[5].u_bank/u_macro 700.63 R180}
-    {u_polyphase/g_tap[4].u_bank/u_macro 700.63 R180}
-    {u_polyphase/g_tap[3].u_bank/u_macro 700.63 R180}
+    {u_polyphase/g_tap[5].u_bank/u_macro 705.23 R180}
+    {u_polyphase/g_tap[4].u_bank/u_macro 705.23 R180}
+    {u_polyphase/g_tap[3].u_bank/u_macro 705.23 R180}
     {u_crossbar/u_sector1/u_sram/u_macro 1496.51 MY}
     {u_energy/u_energy_sram/u_macro 1496.51 MY}
     {u_crossbar/u_sector0/u_sram/u_macro 1496.51 MY}

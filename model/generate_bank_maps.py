@@ -19,7 +19,7 @@ MIRRORED = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 # columns west to east as name, base orientation, nominal x in um
 COLUMNS = {
     "west": ("R0", 50.92),
-    "middle": ("MX", 700.16),
+    "middle": ("MX", 704.76),
     "east": ("R0", 1496.60),
 }
 

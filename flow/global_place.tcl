@@ -76,8 +76,20 @@ foreach band [dict keys $floorplan(bands)] {
     odb::dbRegion_destroy $region
 }
 
-# the SRAM interface may move again in legalisation, if repair needs room beside it
+# The SRAM interface stays where it stands. Repair had moved capture flops along their late
+# paths away from the read outputs, whose nets it may no longer buffer. The drivers and ties
+# also keep their size. The registers placed by hand may move again in legalisation.
+foreach item $wanted {
+    set inst [lindex $item 5]
+    set interface_cell($inst) 1
+    if {![is_flop $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
 foreach inst [$block getInsts] {
+    if {[info exists interface_cell($inst)]} {
+        continue
+    }
     if {[is_standard_cell $inst] && [$inst getPlacementStatus] eq "FIRM" && [$inst getMaster] ne [[ord::get_db] findMaster $kit(tap_master)]} {
         $inst setPlacementStatus PLACED
     }

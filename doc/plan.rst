@@ -343,8 +343,9 @@ one of two figures.
 The widening is the largest met1 or met2 via pad of the kit (half-size 0.185 um) less the li1
 contact (half-size 0.085 um), because a stack centred on a contact that sits on a narrow li1 pin
 overhangs the pin by up to that amount. The rectangles of one pin are taken together, so a pad may
-span two rectangles of a comb-shaped output. The clk port is not a cell pin, and a via onto a met2
-port is therefore a run.
+span two rectangles of a comb-shaped output. The clock ports clk and pclk are met4 pins on the
+south edge, each on the track after a reserved track, which is clear of the straps, so the trunk
+leaves them on its own layers. A via onto a port on another layer would count as a run.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
@@ -406,7 +407,8 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
      - Banks 0 (south), 1, 2 (north), orientation MY, so each read port faces the write port of the
        next bank across one channel
    * - Tap band
-     - The multiply array and adder tree of ulc_polyphase, fed from both columns
+     - The multiply array and adder tree of ulc_polyphase, fed from both columns, with the
+       coefficient registers of each tap beside its bank's read port
    * - Middle column
      - Banks 3 (north), 4, 5 (south), orientation R180, so the chain turns along the north channels
        and runs south
@@ -416,7 +418,8 @@ netlist, taps and fill excluded, over the core area less the macros and their ha
      - Sector 1 (south), the energy SRAM and sector 0 (north), orientation MY, so each inner
        channel carries one sector's port east and one energy port west
    * - East band
-     - Crossbar readout, output registers and sector pins
+     - Crossbar readout, output registers and sector pins, with the crossbar's input data
+       registers at the height of the energy SRAM
 
 Sizes
 ~~~~~
@@ -461,8 +464,10 @@ again for the SRAM interface, so the utilization of the current netlist is lower
      - Two rows beside a read port's edge and one beside a write port's edge, 1 um from the macro
      - Three rows in an inner channel, one or two in an outer one, the rest left to routing
    * - Bands, west to east
-     - Cell area of their units with padding, to about 55% before repair, 35 um at least
-     - 35.0, 143.1, 327.1 and 45.5 um
+     - Between the generated macro sites. The west and east columns stand where the units' area
+       with padding puts them (about 55% before repair, 35 um at least). The middle column stands
+       five reserved pitches (23.0 um) further east, for the vertical routes of the tap band
+     - 36.1, 165.4, 303.5 and 45.6 um
    * - Utilization of the current netlist
      - Scan netlist cell area over the core less the macros with their halos
      - 42.3%
@@ -471,6 +476,29 @@ No other arrangement of nine macros fits this core. Two macros a column need fiv
 (2,440 um) against a core 2,014 um wide, and a turned macro puts its pins on the side where the next
 macro stands. The three-by-three arrangement is therefore kept, with the channels sized for the
 SRAM interface below.
+
+Detailed routing starts only from a global route without overflow, so the bands and the channels
+are sized by the global route's congestion map, not by area alone. Three places set the sizes:
+
+* The tap band carries, besides its own logic, the vertical routes between the taps of the south,
+  middle and north macro rows. With the middle column at its area site (143.1 um of band), 316
+  tracks of vertical overflow lay in one stripe across the band at the middle row, where the six
+  coefficient ROMs had gathered around their shared branch input and fanned out to the partial
+  products of every tap. The coefficient registers of each tap therefore stand beside its bank's
+  read port, in the half of the band next to the bank, so that each ROM is placed with its own
+  tap. With the band 18.4 um wider the stripe was gone in two placements of three and came back
+  with 32 tracks in the third. At 23.0 um and at 27.6 um the band had no overflow, and the FFT
+  band, at 303.5 and 298.9 um, had none either.
+* The east band must stay at its area width. At 36.4 um it overflowed vertically (13 tracks).
+* Every datum from the FFT band to the crossbar crosses the east column in one of its four
+  channels. With the crossbar's input registers left to the placer at the south end of the east
+  band, those nets took the south channel (11.9 um), which also carries the south sector's write
+  port, and overflowed there by 4 to 6 tracks. The input registers therefore stand at the height
+  of the energy SRAM, so these nets cross in the two inner channels of 23.4 um.
+
+The SRAM interface cells keep the places that the interface script gives them, and the drivers
+and tie cells keep their size. Timing repair had otherwise moved capture flops along their late
+paths away from the read outputs and replaced drivers beside the pins with buffers in a band.
 
 SRAM interface
 ~~~~~~~~~~~~~~
@@ -515,6 +543,42 @@ column must pass one of its narrow channels. The register file drives 643 mask a
 into ulc_energy, which crossed the east column while ulc_apb stood in the east band. With the
 fences and the move, the nets crossing the west, middle and east columns fell from 157, 169 and 193
 to 48, 74 and 87 (runs/floorplan-rework.rst).
+
+Power grid
+~~~~~~~~~~
+
+The rails on met1 follow the rows. Straps on met4 join them to straps on met5, which run east to
+west over the whole block and are the supply pins that the chip's grid lands on. Every macro joins
+the met5 straps through its own met4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - met1
+     - Rails along every row
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - Straps midway between two reserved tracks, VDD and VSS 23.0 um apart
+     - 1.6 um
+     - 46.0 um for each net (ten reserved pitches)
+   * - met5
+     - Straps, VDD and VSS alternating
+     - 1.6 um
+     - 27.2 um
+
+The drop budget does not limit the met4 pitch. The standard cells draw about 48 mA at tt (86 mW of
+the 122.5 mW estimate), or 0.19 uA for each micron of a rail pair, and a met1 rail of 0.26 ohm/um
+fed from straps 46 um apart drops 0.19 uA/um x 0.26 ohm/um x (46 um)^2 / 8 = 13 uV at its middle,
+against 54 mV allowed. The pitch is instead the widest at which each band holds a strap of both
+nets. At twelve reserved pitches the east band (45.6 um) holds a strap of one net only, and at ten
+every band has both. The release 1.0 grid had a strap every six reserved pitches (27.6 um), and each
+strap with its spacing takes three met4 tracks, so the tap band gets back about fifteen of its 180
+met4 tracks.
 
 Budgets
 ~~~~~~~

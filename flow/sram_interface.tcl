@@ -293,8 +293,9 @@ foreach item [lsort -integer -index 0 $wanted] {
     set largest [expr {max($largest, $distance)}]
 }
 
-# The nets between the interface cells and the pins are kept as they are. Repair had taken out
-# drivers beside the pins and driven SRAM inputs from a band again, 500 um away.
+# The nets from the drivers and tie cells into the pins are kept as they are. Repair had taken
+# out drivers beside the pins and driven SRAM inputs from a band again, 500 um away. A read
+# output may still get a buffer beside its pin, where its flop stands too far for its load limit.
 set kept_nets 0
 foreach item $wanted {
     set inst [lindex $item 5]
@@ -305,7 +306,7 @@ foreach item $wanted {
             continue
         }
         foreach other [$net getITerms] {
-            if {[$other getInst] eq $macro} {
+            if {[$other getInst] eq $macro && [$other isInputSignal]} {
                 $net setDoNotTouch 1
                 incr kept_nets
                 break
@@ -320,7 +321,7 @@ puts $report "  capture flops moved [dict get $counts flops], drivers added [dic
 puts $report "  tie cells left without a load and removed $removed_ties"
 puts $report "  inputs fed by a capture flop of the bank before [dict get $counts shared], clock pins left to the tree [dict get $counts clocks]"
 puts $report "  farthest cell from its pin [format %.1f [microns $largest]] um (x plus y)"
-puts $report "  nets between an interface cell and its pin kept from repair: $kept_nets"
+puts $report "  nets from an interface cell into its pin kept from repair: $kept_nets"
 puts $report "  pins without a place: [llength $misplaced] [join $misplaced { }]"
 close $report
 puts [exec cat $reports_dir/sram_interface.rpt]

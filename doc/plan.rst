@@ -481,7 +481,7 @@ Detailed routing starts only from a global route without overflow, so the bands 
 are sized by the global route's congestion map, not by area alone. Three places set the sizes:
 
 * The tap band carries, besides its own logic, the vertical routes between the taps of the south,
-  middle and north macro rows. With the middle column at its area site (143.1 um of band), 316
+  middle and north macro rows. With the middle column at its area site (142.4 um of band), 316
   tracks of vertical overflow lay in one stripe across the band at the middle row, where the six
   coefficient ROMs had gathered around their shared branch input and fanned out to the partial
   products of every tap. The coefficient registers of each tap therefore stand beside its bank's
@@ -519,8 +519,9 @@ the macro's pins, after the scan swap has given the flops their scan masters:
      - A driver (sky130_fd_sc_hd__buf_2) that alone drives the pin
    * - Input held constant (web0, wmask0, spare data bits)
      - A tie cell of its own
-   * - Input fed by the capture flop of the bank before
-     - None; that flop stands across the same channel
+   * - Input fed by the capture flop of the bank before, in the same column
+     - None; that flop stands across the same channel. Bank 3 is fed from bank 2 across the tap
+       band, and its inputs get drivers like inputs fed by logic
    * - Clock
      - The leaf buffer of the clock tree
 
@@ -575,9 +576,10 @@ The drop budget does not limit the met4 pitch. The standard cells draw about 48 
 the 122.5 mW estimate), or 0.19 uA for each micron of a rail pair, and a met1 rail of 0.26 ohm/um
 fed from straps 46 um apart drops 0.19 uA/um x 0.26 ohm/um x (46 um)^2 / 8 = 13 uV at its middle,
 against 54 mV allowed. The pitch is instead the widest at which each band holds a strap of both
-nets. At twelve reserved pitches the east band (45.6 um) holds a strap of one net only, and at ten
-every band has both. The release 1.0 grid had a strap every six reserved pitches (27.6 um), and each
-strap with its spacing takes three met4 tracks, so the tap band gets back about fifteen of its 180
+nets. From the first strap at x = 16.56 um, twelve reserved pitches leave the east band (45.6 um)
+with a strap of one net only, and at ten every band has both. The power grid stage fails when a band
+lacks a strap of either net. The release 1.0 grid had a strap of each net every six reserved pitches
+(27.6 um), and each strap covers two met4 tracks, so the tap band gets back about ten of its 180
 met4 tracks.
 
 Budgets
@@ -643,7 +645,7 @@ register is unchanged, as the testbench and the equivalence check of the synthes
      - 2 (clk0, wmask0[1])
      - 17 / 15
    * - Tap banks 3 to 5
-     - x = 682.23 um, R180
+     - x = 705.23 um, R180
      - 5, 8, 27, 30
      - 2
      - 17 / 15
@@ -657,6 +659,10 @@ register is unchanged, as the testbench and the equivalence check of the synthes
      - None
      - 2
      - 17 / 17
+
+The middle column's site later moved east by five reserved pitches (see Sizes). A move by whole
+reserved pitches keeps every pin's place against the strips, so the generator gives the same maps
+and the RTL is unchanged.
 
 The generator weighs a spare bit by both of its pins, although a tied din0 stays on its strip.
 Choosing the spare bits by their read pins alone would leave 13 data pins of a tap bank and 9 of the

@@ -107,8 +107,9 @@ pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
 
-# Overflow of the first route and of the route after repair, summed over the congestion
-# reports' gcells. The router writes no report when nothing overflows.
+# Overflow of the route after repair, which detailed routing starts from, and of the first
+# route, summed over the congestion reports' gcells. The router writes no report when nothing
+# overflows.
 proc report_overflow {file} {
     if {![file exists $file]} {
         return 0
@@ -130,7 +131,7 @@ proc report_overflow {file} {
 set first_overflow [report_overflow $reports_dir/congestion.rpt]
 set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
 set report [open $reports_dir/global_route_overflow.rpt w]
-puts $report "overflow [expr {max($first_overflow, $repair_overflow)}] first $first_overflow after_repair $repair_overflow"
+puts $report "overflow $repair_overflow first $first_overflow after_repair $repair_overflow"
 close $report
 
 # antennas

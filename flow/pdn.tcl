@@ -168,6 +168,28 @@ foreach net_name [list $kit(power_net) $kit(ground_net)] {
     }
 }
 
+# Rows beside a macro end at its halo, so every band needs a strap of each net.
+foreach {band units} $floorplan(bands) {
+    set region [$block findRegion $band]
+    if {$region eq "NULL"} {
+        fail "no fence for band $band"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    foreach net_name [list $kit(power_net) $kit(ground_net)] {
+        set found 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[is_strap $wire] && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            fail "band $band holds no $net_name strap"
+        }
+    }
+}
+
 foreach net_name [list $kit(power_net) $kit(ground_net)] {
     check_power_grid -net $net_name
 }

@@ -19,9 +19,16 @@ proc band_span {unit} {
     fail "unit $unit is in no band"
 }
 
+foreach item $wanted {
+    set interface_cell([lindex $item 5]) 1
+}
+
 # a register in the free site nearest to x, in the band's row nearest to y
 proc place_register {inst x y low high} {
-    global rows
+    global rows interface_cell
+    if {[info exists interface_cell($inst)]} {
+        fail "[$inst getName] belongs to the SRAM interface"
+    }
     set candidates {}
     foreach entry $rows {
         lassign $entry row x0 y0 x1 y1
@@ -44,11 +51,14 @@ proc place_register {inst x y low high} {
 lassign $place(tap_registers) prefix width unit
 lassign [band_span $unit] low high
 set count 0
+set per_tap [dict create]
 foreach inst [$block getInsts] {
     if {![regexp "^$prefix\\\\?\\\[(\\d+)" [$inst getName] -> index]} {
         continue
     }
-    set bank_name [format $place(tap_bank) [expr {$index / $width}]]
+    set tap [expr {$index / $width}]
+    dict incr per_tap $tap
+    set bank_name [format $place(tap_bank) $tap]
     if {![info exists named_macro($bank_name)]} {
         fail "no bank $bank_name for [$inst getName]"
     }
@@ -58,8 +68,17 @@ foreach inst [$block getInsts] {
     place_register $inst [expr {round($low + $share * ($high - $low))}] $pin_y $low $high
     incr count
 }
-if {$count == 0} {
-    fail "no registers match $prefix"
+set taps 0
+while {[info exists named_macro([format $place(tap_bank) $taps])]} {
+    incr taps
+}
+if {[dict size $per_tap] != $taps} {
+    fail "coefficient registers of [dict size $per_tap] taps found for $taps banks"
+}
+dict for {tap found} $per_tap {
+    if {$found != $width} {
+        fail "tap $tap has $found coefficient registers, not $width"
+    }
 }
 puts "coefficient registers placed beside their banks: $count"
 
@@ -74,16 +93,20 @@ if {![info exists named_macro($macro_name)]} {
 set macro_box [$named_macro($macro_name) getBBox]
 set middle_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
 set count 0
+set per_prefix [dict create]
 foreach inst [$block getInsts] {
     foreach prefix $prefixes {
         if {[regexp "^$prefix\\\\?\\\[" [$inst getName]]} {
             place_register $inst [expr {($low + $high) / 2}] $middle_y $low $high
+            dict incr per_prefix $prefix
             incr count
             break
         }
     }
 }
-if {$count == 0} {
-    fail "no registers match $prefixes"
+foreach prefix $prefixes {
+    if {![dict exists $per_prefix $prefix]} {
+        fail "no registers match $prefix"
+    }
 }
 puts "crossbar input registers placed beside the middle of the east column: $count"

@@ -210,13 +210,15 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
             continue
         }
 
-        # input from a capture flop of the bank before, which already stands in this channel
+        # Input from a capture flop of the bank before in the same column, which already stands
+        # in this channel. The chain's turn from the west column to the middle one crosses the tap
+        # band, so there the pin gets a driver like any input fed by logic.
         if {$driver ne "" && [is_flop [$driver getInst]]} {
             set d_net [[[$driver getInst] findITerm D] getNet]
             set fed_by_macro 0
             if {$d_net ne "NULL"} {
                 foreach item [$d_net getITerms] {
-                    if {[is_macro [$item getInst]]} {
+                    if {[is_macro [$item getInst]] && [[[$item getInst] getBBox] xMin] == [[$macro getBBox] xMin]} {
                         set fed_by_macro 1
                     }
                 }

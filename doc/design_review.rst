@@ -441,3 +441,84 @@ channel mouths, so 70% of the tracks was used as a working limit. Nothing was ru
      - Minor
      - Sign-off checks capacitance and slew at every pin, the SRAM pins included, at every corner
      - Sign-off electrical capacitance and slew
+Findings of the review of the route-overflow floorplan
+------------------------------------------------------
+
+The change that moves the middle column, places the coefficient and crossbar input registers by
+script, keeps the SRAM interface from repair, widens the met4 strap pitch, puts the clock ports on
+met4 and stops the flow before detailed routing on overflow was reviewed from the specification as
+changed and the change to the flow scripts, without the RTL, the runs or the router. The cases
+were worked from the specification's figures. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The clock port placement reads the reserved-track count from the settings' rule array,
+       which the reviewer took for a misspelling of the kit's, so the floorplan stage would stop
+     - Serious
+     - No fault. The settings keep the project's rule choices in their own array, which holds
+       that count, and the floorplan stage placed clk at x = 1,017.98 um on met4
+     - Floorplan stage of every run, run route-overflow
+   * - Bank 3 is fed by the capture flops of bank 2, which stand in the west column's north
+       channel about 653 um away across the tap band, so its data inputs cannot meet the SRAM's
+       input slew, and repair buffers them from the band
+     - Serious
+     - Fixed. An input fed by a capture flop of the bank before gets no cell of its own only when
+       that bank stands in the same column. Bank 3's inputs get drivers beside the pins, and the
+       specification says so
+     - SRAM interface report, sign-off electrical check
+   * - At ten reserved pitches the straps stand 23.0 um apart, and whether the 36.1 um west band
+       holds both nets depends on where the first strap falls, which nothing checks. At twelve
+       pitches the west band, not the east band, is the one that fails for most offsets
+     - Moderate
+     - Fixed. The first strap follows from the core edge at x = 16.56 um, and for that offset the
+       east band is the one that loses a net at twelve pitches. The power grid stage now fails when
+       a band lacks a strap of either net
+     - Power grid stage of every run
+   * - The overflow guard sums a congestion field that the reviewer knew under another name, so a
+       report in that form would stop the stage, and an incremental route without the option that
+       allows congestion could never hand a congested route to a named trial
+     - Moderate
+     - No fault for this router. Its reports give the overflow of a gcell as its congestion
+       figure, every entry is checked for one, and its incremental route keeps the option of the
+       first route. A route with 5 tracks left was stopped, and one with 6 was routed on as a named
+       trial
+     - Runs route-overflow (trials T4 and T5)
+   * - The guard takes the larger of the first route's and the repaired route's overflow, so a
+       clean route after repair could be refused
+     - Moderate
+     - Fixed. The guard reads the route after repair, which detailed routing starts from, and
+       reports the first route's overflow beside it
+     - Global route overflow report
+   * - The register placement would move a capture flop of the SRAM interface that matches a
+       name, and would pass when only one of several names or one tap matches
+     - Moderate
+     - Fixed. A register of the SRAM interface stops the stage, each name must match, and each
+       tap must have exactly twelve coefficient registers
+     - Global placement stage
+   * - The RTL freeze table still gives the middle column's old site
+     - Minor
+     - Fixed, with a note that a move by whole reserved pitches keeps the bit maps
+     - Bank map test of the model tests
+   * - The tap band at the area site is 142.4 um between the generated sites, not 143.1 um
+     - Minor
+     - Fixed in the text
+     - Floorplan report
+   * - A 1.6 um strap midway between two met4 tracks covers two tracks, not three, so the gain in
+       the tap band is about ten tracks
+     - Minor
+     - Fixed in the text
+     - None needed
+   * - The freeze utilization recomputes to 42.2%, and the core at the freeze is 1.61 : 1
+     - Minor
+     - Utilization corrected. The aspect ratio is that of the die, given rounded
+     - Floorplan report
+   * - Clock insertion, skew and drop in the budgets come from release 1.0
+     - Minor
+     - Replaced by the figures of the release 1.1 layout
+     - Run release-1-1

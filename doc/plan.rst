@@ -470,7 +470,7 @@ again for the SRAM interface, so the utilization of the current netlist is lower
      - 36.1, 165.4, 303.5 and 45.6 um
    * - Utilization of the current netlist
      - Scan netlist cell area over the core less the macros with their halos
-     - 42.3%
+     - 42.2%
 
 No other arrangement of nine macros fits this core. Two macros a column need five columns
 (2,440 um) against a core 2,014 um wide, and a turned macro puts its pins on the side where the next

@@ -82,31 +82,30 @@ dict for {tap found} $per_tap {
 }
 puts "coefficient registers placed beside their banks: $count"
 
-# The crossbar's input registers stand in its band at the height of the middle macro of the
-# column before it. The data from the FFT band then cross that column in its two inner channels,
-# and not in the narrow outer one beside the south sector's write port.
-lassign $place(crossbar_inputs) prefixes unit macro_name
+# The crossbar's input registers stand in its band beside the two inner channels of the column
+# before it, one group by each, so the data from the FFT band cross that column in those 23.4 um
+# channels and share them. Left to the placer, they stood at the south end of the band and took
+# the narrow south channel beside the south sector's write port; gathered at the height of the
+# middle macro, most took one inner channel.
+lassign $place(crossbar_inputs) groups unit macro_name
 lassign [band_span $unit] low high
 if {![info exists named_macro($macro_name)]} {
     fail "no macro $macro_name"
 }
 set macro_box [$named_macro($macro_name) getBBox]
-set middle_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
 set count 0
-set per_prefix [dict create]
-foreach inst [$block getInsts] {
-    foreach prefix $prefixes {
+foreach {prefix edge} $groups {
+    set y [expr {$edge eq "north" ? [$macro_box yMax] : [$macro_box yMin]}]
+    set matched 0
+    foreach inst [$block getInsts] {
         if {[regexp "^$prefix\\\\?\\\[" [$inst getName]]} {
-            place_register $inst [expr {($low + $high) / 2}] $middle_y $low $high
-            dict incr per_prefix $prefix
-            incr count
-            break
+            place_register $inst [expr {($low + $high) / 2}] $y $low $high
+            incr matched
         }
     }
-}
-foreach prefix $prefixes {
-    if {![dict exists $per_prefix $prefix]} {
+    if {$matched == 0} {
         fail "no registers match $prefix"
     }
+    incr count $matched
 }
-puts "crossbar input registers placed beside the middle of the east column: $count"
+puts "crossbar input registers placed beside the inner channels of the east column: $count"

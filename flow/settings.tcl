@@ -122,8 +122,8 @@ set place(density) 0.58
 # each tap's coefficient registers as {name prefix, bits a tap, unit}, and the tap's bank
 set place(tap_registers) {u_polyphase/coefficient 12 ulc_polyphase}
 set place(tap_bank) {u_polyphase/g_tap[%d].u_bank/u_macro}
-# the crossbar's input data registers, its unit, and the macro whose height they take
-set place(crossbar_inputs) {{u_crossbar/read_i u_crossbar/read_q} ulc_crossbar u_energy/u_energy_sram/u_macro}
+# the crossbar's input data registers by the edge of the middle macro they stand beside, and the unit
+set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south} ulc_crossbar u_energy/u_energy_sram/u_macro}
 set place(signal_layers) met1-met4
 set place(seed) 1
 

@@ -188,3 +188,12 @@ flow's own estimates.
      - 693 after repair
      - 1 (97 router markers)
      - 435,096 (placed)
+   * - route-overflow
+     - 9069850
+     - Global route (trials T1 to V9)
+     - -0.03 (before routing)
+     - 
+     - +0.10 (ss)
+     - 0 (V9), from 543
+     - 
+     - 

@@ -56,12 +56,13 @@ kit: $(KIT_DIR)/rules.tcl
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(STAMPS)/kit.sum: FORCE
-	$(call refresh,sha256sum flow/rules.tcl flow/npc_edges.py flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(RC_RULES); $(PNR_VERSION))
+	$(call refresh,sha256sum flow/rules.tcl flow/npc_edges.py flow/trunk_tracks.tcl flow/settings.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(RC_RULES); echo TRUNK_TRACK_OFFSET=$(TRUNK_TRACK_OFFSET); $(PNR_VERSION))
 
 $(KIT_DIR)/rules.tcl: $(STAMPS)/kit.sum
 	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)
 	$(PNR_RUN) -log $(STAMPS)/kit.log flow/rules.tcl
 	$(or $(PYTHON_EXE),python3) flow/npc_edges.py $(CELL_GDS) $(KIT_DIR)/npc_masters.tcl
+	$(PNR_RUN) -log $(STAMPS)/trunk_tracks.log flow/trunk_tracks.tcl
 
 $(SRAM_LIB) $(SRAM_LEF): $(KIT_DIR)/rules.tcl
 	@test -f $@

@@ -174,6 +174,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 
 # The whole sign-off, then the project's own checks; a missing set of checks fails.
 -include mk/checks.mk
+-include mk/pin_access.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=

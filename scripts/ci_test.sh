@@ -37,6 +37,7 @@ step scan-shift make -f Makefile -f mk/checks.mk check-scan-shift
 step padding make -f Makefile -f mk/checks.mk check-padding
 step reset-x make -f Makefile -f mk/checks.mk check-reset-x
 step check-cases make -f Makefile -f mk/checks.mk check-cases
+step pin-access make check-pin-access-cases
 
 echo "steps that failed: ${failures[*]:-none}"
 echo "total time: $SECONDS s"

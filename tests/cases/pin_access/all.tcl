@@ -1,0 +1,1 @@
+set pin_access(pins) all

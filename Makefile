@@ -151,7 +151,7 @@ test:
 
 # clock tree, routing and the final database
 $(eval $(call stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_detail_place.odb))
-$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb flow/channel_mouths.tcl))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb flow/channel_mouths.tcl flow/sram_pin_access.tcl))
 $(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb))
 $(eval $(call stage,9_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/9_detail_route.odb))
 $(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_route_eco.odb))
@@ -175,6 +175,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 
 # The whole sign-off, then the project's own checks; a missing set of checks fails.
 -include mk/checks.mk
+-include mk/pin_access.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=

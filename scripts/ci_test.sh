@@ -38,6 +38,7 @@ step padding make -f Makefile -f mk/checks.mk check-padding
 step reset-x make -f Makefile -f mk/checks.mk check-reset-x
 step check-cases make -f Makefile -f mk/checks.mk check-cases
 step trunk-tracks make -f Makefile -f mk/checks.mk check-cases CHECK_CASES=trunk_tracks
+step pin-access make check-pin-access-cases
 
 echo "steps that failed: ${failures[*]:-none}"
 echo "total time: $SECONDS s"

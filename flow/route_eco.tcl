@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 read_stage 9_detail_route $repair(corners)
+read_shift_mode $repair(corners)
 set block [ord::get_db_block]
+
+if {![info exists route(eco_rounds)]} {
+    set route(eco_rounds) 4
+}
 
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
@@ -11,14 +16,62 @@ if {[info commands hook_hold_layers] ne ""} {
     hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
 }
 
-# parasitics of the routed wires, as the final stage extracts them
+# extraction as in the final stage
 foreach {cut ohms} $kit(cut_resistance) {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/$kit(extraction_rules) -allow_connection_faults
-write_spef $results_dir/9_route_eco_before.spef
-read_spef $results_dir/9_route_eco_before.spef
+
+set extract_options [list -ext_model_file $::env(PDK_ROOT)/$kit(extraction_rules) -allow_connection_faults]
+
+proc extract_routes {name} {
+    global extract_options results_dir
+    extract_parasitics {*}$extract_options
+    write_spef $results_dir/$name.spef
+    read_spef $results_dir/$name.spef
+}
+
+proc router_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set source [open $file]
+    set count [regexp -all -line {^violation type:} [read $source]]
+    close $source
+    return $count
+}
+
+# worst slack of each mode over both corners
+proc worst_slacks {} {
+    set slacks [dict create]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set mode [expr {[string match shift_* $name] ? "shift" : "func"}]
+        foreach {kind delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $name] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $kind $mode] || $slack < [dict get $slacks $kind $mode]} {
+                dict set slacks $kind $mode $slack
+            }
+        }
+    }
+    return $slacks
+}
+
+# pins over their slew or capacitance limit, in all scenes unless -scenes is given
+proc limit_misses {args} {
+    global results_dir
+    set file $results_dir/9_route_eco_limits.txt
+    report_check_types -max_slew -max_capacitance -violators {*}$args > $file
+    set source [open $file]
+    set text [read $source]
+    close $source
+    file delete $file
+    return [lsort -unique [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\))} $text]]
+}
 
 proc net_state {} {
     set state [dict create]
@@ -28,59 +81,246 @@ proc net_state {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getMaster]
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
         }
         dict set state [$net getName] [lsort $pins]
     }
     return $state
 }
 
-# Slew and capacitance misses left on the routed wires are repaired once. Buffering them at
-# global route had crowded the channels, and on the routed wires only the nets that miss are
-# touched.
-set before [net_state]
-set slew_before [sta::max_slew_violation_count]
-set capacitance_before [sta::max_capacitance_violation_count]
-global_route -start_incremental
-repair_design
-detailed_placement
-set after [net_state]
-set changed 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [[$inst getMaster] getName]
     }
+    return $state
 }
-global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion.rpt
-estimate_parasitics -global_routing
-set slew_after [sta::max_slew_violation_count]
 
-# antennas on the new routes, then the router goes on from the wires that stand
-repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+# Larger drives of the same cell, by the kit's names (buf_4, buf_8, ...), with the same pins.
+proc larger_masters {master} {
+    if {![regexp {^(.+)_(\d+)$} [$master getName] -> base size]} {
+        return {}
+    }
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set found {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            if {[regexp {^(.+)_(\d+)$} [$candidate getName] -> other drive] && $other eq $base && $drive > $size
+                    && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
+                    && [get_lib_cells -quiet [$candidate getName]] ne ""} {
+                lappend found [list $drive [$candidate getName]]
+            }
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# Each net that misses gets the smallest larger drive that clears it without a new miss on the
+# driver's inputs. Nets that no drive clears keep their driver and are left to the buffering.
+proc size_drivers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [limit_misses] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net ne ""} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    set sized 0
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver isFixed] || [$driver isDoNotTouch]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        set input_misses 0
+        foreach input $inputs {
+            incr input_misses [llength [limit_misses -net $input]]
+        }
+        set original [[$driver getMaster] getName]
+        set kept 0
+        foreach candidate [larger_masters [$driver getMaster]] {
+            replace_cell [$driver getName] $candidate
+            if {[llength [limit_misses -net $name]] > 0} {
+                continue
+            }
+            set now 0
+            foreach input $inputs {
+                incr now [llength [limit_misses -net $input]]
+            }
+            if {$now <= $input_misses} {
+                set kept 1
+                break
+            }
+        }
+        if {$kept} {
+            incr sized
+        } elseif {[[$driver getMaster] getName] ne $original} {
+            replace_cell [$driver getName] $original
+        }
+    }
+    return $sized
+}
+
+proc measure {round} {
+    global reports_dir
+    extract_routes 9_route_eco
+    set antennas [check_antennas -report_file $reports_dir/route_eco_antenna_$round.rpt]
+    set figures [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        antennas $antennas slacks [worst_slacks]]
+    return $figures
+}
+
+proc report_row {report round figures markers changes} {
+    set slacks [dict get $figures slacks]
+    puts $report [format "%5s %5d %5d %5d %5d %7.3f %7.3f %7.3f %7.3f %5s %5s %5s %5s" $round \
+        [dict get $figures slew] [dict get $figures capacitance] [dict get $figures antennas] $markers \
+        [dict get $slacks setup func] [dict get $slacks setup shift] [dict get $slacks hold func] [dict get $slacks hold shift] \
+        {*}$changes]
+    flush $report
+}
+
 lassign [split $place(signal_layers) -] bottom top
 set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $route(detail_iterations) -output_drc $reports_dir/route_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-set antennas [check_antennas -report_file $reports_dir/route_eco_antenna_first.rpt]
-if {$antennas > 0} {
-    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports_dir/route_eco_antenna.rpt
+    -droute_end_iter $route(detail_iterations) -verbose 1]
 
-set source [open $reports_dir/route_eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $source]]
-close $source
+# Rounds of repair on the extracted routes. Slew, capacitance and antenna misses are counted
+# together, and the rounds go on while that count falls.
 set report [open $reports_dir/route_eco.rpt w]
-puts $report "misses on the extracted routes before the repair: slew $slew_before, capacitance $capacitance_before"
-puts $report "misses on the new global routes: slew $slew_after"
-puts $report "nets rerouted after the repair: $changed"
-puts $report "router markers after routing: $violations"
+puts $report "pins over slew and capacitance limits in any scene, antenna nets and router markers on the"
+puts $report "extracted routes, worst slack (ns) of each mode, and the cells and nets that each round changed"
+puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" round slew cap ant drc \
+    setup setup hold hold sized added diode nets]
+puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" "" "" "" "" "" func shift func shift "" "" "" ""]
+set figures [measure 0]
+report_row $report 0 $figures [router_markers $reports_dir/detail_route_drc.rpt] {- - - -}
+set last 0
+set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+
+for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
+    set slacks [dict get $figures slacks]
+    set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
+    set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
+    if {$misses == 0 && $setup >= 0 && $hold >= 0} {
+        break
+    }
+
+    set round_options [concat $route_options -output_drc $reports_dir/route_eco_drc_$round.rpt]
+    set nets_before [net_state]
+    set cells_before [cell_state]
+    if {[info commands hook_begin_round] ne ""} {
+        hook_begin_round
+    }
+
+    # The place-and-route tool's own routed repair, where the hooks give one, left fewer misses
+    # on the release layout than sizing and buffering here, since it puts repeaters along wires
+    # that went round.
+    if {[info commands hook_repair_round] ne ""} {
+        hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
+    } else {
+        # drivers first, then buffers where no drive suffices
+        global_route -start_incremental
+        puts "round $round: [size_drivers] drivers sized up ahead of repair"
+        repair_design
+        if {$setup < 0} {
+            repair_timing -setup -setup_margin $repair(setup_margin)
+        }
+        if {$hold < 0} {
+            repair_timing -hold -hold_margin $repair(hold_margin)
+        }
+        pad_cells
+        detailed_placement
+
+        # only the nets whose pins changed lose their wires
+        dict for {name pins} [net_state] {
+            if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+                set net [$block findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
+        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        detailed_route {*}$round_options
+    }
+
+    # antennas left on the detailed routes
+    if {[check_antennas] > 0} {
+        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        detailed_route {*}$round_options
+    }
+
+    set resized 0
+    set added 0
+    set diodes 0
+    dict for {name master} [cell_state] {
+        if {![dict exists $cells_before $name]} {
+            incr added
+            if {$master eq $route(diode)} {
+                incr diodes
+            }
+        } elseif {[dict get $cells_before $name] ne $master} {
+            incr resized
+        }
+    }
+    set rerouted 0
+    dict for {name pins} [net_state] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            incr rerouted
+        }
+    }
+    set previous $figures
+    set figures [measure $round]
+    report_row $report $round $figures [router_markers $reports_dir/route_eco_drc_$round.rpt] \
+        [list $resized [expr {$added - $diodes}] $diodes $rerouted]
+    set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+
+    # A round that does not lower the count ends the repair, and is taken back where the tool can.
+    if {$count >= $misses} {
+        if {[info commands hook_end_round] ne ""} {
+            hook_end_round 0
+            set figures $previous
+            puts $report "round $round taken back"
+        } else {
+            set last $round
+        }
+        break
+    }
+    if {[info commands hook_end_round] ne ""} {
+        hook_end_round 1
+    }
+    set last $round
+    set misses $count
+}
+
+# what the last round left, at each scene
+puts $report ""
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $report "$name: [llength [limit_misses -scenes $name]] pins over a slew or capacitance limit"
+}
 close $report
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/route_eco_limits.rpt
+file copy -force $reports_dir/route_eco_antenna_$last.rpt $reports_dir/route_eco_antenna.rpt
+if {$last > 0} {
+    file copy -force $reports_dir/route_eco_drc_$last.rpt $reports_dir/route_eco_drc.rpt
+}
 puts [exec cat $reports_dir/route_eco.rpt]
 
 write_stage 9_route_eco

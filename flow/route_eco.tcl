@@ -32,9 +32,6 @@ proc extract_routes {name} {
 }
 
 proc router_markers {file} {
-    if {![file exists $file]} {
-        return 0
-    }
     set source [open $file]
     set count [regexp -all -line {^violation type:} [read $source]]
     close $source
@@ -183,6 +180,10 @@ proc measure {round} {
     set antennas [check_antennas -report_file $reports_dir/route_eco_antenna_$round.rpt]
     set figures [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         antennas $antennas slacks [worst_slacks]]
+    set count [expr {[dict get $figures slew] + [dict get $figures capacitance]}]
+    if {$count > 0 && [llength [limit_misses]] == 0} {
+        fail "the limit report names none of the $count pins over a limit"
+    }
     return $figures
 }
 
@@ -208,7 +209,8 @@ puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" round
     setup setup hold hold sized added diode nets]
 puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" "" "" "" "" "" func shift func shift "" "" "" ""]
 set figures [measure 0]
-report_row $report 0 $figures [router_markers $reports_dir/detail_route_drc.rpt] {- - - -}
+set markers $reports_dir/detail_route_drc.rpt
+report_row $report 0 $figures [router_markers $markers] {- - - -}
 set last 0
 set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
 
@@ -221,6 +223,7 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
     }
 
     set round_options [concat $route_options -output_drc $reports_dir/route_eco_drc_$round.rpt]
+    file delete -force $reports_dir/route_eco_drc_$round.rpt
     set nets_before [net_state]
     set cells_before [cell_state]
     if {[info commands hook_begin_round] ne ""} {
@@ -287,8 +290,13 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
     }
     set previous $figures
     set figures [measure $round]
-    report_row $report $round $figures [router_markers $reports_dir/route_eco_drc_$round.rpt] \
-        [list $resized [expr {$added - $diodes}] $diodes $rerouted]
+
+    # a round that routed nothing leaves the markers as they were
+    set kept_markers $markers
+    if {[file exists $reports_dir/route_eco_drc_$round.rpt]} {
+        set markers $reports_dir/route_eco_drc_$round.rpt
+    }
+    report_row $report $round $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
     set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
 
     # A round that does not lower the count ends the repair, and is taken back where the tool can.
@@ -296,6 +304,7 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
         if {[info commands hook_end_round] ne ""} {
             hook_end_round 0
             set figures $previous
+            set markers $kept_markers
             puts $report "round $round taken back"
         } else {
             set last $round
@@ -318,9 +327,7 @@ foreach scene [sta::scenes] {
 close $report
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/route_eco_limits.rpt
 file copy -force $reports_dir/route_eco_antenna_$last.rpt $reports_dir/route_eco_antenna.rpt
-if {$last > 0} {
-    file copy -force $reports_dir/route_eco_drc_$last.rpt $reports_dir/route_eco_drc.rpt
-}
+file copy -force $markers $reports_dir/route_eco_drc.rpt
 puts [exec cat $reports_dir/route_eco.rpt]
 
 write_stage 9_route_eco

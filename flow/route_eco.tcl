@@ -38,20 +38,18 @@ proc router_markers {file} {
     return $count
 }
 
-# worst slack of each mode over both corners
+# worst slack of each mode over both corners and every path group
 proc worst_slacks {} {
     set slacks [dict create]
     foreach scene [sta::scenes] {
         set name [$scene name]
         set mode [expr {[string match shift_* $name] ? "shift" : "func"}]
         foreach {kind delay} {setup max hold min} {
-            set path [lindex [find_timing_paths -path_delay $delay -scenes $name] 0]
-            if {$path eq ""} {
-                continue
-            }
-            set slack [get_property $path slack]
-            if {![dict exists $slacks $kind $mode] || $slack < [dict get $slacks $kind $mode]} {
-                dict set slacks $kind $mode $slack
+            foreach path [find_timing_paths -path_delay $delay -scenes $name] {
+                set slack [get_property $path slack]
+                if {![dict exists $slacks $kind $mode] || $slack < [dict get $slacks $kind $mode]} {
+                    dict set slacks $kind $mode $slack
+                }
             }
         }
     }

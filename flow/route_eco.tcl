@@ -5,10 +5,6 @@ read_stage 9_detail_route $repair(corners)
 read_shift_mode $repair(corners)
 set block [ord::get_db_block]
 
-if {![info exists route(eco_rounds)]} {
-    set route(eco_rounds) 4
-}
-
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 source $results_dir/trunk_nets.tcl

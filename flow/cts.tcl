@@ -174,6 +174,32 @@ dict for {band sinks} $band_sinks {
     }
     puts "cts: band $band, [llength $sinks] sinks under $drivers driver(s)"
 }
+
+# A driver that hangs from a hub of another band, farther than cts(trunk_reach) in x, gets a
+# repeater halfway along the hub's channel. The east band's driver hung 660 um from its hub in
+# the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew after routing.
+set repeaters 0
+foreach hub_net [dict values $hubs] {
+    foreach net $hub_net {
+        set hub [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+        lassign [$hub getLocation] hub_x hub_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            if {abs($load_x - $hub_x) <= [dbu $cts(trunk_reach)]} {
+                continue
+            }
+            $iterm disconnect
+            set name clock_reach_$repeaters
+            set repeated [trunk_buffer $name [expr {($hub_x + $load_x) / 2}] $hub_y $net]
+            $iterm connect $repeated
+            incr repeaters
+        }
+    }
+}
+puts "cts: $repeaters repeaters on hub nets to far drivers"
 pad_cells
 detailed_placement
 

@@ -176,11 +176,13 @@ dict for {band sinks} $band_sinks {
 }
 
 # A driver that hangs from a hub of another band, farther than cts(trunk_reach) in x, gets a
-# repeater halfway along the hub's channel. The east band's driver hung 660 um from its hub in
-# the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew after routing.
+# repeater at the edge of the hub's band toward it, on the hub's channel. The east band's driver
+# hung 660 um from its hub in the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew
+# after routing. A repeater halfway stood in the east column's channel rows and crowded its mouth.
 set repeaters 0
-foreach hub_net [dict values $hubs] {
-    foreach net $hub_net {
+dict for {hub_band hub_nets} $hubs {
+    lassign $band_edges($hub_band) edge_west edge_east
+    foreach net $hub_nets {
         set hub [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
         lassign [$hub getLocation] hub_x hub_y
         foreach iterm [$net getITerms] {
@@ -193,7 +195,8 @@ foreach hub_net [dict values $hubs] {
             }
             $iterm disconnect
             set name clock_reach_$repeaters
-            set repeated [trunk_buffer $name [expr {($hub_x + $load_x) / 2}] $hub_y $net]
+            set edge [expr {$load_x > $hub_x ? $edge_east - [dbu $cts(repeater_inset)] : $edge_west + [dbu $cts(repeater_inset)]}]
+            set repeated [trunk_buffer $name $edge $hub_y $net]
             $iterm connect $repeated
             incr repeaters
         }

@@ -56,8 +56,18 @@ proc report_overflow {file} {
 }
 set first_overflow [report_overflow $reports_dir/congestion.rpt]
 set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
+
+# The incremental route after repair leaves every net that repair did not touch where it was,
+# and twice left one track over at an east column mouth whose first route had none. The whole
+# route is then done again, with repair's cells in place.
+set incremental_overflow $repair_overflow
+if {$repair_overflow > 0} {
+    file delete -force $reports_dir/congestion_repair.rpt
+    global_route -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
+    set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
+}
 set report [open $reports_dir/global_route_overflow.rpt w]
-puts $report "overflow $repair_overflow first $first_overflow after_repair $repair_overflow"
+puts $report "overflow $repair_overflow first $first_overflow after_repair $repair_overflow incremental $incremental_overflow"
 close $report
 
 # antennas

@@ -20,22 +20,15 @@ if {[info commands hook_hold_layers] ne ""} {
 
 # global route
 set_global_routing_layer_adjustment $place(signal_layers) $route(layer_adjustment)
-file delete -force $reports_dir/congestion.rpt $reports_dir/congestion_repair.rpt
+file delete -force $reports_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports_dir/congestion.rpt -verbose
 
-# Timing on the global routes. Buffering for slew here put 1,319 buffers into the crowded
-# channels and doubled the overflow, so only setup and hold are repaired.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $repair(setup_margin)
-repair_timing -hold -hold_margin $repair(hold_margin)
-pad_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+# No timing repair on the global routes. Its hold buffers and moved cells left one or two tracks
+# of overflow at the east column's inner channel mouths after a first route with none, and the
+# route ECO repairs setup and hold on the extracted wires.
 
-# Overflow of the route after repair, which detailed routing starts from, and of the first
-# route, summed over the congestion reports' gcells. The router writes no report when nothing
-# overflows.
+# Overflow of the route, which detailed routing starts from, summed over the congestion
+# report's gcells. The router writes no report when nothing overflows.
 proc report_overflow {file} {
     if {![file exists $file]} {
         return 0
@@ -54,20 +47,9 @@ proc report_overflow {file} {
     }
     return $total
 }
-set first_overflow [report_overflow $reports_dir/congestion.rpt]
-set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
-
-# The incremental route after repair leaves every net that repair did not touch where it was,
-# and twice left one track over at an east column mouth whose first route had none. The whole
-# route is then done again, with repair's cells in place.
-set incremental_overflow $repair_overflow
-if {$repair_overflow > 0} {
-    file delete -force $reports_dir/congestion_repair.rpt
-    global_route -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
-    set repair_overflow [report_overflow $reports_dir/congestion_repair.rpt]
-}
+set overflow [report_overflow $reports_dir/congestion.rpt]
 set report [open $reports_dir/global_route_overflow.rpt w]
-puts $report "overflow $repair_overflow first $first_overflow after_repair $repair_overflow incremental $incremental_overflow"
+puts $report "overflow $overflow tracks after the global route"
 close $report
 
 # antennas

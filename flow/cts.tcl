@@ -176,12 +176,11 @@ dict for {band sinks} $band_sinks {
 }
 
 # A driver that hangs from a hub of another band, farther than cts(trunk_reach) in x, gets a
-# repeater at the edge of the hub's band toward it, on the hub's channel. The east band's driver
-# hung 660 um from its hub in the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew
-# after routing. A repeater halfway stood in the east column's channel rows and crowded its mouth.
+# repeater halfway along the hub's channel. The east band's driver hung 660 um from its hub in
+# the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew after routing. A repeater at
+# the edge of the FFT band still left 0.65 ns on the 520 um from there to the driver.
 set repeaters 0
 dict for {hub_band hub_nets} $hubs {
-    lassign $band_edges($hub_band) edge_west edge_east
     foreach net $hub_nets {
         set hub [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
         lassign [$hub getLocation] hub_x hub_y
@@ -195,8 +194,7 @@ dict for {hub_band hub_nets} $hubs {
             }
             $iterm disconnect
             set name clock_reach_$repeaters
-            set edge [expr {$load_x > $hub_x ? $edge_east - [dbu $cts(repeater_inset)] : $edge_west + [dbu $cts(repeater_inset)]}]
-            set repeated [trunk_buffer $name $edge $hub_y $net]
+            set repeated [trunk_buffer $name [expr {($hub_x + $load_x) / 2}] $hub_y $net]
             $iterm connect $repeated
             incr repeaters
         }

@@ -175,8 +175,6 @@ set cts(tap_gates) 8
 # Farthest x from a hub to a driver of another band without a repeater. After routing, the west
 # band's driver 588 um from its hub met the slew limit and the east band's 662 um from its hub missed it.
 set cts(trunk_reach) 600.0
-# distance of such a repeater from the edge of its hub's band
-set cts(repeater_inset) 10.0
 
 # routing
 set route(layer_adjustment) 0.0

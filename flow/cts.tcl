@@ -404,10 +404,15 @@ if {[llength $mixed_nets] > 0} {
     fail "trunk nets that also drive registers: $mixed_nets"
 }
 
+# The nets behind the repeaters to far drivers keep the least width. They leave through an
+# east column mouth that is near its tracks, and at double width one of them left it one track
+# over.
 set layers [join $rule(clock_trunk_layers) :]
 create_ndr -name clock_trunk -width "$layers *$cts(trunk_rule_width)"
 foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+    if {![string match clock_reach_*_clk $name]} {
+        assign_ndr -ndr clock_trunk -net $name
+    }
 }
 set file [open $results_dir/trunk_nets.tcl w]
 puts $file [list set trunk_nets $trunk_nets]

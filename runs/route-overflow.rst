@@ -126,3 +126,54 @@ SRAM pins, not where the global route had used the closer pitch.
 V9 at the global route stage, ss: worst setup -0.03 ns (one FFT twiddle register, before routing
 and the route ECO), worst hold +0.10 ns; nets through the east column's mouths at most 73 of 69
 met1 tracks and 41 of 34 met3 tracks, which the global route carried without overflow.
+
+After the pin access, the track offset and the route ECO rounds joined V9
+--------------------------------------------------------------------------
+
+With the drawn SRAM pin access, the chosen met3 track offset and the route ECO in rounds, V9's
+floorplan routed from no overflow to no router marker, and a whole sign-off of that build (commit
+6f75415) failed only on six slew pins of the clock hub net that drove the east band's driver from
+the FFT band, 662 um away (0.59 to 0.61 ns against 0.5 ns). Each fix of that net moved the global
+route by a track or two at the east column's inner channel mouths, which are close to their tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (commit)
+     - Change
+     - Overflow
+     - Slew after the route ECO
+   * - 6f75415
+     - V9 with the merged flow
+     - 0 (0)
+     - 6 pins (clock hub net)
+   * - 6f75415 with a fourth hub
+     - a hub of its own for the east band
+     - 1 (0)
+     - not routed
+   * - b812e68
+     - a repeater halfway along the hub's channel to the far driver
+     - 1 (1), at the east mouth of the south inner channel, on the repeater's net
+     - not routed
+   * - 43340d6, 2a42dd1
+     - the repeater at the edge of the FFT band, then a whole route again after repair
+     - 1 (0), then 2
+     - not routed
+   * - 069b89c
+     - no timing repair on the global routes
+     - 0
+     - 2 pins, 0.65 to 0.68 ns on the 520 um from that repeater to the driver
+   * - 65177d0
+     - the repeater halfway again, without the global route's repair
+     - 1, on the repeater's double-width net
+     - not routed
+   * - 4d71a34
+     - the repeater's net at the least width
+     - 0
+     - none
+
+The global route stage no longer repairs timing. Its 265 hold buffers and its moves of cells off
+sagging rails came after a first route with no overflow and left one or two tracks at those mouths.
+The route ECO repairs setup and hold on the extracted wires instead (run route-eco): on 4d71a34 it
+took hold from +0.014 ns to +0.050 ns and kept setup at +0.720 ns, with 94 cells added and 187
+nets routed again, and detailed routing and the ECO left no marker.

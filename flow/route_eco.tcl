@@ -228,13 +228,12 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
     # on the release layout than sizing and buffering here, since it puts repeaters along wires
     # that went round.
     if {[info commands hook_repair_round] ne ""} {
-        hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin) \
-            [list -slew_margin $route(slew_margin)]
+        hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
     } else {
         # drivers first, then buffers where no drive suffices
         global_route -start_incremental
         puts "round $round: [size_drivers] drivers sized up ahead of repair"
-        repair_design -slew_margin $route(slew_margin)
+        repair_design
         if {$setup < 0} {
             repair_timing -setup -setup_margin $repair(setup_margin)
         }

@@ -183,9 +183,6 @@ set route(antenna_margin) 30
 set route(detail_iterations) 30
 # rounds of the route ECO at most; the rounds also end at the first that does not lower the misses
 set route(eco_rounds) 4
-# Slew repaired to this percent under the limit, since sign-off's extraction read one pin
-# 0.517 ns that the flow's read under 0.5 ns
-set route(slew_margin) 5
 set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # placed-design check

@@ -19,7 +19,7 @@ proc hook_end_round {keep} {
 # repair_routed_timing extracts, repairs, routes the changed nets and cures their antennas in
 # rounds of its own, and takes back a round of its own that loses; it puts its repeaters along
 # the wires that went round.
-proc hook_repair_round {extract_args route_args setup_margin hold_margin design_args} {
+proc hook_repair_round {extract_args route_args setup_margin hold_margin} {
     repair_routed_timing -extract_args $extract_args -route_args $route_args \
-        -setup_margin $setup_margin -hold_margin $hold_margin -design_args $design_args
+        -setup_margin $setup_margin -hold_margin $hold_margin
 }

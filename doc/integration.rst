@@ -6,9 +6,9 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of release 1.0 (commit 3b20ba6). A figure marked "sign-off" comes from the whole
-sign-off of that commit (run release-1), and a figure marked "hand-off" from the views that
-``make handoff`` built from the same routed database (run handoff, release layout). The pin
+Figures are those of release 1.1 (commit df2e3ae). A figure marked "sign-off" comes from the whole
+sign-off of that commit (run release-1-1), and a figure marked "hand-off" from the views that
+``make handoff`` built from the same routed database (run handoff, release 1.1 layout). The pin
 requirements of the resets and the round sync were measured on the layout of commit 546b575 (run
 handoff) and are marked so.
 
@@ -32,7 +32,7 @@ a view can be used. It is not a sign-off check.
    * - Netlist for LVS
      - topsail_ulc.lvs.v
      - Routed netlist with VDD and VSS on every cell, tap and SRAM supply pin (vccd1, vssd1).
-       Taps and the 74 antenna diodes are kept. Fill cells hold no device and are left out.
+       Taps and the 20 antenna diodes are kept. Fill cells hold no device and are left out.
    * - Netlist for timing
      - topsail_ulc.v
      - The same netlist without supplies, taps and fill
@@ -80,26 +80,26 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.115
-     - 2.677
-     - 0.439
-     - 2.895
-     - 0.011
+     - 3.064
+     - 2.656
+     - 0.408
+     - 3.175
+     - 0.012
    * - tt_025C_1v80
-     - 1.720
-     - 1.482
-     - 0.238
-     - 1.673
-     - 0.009
+     - 1.710
+     - 1.469
+     - 0.241
+     - 1.837
+     - 0.008
    * - ff_n40C_1v95
-     - 1.128
-     - 0.969
-     - 0.160
-     - 1.104
-     - 0.007
+     - 1.124
+     - 0.973
+     - 0.151
+     - 1.214
+     - 0.006
 
 clk has 6,208 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
-tree at ss has 3.231 ns of insertion and 0.433 ns of skew (sign-off), within the specification's
+tree at ss has 3.161 ns of insertion and 0.450 ns of skew (sign-off), within the specification's
 3.5 ns and 0.6 ns. The models give the same range as min_clock_tree_path and max_clock_tree_path
 arcs of each clock pin.
 
@@ -203,7 +203,10 @@ Pins and edges
 Remote ports lie on the west edge, remote 0 at the north end and remote 3 at the south, with
 remote_sync north of remote 0. Sector ports lie on the east edge, sector 0 north of sector 1. The
 APB, the clocks, the resets, test_mode and the scan ports lie on the south edge, with clk at the
-middle of the die. West and east pins are on met3, south pins on met2, and the north edge has none.
+middle of the die (x = 1,017.98 um) and pclk at the east end of the APB pins (x = 1,491.78 um).
+West and east pins are on met3. South pins are on met2, except clk and pclk, which are on met4, each
+on the track after a reserved track, so that the clock trunk leaves them on met3 and met4. The north
+edge has none.
 topsail_ulc.pins gives each port's order and position (117 west, 103 south, 76 east).
 
 Reserved tracks
@@ -227,14 +230,14 @@ that strip anywhere from the south edge to the north edge.
    * - 55.66 to 529.46
      - 104
      - blocked by the west SRAM column
-   * - 534.06 to 681.26
-     - 33
+   * - 534.06 to 704.26
+     - 38
      - free (tap band)
-   * - 685.86 to 1,159.66
+   * - 708.86 to 1,182.66
      - 104
      - blocked by the middle SRAM column
-   * - 1,164.26 to 1,495.46
-     - 73
+   * - 1,187.26 to 1,495.46
+     - 68
      - free (FFT band)
    * - 1,500.06 to 1,973.86
      - 104
@@ -260,15 +263,16 @@ Power
 
 The block's supplies are VDD and VSS. They run on met5 straps of 1.6 um across the whole width, 46
 of each, every 27.2 um per net and 13.6 um apart (VDD at y = 1,262.08 um and below, VSS at 1,248.48 um
-and below), and on met4 straps of 1.6 um every 27.6 um, each midway between two reserved tracks.
+and below), and on met4 straps of 1.6 um, each midway between two reserved tracks, every 46.0 um
+per net with VDD and VSS 23.0 um apart (a strap of each net in every band).
 The met5 straps are the block's supply pins, and the chip's grid connects to them on met5 or from
 above. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside the block.
 
-The block's static drop is 0.065% per rail (sign-off), measured from its own met5 straps at the
+The block's static drop is 0.065% per rail (sign-off, release 1.1), measured from its own met5 straps at the
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
-Power at tt_025C_1v80 is 122.5 mW at the workload's activity (sign-off). The SRAM has a typical view
+Power at tt_025C_1v80 is 121.4 mW at the workload's activity (sign-off). The SRAM has a typical view
 only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
 rests on that estimate too.
 
@@ -351,32 +355,22 @@ Open items
 ----------
 
 The block is not signed off. Every open miss stands in the sign-off list of open items, with the
-figures of the whole sign-off of release 1.0 (sign-off) and the project's checks on its layout.
+figures of the whole sign-off of release 1.1 (sign-off) and the project's checks on its layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Antenna
-     - 6 nets over the ratio, among them long runs into SRAM inputs that repair drove from a band
    * - Slew
-     - 26 pins over 0.5 ns at ss (20 at tt, 16 at ff), worst 2.263 ns, in the tap band's adder tree
-       and at SRAM inputs driven from a band
-   * - Load
-     - 4 outputs of buffers that the route ECO stage added over their limit at ss; every SRAM read
-       output is under its 27.56 fF limit (worst 25.08 fF)
-   * - Router markers
-     - 97 (67 met4 and 4 met3 spacing, 21 met4 and 5 met3 shorts), all at SRAM pins under or beside a
-       reserved strip
-   * - DRC
-     - 1 m4.2 marker at 748.30, 415.77 um, beside an SRAM pin's wire in a strip gap
+     - 1 pin over 0.5 ns at ss in both modes (rebuffer5992/A, 0.517 ns), none at tt and ff
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
-       and 390 block shapes outside the macros, the wires and vias that reach those pins
+       and 455 block shapes outside the macros, every one on the net of such a pin: the drawn pin
+       access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
    * - Clock trunk layers
-     - 937 segments of the clk trunk on met1 and met2 beyond pin access, mostly a via2 one met3 track
-       from a trunk buffer's pin
+     - 588 segments of the clk trunk on met1 and met2 beyond pin access, mostly a via2 and a short
+       met2 wire to a met3 wire off the track grid beside a trunk buffer's pin
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
 anyway, so they close no free track.

@@ -150,3 +150,48 @@ The same 131 reserved tracks are free from edge to edge as on the earlier layout
 bands (x = 0.46 to 51.06, 534.06 to 681.26, 1,164.26 to 1,495.46 and 1,978.46 to 2,033.66 um), and
 the other 312 cross a macro column. On sign-off's own parasitics the clk tree at ss has 3.231 ns of
 insertion and 0.433 ns of skew (project check, run release-1).
+
+Release 1.1 layout
+------------------
+
+``make handoff`` was run again in the clean checkout of release 1.1 (commit df2e3ae, run
+release-1-1), on its routed database, after ``make signoff``. Every view was built and read back:
+
+.. code-block:: text
+
+   PASS every free track is open in build/flow/handoff/topsail_ulc.lef, and every other is obstructed
+   PASS gds
+   PASS abstract: chip_remote routed to u_block on met2, met3, met4
+   PASS abstract: chip_clk routed to u_block on met2, met3, met4
+   PASS abstract: chip_cross runs on met4 over the block inside the open track at x = 1256.26 um of the block
+   PASS model: ss_100C_1v60 model against flat timing, 0 figures over 0.02 ns apart
+   PASS netlist topsail_ulc.lvs.v: 37880 cells, 9810 taps, 9 macros, 0 supply pins off VDD and VSS
+   PASS parasitics: 0 loaded nets without parasitics, 480 unused outputs without wire
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup, hold on the hand-off netlist and parasitics, func (ns)
+     - +0.720, +0.348
+     - +4.387, +0.131
+     - +4.878, +0.047
+   * - clk insertion, earliest, skew (ns)
+     - 3.064, 2.656, 0.408
+     - 1.710, 1.469, 0.241
+     - 1.124, 0.973, 0.151
+   * - pclk insertion, skew (ns)
+     - 3.175, 0.012
+     - 1.837, 0.008
+     - 1.214, 0.006
+
+The clk port is now a met4 pin, which the tiny top reaches on met2 to met4. The middle column stands 23.0
+um further east, so the free tracks over the tap band run from x = 534.06 to 704.26 um (38) and
+those over the FFT band from 1,187.26 to 1,495.46 um (68). The count stays 131, and the other 312
+cross a macro column. The setup figure on the hand-off views (+0.720 ns) is the flow's own
+extraction, which the sign-off's (+0.834 ns) does not repeat exactly. The pin requirements of the
+resets and the round sync were not measured again; at ss the model of this layout asks -1.587 ns of
+setup and 2.367 ns of hold at remote_sync, against -1.667 and 2.303 ns on the layout of 546b575.

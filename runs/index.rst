@@ -197,3 +197,39 @@ flow's own estimates.
      - 0 (V9), from 543
      - 
      - 
+   * - sram-pin-access
+     - dc8b56d
+     - Detailed route and route ECO on the release 1.0 database
+     - +1.040
+     - 0
+     - +0.050
+     - 
+     - 0 (router 0)
+     - 
+   * - route-eco
+     - ecdd02f
+     - Route ECO and final on the release 1.0 database
+     - +0.831 (sign-off)
+     - 0
+     - +0.047 (ff, sign-off)
+     - 
+     - 
+     - 
+   * - trunk-layers (track phase)
+     - 3dcfa28
+     - Kit and trunk reroutes on the release 1.0 database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-1-1
+     - df2e3ae
+     - Whole sign-off, SIGNOFF OPEN (1 slew pin)
+     - +0.834
+     - 0
+     - +0.018 (shift, ff)
+     - 0
+     - 0 (router 0)
+     - 436,069

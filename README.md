@@ -9,37 +9,39 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.0 is commit 3b20ba6 (tag v1.0). The block is **not signed off**: the whole sign-off of
-that commit, run once by `make signoff` from a clean checkout, ends `SIGNOFF OPEN`. The RTL and its
-testbench pass, timing meets in both modes at every corner, the clock tree meets its limits, LVS is
-clean and every SRAM read output is under its load limit. Still open are router markers, one DRC
-marker, six antenna nets and 26 slew misses at the SRAM pins and in the tap band, and two of the
-manufacturability rules at the SRAM pins. Every open item is listed with its figure, its attempts
-and its cause in signoff/pending. runs/signoff.csv holds the main figures of that build, written by
-the sign-off's record run on the release checkout afterwards, so a later run is compared with them. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
+Release 1.1 is commit df2e3ae. The block is **not signed off**: the whole sign-off of that commit,
+run once by `make signoff` from a clean checkout, ends `SIGNOFF OPEN` with one open item, a single
+slew pin at 0.517 ns against the 0.5 ns limit at ss. Everything else of the sign-off passes: the RTL
+and its testbench, equivalence, timing in both modes at every corner, routing from a global route
+without overflow and with no router marker, DRC, LVS, antennas, load limits, the power grid and its
+drop. Two of the manufacturability rules stay open at the SRAM pins and the clock trunk, which the
+project's own checks measure. Every open item is listed with its figure, its attempts and its cause
+in signoff/pending. runs/signoff.csv holds the main figures of that run, written by its --record
+option. Release 1.0 was commit 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
+freeze.
 
 ## Targets and results
 
-Figures come from the whole sign-off of release 1.0 (commit 3b20ba6) and the project's own checks
-on the same layout (runs/release-1.rst), unless the row says otherwise.
+Figures come from the whole sign-off of release 1.1 (commit df2e3ae) and the project's own checks
+on the same layout (runs/release-1-1.rst), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +1.114 ns (func, ss), hold +0.048 ns (ff) |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.834 ns (func, ss), hold +0.018 ns (shift, ff) |
 | Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench, run workload) |
 | Latency | at most 420 cycles, equal every round | 354 cycles in every round of every run (testbench) |
 | Input delay, remote ports | 5.9 ns | met (sign-off timing) |
 | Output delay, sector ports | 6.5 ns | met (sign-off timing) |
 | APB input and output delay | 8 ns | met (sign-off timing) |
-| Clock insertion at ss | at most 3.5 ns | 3.231 ns on the sign-off parasitics (project's check) |
-| Clock skew at ss, without derates | at most 0.6 ns | 0.433 ns (project's check) |
+| Clock insertion at ss | at most 3.5 ns | 3.161 ns on the sign-off parasitics (project's check) |
+| Clock skew at ss, without derates | at most 0.6 ns | 0.450 ns (project's check) |
 | Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.065% (estimate: the SRAM has a typical view only) |
 | Outline | 45% at a 1.6 : 1 outline, fixed at the RTL freeze | die 2,037.8 x 1,273.0 um; 42.2% of the core less the macros with their halos |
-| Reserved met4 tracks | zero shapes | **390 block shapes** outside the macros and **161 SRAM pins** in use on the strips |
-| Clock trunks on met3 and met4 | zero segments off them | **937 runs** beyond pin access (2,946 pin-access segments reported apart) |
-| Padding on cells of five or more signal pins | every cell | every cell (12,532 checked) |
-| DRC, LVS, router | clean | **1 DRC marker** (m4.2), LVS clean, **97 router markers** |
-| Antenna, slew, load | none over | **6 nets, 26 pins** over at ss; load over on **4** buffer outputs, none on an SRAM pin |
+| Reserved met4 tracks | zero shapes | **455 block shapes** outside the macros, all on the nets of the **161 SRAM pins** in use on the strips |
+| Clock trunks on met3 and met4 | zero segments off them | **588 runs** beyond pin access (3,155 pin-access segments reported apart) |
+| Padding on cells of five or more signal pins | every cell | every cell (12,580 checked) |
+| Global route, DRC, LVS, router | clean | no overflow, no DRC marker, LVS clean, no router marker |
+| Antenna, slew, load | none over | no antenna net and no load over; **1 pin** over the slew limit at ss (0.517 ns) |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** |
 
 ## Building and testing

@@ -379,6 +379,14 @@ because it can be routed off the strip. A pin whose net reaches nothing else is 
 SRAM pins and the macro's obstructions are the macro's own metal and are not counted, but a track
 that crosses them is not reported as clear across the block.
 
+An SRAM pin in use whose met4 lies within 0.75 um of a strip's centre line gets its access drawn
+before routing, as fixed wiring of its own net: a met4 stub as wide as the pin from the pin out past
+the halo, a via3 and a met3 pad of the least area on a met3 track, with the pads of neighbouring
+pins staggered over the tracks so that every stub, cut and pad keeps the kit's spacing and
+enclosure. The strip's obstruction is opened around each stub by exactly the met4 spacing. The
+router then joins the net on the pad or the stub, on its own grid. The drawn shapes count in both
+figures of the table above.
+
 Padding
 ~~~~~~~
 

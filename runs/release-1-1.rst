@@ -14,6 +14,8 @@ The verdict is ``SIGNOFF OPEN``: one slew pin over at ss in both modes, listed i
 
 ::
 
+  SIGNOFF OPEN topsail_ulc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
   FAIL  electrical   17 of 19 items passed
           fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer5992/A 0.5171 ns (at most 0.5)
           fail slew/shift/ss_100C_1v60: 1 pins over; worst rebuffer5992/A 0.5171 ns (at most 0.5)

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-``make signoff`` ran once from a clean checkout of commit 3b20ba6 (tag v1.0): synthesis, every
+``make signoff`` ran once from a clean checkout of commit 3b20ba6: synthesis, every
 layout stage to the GDS, the whole sign-off and the project's own checks. The sign-off ended
 ``SIGNOFF OPEN``: 25 checks passed, and the antenna, electrical, routing, DRC and record checks
 failed only on items of the list of open items. ``make signoff`` itself exits 1, because two of the

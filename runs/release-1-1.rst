@@ -98,4 +98,13 @@ that the round itself had added, so the released flow keeps the repair without a
 the fewest. These two trials ran on the same placement and route as the release, from the route ECO
 stage on.
 
-Not run here: ``signoff run --release``, whose verdict is in the section below.
+Release run
+-----------
+
+``signoff run signoff/topsail_ulc.toml --release`` then ran once on the same checkout and build, with
+its own output folder. The release bars allow nothing open, so the pending slew pin fails it::
+
+  SIGNOFF FAIL topsail_ulc (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` on the same checkout built every view and read each back (run handoff, release 1.1
+layout).

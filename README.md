@@ -16,8 +16,9 @@ and its testbench, equivalence, timing in both modes at every corner, routing fr
 without overflow and with no router marker, DRC, LVS, antennas, load limits, the power grid and its
 drop. Two of the manufacturability rules stay open at the SRAM pins and the clock trunk, which the
 project's own checks measure. Every open item is listed with its figure, its attempts and its cause
-in signoff/pending. runs/signoff.csv holds the main figures of that run, written by its --record
-option. Release 1.0 was commit 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
+in signoff/pending. `signoff run --release`, which allows nothing open, then ended `SIGNOFF FAIL`
+on that slew pin alone. runs/signoff.csv holds the main figures of the release run, written by its
+--record option. Release 1.0 was commit 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
 freeze.
 
 ## Targets and results

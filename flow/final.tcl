@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set ::clock_tree_built 1
 read_stage 9_route_eco $repair(corners)
@@ -13,16 +14,12 @@ write_stage 10_final
 file copy -force $results_dir/10_final.def $results_dir/final.def
 write_verilog $results_dir/final.v
 
-# timing on extracted wires; shorts that the router left are reported by its own checks
-# The tech LEF gives the vias no resistance, so the kit's cut resistances are set on the via
-# layers first, as sign-off does.
-foreach {cut ohms} $kit(cut_resistance) {
-    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+# timing on the wires as sign-off extracts them; shorts that the router left are reported by its
+# own checks
+foreach corner $repair(corners) {
+    read_spef -corner $corner [extract_signoff final_$corner $corner]
 }
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/$kit(extraction_rules) -allow_connection_faults
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+file copy -force $results_dir/final_$kit(corner).spef $results_dir/final.spef
 set report [open $reports_dir/final.rpt w]
 puts $report "corners $repair(corners), propagated clocks, extracted parasitics"
 close $report

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set ::clock_tree_built 1
 read_stage 9_detail_route $repair(corners)
@@ -12,20 +13,12 @@ if {[info commands hook_hold_layers] ne ""} {
     hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
 }
 
-# extraction as in the final stage
+# the router's own extraction for its repair rounds, as in the final stage
 foreach {cut ohms} $kit(cut_resistance) {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 max
-
 set extract_options [list -ext_model_file $::env(PDK_ROOT)/$kit(extraction_rules) -allow_connection_faults]
-
-proc extract_routes {name} {
-    global extract_options results_dir
-    extract_parasitics {*}$extract_options
-    write_spef $results_dir/$name.spef
-    read_spef $results_dir/$name.spef
-}
 
 proc router_markers {file} {
     set source [open $file]
@@ -170,8 +163,9 @@ proc size_drivers {} {
 
 proc measure {round} {
     global reports_dir
-    extract_routes 9_route_eco
+    read_spef [extract_signoff 9_route_eco_$round]
     set antennas [check_antennas -report_file $reports_dir/route_eco_antenna_$round.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $reports_dir/route_eco_limits_$round.rpt
     set figures [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         antennas $antennas slacks [worst_slacks]]
     set count [expr {[dict get $figures slew] + [dict get $figures capacitance]}]
@@ -181,80 +175,148 @@ proc measure {round} {
     return $figures
 }
 
-proc report_row {report round figures markers changes} {
+proc report_row {report round kind figures markers changes} {
     set slacks [dict get $figures slacks]
-    puts $report [format "%5s %5d %5d %5d %5d %7.3f %7.3f %7.3f %7.3f %5s %5s %5s %5s" $round \
+    puts $report [format "%5s %-7s %5d %5d %5d %5d %7.3f %7.3f %7.3f %7.3f %5s %5s %5s %5s" $round $kind \
         [dict get $figures slew] [dict get $figures capacitance] [dict get $figures antennas] $markers \
         [dict get $slacks setup func] [dict get $slacks setup shift] [dict get $slacks hold func] [dict get $slacks hold shift] \
         {*}$changes]
     flush $report
 }
 
+# The nets that sign-off's extraction alone reads over a limit are long data nets that cross the
+# east column in its channels. Their wires go round the crowded channel on met1 and met2, at up to
+# two and a half times the distance, so the wire sets the slew, and the channel rows have no room
+# for a repeater. Such a net is routed again on the upper layers alone, which keeps its cells.
+set upper_layers {met3 met4}
+proc missing_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [limit_misses] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            continue
+        }
+        set net [$block findNet [get_full_name $net]]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            lappend nets [$net getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# unchanged cells keep their places while new and resized cells are legalised
+proc place_changed {cells_before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    pad_cells
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# only the nets whose pins changed lose their wires
+proc route_changed {nets_before round options} {
+    global reports_dir
+    set block [ord::get_db_block]
+    dict for {name pins} [net_state] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
+    detailed_route {*}$options
+}
+
 lassign [split $place(signal_layers) -] bottom top
 set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route(detail_iterations) -verbose 1]
 
-# Rounds of repair on the extracted routes. Slew, capacitance and antenna misses are counted
-# together, and the rounds go on while that count falls.
+# Rounds of repair on the extracted routes, each judged on sign-off's extraction. Slew,
+# capacitance and antenna misses are counted together, and a round is kept only if it lowers that
+# count. The router's own repair goes first, where the hooks give one. It sees the wires through
+# its own extraction and leaves what only sign-off's shows, so rounds that route those nets again
+# on the upper layers follow, and a round that only sizes drivers comes last. Neither makes a new
+# net whose wire could read over a limit.
 set report [open $reports_dir/route_eco.rpt w]
 puts $report "pins over slew and capacitance limits in any scene, antenna nets and router markers on the"
-puts $report "extracted routes, worst slack (ns) of each mode, and the cells and nets that each round changed"
-puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" round slew cap ant drc \
+puts $report "routes as sign-off extracts them, worst slack (ns) of each mode, and the cells and nets that each"
+puts $report "round changed"
+puts $report [format "%5s %-7s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" round kind slew cap ant drc \
     setup setup hold hold sized added diode nets]
-puts $report [format "%5s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" "" "" "" "" "" func shift func shift "" "" "" ""]
+puts $report [format "%5s %-7s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" "" "" "" "" "" "" func shift func shift "" "" "" ""]
 set figures [measure 0]
+set kept_spef $results_dir/9_route_eco_0.spef
 set markers $reports_dir/detail_route_drc.rpt
-report_row $report 0 $figures [router_markers $markers] {- - - -}
-set last 0
+report_row $report 0 - $figures [router_markers $markers] {- - - -}
 set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+set kinds {}
+if {[info commands hook_repair_round] ne ""} {
+    lappend kinds router
+}
+if {[info commands hook_hold_layers] ne ""} {
+    lappend kinds layers
+}
+lappend kinds sizing
+set kind [lindex $kinds 0]
 
-for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
+for {set round 1} {$round <= $route(eco_rounds) + 1} {incr round} {
     set slacks [dict get $figures slacks]
     set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
     set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
     if {$misses == 0 && $setup >= 0 && $hold >= 0} {
         break
     }
+    # the last round only sizes
+    if {$round > $route(eco_rounds)} {
+        set kind sizing
+    }
 
     set round_options [concat $route_options -output_drc $reports_dir/route_eco_drc_$round.rpt]
     file delete -force $reports_dir/route_eco_drc_$round.rpt
     set nets_before [net_state]
     set cells_before [cell_state]
+    set moved 0
     if {[info commands hook_begin_round] ne ""} {
         hook_begin_round
     }
 
-    # The place-and-route tool's own routed repair, where the hooks give one, left fewer misses
-    # on the release layout than sizing and buffering here, since it puts repeaters along wires
-    # that went round.
-    if {[info commands hook_repair_round] ne ""} {
-        hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
-    } else {
-        # drivers first, then buffers where no drive suffices
-        global_route -start_incremental
-        puts "round $round: [size_drivers] drivers sized up ahead of repair"
-        repair_design
-        if {$setup < 0} {
-            repair_timing -setup -setup_margin $repair(setup_margin)
+    switch $kind {
+        router {
+            hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
         }
-        if {$hold < 0} {
-            repair_timing -hold -hold_margin $repair(hold_margin)
-        }
-        pad_cells
-        detailed_placement
-
-        # only the nets whose pins changed lose their wires
-        dict for {name pins} [net_state] {
-            if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        layers {
+            set nets [missing_nets]
+            set moved [llength $nets]
+            puts "round $round: $moved nets routed again on $upper_layers"
+            hook_hold_layers $nets $upper_layers
+            global_route -start_incremental
+            foreach name $nets {
                 set net [$block findNet $name]
                 if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
+            global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
+            detailed_route {*}$round_options
         }
-        global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
-        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-        detailed_route {*}$round_options
+        sizing {
+            global_route -start_incremental
+            puts "round $round: [size_drivers] drivers sized up"
+            place_changed $cells_before
+            route_changed $nets_before $round $round_options
+        }
     }
 
     # antennas left on the detailed routes
@@ -276,7 +338,7 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
             incr resized
         }
     }
-    set rerouted 0
+    set rerouted $moved
     dict for {name pins} [net_state] {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
             incr rerouted
@@ -290,25 +352,33 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
     if {[file exists $reports_dir/route_eco_drc_$round.rpt]} {
         set markers $reports_dir/route_eco_drc_$round.rpt
     }
-    report_row $report $round $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
+    report_row $report $round $kind $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
     set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
 
-    # A round that does not lower the count ends the repair, and is taken back where the tool can.
+    # A round that does not lower the count is taken back where the tool can, and the next kind
+    # of round follows.
     if {$count >= $misses} {
         if {[info commands hook_end_round] ne ""} {
             hook_end_round 0
             set figures $previous
             set markers $kept_markers
+            read_spef $kept_spef
             puts $report "round $round taken back"
         } else {
-            set last $round
+            set kept_spef $results_dir/9_route_eco_$round.spef
+            set misses $count
         }
-        break
+        set next [expr {[lsearch $kinds $kind] + 1}]
+        if {$next >= [llength $kinds]} {
+            break
+        }
+        set kind [lindex $kinds $next]
+        continue
     }
     if {[info commands hook_end_round] ne ""} {
         hook_end_round 1
     }
-    set last $round
+    set kept_spef $results_dir/9_route_eco_$round.spef
     set misses $count
 }
 
@@ -320,7 +390,7 @@ foreach scene [sta::scenes] {
 }
 close $report
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/route_eco_limits.rpt
-file copy -force $reports_dir/route_eco_antenna_$last.rpt $reports_dir/route_eco_antenna.rpt
+check_antennas -report_file $reports_dir/route_eco_antenna.rpt
 file copy -force $markers $reports_dir/route_eco_drc.rpt
 puts [exec cat $reports_dir/route_eco.rpt]
 

@@ -1,21 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 set top $kit(top)
 file mkdir $out
-
-# extraction rules of each corner: the slow corner takes the max-RC rules, as sign-off does
-set rc_model {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-proc rc_rules {corner} {
-    global kit rc_model
-    if {![dict exists $rc_model $corner]} {
-        fail "no extraction rules for corner $corner"
-    }
-    regsub {\.max\.} $kit(extraction_rules) ".[dict get $rc_model $corner]." rules
-    return $::env(PDK_ROOT)/$rules
-}
 
 # x spans of every shape on a layer: wires, vias, straps, ports, and cell and macro metal
 proc layer_spans {layer_name} {
@@ -209,17 +199,9 @@ switch $step {
         read_lef $kit_dir/cells.lef
         read_lef $kit_dir/macro.lef
         read_db $results_dir/10_final.odb
-
-        # The tech LEF gives the vias no resistance, so the kit's cut resistances are set first,
-        # as the final stage and sign-off do.
-        foreach {cut ohms} $kit(cut_resistance) {
-            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-        }
-        set rc_file [rc_rules $corner]
-        puts "handoff: $corner from $rc_file"
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rc_file -allow_connection_faults
-        write_spef $out/${top}_$corner.spef
+        set results_dir $out
+        puts "handoff: $corner from [corner_rules $corner]"
+        file rename -force [extract_signoff parasitics_$corner $corner] $out/${top}_$corner.spef
     }
 
     netlist {

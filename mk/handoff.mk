@@ -4,7 +4,8 @@
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-HANDOFF_CHECK_CORNER := ss_100C_1v60
+# the models are compared with flat timing at both ends, so that hold at the boundary is covered
+HANDOFF_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_READBACK := $(HANDOFF_DIR)/readback
 
 HANDOFF_DB := $(FLOW_DIR)/10_final.odb
@@ -43,7 +44,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DB) flow/handoff.tcl
 	@mkdir -p $(@D)
 	HANDOFF_STEP=netlist $(HANDOFF_STEP) -log $(HANDOFF_DIR)/netlist.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DB) flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DB) flow/handoff.tcl flow/extraction.tcl flow/extract_rc.tcl
 	@mkdir -p $(@D)
 	HANDOFF_STEP=parasitics HANDOFF_CORNER=$* $(HANDOFF_STEP) -log $(HANDOFF_DIR)/parasitics_$*.log flow/handoff.tcl
 
@@ -80,10 +81,14 @@ $(HANDOFF_READBACK)/abstract.log: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_abst
 	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff_abstract.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv -f $@.new $@ && grep -E '^(PASS|FAIL|abstract:)' $@
 
-$(HANDOFF_READBACK)/model.log: $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CHECK_CORNER).lib $(HANDOFF_DIR)/$(TOP).v scripts/handoff_model.tcl
+$(HANDOFF_READBACK)/model.log: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+		$(HANDOFF_DIR)/$(TOP).v scripts/handoff_model.tcl
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_VIEW=flat $(PNR_RUN) scripts/handoff_model.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_VIEW=model $(PNR_RUN) scripts/handoff_model.tcl >> $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@rm -f $@.new
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_VIEW=flat $(PNR_RUN) scripts/handoff_model.tcl >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_VIEW=model $(PNR_RUN) scripts/handoff_model.tcl >> $@.new 2>&1 || { tail -30 $@.new; exit 1; }; \
+	done
 	@mv -f $@.new $@ && grep -vE '^(read |generated-by|\[)' $@
 
 $(HANDOFF_READBACK)/netlists.log: $(HANDOFF_DIR)/$(TOP).lvs.v $(HANDOFF_DIR)/$(TOP)_func.sdc \

@@ -4,8 +4,8 @@
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-# the models are compared with flat timing at both ends, so that hold at the boundary is covered
-HANDOFF_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# the models are compared with flat timing at every corner, so that hold at the boundary is covered
+HANDOFF_CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_READBACK := $(HANDOFF_DIR)/readback
 
 HANDOFF_DB := $(FLOW_DIR)/10_final.odb
@@ -98,10 +98,11 @@ $(HANDOFF_READBACK)/netlists.log: $(HANDOFF_DIR)/$(TOP).lvs.v $(HANDOFF_DIR)/$(T
 	@mv -f $@.new $@ && grep -E '^(PASS|FAIL|netlist|timing|readback)' $@
 
 # The free-track check must fail on an abstract that obstructs a free track, and on one that
-# leaves a crossed track open; each case is made from the real abstract.
+# leaves a crossed track open; each case is made from the real abstract. The model check must fail
+# on the ss model against the flat figures of ff.
 HANDOFF_CASES := $(HANDOFF_READBACK)/cases
 
-handoff-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+handoff-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_READBACK)/model.log
 	@mkdir -p $(HANDOFF_CASES)
 	@awk '/^  OBS/ {obs = 1} obs && /LAYER met4/ {print; print "     RECT  0 0 5 10 ;"; next} {print}' \
 		$(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_CASES)/covered.lef
@@ -119,3 +120,13 @@ handoff-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [[ $$failed -eq 0 ]]
+	@mkdir -p $(HANDOFF_CASES)/swapped
+	@cp -f $(HANDOFF_READBACK)/model_flat_ff_n40C_1v95.txt $(HANDOFF_CASES)/swapped/model_flat_ss_100C_1v60.txt
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CASES)/swapped HANDOFF_CORNER=ss_100C_1v60 HANDOFF_VIEW=model \
+			$(PNR_RUN) scripts/handoff_model.tcl > $(HANDOFF_CASES)/swapped.log 2>&1; then \
+		echo "FAIL case swapped: the ss model passed against ff flat timing"; exit 1; \
+	elif grep -q '^FAIL model: ss_100C_1v60 model against flat timing' $(HANDOFF_CASES)/swapped.log; then \
+		echo "pass case swapped: $$(grep -m1 '^FAIL model' $(HANDOFF_CASES)/swapped.log)"; \
+	else \
+		echo "FAIL case swapped: the check failed otherwise"; tail -3 $(HANDOFF_CASES)/swapped.log; exit 1; \
+	fi

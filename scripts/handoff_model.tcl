@@ -9,13 +9,17 @@ set out $::env(HANDOFF_DIR)
 set top $::env(TOP)
 set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
-set work $out/readback
+set work [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : "$out/readback"}]
 file mkdir $work
 
 # ports compared, each with the clock that times it
-set inputs {remote0_i[0] clk remote3_valid clk remote_sync clk apb_pwdata[0] pclk apb_psel pclk}
+set inputs {remote0_i[0] clk remote3_valid clk remote_sync clk rst_n clk presetn pclk apb_pwdata[0] pclk apb_psel pclk}
 set outputs {sector0_i[0] clk sector1_valid clk sector0_exponent[0] clk apb_prdata[0] pclk apb_pready pclk}
 set tolerance 0.02
+
+# Both resets are released through a two-stage synchronizer, so their removal at the first stage
+# asks nothing of the chip and the models carry no hold arc for them.
+set released {rst_n presetn}
 
 # The block's flat timing on its hand-off netlist and parasitics, or the timing model in a wrapper
 # with the same ports, under the same plain constraints.
@@ -86,13 +90,26 @@ proc slack {delay args} {
     return [get_property [lindex $paths 0] slack]
 }
 
+proc figure {value} {
+    return [expr {$value eq "none" ? $value : [format %.3f $value]}]
+}
+
 # setup and hold at an input as the clock edge at the pin sees them, clock to output late and early
 set figures {}
 foreach {port clock} $inputs {
     set period [get_property [get_clocks $clock] period]
     set late [slack max -from [get_ports $port]]
     set early [slack min -from [get_ports $port]]
-    lappend figures $port setup [expr {$period - $late}] hold [expr {-$early}]
+    if {$late eq ""} {
+        puts "FAIL model: no setup path from $port in the $view view"
+        exit 1
+    }
+    set hold [expr {$early eq "" ? "none" : -$early}]
+    if {$hold eq "none" && $port ni $released} {
+        puts "FAIL model: no hold path from $port in the $view view"
+        exit 1
+    }
+    lappend figures $port setup [expr {$period - $late}] hold $hold
 }
 foreach {port clock} $outputs {
     set period [get_property [get_clocks $clock] period]
@@ -102,7 +119,7 @@ foreach {port clock} $outputs {
 }
 set file [open $work/model_${view}_$corner.txt w]
 foreach {port kind_1 value_1 kind_2 value_2} $figures {
-    puts $file [format "%s %s %.3f %s %.3f" $port $kind_1 $value_1 $kind_2 $value_2]
+    puts $file [join [list $port $kind_1 [figure $value_1] $kind_2 [figure $value_2]]]
 }
 close $file
 
@@ -128,6 +145,10 @@ puts [format "%-20s %-8s %8s %8s %8s" port figure flat model diff]
 foreach {port kind_1 value_1 kind_2 value_2} $figures {
     foreach kind [list $kind_1 $kind_2] value [list $value_1 $value_2] {
         set reference [dict get $flat $port $kind]
+        if {$port in $released && $kind eq "hold"} {
+            puts [format "%-20s %-8s %8s %8s %8s %s" $port $kind $reference $value - "released through a synchronizer, not compared"]
+            continue
+        }
         set difference [expr {$value - $reference}]
         set mark [expr {abs($difference) > $tolerance ? "over" : ""}]
         if {$mark ne ""} {

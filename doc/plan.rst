@@ -590,6 +590,29 @@ lacks a strap of either net. The release 1.0 grid had a strap of each net every 
 (27.6 um), and each strap covers two met4 tracks, so the tap band gets back about ten of its 180
 met4 tracks.
 
+Design limits after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed block must meet the SDC's maximum transition of 0.5 ns and the cells' capacitance
+limits at every corner and in both modes, on the wires as sign-off extracts them. The route ECO
+measures each of its rounds on that same extraction of the written layout, so its target is the
+limit itself, without a margin.
+
+A margin on the router's own extraction would not serve. On the layout of release 1.1, sign-off
+read the slew at input pins over 0.4 ns between 0.92 and 1.13 times the router's figure, because
+the two extractors split a wire's capacitance between ground and its neighbours differently
+(sign-off's coupling is 16 % higher in sum, its grounded capacitance 21 % lower). The target would
+then be 0.5 ns / 1.13 = 0.44 ns, and every round of repair to 0.45 ns or 0.475 ns made new nets near
+the limit.
+
+The router's own repair runs first. A net that is then over a limit only on sign-off's extraction
+is routed again on met3 and met4, and keeps its cells. On the 1.1 layout there were three, all data
+nets from the FFT band to the crossbar's input registers across the east column, in the channel
+between its south and middle SRAMs. Their wires ran up to 2.5 times the distance, mostly on met1
+and met2 (1,447 um of wire for 580 um), so the wire set the slew, and a larger driver could not
+help. The channel rows hold the SRAM interface and have no free site for a repeater. A last round
+may size drivers, which makes no new nets.
+
 Budgets
 ~~~~~~~
 

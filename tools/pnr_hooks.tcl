@@ -23,3 +23,9 @@ proc hook_repair_round {extract_args route_args setup_margin hold_margin} {
     repair_routed_timing -extract_args $extract_args -route_args $route_args \
         -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# detailed_route -check_only counts the markers of the whole layout as it stands and routes
+# nothing, so that wiring set aside during a route is counted once it is back.
+proc hook_route_markers {file} {
+    detailed_route -check_only -output_drc $file
+}

@@ -56,6 +56,10 @@ close $report
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
 check_antennas -report_file $reports_dir/antenna_global.rpt
 
+# The trunk pins' access is drawn once the routes are in. The global router gives no guides to a
+# net that has wiring already, and would then leave the trunk's tracks to other nets.
+source [file join [file dirname [info script]] trunk_pin_access.tcl]
+
 estimate_parasitics -global_routing
 set report [open $reports_dir/global_route.rpt w]
 puts $report "corners $repair(corners), propagated clocks, global route parasitics"

@@ -185,6 +185,12 @@ set route(detail_iterations) 30
 set route(eco_rounds) 4
 set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
+# trunk pin access
+# The vias below via2 may stand this far off the met3 track where no stack fits on it, in steps
+# of the second value. The clock gates' CLK pin needs 0.02 um.
+set trunk_access(lift) 0.2
+set trunk_access(lift_step) 0.01
+
 # placed-design check
 set check(utilization_tolerance) 0.01
 set check(clk_offset) 20.0

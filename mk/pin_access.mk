@@ -1,15 +1,27 @@
-# The drawing and its rule check on a case design, and the cases of tests/cases/pin_access.
+# The drawings and their rule checks on a case design, and the cases of tests/cases/pin_access
+# and tests/cases/trunk_access.
 CHECKS_DIR ?= build/checks
 PIN_ACCESS_DEF ?= tests/cases/pin_access/base.def
 PIN_ACCESS_SETTINGS ?=
+TRUNK_ACCESS_DEF ?= tests/cases/trunk_access/base.def
+TRUNK_ACCESS_SETTINGS ?=
 
-.PHONY: check-pin-access check-pin-access-cases
-check-pin-access check-pin-access-cases: PNR_THREADS := 4
+.PHONY: check-pin-access check-trunk-access check-pin-access-cases
+check-pin-access check-trunk-access check-pin-access-cases: PNR_THREADS := 4
 
 check-pin-access: $(KIT_DIR)/rules.tcl
 	@mkdir -p $(CHECKS_DIR)
 	RESULTS_DIR=$(CHECKS_DIR) CASE_DEF=$(PIN_ACCESS_DEF) CASE_SETTINGS='$(PIN_ACCESS_SETTINGS)' \
 		$(PNR_RUN) tests/cases/pin_access/run.tcl 2>&1 | tee $(CHECKS_DIR)/pin_access.log | grep -vE '^\[INFO|^read |generated-by'
 
+check-trunk-access: $(KIT_DIR)/rules.tcl
+	@mkdir -p $(CHECKS_DIR)
+	RESULTS_DIR=$(CHECKS_DIR) CASE_DEF=$(TRUNK_ACCESS_DEF) CASE_SETTINGS='$(TRUNK_ACCESS_SETTINGS)' \
+		$(PNR_RUN) tests/cases/trunk_access/run.tcl 2>&1 | tee $(CHECKS_DIR)/trunk_access.log | grep -vE '^\[INFO|^read |generated-by'
+
+# both sets of cases run, and either failing fails the target
 check-pin-access-cases:
-	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/pin_access/run_cases.sh
+	status=0; \
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/pin_access/run_cases.sh || status=1; \
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/trunk_access/run_cases.sh || status=1; \
+	exit $$status

@@ -27,9 +27,82 @@ if {[info commands hook_hold_layers] ne ""} {
     hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
 }
 
+# trunk nets alone
+# Every other net is set aside as special while the trunk nets are routed on their own layers,
+# so that they take their tracks on an empty layout and reach the drawn pads from above.
+set tech [ord::get_db_tech]
+set trunk [dict create]
+foreach name $trunk_nets {
+    dict set trunk $name [$block findNet $name]
+}
+set aside {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} {
+        continue
+    }
+    $net setSpecial
+    lappend aside $net
+}
+
+# On an empty layout the router took the first met3 track at the south edge for the clk and pclk
+# port nets, whose double width left them 0.04 um from the edge. The trunk therefore keeps off a
+# band one spacing wide along the edges across its layers.
+set die [$block getDieArea]
+set bands {}
+foreach name $rule(clock_trunk_layers) {
+    set layer [$tech findLayer $name]
+    set band [$layer getSpacing]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend bands [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]]
+        lappend bands [odb::dbObstruction_create $block $layer [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]]
+    } else {
+        lappend bands [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]]
+        lappend bands [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]]
+    }
+}
+
+lassign $rule(clock_trunk_layers) trunk_bottom trunk_top
+detailed_route -bottom_routing_layer $trunk_bottom -top_routing_layer $trunk_top -droute_end_iter $route(detail_iterations) \
+    -output_drc $reports_dir/trunk_route_drc.rpt -verbose 1
+foreach obstruction $bands {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach net $aside {
+    $net clearSpecial
+}
+set source [open $reports_dir/trunk_route_drc.rpt]
+set trunk_violations [regexp -all -line {^violation type:} [read $source]]
+close $source
+
+# The trunk's wiring is held as special wiring while the other nets are routed, since the router
+# moves routed wires to make way for others.
+set held [dict create]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+dict for {name net} $trunk {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $name $wire
+}
+
+# the trunk route's layers stay set in the design
+set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
 lassign [split $place(signal_layers) -] bottom top
 set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $route(detail_iterations) -output_drc $reports_dir/detail_route_drc.rpt -verbose 1]
+    -droute_end_iter $route(detail_iterations) -output_drc $reports_dir/signal_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas that the route left get diodes or bridges, and the router then goes on from where it
@@ -39,13 +112,34 @@ if {$antennas > 0} {
     repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
     detailed_route {*}$route_options
 }
+
+# trunk wiring back
+dict for {name wire} $held {
+    set net [dict get $trunk $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
 check_antennas -report_file $reports_dir/antenna_detail.rpt
 
+# markers of the whole layout, trunk and signals together, or else of the two routes
+if {[info commands hook_route_markers] ne ""} {
+    hook_route_markers $reports_dir/detail_route_drc.rpt
+} else {
+    set target [open $reports_dir/detail_route_drc.rpt w]
+    foreach name {trunk_route_drc signal_route_drc} {
+        set source [open $reports_dir/$name.rpt]
+        puts -nonewline $target [read $source]
+        close $source
+    }
+    close $target
+}
 set source [open $reports_dir/detail_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $source]]
 close $source
 set report [open $reports_dir/detail_route.rpt w]
 puts $report "violations after routing: $violations"
+puts $report "trunk nets routed first: [dict size $held] of [llength $trunk_nets], $trunk_violations violations after their own route"
 puts $report "global route overflow at the start: $overflow[expr {$trial eq "" ? "" : ", routed on as trial $trial"}]"
 close $report
 report_wire_length -summary >> $reports_dir/detail_route.rpt

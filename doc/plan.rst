@@ -347,6 +347,18 @@ span two rectangles of a comb-shaped output. The clock ports clk and pclk are me
 south edge, each on the track after a reserved track, which is clear of the straps, so the trunk
 leaves them on its own layers. A via onto a port on another layer would count as a run.
 
+Every pin of a trunk buffer or clock gate is reached from met3. Once the global route is in, each
+such pin gets a stack of the kit's default vias from the pin up to a met3 pad of the least area,
+centred on the met3 track over the pin, drawn as fixed wiring of the trunk net. Every shape of the
+stack below met3 lies within the pin widened as above, and the contact within the pin itself.
+Where no stack fits with its contact under the track, as at the clock gates' CLK pin, the vias
+below via2 stand off the track by the least amount that fits, at most 0.2 um, and join via2 on
+met2. The drawing checks its shapes against the met3 tracks and the kit's spacing, enclosure and
+area rules, and stops the stage on a fault. The pclk delay cells have no track over their input
+and are left to the router. The trunk nets are then routed alone, on met3 and met4 and off a band
+one met3 or met4 spacing wide along the die's edges, and the other nets are routed afterwards with
+the trunk's wiring held.
+
 Reserved tracks
 ~~~~~~~~~~~~~~~
 

@@ -233,3 +233,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 436,069
+   * - trunk-access
+     - da1896b
+     - GDS with the trunk's pin access drawn and the trunk routed first, sign-off drc and slack
+     - +0.826
+     - 0
+     - +0.025 (ff)
+     - 0
+     - 0 (router 0)
+     - 

@@ -246,9 +246,9 @@ set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
 # Rounds of repair on the extracted routes, each judged on sign-off's extraction. Slew,
 # capacitance and antenna misses are counted together, and a round is kept only if it lowers that
 # count. The router's own repair goes first, where the hooks give one. It sees the wires through
-# its own extraction and leaves what only sign-off's shows, so rounds that route those nets again
-# on the upper layers follow, and a round that only sizes drivers comes last. Neither makes a new
-# net whose wire could read over a limit.
+# its own extraction and leaves what only sign-off's shows. Rounds that size up the drivers of
+# those nets follow, then rounds that route the nets again on the upper layers, and rounds that
+# only size come last. None of these makes a new net whose wire could read over a limit.
 set report [open $reports_dir/route_eco.rpt w]
 puts $report "pins over slew and capacitance limits in any scene, antenna nets and router markers on the"
 puts $report "routes as sign-off extracts them, worst slack (ns) of each mode, and the cells and nets that each"
@@ -265,11 +265,12 @@ set kinds {}
 if {[info commands hook_repair_round] ne ""} {
     lappend kinds router
 }
-if {[info commands hook_hold_layers] ne ""} {
-    lappend kinds layers
-}
 lappend kinds sizing
-set kind [lindex $kinds 0]
+if {[info commands hook_hold_layers] ne ""} {
+    lappend kinds layers sizing
+}
+set step 0
+set kind [lindex $kinds $step]
 
 for {set round 1} {$round <= $route(eco_rounds) + 1} {incr round} {
     set slacks [dict get $figures slacks]
@@ -368,11 +369,11 @@ for {set round 1} {$round <= $route(eco_rounds) + 1} {incr round} {
             set kept_spef $results_dir/9_route_eco_$round.spef
             set misses $count
         }
-        set next [expr {[lsearch $kinds $kind] + 1}]
-        if {$next >= [llength $kinds]} {
+        incr step
+        if {$step >= [llength $kinds]} {
             break
         }
-        set kind [lindex $kinds $next]
+        set kind [lindex $kinds $step]
         continue
     }
     if {[info commands hook_end_round] ne ""} {

@@ -100,7 +100,7 @@ $(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.odb flow/sram_interface.tcl flow/register_sites.tcl))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
-$(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.odb))
+$(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.odb flow/reset_trees.tcl))
 
 $(HIER_NETLIST): $(NETLIST)
 	@test -f $@

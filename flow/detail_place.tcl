@@ -13,7 +13,10 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 # here; the clock ports keep their trees.
 buffer_ports -inputs -outputs
 
-# design rules, with a buffer tree on scan_en among the high-fanout nets
+# The resets and scan_en get trees of their own, which repair keeps out of.
+source [file join [file dirname [info script]] reset_trees.tcl]
+
+# design rules
 estimate_parasitics -placement
 set_max_fanout $repair(max_fanout) [current_design]
 repair_design

@@ -134,6 +134,19 @@ set scan(sync_modules) {ulc_sync ulc_reset_sync}
 set scan(column_width) 60.0
 set scan(enable_max_fanout) 16
 
+# reset and scan-enable trees, built at detailed placement
+set reset_trees(leaf_buffer) sky130_fd_sc_hd__buf_8
+set reset_trees(buffer) sky130_fd_sc_hd__buf_16
+set reset_trees(inverter) sky130_fd_sc_hd__inv_2
+# loads in pF at which these buffers reach 0.35 ns of transition at ss, and the estimated wire
+# capacitance per micron, as on met1 and met2
+set reset_trees(leaf_load) 0.14
+set reset_trees(buffer_load) 0.22
+set reset_trees(wire_cap) 0.00024
+set reset_trees(reach) 500.0
+# levels of buffers from each source to its deepest sink, which the placed design is checked against
+set reset_trees(levels) {rst_n 7 presetn 3 scan_en 12}
+
 # repair
 set repair(max_fanout) 16
 set repair(setup_margin) 0.0

@@ -1,0 +1,352 @@
+set block [ord::get_db_block]
+
+# bands between the macro columns
+set core [$block getCoreArea]
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[is_macro $inst] ? $inst : [continue]}}]]
+set columns {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[llength $columns] > 0 && [$box xMin] < [lindex $columns end 1]} {
+        lset columns end 1 [expr {max([lindex $columns end 1], [$box xMax])}]
+    } else {
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+}
+set edges [list [$core xMin]]
+foreach column $columns {
+    lappend edges {*}$column
+}
+lappend edges [$core xMax]
+set band_edges {}
+foreach band [dict keys $floorplan(bands)] {x0 x1} $edges {
+    dict set band_edges $band [list [expr {$x0 + [dbu $floorplan(halo)]}] [expr {$x1 - [dbu $floorplan(halo)]}]]
+}
+
+# the band that a point belongs to, and its x moved into that band; a point in a column goes to
+# the nearer band, so that no tree cell stands in an SRAM channel
+proc band_at {x} {
+    global band_edges
+    set best ""
+    dict for {band span} $band_edges {
+        lassign $span x0 x1
+        set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        if {$best eq "" || $d < $distance} {
+            set best $band
+            set distance $d
+        }
+    }
+    return $best
+}
+
+proc into_band {band x} {
+    global band_edges
+    lassign [dict get $band_edges $band] x0 x1
+    return [expr {min(max($x, $x0), $x1)}]
+}
+
+proc pin_load {iterm} {
+    set pins [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pins] == 0} {
+        fail "no Liberty pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [get_property [lindex $pins 0] capacitance]
+}
+
+proc is_repeater {inst} {
+    set cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]]
+    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+# Buffers and inverters that synthesis or earlier steps put on a net are taken out. Loads behind
+# an even number of inverters join the net, and those behind an odd number hang from one
+# inverter of reset_trees(inverter) beside the net's driver, which repair may size and buffer.
+proc collapse {net} {
+    global block reset_trees
+    set pending [list $net 0]
+    set cells {}
+    set loads {0 {} 1 {}}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current parity]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_repeater $inst]} {
+                dict lappend loads $parity $iterm
+                continue
+            }
+            set output [lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+            set below [$output getNet]
+            lappend cells $inst
+            if {$below eq "NULL"} {
+                continue
+            }
+            if {[llength [$below getBTerms]] > 0} {
+                fail "a repeater on [$net getName] drives a port"
+            }
+            set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+            lappend pending $below [expr {$parity ^ [get_property $cell is_inverter]}]
+        }
+    }
+    foreach inst $cells {
+        set below [[lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0] getNet]
+        odb::dbInst_destroy $inst
+        if {$below ne "NULL"} {
+            odb::dbNet_destroy $below
+        }
+    }
+    foreach iterm [dict get $loads 0] {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    set inverted [dict get $loads 1]
+    if {[llength $inverted] > 0} {
+        set driver [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+        set name [$net getName]_inverted
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $reset_trees(inverter)] $name]
+        lassign [[$driver getInst] getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set below [odb::dbNet_create $block $name]
+        [$inst findITerm Y] connect $below
+        foreach iterm $inverted {
+            $iterm disconnect
+            $iterm connect $below
+        }
+    }
+    return [llength $cells]
+}
+
+# the reset multiplexer behind a synchronizer: the cell whose A1 the port reaches, with the
+# synchronizer's last stage on its A0
+proc reset_mux {port} {
+    global block
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL"} {
+                set last [[$inst findITerm A0] getNet]
+                collapse $last
+                foreach item [$last getITerms] {
+                    if {[$item isOutputSignal]} {
+                        return [list $inst [$item getInst]]
+                    }
+                }
+            }
+            if {[$iterm isInputSignal] && [is_repeater $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    fail "no reset multiplexer behind $port"
+}
+
+set leaf_master [[ord::get_db] findMaster $reset_trees(leaf_buffer)]
+set buffer_master [[ord::get_db] findMaster $reset_trees(buffer)]
+set probe [odb::dbInst_create $block $leaf_master reset_tree_probe]
+set leaf_input [pin_load [$probe findITerm A]]
+odb::dbInst_destroy $probe
+set probe [odb::dbInst_create $block $buffer_master reset_tree_probe]
+set buffer_input [pin_load [$probe findITerm A]]
+odb::dbInst_destroy $probe
+
+proc new_buffer {master name x y input} {
+    global block kept
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend kept $inst
+    if {$input ne ""} {
+        [$inst findITerm A] connect $input
+    }
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $net
+    lappend kept $net
+    return $net
+}
+
+# Load of a group of nodes {iterm x y load}: the pins, and a wire of the half perimeter or, for
+# many points, the usual Steiner estimate of 0.75 sqrt(n A), whichever is longer.
+proc group_load {nodes} {
+    global reset_trees
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set wire [expr {max($width + $height, 0.75 * sqrt([llength $nodes] * $width * $height))}]
+    set load [expr {$wire * $reset_trees(wire_cap)}]
+    foreach node $nodes {
+        set load [expr {$load + [lindex $node 3]}]
+    }
+    return $load
+}
+
+# nodes split at the median of the longer side until each group fits the driver's load
+proc split_nodes {nodes limit} {
+    if {[llength $nodes] <= 1 || [group_load $nodes] <= $limit} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_nodes [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_nodes [lrange $sorted $half end] $limit]]
+}
+
+proc centre {nodes} {
+    set sx 0
+    set sy 0
+    foreach node $nodes {
+        incr sx [lindex $node 1]
+        incr sy [lindex $node 2]
+    }
+    return [list [expr {$sx / [llength $nodes]}] [expr {$sy / [llength $nodes]}]]
+}
+
+# A tree from the net at the root point to its loads. Each band is built from its sinks up, level
+# by level, until no two of its nodes fit under one buffer. Each node left gets a buffer of its
+# own at the root, with repeaters every reset_trees(reach) on the way, placed in the bands.
+proc tree_sinks {net} {
+    set by_band [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            dict lappend by_band [band_at $x] [list $iterm $x $y [pin_load $iterm]]
+        }
+    }
+    return $by_band
+}
+
+proc build_tree {name net by_band root_x root_y} {
+    global block reset_trees leaf_master buffer_master leaf_input buffer_input kept
+    dict for {band nodes} $by_band {
+        foreach node $nodes {
+            [lindex $node 0] disconnect
+        }
+    }
+    lappend kept $net
+    set count 0
+    set tops {}
+    set summary {}
+    dict for {band nodes} $by_band {
+        set sinks [llength $nodes]
+        set level 0
+        while {1} {
+            lassign [expr {$level == 0 ? [list $leaf_master $reset_trees(leaf_load) $leaf_input] : [list $buffer_master $reset_trees(buffer_load) $buffer_input]}] master limit input
+            set groups [split_nodes $nodes $limit]
+            if {$level > 0 && [llength $groups] >= [llength $nodes]} {
+                break
+            }
+            incr level
+            set next {}
+            foreach group $groups {
+                lassign [centre $group] x y
+                set x [into_band $band $x]
+                set driven [new_buffer $master ${name}_tree_$count $x $y ""]
+                foreach node $group {
+                    [lindex $node 0] connect $driven
+                }
+                set inst [$block findInst ${name}_tree_$count]
+                lappend next [list [$inst findITerm A] $x $y $input]
+                incr count
+            }
+            set nodes $next
+            if {[llength $nodes] == 1} {
+                break
+            }
+        }
+        lappend summary "$band $sinks sinks, $level levels, [llength $nodes] nodes"
+        foreach node $nodes {
+            lappend tops [list $band {*}$node]
+        }
+    }
+
+    # A fan buffer at the root for each top node, and repeaters on the way there, up from the
+    # root and then across. A repeater that would fall in a column goes back to the band edge
+    # before it, so that no hop is longer than reset_trees(reach).
+    set repeaters 0
+    set reach [dbu $reset_trees(reach)]
+    foreach top $tops {
+        lassign $top band iterm x y
+        set driven [new_buffer $buffer_master ${name}_tree_$count [into_band [band_at $root_x] $root_x] $root_y $net]
+        incr count
+        set vertical [expr {abs($y - $root_y)}]
+        set length [expr {$vertical + abs($x - $root_x)}]
+        set step [expr {$x > $root_x ? 1 : -1}]
+        set along 0
+        while {$length - $along > $reach} {
+            set along [expr {$along + $reach}]
+            if {$along <= $vertical} {
+                set rx $root_x
+                set ry [expr {$root_y + ($y > $root_y ? $along : -$along)}]
+            } else {
+                set rx [expr {$root_x + $step * ($along - $vertical)}]
+                set ry $y
+                set near [band_at $rx]
+                if {[into_band $near $rx] != $rx} {
+                    set back [band_at [expr {$rx - $step * $reach}]]
+                    set rx [into_band $back $rx]
+                    set along [expr {$vertical + abs($rx - $root_x)}]
+                }
+            }
+            set driven [new_buffer $buffer_master ${name}_tree_$count $rx $ry $driven]
+            incr count
+            incr repeaters
+        }
+        $iterm connect $driven
+    }
+    puts "reset trees: $name, [llength $tops] fan buffers, $repeaters repeaters, $count cells"
+    foreach line $summary {
+        puts "  $line"
+    }
+    return $count
+}
+
+# The clk and pclk resets start at the multiplexer behind each synchronizer, which stands with
+# both stages where the most sinks are: in the band that holds most of them, at their median y.
+set built 0
+set kept {}
+foreach {name port} {clk_reset rst_n pclk_reset presetn} {
+    lassign [reset_mux $port] mux last
+    set net [[$mux findITerm X] getNet]
+    set removed [collapse $net]
+    set by_band [tree_sinks $net]
+    set band [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band nodes} $by_band {llength $nodes}]] 0]
+    lassign [dict get $band_edges $band] x0 x1
+    set ys [lsort -integer [lmap node [dict get $by_band $band] {lindex $node 2}]]
+    set root_x [expr {($x0 + $x1) / 2}]
+    set root_y [lindex $ys [expr {[llength $ys] / 2}]]
+    set first [[lindex [lmap item [[[$last findITerm D] getNet] getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0] getInst]
+    foreach inst [list $first $last $mux] {
+        $inst setLocation $root_x $root_y
+        $inst setPlacementStatus PLACED
+    }
+    lappend kept $mux
+    puts "reset trees: $name from [$mux getName], $removed buffers taken out, root in band $band"
+    incr built [build_tree $name $net $by_band $root_x $root_y]
+}
+
+# scan_en starts at its port
+set port [$block findBTerm scan_en]
+set net [$port getNet]
+set removed [collapse $net]
+set box [$port getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set root_y [expr {[$core yMin] + [dbu 2]}]
+puts "reset trees: scan_enable from its port, $removed buffers taken out"
+incr built [build_tree scan_enable $net [tree_sinks $net] $root_x $root_y]
+
+# kept from repair, as the SRAM interface is
+foreach object $kept {
+    $object setDoNotTouch 1
+}
+puts "reset trees: $built cells"

@@ -16,7 +16,7 @@ CHECK_SPEF ?= $(wildcard build/signoff/topsail_ulc/parasitics/ss_100C_1v60.spef)
 XCHECK_NETLIST ?= $(NETLIST)
 SETTINGS ?=
 
-PROJECT_CHECKS := check-reserved-tracks check-clock-layers check-padding check-clock-tree check-scan-shift check-reset-x
+PROJECT_CHECKS := check-reserved-tracks check-clock-layers check-padding check-clock-tree check-reset-trees check-scan-shift check-reset-x
 .PHONY: $(PROJECT_CHECKS) check-placed check-cases
 
 $(PROJECT_CHECKS) check-placed check-cases: PNR_THREADS := 4
@@ -38,6 +38,9 @@ check-padding:
 
 check-clock-tree:
 	$(call layout_check,clock_tree)
+
+check-reset-trees:
+	$(call layout_check,reset_trees)
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)
@@ -61,7 +64,7 @@ check-placed:
 # case in any line of its log. A case runs the same target as the real check, so a check that no
 # longer fails is seen here. A case whose check stops on an error, or ends without its closing
 # verdict line, fails whatever its items say.
-CHECK_CASES := reserved_tracks clock_layers padding clock_tree scan_shift reset_x placed_check
+CHECK_CASES := reserved_tracks clock_layers padding clock_tree reset_trees scan_shift reset_x placed_check
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR)/cases

@@ -103,4 +103,7 @@ if grep -HnE "$PNR_LOG_FAULTS" "$out/check.log" > "$out/check_faults.txt"; then
     head -40 "$out/check_faults.txt"
     status=1
 fi
+
+# no reset or scan-enable sink deeper than the specification's levels
+CHECK_DB="$PLACE_DEF" $PNR_RUN -log "$out/reset_trees.log" scripts/check_reset_trees.tcl || status=1
 exit $status

@@ -1,0 +1,110 @@
+set check_name "reset trees"
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+open_design
+
+proc signal_pins {master direction} {
+    set found {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
+            lappend found [$mterm getName]
+        }
+    }
+    return $found
+}
+
+# a buffer or an inverter: a standard cell with one signal input and one output
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm [lindex [signal_pins [$inst getMaster] OUTPUT] 0]] getNet]
+}
+
+# A reset starts at the multiplexer that its port reaches through repeaters, behind the
+# synchronizer's last stage; scan_en starts at its port.
+proc tree_source {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        give_up "the design has no $port port with a net"
+    }
+    if {$port eq "scan_en"} {
+        return [list [$bterm getNet] "port $port"]
+    }
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL" && [$inst findITerm A0] ne "NULL"} {
+                return [list [output_net $inst] [$inst getName]]
+            }
+            if {[is_repeater $inst]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    give_up "no reset multiplexer behind $port"
+}
+
+foreach {port limit} $reset_trees(levels) {
+    lassign [tree_source $port] net source
+    set pending [list $net 0]
+    set seen [dict create]
+    set sinks {}
+    set histogram [dict create]
+    set repeaters 0
+    set logic 0
+    set diodes 0
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net level]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {RESET_B SET_B SCE}} {
+                lappend sinks [list $level "[$inst getName]/$pin"]
+                dict incr histogram $level
+            } elseif {[is_repeater $inst]} {
+                incr repeaters
+                lappend pending [output_net $inst] [expr {$level + 1}]
+            } elseif {[llength [signal_pins [$inst getMaster] OUTPUT]] == 0} {
+                # an antenna diode loads the net but is no sink
+                incr diodes
+            } else {
+                incr logic
+            }
+        }
+    }
+    if {[llength $sinks] == 0} {
+        verdict $port 0 "no reset, set or scan-enable pin behind $source"
+        continue
+    }
+    lassign [lindex [lsort -integer -index 0 $sinks] end] deepest deepest_pin
+    set levels [lsort -integer -stride 2 -index 0 $histogram]
+    verdict $port [expr {$deepest <= $limit}] \
+        "[llength $sinks] sinks behind $repeaters buffers and inverters from $source, deepest $deepest levels at $deepest_pin, limit $limit"
+    puts "  sinks by level: $levels; other loads $logic, antenna diodes $diodes"
+}
+
+puts "reset trees: [expr {$failures ? "FAIL" : "PASS"}]"
+exit [expr {$failures > 0}]

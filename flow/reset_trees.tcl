@@ -264,25 +264,24 @@ proc build_tree {name net by_band root_x root_y} {
                 break
             }
         }
-        lappend summary "$band $sinks sinks, $level levels, [llength $nodes] nodes"
         foreach node $nodes {
-            lappend tops [list $band {*}$node]
+            lappend tops [list $band $sinks $level {*}$node]
         }
     }
 
     # A fan buffer at the root for each top node, and repeaters on the way there, up from the
     # root and then across. A repeater that would fall in a column goes back to the band edge
     # before it, so that no hop is longer than reset_trees(reach).
-    set repeaters 0
     set reach [dbu $reset_trees(reach)]
     foreach top $tops {
-        lassign $top band iterm x y
+        lassign $top band sinks levels iterm x y
         set driven [new_buffer $buffer_master ${name}_tree_$count [into_band [band_at $root_x] $root_x] $root_y $net]
         incr count
         set vertical [expr {abs($y - $root_y)}]
         set length [expr {$vertical + abs($x - $root_x)}]
         set step [expr {$x > $root_x ? 1 : -1}]
         set along 0
+        set hops 0
         while {$length - $along > $reach} {
             set along [expr {$along + $reach}]
             if {$along <= $vertical} {
@@ -300,11 +299,13 @@ proc build_tree {name net by_band root_x root_y} {
             }
             set driven [new_buffer $buffer_master ${name}_tree_$count $rx $ry $driven]
             incr count
-            incr repeaters
+            incr hops
         }
         $iterm connect $driven
+        lappend summary [format "%s, %d sinks: top node at (%.0f, %.0f), %.0f um from the root, %d repeaters, %d levels in the band, %d in all" \
+            $band $sinks [microns $x] [microns $y] [microns $length] $hops $levels [expr {1 + $hops + $levels}]]
     }
-    puts "reset trees: $name, [llength $tops] fan buffers, $repeaters repeaters, $count cells"
+    puts [format "reset trees: %s, root at (%.0f, %.0f), %d top nodes, %d cells" $name [microns $root_x] [microns $root_y] [llength $tops] $count]
     foreach line $summary {
         puts "  $line"
     }

@@ -13,9 +13,6 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 # here; the clock ports keep their trees.
 buffer_ports -inputs -outputs
 
-# The resets and scan_en get trees of their own, which repair keeps out of.
-source [file join [file dirname [info script]] reset_trees.tcl]
-
 # design rules
 estimate_parasitics -placement
 set_max_fanout $repair(max_fanout) [current_design]
@@ -25,6 +22,11 @@ detailed_placement
 # setup at the slow corner, with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair(setup_margin)
+
+# The resets and scan_en get trees of their own in place of the repair's buffers, and later
+# repair keeps out of them. They are built after repair, because repair without their paths left
+# other buffers in the east column's inner channel that took it two tracks over at global route.
+source [file join [file dirname [info script]] reset_trees.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -20,8 +20,11 @@ foreach column $columns {
 lappend edges [$core xMax]
 set band_edges {}
 foreach band [dict keys $floorplan(bands)] {x0 x1} $edges {
-    dict set band_edges $band [list [expr {$x0 + [dbu $floorplan(halo)]}] [expr {$x1 - [dbu $floorplan(halo)]}]]
+    lassign [expr {[dict exists $reset_trees(band_clearance) $band] ? [dict get $reset_trees(band_clearance) $band] : {0 0}}] west east
+    dict set band_edges $band [list [expr {$x0 + [dbu [expr {$floorplan(halo) + $west}]]}] [expr {$x1 - [dbu [expr {$floorplan(halo) + $east}]]}]]
 }
+
+set row_tops [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMax}]]
 
 # the band that a point belongs to, and its x moved into that band; a point in a column goes to
 # the nearer band, so that no tree cell stands in an SRAM channel
@@ -53,6 +56,14 @@ proc pin_load {iterm} {
     return [get_property [lindex $pins 0] capacitance]
 }
 
+proc output_of {inst} {
+    return [lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+}
+
+proc driver_of {net} {
+    return [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+}
+
 proc is_repeater {inst} {
     set cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]]
     return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -77,8 +88,7 @@ proc collapse {net} {
                 dict lappend loads $parity $iterm
                 continue
             }
-            set output [lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
-            set below [$output getNet]
+            set below [[output_of $inst] getNet]
             lappend cells $inst
             if {$below eq "NULL"} {
                 continue
@@ -91,7 +101,7 @@ proc collapse {net} {
         }
     }
     foreach inst $cells {
-        set below [[lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0] getNet]
+        set below [[output_of $inst] getNet]
         odb::dbInst_destroy $inst
         if {$below ne "NULL"} {
             odb::dbNet_destroy $below
@@ -105,7 +115,7 @@ proc collapse {net} {
     }
     set inverted [dict get $loads 1]
     if {[llength $inverted] > 0} {
-        set driver [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+        set driver [driver_of $net]
         set name [$net getName]_inverted
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $reset_trees(inverter)] $name]
         lassign [[$driver getInst] getLocation] x y
@@ -132,16 +142,15 @@ proc reset_mux {port} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL"} {
-                set last [[$inst findITerm A0] getNet]
-                collapse $last
-                foreach item [$last getITerms] {
-                    if {[$item isOutputSignal]} {
-                        return [list $inst [$item getInst]]
-                    }
+                set last [[driver_of [[$inst findITerm A0] getNet]] getInst]
+                while {[is_repeater $last]} {
+                    set last [[driver_of [[lindex [lmap item [$last getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0] getNet]] getInst]
                 }
+                collapse [[output_of $last] getNet]
+                return [list $inst $last]
             }
             if {[$iterm isInputSignal] && [is_repeater $inst]} {
-                lappend pending [[$inst findITerm X] getNet]
+                lappend pending [[output_of $inst] getNet]
             }
         }
     }
@@ -215,6 +224,44 @@ proc centre {nodes} {
 # A tree from the net at the root point to its loads. Each band is built from its sinks up, level
 # by level, until no two of its nodes fit under one buffer. Each node left gets a buffer of its
 # own at the root, with repeaters every reset_trees(reach) on the way, placed in the bands.
+# Sinks in a column's channel rows form leaves of their own, one channel and side at a time, so
+# that each leaf net enters a channel once. A leaf that mixed them with the band's sinks took a
+# second track through the east column's inner channel mouths, which have none to spare.
+proc in_column {x} {
+    global macros floorplan
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x >= [$box xMin] - [dbu $floorplan(halo)] && $x <= [$box xMax] + [dbu $floorplan(halo)]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_by_channel {band nodes limit} {
+    global row_tops band_edges
+    lassign [dict get $band_edges $band] x0 x1
+    set parts [dict create]
+    foreach node $nodes {
+        lassign $node - x y
+        set key band
+        if {[in_column $x]} {
+            set key [expr {$x < $x0 ? "west" : "east"}]
+            foreach top $row_tops {
+                if {$top <= $y} {
+                    append key +
+                }
+            }
+        }
+        dict lappend parts $key $node
+    }
+    set groups {}
+    dict for {key part} $parts {
+        lappend groups {*}[split_nodes $part $limit]
+    }
+    return $groups
+}
+
 proc tree_sinks {net} {
     set by_band [dict create]
     foreach iterm [$net getITerms] {
@@ -227,7 +274,7 @@ proc tree_sinks {net} {
 }
 
 proc build_tree {name net by_band root_x root_y} {
-    global block reset_trees leaf_master buffer_master leaf_input buffer_input kept
+    global block reset_trees leaf_master buffer_master leaf_input buffer_input kept band_edges
     dict for {band nodes} $by_band {
         foreach node $nodes {
             [lindex $node 0] disconnect
@@ -242,7 +289,11 @@ proc build_tree {name net by_band root_x root_y} {
         set level 0
         while {1} {
             lassign [expr {$level == 0 ? [list $leaf_master $reset_trees(leaf_load) $leaf_input] : [list $buffer_master $reset_trees(buffer_load) $buffer_input]}] master limit input
-            set groups [split_nodes $nodes $limit]
+            if {$level == 0} {
+                set groups [split_by_channel $band $nodes $limit]
+            } else {
+                set groups [split_nodes $nodes $limit]
+            }
             if {$level > 0 && [llength $groups] >= [llength $nodes]} {
                 break
             }
@@ -251,6 +302,10 @@ proc build_tree {name net by_band root_x root_y} {
             foreach group $groups {
                 lassign [centre $group] x y
                 set x [into_band $band $x]
+                if {$level > 1 && [dict exists $reset_trees(spine) $band]} {
+                    lassign [dict get $band_edges $band] x0 x1
+                    set x [expr {[dict get $reset_trees(spine) $band] eq "west" ? $x0 : $x1}]
+                }
                 set driven [new_buffer $master ${name}_tree_$count $x $y ""]
                 foreach node $group {
                     [lindex $node 0] connect $driven
@@ -271,7 +326,7 @@ proc build_tree {name net by_band root_x root_y} {
 
     # A fan buffer at the root for each top node, and repeaters on the way there, up from the
     # root and then across. A repeater that would fall in a column goes back to the band edge
-    # before it, so that no hop is longer than reset_trees(reach).
+    # before it, so that a hop is longer than reset_trees(reach) only across a column.
     set reach [dbu $reset_trees(reach)]
     foreach top $tops {
         lassign $top band sinks levels iterm x y
@@ -283,6 +338,7 @@ proc build_tree {name net by_band root_x root_y} {
         set along 0
         set hops 0
         while {$length - $along > $reach} {
+            set last $along
             set along [expr {$along + $reach}]
             if {$along <= $vertical} {
                 set rx $root_x
@@ -290,10 +346,14 @@ proc build_tree {name net by_band root_x root_y} {
             } else {
                 set rx [expr {$root_x + $step * ($along - $vertical)}]
                 set ry $y
-                set near [band_at $rx]
-                if {[into_band $near $rx] != $rx} {
-                    set back [band_at [expr {$rx - $step * $reach}]]
-                    set rx [into_band $back $rx]
+                if {[into_band [band_at $rx] $rx] != $rx} {
+                    set moved [into_band [band_at [expr {$rx - $step * $reach}]] $rx]
+                    # from an edge that a band's clearance moved in, the next band lies beyond
+                    # the reach, and the hop goes to it
+                    if {$vertical + abs($moved - $root_x) <= $last} {
+                        set moved [into_band [band_at [expr {$rx + $step * $reach}]] $rx]
+                    }
+                    set rx $moved
                     set along [expr {$vertical + abs($rx - $root_x)}]
                 }
             }
@@ -326,7 +386,7 @@ foreach {name port} {clk_reset rst_n pclk_reset presetn} {
     set ys [lsort -integer [lmap node [dict get $by_band $band] {lindex $node 2}]]
     set root_x [expr {($x0 + $x1) / 2}]
     set root_y [lindex $ys [expr {[llength $ys] / 2}]]
-    set first [[lindex [lmap item [[[$last findITerm D] getNet] getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0] getInst]
+    set first [[driver_of [[$last findITerm D] getNet]] getInst]
     foreach inst [list $first $last $mux] {
         $inst setLocation $root_x $root_y
         $inst setPlacementStatus PLACED

@@ -144,8 +144,14 @@ set reset_trees(leaf_load) 0.14
 set reset_trees(buffer_load) 0.22
 set reset_trees(wire_cap) 0.00024
 set reset_trees(reach) 500.0
+# Tree cells keep out of the tap band's strip beside the middle column, which is there for the
+# band's vertical routes, and the tap band's levels above the leaves stand at its west edge. The
+# global route is tightest in the band's middle and east part beside the middle row's south edge,
+# where a repeater and the nets between levels left one or two tracks of vertical overflow.
+set reset_trees(band_clearance) {tap {0 23.0}}
+set reset_trees(spine) {tap west}
 # levels of buffers from each source to its deepest sink, which the placed design is checked against
-set reset_trees(levels) {rst_n 7 presetn 3 scan_en 12}
+set reset_trees(levels) {rst_n 8 presetn 3 scan_en 12}
 
 # repair
 set repair(max_fanout) 16

@@ -269,7 +269,8 @@ Resets
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are active low, asserted
 asynchronously and released through a two-stage synchronizer in their own domain. In test_mode the
-synchronizers pass the pins straight through.
+synchronizers pass the pins straight through. Both resets reach their registers through the trees of
+Reset and scan-enable distribution (under Clocks and scan).
 
 A reset of the clk domain alone returns every clk-domain register to its default and every counter
 to zero, stops the slot and round counters until the next round sync, clears the processing-round
@@ -309,6 +310,146 @@ every flip-flop after the floorplan, and eight chains are stitched by location a
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
 driven low.
+
+Reset and scan-enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk reset, the pclk reset and scan_en reach their sinks through buffer trees that the detailed
+placement stage builds by band after its setup repair, in place of the buffers and inverters that
+repair put on these nets. Later repair leaves the trees as they are. The clk reset starts at the
+multiplexer behind the last stage of the clk synchronizer (the multiplexer passes rst_n in
+test_mode), the pclk reset at the one behind the pclk synchronizer, and scan_en at its port. The
+sinks are the asynchronous reset and set pins of the registers and the SCE pins of the scan flops
+and clock gates. The few gates that take the clk reset as logic are loads of the same tree, and
+those that take it inverted hang from one inverter on it.
+
+Each synchronizer stands with its multiplexer in the band that holds most of its tree's loads, at
+their median y. Global placement had put the clk synchronizer in the south corner of the east band,
+more than 700 um from the FFT band, which holds three quarters of its loads.
+
+.. list-table:: Loads of each tree by band
+   :header-rows: 1
+
+   * - Tree
+     - West
+     - Tap
+     - FFT
+     - East
+     - Reset, set or SCE pins
+   * - clk reset
+     - 62
+     - 101
+     - 1,022
+     - 165
+     - 1,319 of 1,350 loads
+   * - pclk reset
+     -
+     -
+     - 45
+     -
+     - 45
+   * - scan_en
+     - 438
+     - 884
+     - 4,511
+     - 484
+     - 6,317
+
+The drive of each level follows from the 0.5 ns transition limit at ss. A leaf is a
+sky130_fd_sc_hd__buf_8, which reaches 0.35 ns at ss with 0.14 pF. Every level above it, each fan
+buffer and each repeater is a sky130_fd_sc_hd__buf_16, which reaches 0.35 ns with 0.22 pF. The
+remaining 0.15 ns is left to the routed wires, since the trees are not repaired later. Wire is
+counted at 0.24 fF/um, as the placement estimates on met1 and met2. A reset pin loads 3.3 fF and an
+SCE pin 3.2 to 4.0 fF, so a leaf takes about 25 to 30 sinks with the wire of its cluster. On the
+way from the root to a band a buf_16 drives at most 500 um of wire, except across a column. At the
+end of 594 um its transition on the placement estimates was 0.47 ns, and at the end of 500 um at
+most 0.43 ns.
+
+Each band's tree is built from its sinks up. Sinks are split at the median of the longer side of
+their box until each group fits a leaf's load, then leaves are grouped in the same way under the
+next level, until one node is left in the band or no two nodes fit under one buffer. Each node left,
+the band's top node, gets a fan buffer at the root and a repeater every 500 um, first along y and
+then along x. A repeater that would fall in a column stands at the edge of the band before it.
+The levels of a sink are the buffers between the source and its pin: the fan buffer, the repeaters
+and the band's levels.
+
+Every tree cell stands in a band, so no tree cell takes room in a channel row. The sinks in a
+column's channel rows form leaves of their own, one channel and side at a time, and each such leaf
+stands at the band edge, so that its net enters the channel once. In the tap band the tree cells keep
+out of the 23.0 um strip beside the middle column, which is left to the band's vertical routes, and
+the levels above the leaves stand at the band's west edge. The global route is tightest in the
+band's middle and east part beside the middle row's south edge (141% of what detailed routing can
+fill), and tree nets there left one or two tracks of overflow. The hop across the middle column from
+the strip's edge is 511 um.
+
+.. list-table:: Levels of each tree, on the placement of run reset-trees
+   :header-rows: 1
+
+   * - Tree and band
+     - Loads
+     - Levels in the band
+     - Root to top node
+     - Repeaters
+     - Levels
+   * - clk reset, FFT
+     - 1,022
+     - 4
+     - 229 um
+     - 0
+     - 5
+   * - clk reset, east
+     - 165
+     - 3
+     - 1,092 um
+     - 3
+     - 7
+   * - clk reset, tap
+     - 101
+     - 4
+     - 1,178 um
+     - 3
+     - 8
+   * - clk reset, west
+     - 62
+     - 2
+     - 1,587 um
+     - 2
+     - 5
+   * - pclk reset, FFT
+     - 45
+     - 2
+     - 56 um
+     - 0
+     - 3
+   * - scan_en, west
+     - 438
+     - 3
+     - 708 um
+     - 1
+     - 5
+   * - scan_en, tap
+     - 884
+     - 4
+     - 1,116 um
+     - 2
+     - 7
+   * - scan_en, FFT
+     - 4,511
+     - 5
+     - 1,912 um
+     - 5
+     - 11
+   * - scan_en, east
+     - 484
+     - 4
+     - 2,535 um
+     - 7
+     - 12
+
+No reset sink may lie more than 8 levels from the clk reset's source or 3 from the pclk reset's, and
+no SCE pin more than 12 from scan_en. The placed design is checked against these limits in CI and
+among the project's own checks. The scan_en root stands at its port in the south-west corner, so its
+far bands take most of their levels in repeaters.
 
 Layout rules
 ------------

@@ -26,6 +26,14 @@ foreach band [dict keys $floorplan(bands)] {x0 x1} $edges {
 
 set row_tops [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMax}]]
 
+# the band that feeds the channel sinks of a column, where the settings name one
+set column_bands {}
+foreach name [dict keys $floorplan(columns)] column $columns {
+    if {[dict exists $reset_trees(channel_band) $name]} {
+        lappend column_bands [list {*}$column [dict get $reset_trees(channel_band) $name]]
+    }
+}
+
 # the band that a point belongs to, and its x moved into that band; a point in a column goes to
 # the nearer band, so that no tree cell stands in an SRAM channel
 proc band_at {x} {
@@ -37,6 +45,20 @@ proc band_at {x} {
         if {$best eq "" || $d < $distance} {
             set best $band
             set distance $d
+        }
+    }
+    return $best
+}
+
+# the near edge of the first band beyond x, going east for a step of 1 and west for -1
+proc next_edge {x step} {
+    global band_edges
+    set best ""
+    dict for {band span} $band_edges {
+        lassign $span x0 x1
+        set edge [expr {$step > 0 ? $x0 : $x1}]
+        if {($edge - $x) * $step > 0 && ($best eq "" || abs($edge - $x) < abs($best - $x))} {
+            set best $edge
         }
     }
     return $best
@@ -262,12 +284,27 @@ proc split_by_channel {band nodes limit} {
     return $groups
 }
 
+# Sinks by band, and within a band by clock where it is not clk. The pclk flops get a tree of
+# their own, since the bound between the clocks ignores their latency and leaves scan_en about
+# 3 ns from its port to a pclk flop at ss, where a clk flop has about 6.
 proc tree_sinks {net} {
+    global column_bands
     set by_band [dict create]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] - x y
-            dict lappend by_band [band_at $x] [list $iterm $x $y [pin_load $iterm]]
+            set key [band_at $x]
+            foreach column $column_bands {
+                lassign $column x0 x1 band
+                if {$x >= $x0 && $x <= $x1} {
+                    set key $band
+                }
+            }
+            set clock [[$iterm getInst] findITerm CLK]
+            if {$clock ne "NULL" && [set source [clock_source $clock]] ni {"" clk}} {
+                lappend key $source
+            }
+            dict lappend by_band $key [list $iterm $x $y [pin_load $iterm]]
         }
     }
     return $by_band
@@ -284,7 +321,8 @@ proc build_tree {name net by_band root_x root_y} {
     set count 0
     set tops {}
     set summary {}
-    dict for {band nodes} $by_band {
+    dict for {key nodes} $by_band {
+        set band [lindex $key 0]
         set sinks [llength $nodes]
         set level 0
         while {1} {
@@ -320,7 +358,7 @@ proc build_tree {name net by_band root_x root_y} {
             }
         }
         foreach node $nodes {
-            lappend tops [list $band $sinks $level {*}$node]
+            lappend tops [list $key $sinks $level {*}$node]
         }
     }
 
@@ -329,7 +367,7 @@ proc build_tree {name net by_band root_x root_y} {
     # before it, so that a hop is longer than reset_trees(reach) only across a column.
     set reach [dbu $reset_trees(reach)]
     foreach top $tops {
-        lassign $top band sinks levels iterm x y
+        lassign $top key sinks levels iterm x y
         set driven [new_buffer $buffer_master ${name}_tree_$count [into_band [band_at $root_x] $root_x] $root_y $net]
         incr count
         set vertical [expr {abs($y - $root_y)}]
@@ -349,9 +387,9 @@ proc build_tree {name net by_band root_x root_y} {
                 if {[into_band [band_at $rx] $rx] != $rx} {
                     set moved [into_band [band_at [expr {$rx - $step * $reach}]] $rx]
                     # from an edge that a band's clearance moved in, the next band lies beyond
-                    # the reach, and the hop goes to it
+                    # the reach, and the hop goes to its near edge
                     if {$vertical + abs($moved - $root_x) <= $last} {
-                        set moved [into_band [band_at [expr {$rx + $step * $reach}]] $rx]
+                        set moved [next_edge $rx $step]
                     }
                     set rx $moved
                     set along [expr {$vertical + abs($rx - $root_x)}]
@@ -363,7 +401,7 @@ proc build_tree {name net by_band root_x root_y} {
         }
         $iterm connect $driven
         lappend summary [format "%s, %d sinks: top node at (%.0f, %.0f), %.0f um from the root, %d repeaters, %d levels in the band, %d in all" \
-            $band $sinks [microns $x] [microns $y] [microns $length] $hops $levels [expr {1 + $hops + $levels}]]
+            $key $sinks [microns $x] [microns $y] [microns $length] $hops $levels [expr {1 + $hops + $levels}]]
     }
     puts [format "reset trees: %s, root at (%.0f, %.0f), %d top nodes, %d cells" $name [microns $root_x] [microns $root_y] [llength $tops] $count]
     foreach line $summary {
@@ -381,9 +419,10 @@ foreach {name port} {clk_reset rst_n pclk_reset presetn} {
     set net [[$mux findITerm X] getNet]
     set removed [collapse $net]
     set by_band [tree_sinks $net]
-    set band [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band nodes} $by_band {llength $nodes}]] 0]
+    set key [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {key nodes} $by_band {llength $nodes}]] 0]
+    set band [lindex $key 0]
     lassign [dict get $band_edges $band] x0 x1
-    set ys [lsort -integer [lmap node [dict get $by_band $band] {lindex $node 2}]]
+    set ys [lsort -integer [lmap node [dict get $by_band $key] {lindex $node 2}]]
     set root_x [expr {($x0 + $x1) / 2}]
     set root_y [lindex $ys [expr {[llength $ys] / 2}]]
     set first [[driver_of [[$last findITerm D] getNet]] getInst]

@@ -150,6 +150,10 @@ set reset_trees(reach) 500.0
 # where a repeater and the nets between levels left one or two tracks of vertical overflow.
 set reset_trees(band_clearance) {tap {0 23.0}}
 set reset_trees(spine) {tap west}
+# The east column's channel sinks hang from the FFT band, whose mouths have the more free tracks;
+# the east mouths carry each sector's port to the east band, and a leaf from there left the first
+# inner channel's east mouth one track over.
+set reset_trees(channel_band) {east fft}
 # levels of buffers from each source to its deepest sink, which the placed design is checked against
 set reset_trees(levels) {rst_n 8 presetn 3 scan_en 12}
 

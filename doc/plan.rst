@@ -351,8 +351,8 @@ more than 700 um from the FFT band, which holds three quarters of its loads.
    * - scan_en
      - 438
      - 884
-     - 4,511
-     - 484
+     - 4,450 and 90 pclk flops
+     - 455
      - 6,317
 
 The drive of each level follows from the 0.5 ns transition limit at ss. A leaf is a
@@ -363,7 +363,7 @@ counted at 0.24 fF/um, as the placement estimates on met1 and met2. A reset pin 
 SCE pin 3.2 to 4.0 fF, so a leaf takes about 25 to 30 sinks with the wire of its cluster. On the
 way from the root to a band a buf_16 drives at most 500 um of wire, except across a column. At the
 end of 594 um its transition on the placement estimates was 0.47 ns, and at the end of 500 um at
-most 0.43 ns.
+most 0.43 ns (run reset-trees).
 
 Each band's tree is built from its sinks up. Sinks are split at the median of the longer side of
 their box until each group fits a leaf's load, then leaves are grouped in the same way under the
@@ -373,14 +373,20 @@ then along x. A repeater that would fall in a column stands at the edge of the b
 The levels of a sink are the buffers between the source and its pin: the fan buffer, the repeaters
 and the band's levels.
 
+The pclk flops in the FFT band get a scan_en tree of their own. The bound between the clocks ignores
+clock latency, so scan_en has about 3 ns at ss from its port to a pclk flop's SCE pin, against about
+6 ns to a clk flop, and the path through the band's top node took 4.0 ns.
+
 Every tree cell stands in a band, so no tree cell takes room in a channel row. The sinks in a
 column's channel rows form leaves of their own, one channel and side at a time, and each such leaf
-stands at the band edge, so that its net enters the channel once. In the tap band the tree cells keep
-out of the 23.0 um strip beside the middle column, which is left to the band's vertical routes, and
-the levels above the leaves stand at the band's west edge. The global route is tightest in the
-band's middle and east part beside the middle row's south edge (141% of what detailed routing can
-fill), and tree nets there left one or two tracks of overflow. The hop across the middle column from
-the strip's edge is 511 um.
+stands at the band edge, so that its net enters the channel once. The east column's channel sinks
+hang from the FFT band. The column's east mouths carry each sector's port to the east band, and a
+leaf from the east band left the first inner channel's east mouth one track over. In the tap band
+the tree cells keep out of the 23.0 um strip beside the middle column, which is left to the band's
+vertical routes, and the levels above the leaves stand at the band's west edge. The global route is
+tightest in the band's middle and east part beside the middle row's south edge (140% of what
+detailed routing can fill), and tree nets there left one or two tracks of overflow. The hop across
+the middle column from the strip's edge is 511 um.
 
 .. list-table:: Levels of each tree, on the placement of run reset-trees
    :header-rows: 1
@@ -413,8 +419,8 @@ the strip's edge is 511 um.
      - 62
      - 2
      - 1,587 um
-     - 2
-     - 5
+     - 4
+     - 7
    * - pclk reset, FFT
      - 45
      - 2
@@ -433,21 +439,27 @@ the strip's edge is 511 um.
      - 1,116 um
      - 2
      - 7
+   * - scan_en, FFT, pclk flops
+     - 90
+     - 2
+     - 1,269 um
+     - 3
+     - 6
    * - scan_en, FFT
-     - 4,511
+     - 4,450
      - 5
-     - 1,912 um
+     - 1,914 um
      - 5
      - 11
    * - scan_en, east
-     - 484
-     - 4
-     - 2,535 um
+     - 455
+     - 3
+     - 2,615 um
      - 7
-     - 12
+     - 11
 
 No reset sink may lie more than 8 levels from the clk reset's source or 3 from the pclk reset's, and
-no SCE pin more than 12 from scan_en. The placed design is checked against these limits in CI and
+no SCE pin more than 11 from scan_en. The placed design is checked against these limits in CI and
 among the project's own checks. The scan_en root stands at its port in the south-west corner, so its
 far bands take most of their levels in repeaters.
 

@@ -147,11 +147,9 @@ set reset_trees(reach) 500.0
 # Tree cells keep out of the tap band's strip beside the middle column, which is there for the
 # band's vertical routes, and the tap band's levels above the leaves stand at its west edge. The
 # global route is tightest in the band's middle and east part beside the middle row's south edge,
-# where a repeater and the nets between levels left one or two tracks of vertical overflow. In the
-# east band they stand at the east edge, clear of the clock driver's trunk, which they had pushed
-# into 124 um of detours and 0.53 ns of slew at its taps.
+# where a repeater and the nets between levels left one or two tracks of vertical overflow.
 set reset_trees(band_clearance) {tap {0 23.0}}
-set reset_trees(spine) {tap west east east}
+set reset_trees(spine) {tap west}
 # The east column's channel sinks hang from the FFT band, whose mouths have the more free tracks;
 # the east mouths carry each sector's port to the east band, and a leaf from there left the first
 # inner channel's east mouth one track over.

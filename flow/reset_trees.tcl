@@ -449,4 +449,5 @@ incr built [build_tree scan_enable $net [tree_sinks $net] $root_x $root_y]
 foreach object $kept {
     $object setDoNotTouch 1
 }
+global_connect
 puts "reset trees: $built cells"

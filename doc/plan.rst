@@ -384,7 +384,7 @@ hang from the FFT band. The column's east mouths carry each sector's port to the
 leaf from the east band left the first inner channel's east mouth one track over. In the tap band
 the tree cells keep out of the 23.0 um strip beside the middle column, which is left to the band's
 vertical routes, and the levels above the leaves stand at the band's west edge. The global route is
-tightest in the band's middle and east part beside the middle row's south edge (140% of what
+tightest in the band's middle and east part beside the middle row's south edge (139% of what
 detailed routing can fill), and tree nets there left one or two tracks of overflow. The hop across
 the middle column from the strip's edge is 511 um.
 

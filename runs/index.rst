@@ -233,3 +233,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 436,069
+   * - reset-trees
+     - 1318178
+     - GDS, sign-off of slack (partial)
+     - +0.27 (flow), +0.493 (sign-off)
+     - 0
+     - +0.05 (ff, flow), +0.033 (shift, ff, sign-off)
+     - 0
+     - 0 (router 0)
+     -

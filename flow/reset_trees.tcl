@@ -243,9 +243,6 @@ proc centre {nodes} {
     return [list [expr {$sx / [llength $nodes]}] [expr {$sy / [llength $nodes]}]]
 }
 
-# A tree from the net at the root point to its loads. Each band is built from its sinks up, level
-# by level, until no two of its nodes fit under one buffer. Each node left gets a buffer of its
-# own at the root, with repeaters every reset_trees(reach) on the way, placed in the bands.
 # Sinks in a column's channel rows form leaves of their own, one channel and side at a time, so
 # that each leaf net enters a channel once. A leaf that mixed them with the band's sinks took a
 # second track through the east column's inner channel mouths, which have none to spare.
@@ -310,6 +307,9 @@ proc tree_sinks {net} {
     return $by_band
 }
 
+# A tree from the net at the root point to its loads. Each band is built from its sinks up, level
+# by level, until no two of its nodes fit under one buffer. Each node left gets a buffer of its
+# own at the root, with repeaters every reset_trees(reach) on the way, placed in the bands.
 proc build_tree {name net by_band root_x root_y} {
     global block reset_trees leaf_master buffer_master leaf_input buffer_input kept band_edges
     dict for {band nodes} $by_band {

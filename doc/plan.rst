@@ -377,7 +377,8 @@ The pclk flops in the FFT band get a scan_en tree of their own. The bound betwee
 clock latency, so scan_en has about 3 ns at ss from its port to a pclk flop's SCE pin, against about
 6 ns to a clk flop, and the path through the band's top node took 4.0 ns.
 
-Every tree cell stands in a band, so no tree cell takes room in a channel row. The sinks in a
+Every tree cell is placed in a band, and legalisation moves only a few (6 of 578 in run
+reset-trees) into the first sites of a channel row beside the band. The sinks in a
 column's channel rows form leaves of their own, one channel and side at a time, and each such leaf
 stands at the band edge, so that its net enters the channel once. The east column's channel sinks
 hang from the FFT band. The column's east mouths carry each sector's port to the east band, and a

@@ -209,6 +209,10 @@ release layout it warned once, at placement, for the multiplexer's net (0.81). N
 sign-off check. A wider spacing or a shield on the reset trees' hops across the columns would be
 the cure, and was not tried.
 
+The builder places every tree cell in a band, but legalisation moved 6 of the 578 into the first
+sites of channel rows beside a band (four leaves at the east column's west mouths, two cells beside
+the west column), and nothing checks where tree cells stand.
+
 The levels limit of each tree equals the depth that the builder gives on this placement. A change
 of the floorplan or of the units' placement that adds a repeater makes the check fail, which is
 intended, but the limits then have to be derived again.

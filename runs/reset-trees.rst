@@ -75,7 +75,7 @@ Results
 
 The layout of this run is from commit 1318178 (make final PNR_THREADS=4). Built again at 301a039,
 which only moves a comment, its placed DEF, final DEF and netlist were byte for byte the same. Timing figures are
-laypnr's own on its final database and the flow's extraction (build/flow/10_final.odb and
+the router's own timer on its final database and the flow's extraction (build/flow/10_final.odb and
 final.spef), with the constraints as sign-off reads them (scan_en and test_mode held), in three
 corners of each mode. Recovery is report_checks -path_delay max -to the RESET_B and SET_B pins of
 each tree's sinks, and removal the same with -path_delay min, one scene at a time (-scenes). Worst

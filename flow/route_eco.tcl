@@ -272,16 +272,12 @@ if {[info commands hook_hold_layers] ne ""} {
 set step 0
 set kind [lindex $kinds $step]
 
-for {set round 1} {$round <= $route(eco_rounds) + 1} {incr round} {
+for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round} {
     set slacks [dict get $figures slacks]
     set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
     set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
     if {$misses == 0 && $setup >= 0 && $hold >= 0} {
         break
-    }
-    # the last round only sizes
-    if {$round > $route(eco_rounds)} {
-        set kind sizing
     }
 
     set round_options [concat $route_options -output_drc $reports_dir/route_eco_drc_$round.rpt]

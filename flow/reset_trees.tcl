@@ -86,16 +86,46 @@ proc driver_of {net} {
     return [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
 }
 
+proc signal_pins {master direction} {
+    set found {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
+            lappend found [$mterm getName]
+        }
+    }
+    return $found
+}
+
+# a buffer or an inverter: a standard cell with one signal input and one output, as the reset
+# tree check has it
 proc is_repeater {inst} {
-    set cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]]
-    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    set master [$inst getMaster]
+    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
+}
+
+proc is_inverter {inst} {
+    set name [[$inst getMaster] getName]
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} {
+        fail "no Liberty cell for $name of [$inst getName]"
+    }
+    set cell [lindex $cells 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        fail "$name of [$inst getName] has one input and one output but is neither a buffer nor an inverter"
+    }
+    return [get_property $cell is_inverter]
 }
 
 # Buffers and inverters that synthesis or earlier steps put on a net are taken out. Loads behind
 # an even number of inverters join the net, and those behind an odd number hang from one
 # inverter of reset_trees(inverter) beside the net's driver, which repair may size and buffer.
+# A dont_touch repeater (an SRAM interface driver) stays in place as a load, and the walk stops
+# at it.
 proc collapse {net} {
-    global block reset_trees
+    global block reset_trees untouched
     set pending [list $net 0]
     set cells {}
     set loads {0 {} 1 {}}
@@ -110,6 +140,11 @@ proc collapse {net} {
                 dict lappend loads $parity $iterm
                 continue
             }
+            if {[$inst isDoNotTouch]} {
+                dict lappend loads $parity $iterm
+                incr untouched
+                continue
+            }
             set below [[output_of $inst] getNet]
             lappend cells $inst
             if {$below eq "NULL"} {
@@ -118,8 +153,7 @@ proc collapse {net} {
             if {[llength [$below getBTerms]] > 0} {
                 fail "a repeater on [$net getName] drives a port"
             }
-            set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-            lappend pending $below [expr {$parity ^ [get_property $cell is_inverter]}]
+            lappend pending $below [expr {$parity ^ [is_inverter $inst]}]
         }
     }
     foreach inst $cells {
@@ -414,6 +448,7 @@ proc build_tree {name net by_band root_x root_y} {
 # both stages where the most sinks are: in the band that holds most of them, at their median y.
 set built 0
 set kept {}
+set untouched 0
 foreach {name port} {clk_reset rst_n pclk_reset presetn} {
     lassign [reset_mux $port] mux last
     set net [[$mux findITerm X] getNet]
@@ -450,4 +485,4 @@ foreach object $kept {
     $object setDoNotTouch 1
 }
 global_connect
-puts "reset trees: $built cells"
+puts "reset trees: $built cells, $untouched dont_touch buffers and inverters kept on the way"

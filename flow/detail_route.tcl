@@ -88,7 +88,15 @@ dict for {name net} $trunk {
     $iterator begin $wire
     while {[$iterator next $shape]} {
         if {[$shape isVia]} {
-            odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+            # a via that the router generated is a block via, with no tech via
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {$via eq "NULL"} {
+                fail "a via of trunk net $name at ([join [$shape getViaXY] {, }]) has neither a tech nor a block via"
+            }
+            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
         } else {
             odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }

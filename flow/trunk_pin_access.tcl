@@ -385,6 +385,31 @@ foreach layer [$tech getLayers] {
         lappend stack_layers $layer
     }
 }
+# The rules that the check reads must be in the kit, because a missing one reads as zero and
+# would pass every shape.
+foreach layer $stack_layers {
+    set name [$layer getName]
+    if {[$layer getType] eq "CUT"} {
+        set sides [lmap rule_item [$layer getTechLayerCutEnclosureRules] {expr {[$rule_item isBelow] ? "below" : "above"}}]
+        foreach side {below above} {
+            if {$side ni $sides} {
+                fail "the kit has no $name enclosure $side, which the trunk pin access check reads"
+            }
+        }
+        if {[$layer getSpacing] <= 0} {
+            fail "the kit has no $name spacing, which the trunk pin access check reads"
+        }
+    } elseif {![$layer hasV55SpacingRules] && [$layer getSpacing] <= 0} {
+        fail "the kit has no $name spacing, which the trunk pin access check reads"
+    }
+}
+if {[$pad_layer getSpacing] <= 0} {
+    fail "the kit has no [$pad_layer getName] spacing, which the trunk pin access check reads"
+}
+if {[$pad_layer getArea] <= 0} {
+    fail "the kit has no [$pad_layer getName] least area, which the trunk pin access check reads"
+}
+
 set reach [dbu 2.0]
 foreach iterm $pins {
     set box [[$iterm getInst] getBBox]

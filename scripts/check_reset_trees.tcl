@@ -60,6 +60,35 @@ proc tree_source {port} {
     give_up "no reset multiplexer behind $port"
 }
 
+# the synchronizers' reset and set pins, on the port's net or behind repeaters on it
+proc port_resets {port} {
+    global block
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    set found {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {RESET_B SET_B}} {
+                lappend found "[$inst getName]/$pin"
+            } elseif {[is_repeater $inst]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+set reached [dict create]
 foreach {port limit} $reset_trees(levels) {
     lassign [tree_source $port] net source
     set pending [list $net 0]
@@ -83,6 +112,7 @@ foreach {port limit} $reset_trees(levels) {
             set pin [[$iterm getMTerm] getName]
             if {$pin in {RESET_B SET_B SCE}} {
                 lappend sinks [list $level "[$inst getName]/$pin"]
+                dict lappend reached "[$inst getName]/$pin" $port
                 dict incr histogram $level
             } elseif {[is_repeater $inst]} {
                 incr repeaters
@@ -104,6 +134,44 @@ foreach {port limit} $reset_trees(levels) {
     verdict $port [expr {$deepest <= $limit}] \
         "[llength $sinks] sinks behind $repeaters buffers and inverters from $source, deepest $deepest levels at $deepest_pin, limit $limit"
     puts "  sinks by level: $levels; other loads $logic, antenna diodes $diodes"
+}
+
+# Every reset, set and scan-enable pin must hang from its own source's tree. The walk above
+# sees only the pins that it reaches, so a pin on a tie, behind logic or on another net is
+# found here.
+set resets [lmap {port limit} $reset_trees(levels) {expr {$port eq "scan_en" ? [continue] : $port}}]
+set synchronizer [dict create]
+foreach port $resets {
+    foreach name [port_resets $port] {
+        dict set synchronizer $name $port
+    }
+}
+set total 0
+set strays {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {RESET_B SET_B SCE}} {
+            continue
+        }
+        incr total
+        set name "[$inst getName]/$pin"
+        if {$pin ne "SCE" && [dict exists $synchronizer $name]} {
+            continue
+        }
+        set sources [expr {$pin eq "SCE" ? {scan_en} : $resets}]
+        if {[dict exists $reached $name] && [llength [lmap port [dict get $reached $name] {expr {$port in $sources ? $port : [continue]}}]] > 0} {
+            continue
+        }
+        set net [$iterm getNet]
+        lappend strays "$name on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+}
+set allowed "apart from the [dict size $synchronizer] synchronizer resets that [join $resets { and }] drive"
+if {[llength $strays] == 0} {
+    verdict sources 1 "$total reset, set and scan-enable pins, each on its own source's tree, $allowed"
+} else {
+    verdict sources 0 "[llength $strays] of $total reset, set and scan-enable pins not on their own source's tree, $allowed: [join [lrange $strays 0 4] {, }][expr {[llength $strays] > 5 ? ", ..." : ""}]"
 }
 
 puts "reset trees: [expr {$failures ? "FAIL" : "PASS"}]"

@@ -173,7 +173,7 @@ proc collapse {net} {
     if {[llength $inverted] > 0} {
         set driver [driver_of $net]
         set name [$net getName]_inverted
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $reset_trees(inverter)] $name]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $reset_trees(inverter)] [$net getName]_inverter]
         lassign [[$driver getInst] getLocation] x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -231,7 +231,7 @@ proc new_buffer {master name x y input} {
     if {$input ne ""} {
         [$inst findITerm A] connect $input
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_output]
     [$inst findITerm X] connect $net
     lappend kept $net
     return $net

@@ -204,7 +204,7 @@ set route(layer_adjustment) 0.0
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(detail_iterations) 30
-# rounds of the route ECO at most; the rounds also end at the first that does not lower the misses
+# rounds of the route ECO beyond one try of each kind of round
 set route(eco_rounds) 4
 set route(fillers) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

@@ -475,8 +475,8 @@ when it exceeds that limit.
 Clock trunks
 ~~~~~~~~~~~~
 
-The clock trunk is every net of the clk tree that drives a buffer or an inverter, from the clk port
-through the clock gates to the nets into the last buffers before the registers. Its wires and vias
+The clock trunk is every net of the clk and pclk trees that drives a buffer or an inverter, from the
+clock port through the clock gates to the nets into the last buffers before the registers. Its wires and vias
 must lie on met3 and met4. A wire or via of a trunk net that touches another layer is counted in
 one of two figures.
 
@@ -507,11 +507,12 @@ centred on the met3 track over the pin, drawn as fixed wiring of the trunk net. 
 stack below met3 lies within the pin widened as above, and the contact within the pin itself.
 Where no stack fits with its contact under the track, as at the clock gates' CLK pin, the vias
 below via2 stand off the track by the least amount that fits, at most 0.2 um, and join via2 on
-met2. The drawing checks its shapes against the met3 tracks and the kit's spacing, enclosure and
+met2. That met2 join lies within the widened pin, so it counts as pin access. The drawing checks its shapes against the met3 tracks and the kit's spacing, enclosure and
 area rules, and stops the stage on a fault. The pclk delay cells have no track over their input
 and are left to the router. The trunk nets are then routed alone, on met3 and met4 and off a band
-one met3 or met4 spacing wide along the die's edges, and the other nets are routed afterwards with
-the trunk's wiring held.
+one spacing wide along the die's edges that each layer runs parallel to (met3 along the south and
+north edges, met4 along the west and east), and the other nets are routed afterwards with the trunk's
+wiring held.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~

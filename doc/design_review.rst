@@ -522,3 +522,183 @@ were worked from the specification's figures. Nothing was run.
      - Minor
      - Replaced by the figures of the release 1.1 layout
      - Run release-1-1
+
+Findings of the review of the drawn trunk access
+------------------------------------------------
+
+The change that draws a via stack up to a met3 pad over every pin of a trunk buffer and clock gate,
+routes the trunk nets alone on met3 and met4 and then the other nets with the trunk held, was
+reviewed from the specification and the change to the flow scripts alone, without the runs or the
+router. Nothing was run. "Release layout" below is the layout of release 1.2 (run release-1-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The pclk delay cells and any other cell on a trunk net that is not a trunk buffer or clock
+       gate are left to the router, whose only route of the trunk is held to met3 and met4, so
+       their pins stay open or their access counts as runs
+     - Serious
+     - No fault on this design. Only the 14 pins of the pclk delay cells are left, the trunk
+       route reaches them, and the trunk-layer check counts no run
+     - Trunk-layer check, sign-off routing check (no open)
+   * - While the trunk routes alone every other net is set aside as special, including the SRAM
+       nets whose drawn met4 stubs and met3 pads lie on the trunk's layers, so the trunk could be
+       routed through them
+     - Serious
+     - No fault seen. The release layout has no short and no DRC marker, so the set-aside wiring
+       was kept as an obstacle
+     - Sign-off LVS, routing and DRC checks
+   * - The trunk nets are special while antennas are counted and repaired after the signal route,
+       and no antenna step follows the trunk route
+     - Serious
+     - No change. The route ECO counts antenna nets on the whole layout, trunk included, and
+       repairs them in its rounds, and sign-off found none
+     - Route ECO report, sign-off antenna check
+   * - Markers of the trunk route do not stop the stage, and nothing checks that every trunk pin
+       is connected after it
+     - Moderate
+     - No change. The stage counts the markers of the whole layout once the trunk is back, and a
+       trunk net without its wiring would be routed with the signals and show as runs
+     - Detailed route report, trunk-layer check, sign-off routing check
+   * - The drawing's rule checks pass by default where the kit lacks a rule
+     - Moderate
+     - Fixed. Each rule that the check reads must be found in the kit, or the stage stops with the
+       rule's name, as seen once for the met3 least area, a via spacing and a via2 enclosure
+     - Trunk pin access stage
+   * - The widening is derived from every via of the kit, while the specification fixes it at
+       0.10 um
+     - Minor
+     - No change. The kit gives 0.10 um, and the specification gives the derivation
+     - Trunk-layer check
+   * - The lifted stacks' met2 join is not said to be pin access or a run
+     - Moderate
+     - Fixed in the specification. It lies within the widened pin and counts as pin access
+     - Trunk-layer check
+   * - Places are kept by master, pin and orientation as if every row had the same met3 tracks,
+       while channel rows stand off the core's row grid
+     - Moderate
+     - No fault. The drawing's own track check passes on every stack, those of the macro leaf
+       buffers in the channel rows included
+     - Trunk pin access stage
+   * - The copy of the trunk's wiring to special wiring misses the router's generated vias
+     - Moderate
+     - Fixed. A generated via is copied as a block via, and a via of neither kind stops the stage.
+       The release layout's trunk has none
+     - Detailed route stage
+   * - The edge bands are put on each layer along the edges parallel to it only, which the
+       specification does not say
+     - Minor
+     - Fixed in the specification
+     - None needed
+   * - The trunk is defined from the clk tree, but pclk is treated as part of it
+     - Minor
+     - Fixed in the specification
+     - None needed
+   * - The trunk takes its tracks first and cannot give way, but the channel figures come from the
+       global route only
+     - Minor
+     - No change. The detailed route and the route ECO left no router marker in the channels
+     - Route ECO report, sign-off DRC
+   * - Insertion, skew and hold in the budgets come from release 1.1
+     - Minor
+     - Replaced by the figures of the release 1.2 layout
+     - Run release-1-2
+   * - The die area and ratio in Sizes do not recompute from the rounded outline
+     - Minor
+     - No fault. They are computed from the die height of 1,272.96 um, which the outline rounds
+     - Floorplan report
+
+Findings of the review of the reset and scan-enable trees
+---------------------------------------------------------
+
+The change that builds the clk reset, the pclk reset and scan_en as buffer trees by band at
+detailed placement, keeps them from repair and checks their levels was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The 500 um reach leaves no margin for the routed wire, since a buf_16 hop reaches 0.47 ns at
+       594 um on placement estimates and sign-off reads slews up to 13 % slower than the router
+     - Serious
+     - No change. On the release layout no tree pin is over the 0.5 ns limit on sign-off's own
+       extraction, which the route ECO now reads too. The trees are kept from sizing, so a miss
+       would show there and in sign-off
+     - Route ECO report, sign-off electrical check
+   * - A hop across a macro column must go round through one of its channels, so nothing bounds
+       its routed length or slew
+     - Serious
+     - No change, as above. The global route of the release layout has no overflow at the mouths
+     - Sign-off electrical check, global route overflow report
+   * - The check tests only the pins that it reaches from each source, so a reset, set or scan
+       enable pin driven from elsewhere passes unseen
+     - Serious
+     - Fixed. Every RESET_B, SET_B and SCE pin must lie on its own source's tree, except the
+       synchronizers' own reset pins, with three new bad cases (a reset on a tie, a scan enable on
+       test_mode, open scan enables)
+     - Reset tree check and its cases, in CI
+   * - The level limits are the deepest sinks of one run, with no margin and no link to a delay
+     - Moderate
+     - No change. They are the specification's levels for this floorplan and must be derived
+       again with it. Delay is judged by the recovery, removal and shift timing of sign-off
+     - Sign-off slack check
+   * - Nothing times the trees once they are built and kept from repair
+     - Moderate
+     - No change. Sign-off times recovery and removal at every corner, and the release layout meets
+       them
+     - Sign-off slack check, run release-1-2
+   * - The synchronizer and its multiplexer are moved after the scan chains were stitched, so
+       their scan nets cross the east column
+     - Moderate
+     - No change. The chains are not stitched again, and the moved cells' nets are routed and timed
+       as any other. All eight chains shift through
+     - Scan shift check, sign-off shift timing
+   * - The inverter for inverted loads stays at the synchronizer's old place and is not in the
+       levels
+     - Minor
+     - No change. The check walks through inverters, so its loads are counted with it
+     - Reset tree check
+   * - A cell clamped to a band's east edge can stand out into the halo or the strip
+     - Minor
+     - No change. Legalisation moved 6 of the 578 tree cells into channel-row sites, which is
+       listed as a weakness in run reset-trees
+     - Placed-design check
+   * - A group's load leaves out the wire from a buffer clamped to the band edge
+     - Minor
+     - No change, as for the reach
+     - Sign-off electrical check
+   * - Leaves drive 25 to 30 sinks, against the placement stage's fanout setting of 16
+     - Minor
+     - No change. The fanout setting is the flow's repair setting, not a limit of the
+       specification, and the trees are kept from repair
+     - None needed
+   * - A dont_touch buffer on the way would be removed, and a cell whose name fails to match is
+       read as no repeater
+     - Moderate
+     - Fixed. Repeaters are known by their master, and a dont_touch one stays in place with the walk
+       stopped there
+     - Placement stage log
+   * - The check has no failing case
+     - Minor
+     - No fault. Its cases were outside the change given (a 31-buffer chain, a deep scan_en chain, a
+       lowered limit, a reset without its multiplexer)
+     - Reset tree cases, in CI
+   * - Bands are paired with the columns by the order of the settings, and the scan_en root holds
+       only for a port on the south edge in the west band
+     - Minor
+     - No change. Both hold on this floorplan
+     - Placement stage log
+   * - The specification leaves out that synthesis's and the port buffers are removed as well, and
+       its stopping rule for grouping differs from the script's
+     - Minor
+     - Noted. The run record gives the buffers removed
+     - Run reset-trees

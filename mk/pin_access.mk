@@ -22,6 +22,6 @@ check-trunk-access: $(KIT_DIR)/rules.tcl
 # both sets of cases run, and either failing fails the target
 check-pin-access-cases:
 	status=0; \
-	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/pin_access/run_cases.sh || status=1; \
-	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/trunk_access/run_cases.sh || status=1; \
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/run_access_cases.sh pin_access "sram pin access" "SRAM pin access" || status=1; \
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/run_access_cases.sh trunk_access "trunk pin access" "trunk pin access" || status=1; \
 	exit $$status

@@ -251,3 +251,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      -
+   * - slew-extraction
+     - b9b4569
+     - GDS, sign-off electrical and slack (partial)
+     - +0.834 (sign-off)
+     - 0
+     - +0.018 (shift, ff, sign-off)
+     - 0
+     - router 0
+     -

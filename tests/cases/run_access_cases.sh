@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
+# run_access_cases.sh FOLDER VERDICT DRAWING: the cases of tests/cases/FOLDER for the drawing whose
+# closing line is "VERDICT: PASS" or "FAIL" and whose stop names "the drawn DRAWING".
 # Each line of cases.txt is laid out as in the other case folders. A failing case must stop the
 # drawing through the flow's fail, with the item's FAIL line and the indented lines under it
 # matching the reason; any other error, or a log without the closing verdict, fails the case.
 set -u
-cd "$(dirname "$0")/../../.."
-out=${CHECKS_DIR:-build/checks}/pin_access
+folder=$1
+closing_label=$2
+drawing=$3
+cd "$(dirname "$0")/../.."
+out=${CHECKS_DIR:-build/checks}/$folder
 mkdir -p "$out"
 passed=0
 failed=0
@@ -28,8 +33,8 @@ while IFS= read -r line; do
     status=0
     make -s --no-print-directory "$target" CHECKS_DIR="$out/$name" $variables > "$log" 2>&1 || status=$?
     crashes=$(grep -E '^Error|\[ERROR' "$log" | head -3 || true)
-    closing=$(grep -E '^sram pin access: (PASS|FAIL)$' "$log" | tail -1 || true)
-    stopped=$(grep -E '^ERROR: [0-9]+ rules failed on the drawn SRAM pin access$' "$log" || true)
+    closing=$(grep -E "^$closing_label: (PASS|FAIL)\$" "$log" | tail -1 || true)
+    stopped=$(grep -E "^ERROR: [0-9]+ rules failed on the drawn $drawing\$" "$log" || true)
     block=$(awk -v item="FAIL $item: " 'index($0, item) == 1 { found = $0; next } found && /^  / { found = found " | " substr($0, 3); next } found { print found; found = "" } END { if (found) print found }' "$log")
     shown=""
     if [[ -n $crashes ]]; then
@@ -63,7 +68,7 @@ while IFS= read -r line; do
         echo "$verdict"
         grep -E '^(FAIL|Error|ERROR)|\[ERROR' "$log" | head -5 | sed 's/^/  /' || true
     fi
-done < tests/cases/pin_access/cases.txt
+done < "tests/cases/$folder/cases.txt"
 
-echo "pin access cases: $passed passed, $failed failed"
+echo "$closing_label cases: $passed passed, $failed failed"
 [[ $failed -eq 0 && $passed -gt 0 ]]

@@ -1,16 +1,16 @@
 name,figure,value
 topsail_ulc,bench_latency_cycles,354
 topsail_ulc,bench_samples_per_cycle,1
-topsail_ulc,cell_area_um2,436069
+topsail_ulc,cell_area_um2,431813
 topsail_ulc,core_area_um2,2.54168e+06
 topsail_ulc,die_area_um2,2.59404e+06
 topsail_ulc,excepted_endpoints,1922
 topsail_ulc,exceptions,12
-topsail_ulc,hold_slack_ns,0.018342
+topsail_ulc,hold_slack_ns,0.015066
 topsail_ulc,max_delays_ns,33.02
 topsail_ulc,period_ns,13.02
-topsail_ulc,power_mw,121.423
-topsail_ulc,setup_slack_ns,0.834165
+topsail_ulc,power_mw,121.403
+topsail_ulc,setup_slack_ns,0.495561
 topsail_ulc,synth_cells,25474
 topsail_ulc,timed_endpoints,28082
-topsail_ulc,wire_length_um,1.76517e+06
+topsail_ulc,wire_length_um,1.75222e+06

@@ -6,11 +6,10 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of release 1.1 (commit df2e3ae). A figure marked "sign-off" comes from the whole
-sign-off of that commit (run release-1-1), and a figure marked "hand-off" from the views that
-``make handoff`` built from the same routed database (run handoff, release 1.1 layout). The pin
-requirements of the resets and the round sync were measured on the layout of commit 546b575 (run
-handoff) and are marked so.
+Figures are those of release 1.2 (commit 5583891, whose layout is that of commit b28ef62). A figure
+marked "sign-off" comes from the whole sign-off of that layout (run release-1-2), and a figure
+marked "hand-off" from the views that ``make handoff`` built from the same routed database (run
+handoff, release 1.2 layout).
 
 Views
 -----
@@ -32,7 +31,7 @@ a view can be used. It is not a sign-off check.
    * - Netlist for LVS
      - topsail_ulc.lvs.v
      - Routed netlist with VDD and VSS on every cell, tap and SRAM supply pin (vccd1, vssd1).
-       Taps and the 20 antenna diodes are kept. Fill cells hold no device and are left out.
+       Taps and the 18 antenna diodes are kept. Fill cells hold no device and are left out.
    * - Netlist for timing
      - topsail_ulc.v
      - The same netlist without supplies, taps and fill
@@ -45,8 +44,8 @@ a view can be used. It is not a sign-off check.
      - One session per corner, functional mode (see Timing models)
    * - Parasitics
      - topsail_ulc_ss_100C_1v60.spef, topsail_ulc_tt_025C_1v80.spef, topsail_ulc_ff_n40C_1v95.spef
-     - Extracted from the routed block with sky130A's calibre rules, max at ss, nom at tt, min at ff,
-       with the kit's cut resistances
+     - Extracted from the routed block by the same extractor as sign-off, with sky130A's calibre
+       rules, max at ss, nom at tt, min at ff, and the kit's cut resistances
    * - Constraints
      - topsail_ulc_func.sdc, topsail_ulc_shift.sdc
      - Each mode's SDC as the timer resolves it on the routed block at ss, in plain SDC
@@ -80,26 +79,26 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.064
-     - 2.656
-     - 0.408
-     - 3.175
-     - 0.012
+     - 2.994
+     - 2.532
+     - 0.462
+     - 3.251
+     - 0.007
    * - tt_025C_1v80
-     - 1.710
-     - 1.469
-     - 0.241
-     - 1.837
-     - 0.008
-   * - ff_n40C_1v95
-     - 1.124
-     - 0.973
-     - 0.151
-     - 1.214
+     - 1.712
+     - 1.434
+     - 0.278
+     - 1.900
      - 0.006
+   * - ff_n40C_1v95
+     - 1.125
+     - 0.952
+     - 0.173
+     - 1.259
+     - 0.005
 
 clk has 6,208 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
-tree at ss has 3.161 ns of insertion and 0.450 ns of skew (sign-off), within the specification's
+tree at ss has 3.072 ns of insertion and 0.462 ns of skew (sign-off), within the specification's
 3.5 ns and 0.6 ns. The models give the same range as min_clock_tree_path and max_clock_tree_path
 arcs of each clock pin.
 
@@ -113,10 +112,15 @@ models carry that bound as a setup arc to clk and pclk. There is no hold require
 synchronizers pass the pins straight through, and the tester holds both resets released while it
 shifts.
 
+The clk synchronizer stands in the FFT band with its reset tree (x = 1,338 um), while the rst_n
+pin lies at the west end of the south edge (x = 20 um), so the release of rst_n must reach the pin
+5.18 ns ahead of the clk edge at ss. A release that comes later is still taken, one clk cycle later or earlier, since the
+synchronizer resolves it.
+
 remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
 is timed like the remote ports. Pulsing it every round is allowed, since later pulses are ignored.
 
-.. list-table:: Requirements at the pins, from a zero-slew edge at the clock pin (hand-off models of the layout of commit 546b575)
+.. list-table:: Requirements at the pins, from a zero-slew edge at the clock pin (hand-off models)
    :header-rows: 1
 
    * - Pin
@@ -126,24 +130,24 @@ is timed like the remote ports. Pulsing it every round is allowed, since later p
      - ff_n40C_1v95 (ns)
    * - remote_sync
      - setup to clk
-     - -1.667
-     - -1.033
-     - -0.719
+     - -1.411
+     - -0.928
+     - -0.630
    * - remote_sync
      - hold to clk
-     - 2.303
-     - 1.340
-     - 0.921
+     - 2.186
+     - 1.299
+     - 0.862
    * - rst_n
      - release, setup to clk
-     - -0.824
-     - -0.446
-     - -0.301
+     - 5.180
+     - 2.723
+     - 1.751
    * - presetn
      - release, setup to pclk
-     - -3.106
-     - -1.772
-     - -1.153
+     - -2.959
+     - -1.711
+     - -1.124
 
 Setup and hold are counted from the clock edge at the block's pin, the worse of rise and fall. The large hold and negative
 setup follow from the insertion of the block's tree, which the chip must give the same edge.
@@ -249,7 +253,7 @@ that strip anywhere from the south edge to the north edge.
 The 131 free tracks are open in the abstract, and every blocked track is under its met4
 obstruction. The SRAM's own met4 pins and obstructions lie along its north and south edges and over
 x = 107.7 to 396.5 um of its width, so nearly every reserved track across a macro column meets one
-of them. Of the 312 blocked tracks, 115 meet only the SRAM's abstract and not its drawn metal, but
+of them. Of the 312 blocked tracks, 117 meet only the SRAM's abstract and not its drawn metal, but
 the chip's router reads the abstract, so they stay blocked. No block wire closes a track on its own.
 reserved_tracks.txt lists each track.
 
@@ -268,7 +272,7 @@ per net with VDD and VSS 23.0 um apart (a strap of each net in every band).
 The met5 straps are the block's supply pins, and the chip's grid connects to them on met5 or from
 above. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside the block.
 
-The block's static drop is 0.065% per rail (sign-off, release 1.1), measured from its own met5 straps at the
+The block's static drop is 0.033% on VDD and 0.065% on VSS (sign-off), measured from its own met5 straps at the
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
@@ -315,7 +319,9 @@ Timing models
 Each model is written in a session of its own with only its corner's cell Liberty, the SRAM's typical
 Liberty, the corner's parasitics and the functional SDC without its set_driving_cell lines, so that
 an arc starts at the block's own pin and no other corner's delays mix in. The models were compared
-with the block's flat timing at ss_100C_1v60 on ten ports and agree within 3 ps (hand-off).
+with the block's flat timing at each of the three corners on twelve ports, the resets included, and
+agree within 4 ps (hand-off). The resets' removal has no arc in the models, since both
+are released through a synchronizer.
 
 What the models leave out:
 
@@ -354,23 +360,18 @@ nets on the free reserved tracks only.
 Open items
 ----------
 
-The block is not signed off. Every open miss stands in the sign-off list of open items, with the
-figures of the whole sign-off of release 1.1 (sign-off) and the project's checks on its layout.
+The block's sign-off passes. One manufacturability rule, measured by the project's own check, stays
+open and is listed in the sign-off list of open items.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Slew
-     - 1 pin over 0.5 ns at ss in both modes (rebuffer5992/A, 0.517 ns), none at tt and ff
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
-       and 455 block shapes outside the macros, every one on the net of such a pin: the drawn pin
+       and 458 block shapes outside the macros, every one on the net of such a pin: the drawn pin
        access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
-   * - Clock trunk layers
-     - 588 segments of the clk trunk on met1 and met2 beyond pin access, mostly a via2 and a short
-       met2 wire to a met3 wire off the track grid beside a trunk buffer's pin
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
 anyway, so they close no free track.

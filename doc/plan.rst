@@ -796,16 +796,16 @@ Budgets
      - Top-level testbench, every run
    * - Clock insertion at ss
      - 3.5 ns
-     - 3.161 ns, with the upper levels built by script along the channels
-     - Routed layout of release 1.1 on the sign-off parasitics (run release-1-1)
+     - 3.072 ns, with the upper levels built by script along the channels
+     - Routed layout of release 1.2 on the sign-off parasitics (run release-1-2)
    * - Clock skew at ss, without derates
      - 0.6 ns
-     - 0.450 ns
-     - Routed layout of release 1.1 on the sign-off parasitics
+     - 0.462 ns
+     - Routed layout of release 1.2 on the sign-off parasitics
    * - Static IR drop per rail
      - 3% (54 mV at 1.80 V)
      - 0.065% at the workload's power, fed over the block's met5 straps
-     - Sign-off on the routed layout of release 1.1, 4 mW for each SRAM
+     - Sign-off on the routed layout of release 1.2, 4 mW for each SRAM
 
 The block is one flat level, so its drop budget is its own share of the chip's. The chip's grid
 above met5 adds its own drop, which the chip's budget must leave room for.

@@ -195,3 +195,59 @@ cross a macro column. The setup figure on the hand-off views (+0.720 ns) is the 
 extraction, which the sign-off's (+0.834 ns) does not repeat exactly. The pin requirements of the
 resets and the round sync were not measured again; at ss the model of this layout asks -1.587 ns of
 setup and 2.367 ns of hold at remote_sync, against -1.667 and 2.303 ns on the layout of 546b575.
+
+Release 1.2 layout
+------------------
+
+``make handoff`` and ``make handoff-cases`` ran in the clean checkout of commit b28ef62 (run
+release-1-2), on its routed database, after ``make signoff``. The parasitics now come from the
+same extractor as sign-off's, and the model read-back covers all three corners and the reset pins:
+
+.. code-block:: text
+
+   PASS every free track is open in build/flow/handoff/topsail_ulc.lef, and every other is obstructed
+   PASS gds
+   PASS abstract: chip_remote routed to u_block on met2, met3, met4
+   PASS abstract: chip_clk routed to u_block on met2, met3, met4
+   PASS abstract: chip_cross runs on met4 over the block inside the open track at x = 1256.26 um of the block
+   PASS model: ss_100C_1v60 model against flat timing, 0 figures over 0.02 ns apart
+   PASS model: tt_025C_1v80 model against flat timing, 0 figures over 0.02 ns apart
+   PASS model: ff_n40C_1v95 model against flat timing, 0 figures over 0.02 ns apart
+   PASS netlist topsail_ulc.lvs.v: 36276 cells, 9810 taps, 9 macros, 0 supply pins off VDD and VSS
+   PASS parasitics: 0 loaded nets without parasitics, 472 unused outputs without wire
+   pass case swapped: FAIL model: ss_100C_1v60 model against flat timing, 22 figures over 0.02 ns apart
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup, hold on the hand-off netlist and parasitics, func (ns)
+     - +0.495, +0.390
+     - +4.375, +0.134
+     - +4.832, +0.048
+   * - clk insertion, earliest, skew (ns)
+     - 2.994, 2.532, 0.462
+     - 1.712, 1.434, 0.278
+     - 1.125, 0.952, 0.173
+   * - pclk insertion, skew (ns)
+     - 3.251, 0.007
+     - 1.900, 0.006
+     - 1.259, 0.005
+   * - remote_sync setup, hold (ns)
+     - -1.411, 2.186
+     - -0.928, 1.299
+     - -0.630, 0.862
+   * - rst_n, presetn release setup (ns)
+     - 5.180, -2.959
+     - 2.723, -1.711
+     - 1.751, -1.124
+
+The largest difference between a model and flat timing is 4 ps. Setup on the hand-off netlist and
+parasitics (+0.495 ns at ss) now equals sign-off's (+0.496 ns), since both read the same
+extraction. The rst_n release asks 5.18 ns at ss, against -0.824 ns on the layout of 546b575,
+because the clk synchronizer now stands with its reset tree in the FFT band, about 1,500 um of
+route from the pin. The same 131 reserved tracks are free, and 117 of the 312 blocked tracks meet
+only the SRAM's abstract.

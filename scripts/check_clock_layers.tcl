@@ -6,24 +6,6 @@ proc microns {value} {
     return [format %.2f [expr {$value / double($::dbu)}]]
 }
 
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-# a buffer or inverter has one input and one output and holds no state
-proc is_buffer {master} {
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
-}
-
 proc is_clock_gate {master} {
     return [expr {[$master findMTerm GCLK] ne "NULL"}]
 }

@@ -12,22 +12,6 @@ source $kit_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-proc is_buffer {master} {
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
-}
 
 # sinks of clk, traced through buffers, inverters and clock gates
 set port [$block findBTerm clk]

@@ -2,24 +2,6 @@ set check_name "reset trees"
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 open_design
 
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-# a buffer or an inverter: a standard cell with one signal input and one output
-proc is_repeater {inst} {
-    set master [$inst getMaster]
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
-}
 
 proc output_net {inst} {
     return [[$inst findITerm [lindex [signal_pins [$inst getMaster] OUTPUT] 0]] getNet]
@@ -52,7 +34,7 @@ proc tree_source {port} {
             if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL" && [$inst findITerm A0] ne "NULL"} {
                 return [list [output_net $inst] [$inst getName]]
             }
-            if {[is_repeater $inst]} {
+            if {[is_buffer [$inst getMaster]]} {
                 lappend pending [output_net $inst]
             }
         }
@@ -80,7 +62,7 @@ proc port_resets {port} {
             set pin [[$iterm getMTerm] getName]
             if {$pin in {RESET_B SET_B}} {
                 lappend found "[$inst getName]/$pin"
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_buffer [$inst getMaster]]} {
                 lappend pending [output_net $inst]
             }
         }
@@ -114,7 +96,7 @@ foreach {port limit} $reset_trees(levels) {
                 lappend sinks [list $level "[$inst getName]/$pin"]
                 dict lappend reached "[$inst getName]/$pin" $port
                 dict incr histogram $level
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_buffer [$inst getMaster]]} {
                 incr repeaters
                 lappend pending [output_net $inst] [expr {$level + 1}]
             } elseif {[llength [signal_pins [$inst getMaster] OUTPUT]] == 0} {

@@ -260,3 +260,12 @@ flow's own estimates.
      - 0
      - router 0
      -
+   * - release-1-2
+     - 5583891 (layout of b28ef62)
+     - Whole sign-off, SIGNOFF PASS
+     - +0.496
+     - 0
+     - +0.015 (shift, ff)
+     - 0
+     - 0 (router 0)
+     - 431,813

@@ -9,54 +9,55 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.1 is commit df2e3ae. The block is **not signed off**: the whole sign-off of that commit,
-run once by `make signoff` from a clean checkout, ends `SIGNOFF OPEN` with one open item, a single
-slew pin at 0.517 ns against the 0.5 ns limit at ss. Everything else of the sign-off passes: the RTL
-and its testbench, equivalence, timing in both modes at every corner, routing from a global route
-without overflow and with no router marker, DRC, LVS, antennas, load limits, the power grid and its
-drop. Two of the manufacturability rules stay open at the SRAM pins and the clock trunk, which the
-project's own checks measure. Every open item is listed with its figure, its attempts and its cause
-in signoff/pending. `signoff run --release`, which allows nothing open, then ended `SIGNOFF FAIL`
-on that slew pin alone. runs/signoff.csv holds the main figures of the release run, written by its
---record option. Release 1.0 was commit 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
-freeze.
+Release 1.2 is commit 5583891. Its whole sign-off, run by `make signoff` from a clean checkout of
+that commit, ends `SIGNOFF PASS`: the RTL and its testbench, equivalence, timing in both modes at
+every corner, routing from a global route without overflow and with no router marker, DRC, LVS,
+antennas, slew and load limits, the power grid and its drop. One of the manufacturability rules,
+which the project's own checks measure, stays open: shapes on the reserved met4 tracks at the SRAM
+pins, listed with its figure, attempts and cause in signoff/pending, so `make signoff` exits
+non-zero. `signoff run --release` on the same checkout also ended `SIGNOFF PASS`. runs/signoff.csv
+holds the main figures, written by the --record option of a sign-off of the same layout (commit
+b28ef62). Releases 1.1 and 1.0 were commits df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0
+um, is fixed at the RTL freeze.
 
 ## Targets and results
 
-Figures come from the whole sign-off of release 1.1 (commit df2e3ae) and the project's own checks
-on the same layout (runs/release-1-1.rst), unless the row says otherwise.
+Figures come from the whole sign-off of release 1.2 and the project's own checks on the same layout
+(runs/release-1-2.rst), unless the row says otherwise.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.834 ns (func, ss), hold +0.018 ns (shift, ff) |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.496 ns (func, ss), hold +0.015 ns (shift, ff) |
 | Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench, run workload) |
 | Latency | at most 420 cycles, equal every round | 354 cycles in every round of every run (testbench) |
 | Input delay, remote ports | 5.9 ns | met (sign-off timing) |
 | Output delay, sector ports | 6.5 ns | met (sign-off timing) |
 | APB input and output delay | 8 ns | met (sign-off timing) |
-| Clock insertion at ss | at most 3.5 ns | 3.161 ns on the sign-off parasitics (project's check) |
-| Clock skew at ss, without derates | at most 0.6 ns | 0.450 ns (project's check) |
+| Clock insertion at ss | at most 3.5 ns | 3.072 ns on the sign-off parasitics (project's check) |
+| Clock skew at ss, without derates | at most 0.6 ns | 0.462 ns (project's check) |
 | Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.065% (estimate: the SRAM has a typical view only) |
 | Outline | 45% at a 1.6 : 1 outline, fixed at the RTL freeze | die 2,037.8 x 1,273.0 um; 42.2% of the core less the macros with their halos |
-| Reserved met4 tracks | zero shapes | **455 block shapes** outside the macros, all on the nets of the **161 SRAM pins** in use on the strips |
-| Clock trunks on met3 and met4 | zero segments off them | **588 runs** beyond pin access (3,155 pin-access segments reported apart) |
-| Padding on cells of five or more signal pins | every cell | every cell (12,580 checked) |
+| Reserved met4 tracks | zero shapes | **458 block shapes** outside the macros, all on the nets of the **161 SRAM pins** in use on the strips |
+| Clock trunks on met3 and met4 | zero segments off them | 0 runs beyond pin access (2,883 pin-access segments reported apart) |
+| Padding on cells of five or more signal pins | every cell | every cell (12,576 checked) |
+| Reset and scan-enable trees | at most 8, 3 and 11 levels (clk reset, pclk reset, scan_en) | 8, 3 and 11 levels; every reset, set and scan-enable pin on its own tree |
 | Global route, DRC, LVS, router | clean | no overflow, no DRC marker, LVS clean, no router marker |
-| Antenna, slew, load | none over | no antenna net and no load over; **1 pin** over the slew limit at ss (0.517 ns) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** |
+| Antenna, slew, load | none over | none at any corner in either mode |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Building and testing
 
 The project needs the sign-off command `signoff`, the sky130A PDK with the sky130_sram_macros under
-`$PDK_ROOT`, and the team's synthesis, place-and-route, simulation and equivalence tools, which
-tools/README.rst lists with their versions and steps. Nothing else is downloaded.
+`$PDK_ROOT`, the team's synthesis, place-and-route, simulation and equivalence tools, which
+tools/README.rst lists with their versions and steps, and OpenROAD, whose extractor the flow uses on
+the routed layout as sign-off does, and KLayout for the GDS merge. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, the counter's unit run, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, and every check's bad inputs) |
+| `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, the counter's unit run, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, reset trees, and every check's bad inputs) |
 | `make place` | Synthesis and the layout stages through detailed placement, into build/flow |
 | `make signoff` | Every stage to GDS, the whole sign-off in both modes and the project's own checks |
-| `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script, each read back once |
+| `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script, each read back once (the models at every corner) |
 | `make picture` | The layout picture above, from the routed DEF |
 
 build/ is a link to a folder outside the checkout. Stages are redone when the content of their

@@ -156,8 +156,29 @@ Result
 
 ``signoff run --only electrical,slack`` on that layout: no pin over a slew or capacitance limit at
 any corner in either mode; electrical failed only because the pending row for the slew pin then
-matched nothing, and the row was removed. Setup +0.834 ns, hold +0.018 ns. The whole sign-off of
-the release is in run release-1-2.
+matched nothing, and the row was removed. The whole sign-off of the release is in run release-1-2.
+
+.. list-table:: Worst paths on that layout (sign-off slack check)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, ss
+     - +0.834, u_polyphase/u_sum_q/final_stored[41] to upper[15]
+     - +0.246, remote3_q[10] to u_input/port_sample[3][24]
+   * - func, ff
+     - +4.851, u_crossbar/u_sector0/u_sram/u_macro/dout1[17] to read_data[17]
+     - +0.025, remote0_i[1] to u_input/port_sample[0][1]
+   * - shift, ss
+     - +16.603, the same SRAM read path
+     - +0.246, remote3_q[10] to u_input/port_sample[3][24]
+   * - shift, ff
+     - +18.341, the same SRAM read path
+     - +0.018, u_apb/u_clk/acknowledge to u_apb/u_pclk/u_acknowledge_sync/stage[0]
+
+These are within 1 ps of the figures of release 1.1, since after the router's round, the same as
+in release 1.1, the change routed only the three nets again.
 
 Not checked: the route ECO reads the max-RC extraction for both of its corners, so its hold figures
 at ff are slightly optimistic; the final stage and sign-off read each corner's own.

@@ -134,9 +134,11 @@ diff -ruN a/rtl/ulc_crossbar_sector.sv b/rtl/ulc_crossbar_sector.sv
          end
      end
  
-+    // ECO 1: peak(n) of the round as a magnitude, with the round's saturation. It takes the same
-+    // writes as the flags above and is cleared at the same boundary, when the readable copy
-+    // takes both fields at once.
++    // round peak and saturation for PEAK<s>
++    // Every value written to the accumulator passes the store stage with store_write, one cycle
++    // after the sum stage where the flags above take it. The store stage at sum_boundary still
++    // holds the round's last write, so the readable copy takes it in, and the round after starts
++    // from the write after it.
 +    function automatic logic [15:0] magnitude(input logic signed [15:0] value);
 +        magnitude = value[15] ? 16'(-value) : 16'(value);
 +    endfunction
@@ -145,22 +147,20 @@ diff -ruN a/rtl/ulc_crossbar_sector.sv b/rtl/ulc_crossbar_sector.sv
 +        larger = (a > b) ? a : b;
 +    endfunction
 +
-+    logic [15:0] sum_magnitude;
 +    logic [15:0] store_magnitude;
-+    logic [15:0] write_magnitude;
++    logic [15:0] peak_taken;
 +    logic [15:0] peak_round;
 +    logic        saturation_round;
 +
-+    assign sum_magnitude   = sum_counts ? larger(magnitude(sum_i), magnitude(sum_q)) : 16'd0;
-+    assign store_magnitude = store_counts ? larger(magnitude(store_i), magnitude(store_q)) : 16'd0;
-+    assign write_magnitude = larger(sum_magnitude, store_magnitude);
++    assign store_magnitude = store_write ? larger(magnitude(store_i), magnitude(store_q)) : 16'd0;
++    assign peak_taken      = larger(peak_round, store_magnitude);
 +
 +    always_ff @(posedge clk or negedge reset_n) begin
 +        if (!reset_n) begin
 +            peak_round       <= '0;
 +            saturation_round <= 1'b0;
 +        end else begin
-+            peak_round       <= sum_boundary ? 16'd0 : larger(peak_round, write_magnitude);
++            peak_round       <= sum_boundary ? 16'd0 : peak_taken;
 +            saturation_round <= !sum_boundary && (saturation_round || saturation_event);
 +        end
 +    end
@@ -169,7 +169,7 @@ diff -ruN a/rtl/ulc_crossbar_sector.sv b/rtl/ulc_crossbar_sector.sv
 +        if (!reset_n) begin
 +            peak <= '0;
 +        end else if (sum_boundary) begin
-+            peak <= {saturation_round, peak_round};
++            peak <= {saturation_round, peak_taken};
 +        end
 +    end
 +

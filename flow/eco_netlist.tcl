@@ -1,0 +1,304 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The patch is applied to the routed base database: the new registers, the gates of the changed
+# registers' cones, the changed registers' inputs moved onto them, and the old cones' gates that
+# no longer drive anything swept away.
+read_kit
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+source $::env(ECO_PATCH)
+remove_fillers
+
+# names of the layout by the netlist's spelling, hierarchy in dots and without escapes
+proc plain_key {name} {
+    return [string map {/ . \\ {}} $name]
+}
+set by_key [dict create]
+foreach inst [$block getInsts] {
+    dict set by_key [plain_key [$inst getName]] $inst
+}
+proc layout_inst {name} {
+    global by_key
+    set key [plain_key $name]
+    if {![dict exists $by_key $key]} {
+        fail "the patch names $name, which the layout lacks"
+    }
+    return [dict get $by_key $key]
+}
+
+# A new register is named as the layout names its unit's registers: the unit's path as one of
+# them spells it, then the register's own name with its brackets escaped.
+proc layout_name {name sibling} {
+    set key [plain_key $name]
+    set unit [string range $key 0 [string last . $key]]
+    set raw [$sibling getName]
+    set count 0
+    for {set i 0} {$i < [string length $raw] && $count < [string length $unit]} {incr i} {
+        if {[string index $raw $i] ne "\\"} {
+            incr count
+        }
+    }
+    set leaf [string range $key [string length $unit] end]
+    return "[string range $raw 0 [expr {$i - 1}]][string map {\[ \\\[ \] \\\]} $leaf]"
+}
+
+set net_count 0
+proc new_net {} {
+    global block net_count
+    incr net_count
+    return [odb::dbNet_create $block "eco1_net_$net_count"]
+}
+
+set patch_nets [dict create]
+proc patch_net {name} {
+    global patch_nets
+    if {![dict exists $patch_nets $name]} {
+        dict set patch_nets $name [new_net]
+    }
+    return [dict get $patch_nets $name]
+}
+
+proc resolve {reference} {
+    global block
+    lassign $reference kind name pin
+    switch -- $kind {
+        new {
+            return [patch_net $name]
+        }
+        pin {
+            set iterm [[layout_inst $name] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                fail "$name has no pin $pin in the layout"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net]
+                $iterm connect $net
+            }
+            return $net
+        }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                fail "net $name of the patch is not in the layout"
+            }
+            return $net
+        }
+        port {
+            set port [$block findBTerm $name]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+                fail "port $name of the patch is not in the layout"
+            }
+            # an input port's own buffer stays the port's only load
+            set net [$port getNet]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] == 1 && [string match *buf* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set output [[lindex $loads 0] getInst]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        return [$iterm getNet]
+                    }
+                }
+            }
+            return $net
+        }
+    }
+    fail "unknown reference $reference"
+}
+
+# new registers, as scan flops, and their unit's registers for clock, reset and scan enable
+set db [ord::get_db]
+set new_registers {}
+set siblings [dict create]
+foreach entry $eco_registers {
+    lassign $entry name master_name connections resets sibling_names
+    set master [$db findMaster $master_name]
+    set twin [scan_twin $master]
+    if {$twin eq ""} {
+        fail "$master_name has no scan twin"
+    }
+    set others [lmap other $sibling_names {layout_inst $other}]
+    set inst [odb::dbInst_create $block $twin [layout_name $name [lindex $others 0]]]
+    dict set by_key [plain_key $name] $inst
+    dict set siblings $inst $others
+    lappend new_registers $inst
+}
+
+# Gates of the cones are numbered within the unit that synthesis gave them, spelt as the layout
+# spells that unit's path, so that placement can tell which unit a gate serves.
+set unit_paths [dict create]
+proc unit_path {name} {
+    global by_key unit_paths
+    set key [plain_key $name]
+    set unit [string range $key 0 [string last . $key]]
+    if {$unit eq ""} {
+        return ""
+    }
+    if {![dict exists $unit_paths $unit]} {
+        set path ""
+        dict for {other inst} $by_key {
+            if {[string equal -length [string length $unit] $unit $other] && [string first . [string range $other [string length $unit] end]] < 0} {
+                set path [layout_name $name $inst]
+                set path [string range $path 0 [string last / $path]]
+                break
+            }
+        }
+        dict set unit_paths $unit $path
+    }
+    return [dict get $unit_paths $unit]
+}
+set gate_count 0
+set new_gates {}
+foreach entry $eco_gates {
+    lassign $entry name master_name inputs outputs
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "master $master_name is not in the kit"
+    }
+    incr gate_count
+    set inst [odb::dbInst_create $block $master "[unit_path $name]eco1_cell_$gate_count"]
+    foreach output $outputs {
+        lassign $output pin net
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+    lappend new_gates [list $inst $inputs]
+}
+foreach item $new_gates {
+    lassign $item inst inputs
+    foreach input $inputs {
+        lassign $input pin reference
+        [$inst findITerm $pin] connect [resolve $reference]
+    }
+}
+foreach entry $eco_registers {
+    lassign $entry name master_name connections
+    set inst [layout_inst $name]
+    foreach connection $connections {
+        lassign $connection pin reference
+        [$inst findITerm $pin] connect [resolve $reference]
+    }
+}
+
+# changed registers onto their new cones
+set old_nets {}
+set moved_pins 0
+foreach entry $eco_sinks {
+    lassign $entry name pin reference
+    set iterm [[layout_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "$name has no pin $pin in the layout"
+    }
+    set old [$iterm getNet]
+    set net [resolve $reference]
+    if {$old eq $net} {
+        continue
+    }
+    if {$old ne "NULL"} {
+        lappend old_nets $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    incr moved_pins
+}
+
+# dead gates of the old cones
+proc is_sweepable {inst} {
+    set master [$inst getMaster]
+    if {![is_standard_cell $inst] || [is_flop $master] || [$master findMTerm GCLK] ne "NULL" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    return 1
+}
+proc has_loads {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed {}
+set pending [lmap net $old_nets {$net getName}]
+set swept_nets $pending
+while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending end]]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [has_loads $net]} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach inst $drivers {
+        if {![is_sweepable $inst]} {
+            continue
+        }
+        set dead 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
+                set dead 0
+            }
+        }
+        if {!$dead} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+        odb::dbInst_destroy $inst
+        lappend pending {*}$nets
+        lappend swept_nets {*}$nets
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# nets whose pins changed, for the route
+set touched [dict create]
+foreach item $new_gates {
+    foreach iterm [[lindex $item 0] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach inst $new_registers {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach entry $eco_sinks {
+    lassign $entry name pin
+    dict set touched [[[[layout_inst $name] findITerm $pin] getNet] getName] 1
+}
+foreach name $swept_nets {
+    dict set touched $name 1
+}
+set target [open $results_dir/e1_nets.txt w]
+puts $target [join [lsort [dict keys $touched]] \n]
+close $target
+
+set report [open $reports_dir/eco_netlist.rpt w]
+puts $report "registers added: [llength $new_registers]"
+puts $report "gates added: $gate_count"
+puts $report "register pins moved onto new cones: $moved_pins"
+puts $report "gates removed: [llength $removed]"
+foreach item $removed {
+    puts $report "removed [join $item { }]"
+}
+close $report
+
+write_stage e1_netlist

@@ -1,0 +1,602 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# New cells are placed beside what they connect to, with every other cell locked. New registers
+# then take their clock, reset and scan enable from the nearest register of their unit, and join
+# the scan chains so that the chains stay within one flop of each other.
+read_stage e1_netlist
+set block [ord::get_db_block]
+source $::env(ECO_PATCH)
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set new_cells {}
+set fixed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        dict set fixed $inst [$inst getPlacementStatus]
+    } else {
+        lappend new_cells $inst
+    }
+}
+
+# Starting places: a new cell is held near the placed cells of its own unit that it connects to,
+# or else near its unit's middle, and drawn towards the new cells of its unit that it connects to.
+# Nets of more than 30 pins (clock, reset, scan enable) are left out.
+proc unit_of {inst} {
+    set name [$inst getName]
+    return [string range $name 0 [string last / $name]]
+}
+proc same_unit {unit inst} {
+    return [expr {$unit ne "" && [string equal -length [string length $unit] $unit [$inst getName]]}]
+}
+set unit_middle [dict create]
+foreach inst $new_cells {
+    dict set unit_middle [unit_of $inst] {}
+}
+foreach unit [dict keys $unit_middle] {
+    if {$unit eq ""} {
+        continue
+    }
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    dict for {inst status} $fixed {
+        if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
+            lassign [center $inst] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        dict set unit_middle $unit [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    }
+}
+proc mean_of {insts positions} {
+    set xs 0.0
+    set ys 0.0
+    foreach inst $insts {
+        lassign [dict get $positions $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set count [llength $insts]
+    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+set neighbours [dict create]
+set anchor [dict create]
+set positions [dict create]
+foreach inst $new_cells {
+    set unit [unit_of $inst]
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 30} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other [$other getInst]
+            if {$other ne $inst} {
+                lappend others $other
+                if {[dict exists $fixed $other] && ![dict exists $positions $other]} {
+                    dict set positions $other [center $other]
+                }
+            }
+        }
+    }
+    set own [lmap other $others {expr {[same_unit $unit $other] ? $other : [continue]}}]
+    dict set neighbours $inst [expr {[llength $own] > 0 ? $own : $others}]
+    set own_fixed [lmap other $own {expr {[dict exists $fixed $other] ? $other : [continue]}}]
+    set all_fixed [lmap other $others {expr {[dict exists $fixed $other] ? $other : [continue]}}]
+    if {[llength $own_fixed] > 0} {
+        set point [mean_of $own_fixed $positions]
+    } elseif {[dict get $unit_middle $unit] ne ""} {
+        set point [dict get $unit_middle $unit]
+    } elseif {[llength $all_fixed] > 0} {
+        set point [mean_of $all_fixed $positions]
+    } else {
+        set box [$block getCoreArea]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    dict set anchor $inst $point
+    dict set positions $inst $point
+}
+for {set round 0} {$round < 20} {incr round} {
+    set next $positions
+    foreach inst $new_cells {
+        set others [dict get $neighbours $inst]
+        if {[llength $others] == 0} {
+            continue
+        }
+        lassign [mean_of $others $positions] mx my
+        lassign [dict get $anchor $inst] ax ay
+        dict set next $inst [list [expr {($mx + $ax) / 2.0}] [expr {($my + $ay) / 2.0}]]
+    }
+    set positions $next
+}
+set start [dict create]
+foreach inst $new_cells {
+    dict set start $inst [dict get $positions $inst]
+}
+
+# The channels' rows hold the SRAM interface and the channels' tracks its wires, so the new cells
+# are kept out of the channels' soft blockages while they are legalised. A cell that would start
+# in a channel or on a macro starts beside the macro column instead, at the same height, on the
+# side where its unit's middle is; legalised from inside, it went to the next free row
+# across a macro, and nets then crossed the column where only the channels pass.
+set channels {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend channels [$blockage getBBox]
+    }
+}
+set blocked {}
+foreach box $channels {
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+        set box [$inst getBBox]
+        set halo [dbu $floorplan(halo)]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+    }
+}
+proc blocked_at {x y} {
+    global blocked
+    foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return ""
+}
+set core [$block getCoreArea]
+set margin [dbu 10]
+foreach inst $new_cells {
+    lassign [dict get $start $inst] x y
+    for {set step 0} {$step < 4} {incr step} {
+        set box [blocked_at $x $y]
+        if {$box eq ""} {
+            break
+        }
+        lassign $box x0 y0 x1 y1
+        set west [expr {$x0 - $margin}]
+        set east [expr {$x1 + $margin}]
+        set westward 0
+        set middle [dict get $unit_middle [unit_of $inst]]
+        if {$middle ne ""} {
+            set westward [expr {[lindex $middle 0] < ($x0 + $x1) / 2.0 ? 1 : -1}]
+        }
+        if {$west < [$core xMin]} {
+            set x $east
+        } elseif {$east > [$core xMax]} {
+            set x $west
+        } elseif {$westward != 0} {
+            set x [expr {$westward > 0 ? $west : $east}]
+        } else {
+            set x [expr {$x - $west < $east - $x ? $west : $east}]
+        }
+    }
+    dict set start $inst [list $x $y]
+}
+foreach inst $new_cells {
+    lassign [dict get $start $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+# legalisation of the new cells alone
+dict for {inst status} $fixed {
+    $inst setPlacementStatus LOCKED
+}
+set hard {}
+set mouth [dbu [expr {[info exists ::env(ECO_MOUTH)] ? $::env(ECO_MOUTH) : 0}]]
+foreach box $channels {
+    lappend hard [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth}] [$box yMin] [expr {[$box xMax] + $mouth}] [$box yMax]]
+}
+pad_cells
+if {[info exists ::env(ECO_GPL)]} {
+    if {[info exists ::env(ECO_FENCE)]} {
+        # new cells of a unit stay within the box of that unit's placed cells
+        foreach unit [dict keys $unit_middle] {
+            if {$unit eq ""} {
+                continue
+            }
+            set x0 1e18
+            set y0 1e18
+            set x1 -1e18
+            set y1 -1e18
+            dict for {inst status} $fixed {
+                if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
+                    set box [$inst getBBox]
+                    set x0 [expr {min($x0, [$box xMin])}]
+                    set y0 [expr {min($y0, [$box yMin])}]
+                    set x1 [expr {max($x1, [$box xMax])}]
+                    set y1 [expr {max($y1, [$box yMax])}]
+                }
+            }
+            if {$x1 < $x0} {
+                continue
+            }
+            # a box across a macro column keeps to the side that holds most of the unit's cells
+            foreach box $blocked {
+                lassign $box bx0 by0 bx1 by1
+                if {$::env(ECO_FENCE) ne "side" || $bx1 <= $x0 || $bx0 >= $x1 || ($bx0 <= $x0 && $bx1 >= $x1)} {
+                    continue
+                }
+                set west 0
+                set east 0
+                dict for {inst status} $fixed {
+                    if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
+                        if {[lindex [center $inst] 0] < ($bx0 + $bx1) / 2.0} {
+                            incr west
+                        } else {
+                            incr east
+                        }
+                    }
+                }
+                if {$west >= $east} {
+                    set x1 [expr {min($x1, $bx0)}]
+                } else {
+                    set x0 [expr {max($x0, $bx1)}]
+                }
+            }
+            set region [odb::dbRegion_create $block "eco_[string map {/ _} $unit]"]
+            $region setRegionType INCLUSIVE
+            odb::dbBox_create $region [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
+            puts "fence $unit [microns $x0] [microns $y0] [microns $x1] [microns $y1]"
+            set group [odb::dbGroup_create $region "eco_group_[string map {/ _} $unit]"]
+            foreach inst $new_cells {
+                if {[unit_of $inst] eq $unit} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+    global_placement -incremental -routability_driven {*}$::env(ECO_GPL)
+}
+detailed_placement
+foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {inst status} $fixed {
+    $inst setPlacementStatus $status
+}
+set in_channels 0
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    foreach channel $channels {
+        if {[$box xMax] > [$channel xMin] && [$box xMin] < [$channel xMax] && [$box yMax] > [$channel yMin] && [$box yMin] < [$channel yMax]} {
+            incr in_channels
+            break
+        }
+    }
+}
+check_placement -verbose
+
+set moved 0
+set displacement 0.0
+foreach inst $new_cells {
+    lassign [dict get $start $inst] x y
+    lassign [center $inst] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set displacement [expr {$displacement + $distance}]
+    if {$distance > $moved} {
+        set moved $distance
+    }
+}
+
+# clock, reset and scan enable from the nearest register of the unit
+proc nearest {inst candidates} {
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 0
+    foreach other $candidates {
+        lassign [center $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+# tree nets are dont_touch, which holds them against repair but not against a new load here
+proc join_net {iterm net} {
+    global touched
+    dict set touched [$net getName] 1
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+proc plain_key {name} {
+    return [string map {/ . \\ {}} $name]
+}
+set by_key [dict create]
+foreach inst [$block getInsts] {
+    dict set by_key [plain_key [$inst getName]] $inst
+}
+set touched [dict create]
+set new_registers {}
+set report [open $reports_dir/eco_place.rpt w]
+foreach entry $eco_registers {
+    lassign $entry name master_name connections resets sibling_names
+    set inst [dict get $by_key [plain_key $name]]
+    set sibling [nearest $inst [lmap other $sibling_names {dict get $by_key [plain_key $other]}]]
+    foreach pin [concat CLK SCE $resets] {
+        set net [[$sibling findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            fail "[$sibling getName] has no net on $pin"
+        }
+        join_net [$inst findITerm $pin] $net
+    }
+    lappend new_registers $inst
+    puts $report "register [$inst getName] clock [[[$inst findITerm CLK] getNet] getName] from [$sibling getName]"
+}
+
+# scan chains as they stand, each flop's scan input traced back through buffers
+proc scan_pin {inst} {
+    set pin [$inst findITerm SCD]
+    if {$pin eq "NULL" && [string match scan_lockup_* [$inst getName]]} {
+        set pin [$inst findITerm D]
+    }
+    return $pin
+}
+proc is_repeater {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            lappend pins [[$iterm getMTerm] getName]
+        }
+    }
+    return [expr {[lsort $pins] in {{A X} {A Y}}}]
+}
+proc scan_source {inst} {
+    set net [[scan_pin $inst] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            foreach port [$net getBTerms] {
+                return [list port [$port getName]]
+            }
+            return ""
+        }
+        set source [$driver getInst]
+        if {[is_repeater $source]} {
+            set net [[$source findITerm A] getNet]
+            continue
+        }
+        return [list inst $source]
+    }
+    return ""
+}
+set next [dict create]
+set first [dict create]
+set is_new [dict create]
+foreach inst $new_registers {
+    dict set is_new $inst 1
+}
+foreach inst [$block getInsts] {
+    if {[scan_pin $inst] eq "NULL" || [dict exists $is_new $inst]} {
+        continue
+    }
+    set source [scan_source $inst]
+    if {$source eq ""} {
+        fail "scan input of [$inst getName] is not driven"
+    }
+    lassign $source kind value
+    if {$kind eq "port"} {
+        dict set first $value $inst
+    } else {
+        dict set next $value $inst
+    }
+}
+set chains $scan(chains)
+for {set c 0} {$c < $chains} {incr c} {
+    set inst [dict get $first "scan_in\[$c\]"]
+    set order($c) {}
+    while {1} {
+        lappend order($c) $inst
+        if {![dict exists $next $inst]} {
+            break
+        }
+        set inst [dict get $next $inst]
+    }
+}
+proc flop_count {list} {
+    set count 0
+    foreach inst $list {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set lengths {}
+for {set c 0} {$c < $chains} {incr c} {
+    lappend lengths [flop_count $order($c)]
+}
+
+# The chain links change by rotating the nets on scan inputs, so that each link keeps the
+# buffers it has and no net is made. A link from A to B is the net on B's scan input.
+set clk_flops [dict create]
+proc is_clk_flop {inst} {
+    global clk_flops
+    if {![dict exists $clk_flops $inst]} {
+        dict set clk_flops $inst [expr {[$inst findITerm SCD] ne "NULL" && [clock_source [$inst findITerm CLK]] eq "clk"}]
+    }
+    return [dict get $clk_flops $inst]
+}
+proc rotate {pins} {
+    global touched
+    set nets [lmap pin $pins {$pin getNet}]
+    foreach pin $pins {
+        $pin disconnect
+    }
+    set count [llength $pins]
+    for {set i 0} {$i < $count} {incr i} {
+        set net [lindex $nets [expr {($i + $count - 1) % $count}]]
+        join_net [lindex $pins $i] $net
+    }
+}
+
+# each new flop behind the nearest clk flop whose follower is a clk flop too
+set position [dict create]
+proc spot {inst} {
+    global position
+    if {![dict exists $position $inst]} {
+        dict set position $inst [center $inst]
+    }
+    return [dict get $position $inst]
+}
+proc distance {a b} {
+    lassign [spot $a] ax ay
+    lassign [spot $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+foreach inst $new_registers {
+    set best ""
+    for {set c 0} {$c < $chains} {incr c} {
+        set list $order($c)
+        for {set i 0} {$i < [llength $list] - 1} {incr i} {
+            set previous [lindex $list $i]
+            set follower [lindex $list [expr {$i + 1}]]
+            if {![is_clk_flop $previous] || ![is_clk_flop $follower]} {
+                continue
+            }
+            set cost [distance $inst $previous]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $c $i]
+            }
+        }
+    }
+    lassign $best cost c i
+    set follower [lindex $order($c) [expr {$i + 1}]]
+    # the new flop takes the follower's link, and the follower the new flop's Q
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        set q [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm Q] connect $q
+    }
+    set link [[$follower findITerm SCD] getNet]
+    [$follower findITerm SCD] disconnect
+    join_net [$inst findITerm SCD] $link
+    join_net [$follower findITerm SCD] $q
+    set order($c) [linsert $order($c) [expr {$i + 1}] $inst]
+    puts $report "scan [$inst getName] chain $c after [[lindex $order($c) $i] getName]"
+}
+set inserted_lengths {}
+for {set c 0} {$c < $chains} {incr c} {
+    lappend inserted_lengths [flop_count $order($c)]
+}
+
+# Balance: the surplus east of each boundary between neighbouring chains crosses it as one run
+# of consecutive clk flops, taken out of one chain and put between two consecutive clk flops of
+# the other where the three new links are shortest. The chains lie west to east in index order.
+set total [tcl::mathop::+ {*}$inserted_lengths]
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set ranked [lsort -integer -decreasing -indices $inserted_lengths]
+foreach c $ranked {
+    set balanced($c) [expr {$base + ($extra > 0 ? 1 : 0)}]
+    if {$extra > 0} {
+        incr extra -1
+    }
+}
+set moved_runs 0
+for {set c [expr {$chains - 1}]} {$c > 0} {incr c -1} {
+    set surplus 0
+    for {set k $c} {$k < $chains} {incr k} {
+        incr surplus [expr {[flop_count $order($k)] - $balanced($k)}]
+    }
+    if {$surplus == 0} {
+        continue
+    }
+    if {$surplus > 0} {
+        set donor $c
+        set receiver [expr {$c - 1}]
+        set count $surplus
+    } else {
+        set donor [expr {$c - 1}]
+        set receiver $c
+        set count [expr {-$surplus}]
+    }
+    set from $order($donor)
+    set into $order($receiver)
+    set best ""
+    for {set i 1} {$i + $count < [llength $from]} {incr i} {
+        set usable 1
+        for {set k $i} {$k < $i + $count} {incr k} {
+            if {![is_clk_flop [lindex $from $k]]} {
+                set usable 0
+                break
+            }
+        }
+        if {!$usable || ![is_clk_flop [lindex $from [expr {$i - 1}]]] || ![is_clk_flop [lindex $from [expr {$i + $count}]]]} {
+            continue
+        }
+        set head [lindex $from $i]
+        set tail [lindex $from [expr {$i + $count - 1}]]
+        set closing [distance [lindex $from [expr {$i - 1}]] [lindex $from [expr {$i + $count}]]]
+        for {set j 0} {$j < [llength $into] - 1} {incr j} {
+            set previous [lindex $into $j]
+            set follower [lindex $into [expr {$j + 1}]]
+            if {![is_clk_flop $previous] || ![is_clk_flop $follower]} {
+                continue
+            }
+            set cost [expr {$closing + [distance $previous $head] + [distance $tail $follower]}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $i $j]
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "no run of $count clk flops can move from chain $donor to chain $receiver"
+    }
+    lassign $best cost i j
+    set head [lindex $from $i]
+    set after [lindex $from [expr {$i + $count}]]
+    set follower [lindex $into [expr {$j + 1}]]
+    # links: previous -> head, tail -> follower, before the run -> after it
+    rotate [list [$head findITerm SCD] [$after findITerm SCD] [$follower findITerm SCD]]
+    set run [lrange $from $i [expr {$i + $count - 1}]]
+    set order($donor) [lreplace $from $i [expr {$i + $count - 1}]]
+    set order($receiver) [linsert $into [expr {$j + 1}] {*}$run]
+    incr moved_runs
+    puts $report "scan run of $count flops from chain $donor to chain $receiver, links [format %.1f [microns $cost]] um in all"
+}
+set final_lengths {}
+for {set c 0} {$c < $chains} {incr c} {
+    lappend final_lengths [flop_count $order($c)]
+}
+set scan_list [open $results_dir/e2_scan_chains.txt w]
+for {set c 0} {$c < $chains} {incr c} {
+    puts $scan_list [join [lmap inst $order($c) {$inst getName}] { }]
+}
+close $scan_list
+puts $report "new cells placed: [llength $new_cells], largest move from the starting place [format %.1f [microns $moved]] um, mean [format %.1f [expr {[microns $displacement] / max(1, [llength $new_cells])}]] um"
+puts $report "new cells in the channels: $in_channels"
+puts $report "scan chain lengths before: $lengths"
+puts $report "scan chain lengths with the new flops: $inserted_lengths"
+puts $report "scan chain lengths after balancing by $moved_runs runs: $final_lengths"
+close $report
+
+set target [open $results_dir/e2_cells.txt w]
+puts $target [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
+close $target
+set target [open $results_dir/e2_nets.txt w]
+puts $target [join [lsort [dict keys $touched]] \n]
+close $target
+
+write_stage e2_place

@@ -11,6 +11,8 @@ if {$pin_access(pins) ni {strips all}} {
     fail "pin_access(pins) is '$pin_access(pins)', not strips or all"
 }
 
+source [file join [file dirname [info script]] access_shapes.tcl]
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set grid [$tech getManufacturingGrid]
@@ -77,59 +79,8 @@ proc pin_class {name} {
     return other
 }
 
-# distance between two boxes, corner to corner where they do not face each other; negative
-# where they overlap
-proc box_gap {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-    set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
-    if {$dx > 0 && $dy > 0} {
-        return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-    }
-    return [expr {max($dx, $dy)}]
-}
-
-# spacing that two boxes on a routing layer keep, by the wider one and their parallel run
-proc required_spacing {layer a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    set width [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
-    set run [expr {max(0, min($ax1, $bx1) - max($ax0, $bx0), min($ay1, $by1) - max($ay0, $by0))}]
-    if {[$layer hasV55SpacingRules]} {
-        return [$layer findV55Spacing $width $run]
-    }
-    return [$layer getSpacing]
-}
-
 # shapes in bins of 5 um, by layer
 set bin_size [dbu 5.0]
-proc bin_add {key box item} {
-    global bins bin_size
-    lassign $box x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-            lappend bins($key,$bx,$by) $item
-        }
-    }
-}
-
-proc bin_near {key box reach} {
-    global bins bin_size
-    lassign $box x0 y0 x1 y1
-    set found [dict create]
-    for {set bx [expr {($x0 - $reach) / $bin_size}]} {$bx <= ($x1 + $reach) / $bin_size} {incr bx} {
-        for {set by [expr {($y0 - $reach) / $bin_size}]} {$by <= ($y1 + $reach) / $bin_size} {incr by} {
-            if {[info exists bins($key,$bx,$by)]} {
-                foreach item $bins($key,$bx,$by) {
-                    dict set found $item 1
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
 # pieces of a box left once the holes are taken out, merged where they line up
 proc subtract_boxes {box holes} {
     lassign $box x0 y0 x1 y1
@@ -186,15 +137,6 @@ proc subtract_boxes {box holes} {
         lappend pieces [list [lindex $span 0] $start [lindex $span 1] $y1]
     }
     return $pieces
-}
-
-# layer and box of each part of a placed via
-proc via_shapes {via x y} {
-    set shapes {}
-    foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
-    }
-    return $shapes
 }
 
 # SRAM pins in use on the macros' north and south edges
@@ -578,18 +520,9 @@ dict for {sbox -} $removed {
 
 # the drawn shapes, read back from the wires
 set drawn {}
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 dict for {net items} $by_net {
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            foreach item [via_shapes [$shape getTechVia] {*}[$shape getViaXY]] {
-                lappend drawn [list [$net getName] {*}$item]
-            }
-        } else {
-            lappend drawn [list [$net getName] [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-        }
+    foreach item [wire_shapes $net] {
+        lappend drawn [list [$net getName] {*}$item]
     }
 }
 
@@ -632,24 +565,6 @@ dict for {id item} $fixed {
 
 # rule check over the drawn shapes
 set failures 0
-proc access_verdict {name faults total text} {
-    global failures
-    if {[llength $faults] == 0} {
-        puts "PASS $name: $total stubs, 0 faults; $text"
-        return
-    }
-    incr failures
-    puts "FAIL $name: $total stubs, [llength $faults] faults; $text"
-    foreach fault [lrange $faults 0 9] {
-        puts "  $fault"
-    }
-}
-
-proc where {box} {
-    lassign $box x0 y0 x1 y1
-    return [format "(%.3f, %.3f)" [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]]
-}
-
 set drawn_items [dict create]
 foreach item $drawn {
     lassign $item owner layer box
@@ -707,32 +622,18 @@ proc close_pairs {layer kinds} {
 set stub_count [llength $stubs]
 set pin_name $rule(reserved_layer)
 set pad_name [$pad_layer getName]
-access_verdict stub_spacing [close_pairs $pin_layer {drawn pin port macro}] $stub_count \
+access_verdict stub_spacing [close_pairs $pin_layer {drawn pin port macro}] "$stub_count stubs" \
     "stubs and vias keep [format %.3f [microns $pin_spacing]] um from another net's $pin_name"
-access_verdict via_spacing [close_pairs $cut_layer {drawn supply}] $stub_count \
+access_verdict via_spacing [close_pairs $cut_layer {drawn supply}] "$stub_count stubs" \
     "[$cut_layer getName] cuts keep [format %.3f [microns $cut_spacing]] um from other cuts"
-access_verdict pad_spacing [close_pairs $pad_layer {drawn supply port pin macro}] $stub_count \
+access_verdict pad_spacing [close_pairs $pad_layer {drawn supply port pin macro}] "$stub_count stubs" \
     "pads keep [format %.3f [microns $pad_spacing]] um from another net's $pad_name"
-access_verdict strap_spacing [close_pairs $pin_layer {supply}] $stub_count \
+access_verdict strap_spacing [close_pairs $pin_layer {supply}] "$stub_count stubs" \
     "stubs keep [format %.3f [microns $pin_spacing]] um from supply straps and their vias"
-access_verdict obstruction_spacing [concat [close_pairs $pin_layer {obstruction}] [close_pairs $pad_layer {obstruction}]] $stub_count \
+access_verdict obstruction_spacing [concat [close_pairs $pin_layer {obstruction}] [close_pairs $pad_layer {obstruction}]] "$stub_count stubs" \
     "stubs and pads keep [format %.3f [microns $pin_spacing]] um from obstructions"
 
 # each cut enclosed by its own net's metal above and below
-proc enclosed {cut boxes overhangs} {
-    lassign $cut cx0 cy0 cx1 cy1
-    lassign $overhangs first second
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set ex [expr {min($cx0 - $x0, $x1 - $cx1)}]
-        set ey [expr {min($cy0 - $y0, $y1 - $cy1)}]
-        if {($ex >= $first && $ey >= $second) || ($ex >= $second && $ey >= $first)} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc overhangs {side} {
     global enclosure
     return [join [lmap value $enclosure($side) {format %.3f [microns $value]}] /]
@@ -757,7 +658,7 @@ foreach item $drawn {
         }
     }
 }
-access_verdict enclosure $faults $stub_count \
+access_verdict enclosure $faults "$stub_count stubs" \
     "cuts have the $pad_name overhang of [overhangs below] um and the $pin_name overhang of [overhangs above] um"
 
 # width of the drawn metal, and the area of each stub and pad
@@ -786,7 +687,7 @@ foreach stub $stubs {
         }
     }
 }
-access_verdict width_area $faults $stub_count \
+access_verdict width_area $faults "$stub_count stubs" \
     "shapes have the minimum width of [format %.3f [microns [$pad_layer getWidth]]] um and area of [format %.3f [expr {$pad_area / 1e6}]] um2"
 
 # the supplies stay joined once their straps are cut back
@@ -796,7 +697,7 @@ foreach net_name [list $kit(power_net) $kit(ground_net)] {
         lappend faults "$net_name: $message"
     }
 }
-access_verdict power_grid $faults $stub_count "supply nets stay joined, with [llength $strap_cuts] straps cut back"
+access_verdict power_grid $faults "$stub_count stubs" "supply nets stay joined, with [llength $strap_cuts] straps cut back"
 
 # report
 set report [open $reports_dir/sram_pin_access.rpt w]

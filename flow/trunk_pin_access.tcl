@@ -2,6 +2,8 @@
 # of a trunk buffer or clock gate therefore gets a stack of the kit's vias up to a pad on the met3
 # track over it, drawn as fixed wiring of its net, and checked at once.
 
+source [file join [file dirname [info script]] access_shapes.tcl]
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set grid [$tech getManufacturingGrid]
@@ -42,25 +44,10 @@ foreach via [$tech getVias] {
 
 # The trunk-layer check takes a shape below met3 as pin access when it lies within its pin widened
 # by the widest met1 or met2 pad less the li1 contact, so the stacks keep to the same widening.
-set pad_half 0
-set contact_half Inf
-foreach via [$tech getVias] {
-    foreach box [$via getBoxes] {
-        set half [expr {max(-[$box xMin], [$box xMax], -[$box yMin], [$box yMax])}]
-        switch [[$box getTechLayer] getName] {
-            met1 - met2 {
-                set pad_half [expr {max($pad_half, $half)}]
-            }
-            mcon {
-                set contact_half [expr {min($contact_half, $half)}]
-            }
-        }
-    }
-}
-if {$pad_half == 0 || $contact_half == Inf} {
+set widening [pin_widening $tech]
+if {$widening eq ""} {
     fail "the technology has no met1 or met2 via pads over an mcon contact"
 }
-set widening [expr {$pad_half - $contact_half}]
 
 # trunk masters, as the kit step chose the track offset for them; other cells on a trunk net
 # (the pclk delay cells) are left to the router
@@ -68,79 +55,6 @@ set trunk_masters [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(b
 proc trunk_master {master} {
     global trunk_masters
     return [expr {[$master getName] in $trunk_masters || [$master findMTerm GCLK] ne "NULL"}]
-}
-
-proc merge_spans {spans} {
-    set merged {}
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {[llength $merged] && $low <= [lindex $merged end 1]} {
-            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-        } else {
-            lappend merged $span
-        }
-    }
-    return $merged
-}
-
-proc intersect_spans {first second} {
-    set found {}
-    foreach a $first {
-        foreach b $second {
-            set low [expr {max([lindex $a 0], [lindex $b 0])}]
-            set high [expr {min([lindex $a 1], [lindex $b 1])}]
-            if {$low <= $high} {
-                lappend found [list $low $high]
-            }
-        }
-    }
-    return [merge_spans $found]
-}
-
-proc span_inside {span spans} {
-    foreach other $spans {
-        if {[lindex $other 0] <= [lindex $span 0] && [lindex $span 1] <= [lindex $other 1]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The largest rectangles inside the union of a pin's rectangles, so that a pad may span two
-# rectangles of a comb-shaped output.
-proc largest_rectangles {rects} {
-    set xs {}
-    foreach rect $rects {
-        lappend xs [lindex $rect 0] [lindex $rect 2]
-    }
-    set xs [lsort -integer -unique $xs]
-    set slabs {}
-    for {set i 1} {$i < [llength $xs]} {incr i} {
-        set spans {}
-        foreach rect $rects {
-            lassign $rect x0 y0 x1 y1
-            if {$x0 <= [lindex $xs $i-1] && $x1 >= [lindex $xs $i]} {
-                lappend spans [list $y0 $y1]
-            }
-        }
-        lappend slabs [merge_spans $spans]
-    }
-    set found {}
-    for {set i 0} {$i < [llength $slabs]} {incr i} {
-        set cover [lindex $slabs $i]
-        for {set j $i} {$j < [llength $slabs] && [llength $cover]} {incr j} {
-            if {$j > $i} {
-                set cover [intersect_spans $cover [lindex $slabs $j]]
-            }
-            foreach span $cover {
-                if {[span_inside $span [lindex $slabs $i-1]] || [span_inside $span [lindex $slabs $j+1]]} {
-                    continue
-                }
-                lappend found [list [lindex $xs $i] [lindex $span 0] [lindex $xs $j+1] [lindex $span 1]]
-            }
-        }
-    }
-    return $found
 }
 
 proc widen {rects by} {
@@ -167,14 +81,6 @@ proc stack_shapes_at {stack x y lift} {
     foreach via $stack {
         lappend shapes {*}[via_shapes $via $x [expr {$index < $last ? $y + $lift : $y}]]
         incr index
-    }
-    return $shapes
-}
-
-proc via_shapes {via x y} {
-    set shapes {}
-    foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
     }
     return $shapes
 }
@@ -318,62 +224,6 @@ if {[llength $pins] == 0} {
 array unset bins
 array unset trunk_zones
 set bin_size [dbu 5.0]
-proc bin_add {key box item} {
-    global bins bin_size
-    lassign $box x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-            lappend bins($key,$bx,$by) $item
-        }
-    }
-}
-
-proc bin_near {key box reach} {
-    global bins bin_size
-    lassign $box x0 y0 x1 y1
-    set found [dict create]
-    for {set bx [expr {($x0 - $reach) / $bin_size}]} {$bx <= ($x1 + $reach) / $bin_size} {incr bx} {
-        for {set by [expr {($y0 - $reach) / $bin_size}]} {$by <= ($y1 + $reach) / $bin_size} {incr by} {
-            if {[info exists bins($key,$bx,$by)]} {
-                foreach item $bins($key,$bx,$by) {
-                    dict set found $item 1
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
-proc box_gap {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-    set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
-    if {$dx > 0 && $dy > 0} {
-        return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-    }
-    return [expr {max($dx, $dy)}]
-}
-
-proc required_spacing {layer a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    if {[$layer getType] eq "CUT"} {
-        return [$layer getSpacing]
-    }
-    set width [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
-    set run [expr {max(0, min($ax1, $bx1) - max($ax0, $bx0), min($ay1, $by1) - max($ay0, $by0))}]
-    if {[$layer hasV55SpacingRules]} {
-        return [$layer findV55Spacing $width $run]
-    }
-    return [$layer getSpacing]
-}
-
-proc where {box} {
-    lassign $box x0 y0 x1 y1
-    return [format "(%.3f, %.3f)" [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]]
-}
-
 # Fixed shapes near the trunk cells on the layers of a stack: supply wiring, wiring drawn before,
 # obstructions, ports and the cells' own metal. Only the parts in bins with a trunk cell are kept.
 set stack_layers {}
@@ -740,19 +590,6 @@ dict for {net_name items} $by_net {
 
 # rule check over the drawn shapes, read back from the wires
 set failures 0
-proc access_verdict {name faults total text} {
-    global failures
-    if {[llength $faults] == 0} {
-        puts "PASS $name: $total stacks, 0 faults; $text"
-        return
-    }
-    incr failures
-    puts "FAIL $name: $total stacks, [llength $faults] faults; $text"
-    foreach fault [lrange $faults 0 9] {
-        puts "  $fault"
-    }
-}
-
 # pins by net, and the drawn shapes
 set pin_shapes [dict create]
 foreach iterm $pins {
@@ -768,15 +605,8 @@ foreach iterm $pins {
 
 set drawn {}
 dict for {net_name items} $by_net {
-    $iterator begin [[$block findNet $net_name] getWire]
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            foreach item [via_shapes [$shape getTechVia] {*}[$shape getViaXY]] {
-                lappend drawn [list $net_name {*}$item]
-            }
-        } else {
-            lappend drawn [list $net_name [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-        }
+    foreach item [wire_shapes [$block findNet $net_name]] {
+        lappend drawn [list $net_name {*}$item]
     }
 }
 set drawn_items [dict create]
@@ -805,7 +635,7 @@ foreach item $drawn {
         lappend faults "$owner $pad_name pad at [where $box]: off the $pad_name tracks"
     }
 }
-access_verdict track $faults $total "every pin has a stack, each $pad_name pad centred on a $pad_name track"
+access_verdict track $faults "$total stacks" "every pin has a stack, each $pad_name pad centred on a $pad_name track"
 
 # shapes below the pad layer within their pin
 set faults {}
@@ -826,7 +656,7 @@ foreach item $drawn {
         lappend faults "$owner [$layer getName] at [where $box]: outside its pin widened by [format %.3f [microns $widening]] um"
     }
 }
-access_verdict pin $faults $total "shapes below $pad_name lie within their pin widened by [format %.3f [microns $widening]] um"
+access_verdict pin $faults "$total stacks" "shapes below $pad_name lie within their pin widened by [format %.3f [microns $widening]] um"
 
 # spacing to every other shape
 set faults {}
@@ -842,23 +672,9 @@ foreach item $drawn {
         lappend faults {*}[shape_faults $layer $box $owner $self]
     }
 }
-access_verdict spacing [lsort -unique $faults] $total "stacks and pads keep the kit's spacing to every other shape"
+access_verdict spacing [lsort -unique $faults] "$total stacks" "stacks and pads keep the kit's spacing to every other shape"
 
 # each cut enclosed by its own net's metal, the contact by the pin itself
-proc enclosed {cut boxes overhangs} {
-    lassign $cut cx0 cy0 cx1 cy1
-    lassign $overhangs first second
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set ex [expr {min($cx0 - $x0, $x1 - $cx1)}]
-        set ey [expr {min($cy0 - $y0, $y1 - $cy1)}]
-        if {($ex >= $first && $ey >= $second) || ($ex >= $second && $ey >= $first)} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set faults {}
 foreach item $drawn {
     lassign $item owner layer cut
@@ -888,7 +704,7 @@ foreach item $drawn {
         }
     }
 }
-access_verdict enclosure $faults $total "every cut has the kit's overhang above and below, the contact on its pin"
+access_verdict enclosure $faults "$total stacks" "every cut has the kit's overhang above and below, the contact on its pin"
 
 # the largest pad of the same net over each via's pad
 set faults {}
@@ -909,7 +725,7 @@ foreach item $drawn {
         lappend faults [format "%s %s pad at %s: %.4f um2" $owner $pad_name [where $box] [expr {$largest / 1e6}]]
     }
 }
-access_verdict area $faults $total "$pad_name pads have the least area of [format %.3f [expr {$pad_area / 1e6}]] um2"
+access_verdict area $faults "$total stacks" "$pad_name pads have the least area of [format %.3f [expr {$pad_area / 1e6}]] um2"
 
 # report
 set report [open $reports_dir/trunk_pin_access.rpt w]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] access_shapes.tcl]
 
 foreach name {PLATFORM_DIR KIT_DIR} {
     if {![info exists ::env($name)]} {
@@ -92,31 +93,11 @@ foreach via [$tech getVias] {
     }
 }
 
-# Pins are widened as the trunk-layer check widens them: by the widest met1 or met2 pad less the
-# li1 contact.
-set pad 0
-set contact Inf
-foreach via [$tech getVias] {
-    foreach box [$via getBoxes] {
-        set box_layer [$box getTechLayer]
-        if {$box_layer eq "NULL"} {
-            continue
-        }
-        set half [expr {max(-[$box xMin], [$box xMax], -[$box yMin], [$box yMax])}]
-        switch [$box_layer getName] {
-            met1 - met2 {
-                set pad [expr {max($pad, $half)}]
-            }
-            mcon {
-                set contact [expr {min($contact, $half)}]
-            }
-        }
-    }
-}
-if {$pad == 0 || $contact == Inf} {
+# pins widened as the trunk-layer check widens them
+set tolerance [pin_widening $tech]
+if {$tolerance eq ""} {
     give_up "the technology has no met1 or met2 via pads over an mcon contact"
 }
-set tolerance [expr {$pad - $contact}]
 
 # trunk masters and their pins on the clock path
 # The clock gates are those of the netlist: the one that the RTL instantiates and the one that
@@ -154,80 +135,6 @@ foreach name $names {
     foreach mterm [concat $clock_inputs $outputs] {
         lappend pins [list $name $mterm]
     }
-}
-
-# closed intervals, merged where they touch
-proc merge_spans {spans} {
-    set merged {}
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {[llength $merged] && $low <= [lindex $merged end 1]} {
-            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-        } else {
-            lappend merged $span
-        }
-    }
-    return $merged
-}
-
-proc intersect_spans {first second} {
-    set found {}
-    foreach a $first {
-        foreach b $second {
-            set low [expr {max([lindex $a 0], [lindex $b 0])}]
-            set high [expr {min([lindex $a 1], [lindex $b 1])}]
-            if {$low <= $high} {
-                lappend found [list $low $high]
-            }
-        }
-    }
-    return [merge_spans $found]
-}
-
-# The largest rectangles inside the union of a pin's rectangles. A pad lies inside the pin when
-# one of them holds it, since a pad may span two rectangles of a comb-shaped pin.
-proc largest_rectangles {rects} {
-    set xs {}
-    foreach rect $rects {
-        lappend xs [lindex $rect 0] [lindex $rect 2]
-    }
-    set xs [lsort -integer -unique $xs]
-    set slabs {}
-    for {set i 1} {$i < [llength $xs]} {incr i} {
-        set spans {}
-        foreach rect $rects {
-            lassign $rect x0 y0 x1 y1
-            if {$x0 <= [lindex $xs $i-1] && $x1 >= [lindex $xs $i]} {
-                lappend spans [list $y0 $y1]
-            }
-        }
-        lappend slabs [merge_spans $spans]
-    }
-    set found {}
-    for {set i 0} {$i < [llength $slabs]} {incr i} {
-        set cover [lindex $slabs $i]
-        for {set j $i} {$j < [llength $slabs] && [llength $cover]} {incr j} {
-            if {$j > $i} {
-                set cover [intersect_spans $cover [lindex $slabs $j]]
-            }
-            foreach span $cover {
-                if {[span_inside $span [lindex $slabs $i-1]] || [span_inside $span [lindex $slabs $j+1]]} {
-                    continue
-                }
-                lappend found [list [lindex $xs $i] [lindex $span 0] [lindex $xs $j+1] [lindex $span 1]]
-            }
-        }
-    }
-    return $found
-}
-
-proc span_inside {span spans} {
-    foreach other $spans {
-        if {[lindex $other 0] <= [lindex $span 0] && [lindex $span 1] <= [lindex $other 1]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # whether a stack of cuts, each one of its pad sets, fits inside the rectangles with its centre

@@ -6,6 +6,13 @@ PIN_ACCESS_SETTINGS ?=
 TRUNK_ACCESS_DEF ?= tests/cases/trunk_access/base.def
 TRUNK_ACCESS_SETTINGS ?=
 
+# The kit's track offset and the global route's drawn accesses share the shape procedures, so a
+# change of their content reruns both, as a change of the stages' own scripts does.
+$(STAMPS)/access_shapes.sum: FORCE
+	$(call refresh,sha256sum flow/access_shapes.tcl)
+
+$(KIT_DIR)/rules.tcl $(FLOW_DIR)/8_global_route.odb: $(STAMPS)/access_shapes.sum
+
 .PHONY: check-pin-access check-trunk-access check-pin-access-cases
 check-pin-access check-trunk-access check-pin-access-cases: PNR_THREADS := 4
 

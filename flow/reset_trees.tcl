@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] repeaters.tcl]
+
 set block [ord::get_db_block]
 
 # bands between the macro columns
@@ -86,26 +88,6 @@ proc driver_of {net} {
     return [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
 }
 
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-# a buffer or an inverter: a standard cell with one signal input and one output, as the reset
-# tree check has it
-proc is_repeater {inst} {
-    set master [$inst getMaster]
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
-}
-
 proc is_inverter {inst} {
     set name [[$inst getMaster] getName]
     set cells [get_lib_cells -quiet */$name]
@@ -136,7 +118,7 @@ proc collapse {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![is_repeater $inst]} {
+            if {![is_buffer [$inst getMaster]]} {
                 dict lappend loads $parity $iterm
                 continue
             }
@@ -192,25 +174,16 @@ proc collapse {net} {
 # synchronizer's last stage on its A0
 proc reset_mux {port} {
     global block
-    set pending [list [[$block findBTerm $port] getNet]]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL"} {
-                set last [[driver_of [[$inst findITerm A0] getNet]] getInst]
-                while {[is_repeater $last]} {
-                    set last [[driver_of [[lindex [lmap item [$last getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0] getNet]] getInst]
-                }
-                collapse [[output_of $last] getNet]
-                return [list $inst $last]
-            }
-            if {[$iterm isInputSignal] && [is_repeater $inst]} {
-                lappend pending [[output_of $inst] getNet]
-            }
-        }
+    set mux [reset_mux_behind [[$block findBTerm $port] getNet]]
+    if {$mux eq ""} {
+        fail "no reset multiplexer behind $port"
     }
-    fail "no reset multiplexer behind $port"
+    set last [[driver_of [[$mux findITerm A0] getNet]] getInst]
+    while {[is_buffer [$last getMaster]]} {
+        set last [[driver_of [[lindex [lmap item [$last getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0] getNet]] getInst]
+    }
+    collapse [[output_of $last] getNet]
+    return [list $mux $last]
 }
 
 set leaf_master [[ord::get_db] findMaster $reset_trees(leaf_buffer)]

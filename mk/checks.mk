@@ -16,6 +16,13 @@ CHECK_SPEF ?= $(wildcard build/signoff/topsail_ulc/parasitics/ss_100C_1v60.spef)
 XCHECK_NETLIST ?= $(NETLIST)
 SETTINGS ?=
 
+# The reset tree stage and the reset tree check share the repeater walk, so a change of its
+# content reruns the stage.
+$(STAMPS)/repeaters.sum: FORCE
+	$(call refresh,sha256sum flow/repeaters.tcl)
+
+$(FLOW_DIR)/6_detail_place.odb: $(STAMPS)/repeaters.sum
+
 PROJECT_CHECKS := check-reserved-tracks check-clock-layers check-padding check-clock-tree check-reset-trees check-scan-shift check-reset-x
 .PHONY: $(PROJECT_CHECKS) check-placed check-cases
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow repeaters.tcl]
 if {[info exists ::env(SETTINGS)]} {
     foreach file $::env(SETTINGS) {
         source $file
@@ -58,22 +59,4 @@ proc open_design {{variables {}} {files {}} {libraries {}}} {
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
     puts "design $design"
-}
-
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-# a buffer or an inverter: a standard cell with one signal input and one output, holding no state
-proc is_buffer {master} {
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
 }

@@ -2,7 +2,6 @@ set check_name "reset trees"
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 open_design
 
-
 proc output_net {inst} {
     return [[$inst findITerm [lindex [signal_pins [$inst getMaster] OUTPUT] 0]] getNet]
 }
@@ -18,28 +17,11 @@ proc tree_source {port} {
     if {$port eq "scan_en"} {
         return [list [$bterm getNet] "port $port"]
     }
-    set pending [list [$bterm getNet]]
-    set seen [dict create]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL" || [dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL" && [$inst findITerm A0] ne "NULL"} {
-                return [list [output_net $inst] [$inst getName]]
-            }
-            if {[is_buffer [$inst getMaster]]} {
-                lappend pending [output_net $inst]
-            }
-        }
+    set mux [reset_mux_behind [$bterm getNet]]
+    if {$mux eq ""} {
+        give_up "no reset multiplexer behind $port"
     }
-    give_up "no reset multiplexer behind $port"
+    return [list [output_net $mux] [$mux getName]]
 }
 
 # the synchronizers' reset and set pins, on the port's net or behind repeaters on it

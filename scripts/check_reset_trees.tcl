@@ -2,10 +2,6 @@ set check_name "reset trees"
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 open_design
 
-proc output_net {inst} {
-    return [[$inst findITerm [lindex [signal_pins [$inst getMaster] OUTPUT] 0]] getNet]
-}
-
 # A reset starts at the multiplexer that its port reaches through repeaters, behind the
 # synchronizer's last stage; scan_en starts at its port.
 proc tree_source {port} {
@@ -21,32 +17,18 @@ proc tree_source {port} {
     if {$mux eq ""} {
         give_up "no reset multiplexer behind $port"
     }
-    return [list [output_net $mux] [$mux getName]]
+    return [list [[$mux findITerm [lindex [signal_pins [$mux getMaster] OUTPUT] 0]] getNet] [$mux getName]]
 }
 
 # the synchronizers' reset and set pins, on the port's net or behind repeaters on it
 proc port_resets {port} {
     global block
-    set pending [list [[$block findBTerm $port] getNet]]
-    set seen [dict create]
     set found {}
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL" || [dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin in {RESET_B SET_B}} {
-                lappend found "[$inst getName]/$pin"
-            } elseif {[is_buffer [$inst getMaster]]} {
-                lappend pending [output_net $inst]
-            }
+    foreach load [lindex [repeater_loads [[$block findBTerm $port] getNet]] 0] {
+        set iterm [lindex $load 0]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {RESET_B SET_B}} {
+            lappend found "[[$iterm getInst] getName]/$pin"
         }
     }
     return $found
@@ -55,38 +37,24 @@ proc port_resets {port} {
 set reached [dict create]
 foreach {port limit} $reset_trees(levels) {
     lassign [tree_source $port] net source
-    set pending [list $net 0]
-    set seen [dict create]
+    lassign [repeater_loads $net] loads repeaters
     set sinks {}
     set histogram [dict create]
-    set repeaters 0
     set logic 0
     set diodes 0
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net level]
-        if {$net eq "NULL" || [dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin in {RESET_B SET_B SCE}} {
-                lappend sinks [list $level "[$inst getName]/$pin"]
-                dict lappend reached "[$inst getName]/$pin" $port
-                dict incr histogram $level
-            } elseif {[is_buffer [$inst getMaster]]} {
-                incr repeaters
-                lappend pending [output_net $inst] [expr {$level + 1}]
-            } elseif {[llength [signal_pins [$inst getMaster] OUTPUT]] == 0} {
-                # an antenna diode loads the net but is no sink
-                incr diodes
-            } else {
-                incr logic
-            }
+    foreach load $loads {
+        lassign $load iterm level
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {RESET_B SET_B SCE}} {
+            lappend sinks [list $level "[$inst getName]/$pin"]
+            dict lappend reached "[$inst getName]/$pin" $port
+            dict incr histogram $level
+        } elseif {[llength [signal_pins [$inst getMaster] OUTPUT]] == 0} {
+            # an antenna diode loads the net but is no sink
+            incr diodes
+        } else {
+            incr logic
         }
     }
     if {[llength $sinks] == 0} {

@@ -4,6 +4,8 @@
 # Each line of cases.txt is laid out as in the other case folders. A failing case must stop the
 # drawing through the flow's fail, with the item's FAIL line and the indented lines under it
 # matching the reason; any other error, or a log without the closing verdict, fails the case.
+# A case whose item is stop must end before anything is drawn, on an ERROR line that matches the
+# reason, with no rule verdict, no closing verdict and no report.
 set -u
 folder=$1
 closing_label=$2
@@ -30,6 +32,7 @@ while IFS= read -r line; do
     reason=${BASH_REMATCH[4]}
     variables=${BASH_REMATCH[5]}
     log=$out/$name.log
+    rm -rf "${out:?}/$name"
     status=0
     make -s --no-print-directory "$target" CHECKS_DIR="$out/$name" $variables > "$log" 2>&1 || status=$?
     crashes=$(grep -E '^Error|\[ERROR' "$log" | head -3 || true)
@@ -39,6 +42,19 @@ while IFS= read -r line; do
     shown=""
     if [[ -n $crashes ]]; then
         verdict="FAIL $name: the drawing stopped on an error"
+    elif [[ $item == stop ]]; then
+        shown=$(grep -m1 -E -- "$reason" "$log" | grep -E '^ERROR: ' || true)
+        verdicts=$(grep -cE '^(PASS|FAIL) ' "$log" || true)
+        reports=$(find "$out/$name/reports" -type f 2>/dev/null | head -1)
+        if [[ $status -eq 0 ]]; then
+            verdict="FAIL $name: the drawing did not stop"
+        elif [[ -z $shown ]]; then
+            verdict="FAIL $name: the drawing stopped, but on no ERROR line that matches \"$reason\""
+        elif [[ -n $closing || $verdicts -gt 0 || -n $reports ]]; then
+            verdict="FAIL $name: the drawing stopped only after it drew and checked"
+        else
+            verdict=pass
+        fi
     elif [[ -z $closing ]]; then
         verdict="FAIL $name: the drawing ended without its closing verdict"
     elif [[ $item == pass ]]; then

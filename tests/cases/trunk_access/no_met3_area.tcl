@@ -1,0 +1,1 @@
+[[ord::get_db_tech] findLayer met3] setArea 0

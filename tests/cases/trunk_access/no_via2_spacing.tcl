@@ -1,0 +1,1 @@
+[[ord::get_db_tech] findLayer via2] setSpacing 0

@@ -100,6 +100,32 @@ proc pin_widening {tech} {
     return [expr {$pad - $contact}]
 }
 
+# default vias up from each routing level below the given one, by that level, one of each set of
+# boxes
+proc default_vias {tech level} {
+    set vias [dict create]
+    set seen [dict create]
+    foreach via [$tech getVias] {
+        if {![$via isDefault]} {
+            continue
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {$bottom < 1 || $bottom >= $level} {
+            continue
+        }
+        set boxes {}
+        foreach box [$via getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set boxes [lsort $boxes]
+        if {![dict exists $seen $bottom] || $boxes ni [dict get $seen $bottom]} {
+            dict lappend vias $bottom $via
+            dict lappend seen $bottom $boxes
+        }
+    }
+    return $vias
+}
+
 # layer and box of each part of a placed via
 proc via_shapes {via x y} {
     set shapes {}

@@ -21,26 +21,7 @@ if {$track_grid eq "NULL"} {
 set track_ys [lsort -integer -unique [$track_grid getGridY]]
 
 # default vias for each cut below the pad layer, one of each set of pads
-set cuts [dict create]
-set cut_boxes [dict create]
-foreach via [$tech getVias] {
-    if {![$via isDefault]} {
-        continue
-    }
-    set bottom [[$via getBottomLayer] getRoutingLevel]
-    if {$bottom < 1 || $bottom >= $level} {
-        continue
-    }
-    set boxes {}
-    foreach box [$via getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set boxes [lsort $boxes]
-    if {![dict exists $cut_boxes $bottom] || $boxes ni [dict get $cut_boxes $bottom]} {
-        dict lappend cuts $bottom $via
-        dict lappend cut_boxes $bottom $boxes
-    }
-}
+set cuts [default_vias $tech $level]
 
 # The trunk-layer check takes a shape below met3 as pin access when it lies within its pin widened
 # by the widest met1 or met2 pad less the li1 contact, so the stacks keep to the same widening.

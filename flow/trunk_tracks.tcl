@@ -72,24 +72,19 @@ puts "trunk tracks: rows from y = [microns $core_y] um, [microns $height] um hig
 # The router lays the rotated vias as well as the plain ones, so each is taken.
 set level [$layer getRoutingLevel]
 set cuts [dict create]
-foreach via [$tech getVias] {
-    if {![$via isDefault]} {
-        continue
-    }
-    set bottom [[$via getBottomLayer] getRoutingLevel]
-    if {$bottom < 1 || $bottom >= $level} {
-        continue
-    }
-    set pads {}
-    foreach box [$via getBoxes] {
-        set box_layer [$box getTechLayer]
-        if {[$box_layer getType] eq "ROUTING" && [$box_layer getRoutingLevel] < $level} {
-            lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+dict for {bottom vias} [default_vias $tech $level] {
+    foreach via $vias {
+        set pads {}
+        foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {[$box_layer getType] eq "ROUTING" && [$box_layer getRoutingLevel] < $level} {
+                lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
-    }
-    set pads [lsort $pads]
-    if {![dict exists $cuts $bottom] || $pads ni [dict get $cuts $bottom]} {
-        dict lappend cuts $bottom $pads
+        set pads [lsort $pads]
+        if {![dict exists $cuts $bottom] || $pads ni [dict get $cuts $bottom]} {
+            dict lappend cuts $bottom $pads
+        }
     }
 }
 

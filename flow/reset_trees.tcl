@@ -101,11 +101,31 @@ proc is_inverter {inst} {
     return [get_property $cell is_inverter]
 }
 
+# ODB refuses to connect or disconnect a pin of a dont_touch cell, so a kept cell's pin is moved
+# with the cell's flag lifted for the move.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+        $inst setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne ""} {
+        $iterm connect $net
+    }
+    if {$kept} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Buffers and inverters that synthesis or earlier steps put on a net are taken out. Loads behind
 # an even number of inverters join the net, and those behind an odd number hang from one
 # inverter of reset_trees(inverter) beside the net's driver, which repair may size and buffer.
-# A dont_touch repeater (an SRAM interface driver) stays in place as a load, and the walk stops
-# at it.
+# A dont_touch repeater (an SRAM interface driver), or one that drives a dont_touch net, stays in
+# place as a load with all behind it, and the walk stops at it. A kept cell's input leaves the
+# net that is taken out before that net goes, which ODB would not allow.
 proc collapse {net} {
     global block reset_trees untouched
     set pending [list $net 0]
@@ -122,12 +142,15 @@ proc collapse {net} {
                 dict lappend loads $parity $iterm
                 continue
             }
-            if {[$inst isDoNotTouch]} {
+            set below [[output_of $inst] getNet]
+            if {[$inst isDoNotTouch] || ($below ne "NULL" && [$below isDoNotTouch])} {
+                if {$current ne $net} {
+                    move_pin $iterm $net
+                }
                 dict lappend loads $parity $iterm
                 incr untouched
                 continue
             }
-            set below [[output_of $inst] getNet]
             lappend cells $inst
             if {$below eq "NULL"} {
                 continue
@@ -147,8 +170,7 @@ proc collapse {net} {
     }
     foreach iterm [dict get $loads 0] {
         if {[$iterm getNet] ne $net} {
-            $iterm disconnect
-            $iterm connect $net
+            move_pin $iterm $net
         }
     }
     set inverted [dict get $loads 1]
@@ -163,8 +185,7 @@ proc collapse {net} {
         set below [odb::dbNet_create $block $name]
         [$inst findITerm Y] connect $below
         foreach iterm $inverted {
-            $iterm disconnect
-            $iterm connect $below
+            move_pin $iterm $below
         }
     }
     return [llength $cells]
@@ -321,7 +342,7 @@ proc build_tree {name net by_band root_x root_y} {
     global block reset_trees leaf_master buffer_master leaf_input buffer_input kept band_edges
     dict for {band nodes} $by_band {
         foreach node $nodes {
-            [lindex $node 0] disconnect
+            move_pin [lindex $node 0] ""
         }
     }
     lappend kept $net
@@ -353,7 +374,7 @@ proc build_tree {name net by_band root_x root_y} {
                 }
                 set driven [new_buffer $master ${name}_tree_$count $x $y ""]
                 foreach node $group {
-                    [lindex $node 0] connect $driven
+                    move_pin [lindex $node 0] $driven
                 }
                 set inst [$block findInst ${name}_tree_$count]
                 lappend next [list [$inst findITerm A] $x $y $input]

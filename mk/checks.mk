@@ -24,9 +24,9 @@ $(STAMPS)/repeaters.sum: FORCE
 $(FLOW_DIR)/6_detail_place.odb: $(STAMPS)/repeaters.sum
 
 PROJECT_CHECKS := check-reserved-tracks check-clock-layers check-padding check-clock-tree check-reset-trees check-scan-shift check-reset-x
-.PHONY: $(PROJECT_CHECKS) check-placed check-cases
+.PHONY: $(PROJECT_CHECKS) check-placed check-cases check-reset-tree-stage
 
-$(PROJECT_CHECKS) check-placed check-cases: PNR_THREADS := 4
+$(PROJECT_CHECKS) check-placed check-cases check-reset-tree-stage: PNR_THREADS := 4
 
 # $(call layout_check,NAME): scripts/check_NAME.tcl on CHECK_DB, its log in CHECKS_DIR
 define layout_check
@@ -59,6 +59,18 @@ check-reset-x:
 	SIM_RUN='$(SIM_RUN)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_SOURCES='$(XCHECK_SOURCES)' \
 		XCHECK_RUNS='$(XCHECK_RUNS)' XCHECK_OUT=$(CHECKS_DIR)/xcheck bash scripts/reset_xcheck.sh | tee $(CHECKS_DIR)/reset_xcheck.log
 
+# The reset tree stage on a case design, which must keep the case's dont_touch cells, and the reset
+# tree check on the design that it writes
+RESET_STAGE_DEF ?= tests/cases/reset_trees/connected.def
+RESET_STAGE_SETTINGS ?= tests/cases/reset_tree_stage/keep_leaf.tcl
+
+check-reset-tree-stage: $(KIT_DIR)/rules.tcl
+	@mkdir -p $(CHECKS_DIR)
+	RESULTS_DIR=$(CHECKS_DIR) CASE_DEF=$(RESET_STAGE_DEF) CASE_SETTINGS='$(RESET_STAGE_SETTINGS)' $(PNR_RUN) tests/cases/reset_tree_stage/run.tcl 2>&1 \
+		| tee $(CHECKS_DIR)/reset_tree_stage.log | grep -vE '^\[INFO|^read |generated-by'
+	CHECK_DB=$(CHECKS_DIR)/reset_trees.def SETTINGS='$(SETTINGS)' $(PNR_RUN) scripts/check_reset_trees.tcl 2>&1 \
+		| tee $(CHECKS_DIR)/reset_trees.log | grep -vE '^\[INFO|^read |generated-by'
+
 # the placed-design check on PLACED_DEF, under SETTINGS and then CASE_SETTINGS, for its cases
 check-placed:
 	@mkdir -p $(CHECKS_DIR)
@@ -71,7 +83,7 @@ check-placed:
 # case in any line of its log. A case runs the same target as the real check, so a check that no
 # longer fails is seen here. A case whose check stops on an error, or ends without its closing
 # verdict line, fails whatever its items say.
-CHECK_CASES := reserved_tracks clock_layers padding clock_tree reset_trees scan_shift reset_x placed_check
+CHECK_CASES := reserved_tracks clock_layers padding clock_tree reset_trees reset_tree_stage scan_shift reset_x placed_check
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR)/cases

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] repeaters.tcl]
+
 set block [ord::get_db_block]
 
 # bands between the macro columns
@@ -86,26 +88,6 @@ proc driver_of {net} {
     return [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
 }
 
-proc signal_pins {master direction} {
-    set found {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {($direction eq "OUTPUT") == ([$mterm getIoType] eq "OUTPUT")} {
-            lappend found [$mterm getName]
-        }
-    }
-    return $found
-}
-
-# a buffer or an inverter: a standard cell with one signal input and one output, as the reset
-# tree check has it
-proc is_repeater {inst} {
-    set master [$inst getMaster]
-    return [expr {[string match CORE* [$master getType]] && [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1}]
-}
-
 proc is_inverter {inst} {
     set name [[$inst getMaster] getName]
     set cells [get_lib_cells -quiet */$name]
@@ -119,11 +101,31 @@ proc is_inverter {inst} {
     return [get_property $cell is_inverter]
 }
 
+# ODB refuses to connect or disconnect a pin of a dont_touch cell, so a kept cell's pin is moved
+# with the cell's flag lifted for the move.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+        $inst setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne ""} {
+        $iterm connect $net
+    }
+    if {$kept} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Buffers and inverters that synthesis or earlier steps put on a net are taken out. Loads behind
 # an even number of inverters join the net, and those behind an odd number hang from one
 # inverter of reset_trees(inverter) beside the net's driver, which repair may size and buffer.
-# A dont_touch repeater (an SRAM interface driver) stays in place as a load, and the walk stops
-# at it.
+# A dont_touch repeater (an SRAM interface driver), or one that drives a dont_touch net, stays in
+# place as a load with all behind it, and the walk stops at it. A kept cell's input leaves the
+# net that is taken out before that net goes, which ODB would not allow.
 proc collapse {net} {
     global block reset_trees untouched
     set pending [list $net 0]
@@ -136,16 +138,19 @@ proc collapse {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![is_repeater $inst]} {
+            if {![is_buffer [$inst getMaster]]} {
                 dict lappend loads $parity $iterm
                 continue
             }
-            if {[$inst isDoNotTouch]} {
+            set below [[output_of $inst] getNet]
+            if {[$inst isDoNotTouch] || ($below ne "NULL" && [$below isDoNotTouch])} {
+                if {$current ne $net} {
+                    move_pin $iterm $net
+                }
                 dict lappend loads $parity $iterm
                 incr untouched
                 continue
             }
-            set below [[output_of $inst] getNet]
             lappend cells $inst
             if {$below eq "NULL"} {
                 continue
@@ -165,8 +170,7 @@ proc collapse {net} {
     }
     foreach iterm [dict get $loads 0] {
         if {[$iterm getNet] ne $net} {
-            $iterm disconnect
-            $iterm connect $net
+            move_pin $iterm $net
         }
     }
     set inverted [dict get $loads 1]
@@ -181,8 +185,7 @@ proc collapse {net} {
         set below [odb::dbNet_create $block $name]
         [$inst findITerm Y] connect $below
         foreach iterm $inverted {
-            $iterm disconnect
-            $iterm connect $below
+            move_pin $iterm $below
         }
     }
     return [llength $cells]
@@ -192,25 +195,16 @@ proc collapse {net} {
 # synchronizer's last stage on its A0
 proc reset_mux {port} {
     global block
-    set pending [list [[$block findBTerm $port] getNet]]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A1" && [$inst findITerm S] ne "NULL"} {
-                set last [[driver_of [[$inst findITerm A0] getNet]] getInst]
-                while {[is_repeater $last]} {
-                    set last [[driver_of [[lindex [lmap item [$last getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0] getNet]] getInst]
-                }
-                collapse [[output_of $last] getNet]
-                return [list $inst $last]
-            }
-            if {[$iterm isInputSignal] && [is_repeater $inst]} {
-                lappend pending [[output_of $inst] getNet]
-            }
-        }
+    set mux [reset_mux_behind [[$block findBTerm $port] getNet]]
+    if {$mux eq ""} {
+        fail "no reset multiplexer behind $port"
     }
-    fail "no reset multiplexer behind $port"
+    set last [[driver_of [[$mux findITerm A0] getNet]] getInst]
+    while {[is_buffer [$last getMaster]]} {
+        set last [[driver_of [[lindex [lmap item [$last getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0] getNet]] getInst]
+    }
+    collapse [[output_of $last] getNet]
+    return [list $mux $last]
 }
 
 set leaf_master [[ord::get_db] findMaster $reset_trees(leaf_buffer)]
@@ -348,7 +342,7 @@ proc build_tree {name net by_band root_x root_y} {
     global block reset_trees leaf_master buffer_master leaf_input buffer_input kept band_edges
     dict for {band nodes} $by_band {
         foreach node $nodes {
-            [lindex $node 0] disconnect
+            move_pin [lindex $node 0] ""
         }
     }
     lappend kept $net
@@ -380,7 +374,7 @@ proc build_tree {name net by_band root_x root_y} {
                 }
                 set driven [new_buffer $master ${name}_tree_$count $x $y ""]
                 foreach node $group {
-                    [lindex $node 0] connect $driven
+                    move_pin [lindex $node 0] $driven
                 }
                 set inst [$block findInst ${name}_tree_$count]
                 lappend next [list [$inst findITerm A] $x $y $input]

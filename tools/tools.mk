@@ -20,6 +20,10 @@ SIM_RUN = $(SIM) sim --threads 4
 # netlists and the clock gate wrapper run on the kit's functional cell models, without timing
 SIM_GATE_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
 
+# a testbench on a netlist: $(call SIM_NETLIST_RUN,FILE_LIST,TOP) [+ARGS]; the list names the cell
+# models first. A testbench that reports its own failure still exits 0, so its log is the verdict.
+SIM_NETLIST_RUN = $(SIM_RUN) $(SIM_GATE_FLAGS) -f $(1) --top $(2)
+
 # the place-and-route tool's own commands, which the flow's hooks call where they are defined
 PNR_HOOKS := tools/pnr_hooks.tcl
 

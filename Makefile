@@ -171,7 +171,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@
 
 # hand-off views and unit runs
--include mk/handoff.mk mk/units.mk mk/eco.mk
+-include mk/handoff.mk mk/units.mk mk/eco.mk mk/eco_bench.mk
 
 # The whole sign-off, then the project's own checks; a missing set of checks fails.
 -include mk/checks.mk

@@ -335,8 +335,8 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
 +    while (deferred_reads.size() != 0) next_cycle();
 +  endtask
 +
-+  // After rst_n the clk domain is set up as before. Round 0 carries channel 0 of the three
-+  // remotes only, which the force makes visible before the detector starts.
++  // Before the detector starts, the forces let channel 0 of the three remotes into round 0 after a
++  // reset, so that round has a peak of its own.
 +  task automatic peak_config(logic [31:0] control);
 +    write_register(ROUTING, 32'h0000_0061);
 +    write_register(EXPONENT_CONTROL, control);

@@ -215,6 +215,49 @@ are ignored on write. Defaults apply after a reset of the clk domain.
 Every other address is unmapped. A write to ID, STATUS or EXPONENT<s> is an error. Any write to a
 counter, whatever its data, clears it.
 
+Round peak registers (ECO 1 build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection applies to the ECO 1 build only. Release 1.2 leaves 0x050 and 0x054 unmapped, as
+above. The ECO 1 build maps them as two read-only registers, from which software that sets the
+sectors' gain reads each sector's headroom per round. No other address changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Default
+     - Description
+   * - 0x050 + 4s
+     - PEAK<s>
+     - RO
+     - 0
+     - Bits 15:0: peak(n) of the last completed round of sector s, exactly as the exponent rule of
+       the specification defines it (-32,768 reads as 32,768). Bit 16: that round had a saturation
+       event.
+
+Both fields come from one round. They change at the accumulator's round boundary, where the round
+that has just ended becomes the last completed round, which is also when its readout starts. The
+peak is kept in manual and automatic mode alike. A write to PEAK<s> is an error, as for
+EXPONENT<s>.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (ECO 1 build)
+     - Outcome
+   * - PEAK<s> read at the round boundary
+     - The value of the round before or of the round after is returned (free), never bits of one
+       with bits of the other
+   * - A write to PEAK<s>
+     - Completes with apb_pslverr and no effect
+   * - rst_n asserted
+     - PEAK<s> returns to 0 and reads 0 until the first round after the reset has completed
+   * - presetn asserted
+     - PEAK<s> keeps its value, and a read in the first pclk cycle after presetn ends returns it
+
 Concurrent requests
 -------------------
 

@@ -871,3 +871,63 @@ the maps above.
 Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on the reserved grid, and every
 site that clears both cuts a supply off, so they stay on strips at every usable site. Every address
 pin is in use with 256 words, and wmask0[1] must be tied, so no bit map moves a control pin.
+
+ECO 1: round peak registers
+---------------------------
+
+This section applies to the ECO 1 build only. Release 1.2, with its RTL, testbench and reference
+model, is unchanged. The ECO's changes to these three are kept as patches and applied to copies of
+them for the ECO 1 build.
+
+Function
+~~~~~~~~
+
+Software that sets the sectors' gain needs each sector's headroom in every round. PEAK<s> (0x050 +
+4s, read-only) gives peak(n) of the last completed round of sector s, exactly as the exponent rule
+defines it, in bits 15:0, and in bit 16 whether that round had a saturation event. Its register
+map entry and the cases in which requests meet are given in Topsail-ULC interface, under Round peak
+registers (ECO 1 build). No other address, port, latency or throughput changes.
+
+Sector logic
+~~~~~~~~~~~~
+
+Each sector keeps a running peak and a saturation flag beside the two flags of the exponent rule.
+They take the same writes (the sums of remotes 1 to 3 and the remote-0 writes after their shift)
+and are cleared at the same sum boundary, after they have taken the round's last sum. At that
+boundary a 17-bit register takes both, so it changes once a round, in the cycle in which the
+round's readout starts. The register file samples it in one clk cycle, which is why a read returns
+the whole value of one round. The exponent rule itself is unchanged, and the peak is kept whatever
+the exponent mode. A reset of the clk domain clears the running values and the register, and the
+first boundary after the reset loads the cleared values, so PEAK<s> reads 0 until round 0 has
+completed.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model keeps the last round's peak and saturation of each sector and returns them at
+PEAK<s>. Its tests cover a full-scale peak of 32,768, peaks of 16,383 and 4,095 just under the two
+thresholds, the saturation bit, partial sums, manual mode, reset and the refused write.
+
+For each output round the testbench's reference records the range of the peak and the saturation
+over every combination of gates and settings that matches the round's outputs. A PEAK read is
+judged once every readout that started before its end has been checked, against the whole values
+of the rounds that the register may have held during the transfer, or 0 before the first readout
+after a reset. The test ``+test=peak`` drives each remote with a constant on I or Q, so that channel
+0 clamps in the FFT and manual exponents give known peaks, and covers:
+
+* peaks of 32,768, 32,767, 16,383 and 4,095, and a round with saturation events,
+* reads started from 5 cycles before to 4 cycles after a readout start, while both fields change
+  with every round, with values of the round before and of the round after both seen,
+* writes to both registers, which must fail and change nothing,
+* presetn alone during a read and during a write, each followed by a read in the first pclk cycle
+  after it, which must return the unchanged peak,
+* rst_n alone in traffic, with a read in the first pclk cycle after it, reads of 0 before and
+  after the boundary of round 0, and reads of round 0 once its readout has started,
+* manual and automatic exponent mode, with the peak on I and on Q of both the remote-0 writes and
+  the sums.
+
+The other tests read PEAK<s> with the rest of the register map, and the registers test takes 0x058
+and 0x05C as unmapped words in place of 0x050 and 0x054. The ECO's sign-off runs the function
+checks (design, testbench, coverage and mutants) on the patched sources. The release 1.2
+testbench, unchanged, also runs on the ECO's netlists, where only its registers test may fail, at
+its reads of 0x050 and 0x054.

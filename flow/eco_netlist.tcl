@@ -26,20 +26,36 @@ proc layout_inst {name} {
     return [dict get $by_key $key]
 }
 
-# A new register is named as the layout names its unit's registers: the unit's path as one of
-# them spells it, then the register's own name with its brackets escaped.
-proc layout_name {name sibling} {
+# Module paths of the layout, as the netlist spells them and as the layout does: everything up to
+# the last slash of an instance's name. A new register is named by the longest module path that
+# starts its name, then the rest of its name with the brackets escaped, as the layout names the
+# registers of a generate block.
+set module_paths [dict create]
+foreach inst [$block getInsts] {
+    set raw [$inst getName]
+    set cut [string last / $raw]
+    if {$cut > 0} {
+        set path [string range $raw 0 $cut]
+        dict set module_paths [plain_key $path] $path
+    }
+}
+proc module_path {name} {
+    global module_paths
     set key [plain_key $name]
-    set unit [string range $key 0 [string last . $key]]
-    set raw [$sibling getName]
-    set count 0
-    for {set i 0} {$i < [string length $raw] && $count < [string length $unit]} {incr i} {
-        if {[string index $raw $i] ne "\\"} {
-            incr count
+    set best ""
+    dict for {plain raw} $module_paths {
+        if {[string length $plain] > [string length $best] && [string equal -length [string length $plain] $plain $key]} {
+            set best $plain
         }
     }
-    set leaf [string range $key [string length $unit] end]
-    return "[string range $raw 0 [expr {$i - 1}]][string map {\[ \\\[ \] \\\]} $leaf]"
+    if {$best eq ""} {
+        return [list "" $key]
+    }
+    return [list [dict get $module_paths $best] [string range $key [string length $best] end]]
+}
+proc layout_name {name} {
+    lassign [module_path $name] path rest
+    return "$path[string map {\[ \\\[ \] \\\]} $rest]"
 }
 
 set net_count 0
@@ -109,43 +125,22 @@ proc resolve {reference} {
 # new registers, as scan flops, and their unit's registers for clock, reset and scan enable
 set db [ord::get_db]
 set new_registers {}
-set siblings [dict create]
 foreach entry $eco_registers {
-    lassign $entry name master_name connections resets sibling_names
+    lassign $entry name master_name connections resets
     set master [$db findMaster $master_name]
     set twin [scan_twin $master]
     if {$twin eq ""} {
         fail "$master_name has no scan twin"
     }
-    set others [lmap other $sibling_names {layout_inst $other}]
-    set inst [odb::dbInst_create $block $twin [layout_name $name [lindex $others 0]]]
+    set inst [odb::dbInst_create $block $twin [layout_name $name]]
     dict set by_key [plain_key $name] $inst
-    dict set siblings $inst $others
     lappend new_registers $inst
 }
 
-# Gates of the cones are numbered within the unit that synthesis gave them, spelt as the layout
-# spells that unit's path, so that placement can tell which unit a gate serves.
-set unit_paths [dict create]
+# Gates of the cones are numbered within the module that synthesis gave them, spelt as the layout
+# spells that module's path, so that placement can tell which unit a gate serves.
 proc unit_path {name} {
-    global by_key unit_paths
-    set key [plain_key $name]
-    set unit [string range $key 0 [string last . $key]]
-    if {$unit eq ""} {
-        return ""
-    }
-    if {![dict exists $unit_paths $unit]} {
-        set path ""
-        dict for {other inst} $by_key {
-            if {[string equal -length [string length $unit] $unit $other] && [string first . [string range $other [string length $unit] end]] < 0} {
-                set path [layout_name $name $inst]
-                set path [string range $path 0 [string last / $path]]
-                break
-            }
-        }
-        dict set unit_paths $unit $path
-    }
-    return [dict get $unit_paths $unit]
+    return [lindex [module_path $name] 0]
 }
 set gate_count 0
 set new_gates {}

@@ -476,23 +476,29 @@ def main():
             return 'new %s' % net
         return 'pin {%s} %s' % (driver[0], driver[1])
 
-    # Registers of the same unit on the same clock port, without a clock gate before or after,
-    # and on the same reset net; a new register takes its clock, reset and scan enable from the
-    # nearest of them in the layout.
-    def siblings_of(name):
-        prefix = name[:name.rfind('.') + 1]
+    # Registers on the same clock port, without a clock gate before or after, and on the same
+    # reset net, as a class for each new register; a new register takes its clock, reset and scan
+    # enable from a near register of its class in the layout.
+    classes = {}
+    class_of = {}
+    for name in added:
         port, gates_between = new.clock_path(name)
         pins = new.instances[name][1]
-        found = []
-        for other in common:
-            if not other.startswith(prefix) or other in changed:
-                continue
-            if old.clock_path(other) != (port, []) or new.clock_path(other) != (port, []):
-                continue
-            other_pins = new.instances[other][1]
-            if all(other_pins.get(pin) == pins.get(pin) for pin in ('RESET_B', 'SET_B')):
-                found.append(other)
-        return found
+        key = (port, pins.get('RESET_B'), pins.get('SET_B'))
+        if key not in classes:
+            found = []
+            for other in common:
+                if other in changed:
+                    continue
+                if old.clock_path(other) != (port, []) or new.clock_path(other) != (port, []):
+                    continue
+                other_pins = new.instances[other][1]
+                if (other_pins.get('RESET_B'), other_pins.get('SET_B')) == key[1:]:
+                    found.append(other)
+            if not found:
+                raise SystemExit('new register %s has no register on the same clock and reset' % name)
+            classes[key] = (len(classes), found)
+        class_of[name] = classes[key][0]
 
     order = sorted(gates)
     with open(patch_path, 'w') as target:
@@ -505,10 +511,11 @@ def main():
                 if pin in pins and pin not in ('CLK', 'CLK_N', 'RESET_B', 'SET_B'):
                     connections.append('{%s {%s}}' % (pin, reference(pins[pin])))
             resets = [pin for pin in ('RESET_B', 'SET_B') if pin in pins]
-            siblings = [' {%s}' % other for other in siblings_of(name)]
-            if not siblings:
-                raise SystemExit('new register %s has no register of its unit on the same clock and reset' % name)
-            target.write('    {{%s} %s {%s} {%s} {%s}}\n' % (name, master, ' '.join(connections), ' '.join(resets), ''.join(siblings)))
+            target.write('    {{%s} %s {%s} {%s} %d}\n' % (name, master, ' '.join(connections), ' '.join(resets), class_of[name]))
+        target.write('}\n')
+        target.write('set eco_classes {\n')
+        for key, (index, members) in sorted(classes.items(), key=lambda item: item[1][0]):
+            target.write('    %d {%s}\n' % (index, ' '.join('{%s}' % member for member in members)))
         target.write('}\n')
         target.write('set eco_gates {\n')
         for name in order:

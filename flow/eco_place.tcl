@@ -3,9 +3,13 @@ source [file join [file dirname [info script]] common.tcl]
 # New cells are placed beside what they connect to, with every other cell locked. New registers
 # then take their clock, reset and scan enable from the nearest register of their unit, and join
 # the scan chains so that the chains stay within one flop of each other.
+set ::clock_tree_built 1
 read_stage e1_netlist
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
+
+# target density of the placer's spreading of the new cells
+set eco(density) 0.7
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -195,75 +199,81 @@ dict for {inst status} $fixed {
     $inst setPlacementStatus LOCKED
 }
 set hard {}
-set mouth [dbu [expr {[info exists ::env(ECO_MOUTH)] ? $::env(ECO_MOUTH) : 0}]]
 foreach box $channels {
-    lappend hard [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth}] [$box yMin] [expr {[$box xMax] + $mouth}] [$box yMax]]
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 pad_cells
-if {[info exists ::env(ECO_GPL)]} {
-    if {[info exists ::env(ECO_FENCE)]} {
-        # new cells of a unit stay within the box of that unit's placed cells
-        foreach unit [dict keys $unit_middle] {
-            if {$unit eq ""} {
-                continue
-            }
-            set x0 1e18
-            set y0 1e18
-            set x1 -1e18
-            set y1 -1e18
-            dict for {inst status} $fixed {
-                if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
-                    set box [$inst getBBox]
-                    set x0 [expr {min($x0, [$box xMin])}]
-                    set y0 [expr {min($y0, [$box yMin])}]
-                    set x1 [expr {max($x1, [$box xMax])}]
-                    set y1 [expr {max($y1, [$box yMax])}]
-                }
-            }
-            if {$x1 < $x0} {
-                continue
-            }
-            # a box across a macro column keeps to the side that holds most of the unit's cells
-            foreach box $blocked {
-                lassign $box bx0 by0 bx1 by1
-                if {$::env(ECO_FENCE) ne "side" || $bx1 <= $x0 || $bx0 >= $x1 || ($bx0 <= $x0 && $bx1 >= $x1)} {
-                    continue
-                }
-                set west 0
-                set east 0
-                dict for {inst status} $fixed {
-                    if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
-                        if {[lindex [center $inst] 0] < ($bx0 + $bx1) / 2.0} {
-                            incr west
-                        } else {
-                            incr east
-                        }
-                    }
-                }
-                if {$west >= $east} {
-                    set x1 [expr {min($x1, $bx0)}]
+# Legalised from the starting places alone, a third of the new cells went over 12 rows away and
+# the global route overflowed by thousands of tracks. The placer therefore spreads the new cells
+# first, routability driven, each unit's cells fenced to the box of that unit's placed cells on
+# the side of a macro column that holds most of them: the crossbar sectors east of the east
+# column, where their registers are, and the register file west of it.
+set regions {}
+foreach unit [dict keys $unit_middle] {
+    if {$unit eq ""} {
+        continue
+    }
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
+    dict for {inst status} $fixed {
+        if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+    }
+    if {$x1 < $x0} {
+        continue
+    }
+    foreach box $blocked {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 <= $x0 || $bx0 >= $x1 || ($bx0 <= $x0 && $bx1 >= $x1)} {
+            continue
+        }
+        set west 0
+        set east 0
+        dict for {inst status} $fixed {
+            if {[same_unit $unit $inst] && [is_standard_cell $inst]} {
+                if {[lindex [center $inst] 0] < ($bx0 + $bx1) / 2.0} {
+                    incr west
                 } else {
-                    set x0 [expr {max($x0, $bx1)}]
-                }
-            }
-            set region [odb::dbRegion_create $block "eco_[string map {/ _} $unit]"]
-            $region setRegionType INCLUSIVE
-            odb::dbBox_create $region [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
-            puts "fence $unit [microns $x0] [microns $y0] [microns $x1] [microns $y1]"
-            set group [odb::dbGroup_create $region "eco_group_[string map {/ _} $unit]"]
-            foreach inst $new_cells {
-                if {[unit_of $inst] eq $unit} {
-                    $group addInst $inst
+                    incr east
                 }
             }
         }
+        if {$west >= $east} {
+            set x1 [expr {min($x1, $bx0)}]
+        } else {
+            set x0 [expr {max($x0, $bx1)}]
+        }
     }
-    global_placement -incremental -routability_driven {*}$::env(ECO_GPL)
+    set name [string map {/ _} [string trimright $unit /]]
+    set region [odb::dbRegion_create $block "eco_$name"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
+    set group [odb::dbGroup_create $region "eco_group_$name"]
+    foreach inst $new_cells {
+        if {[unit_of $inst] eq $unit} {
+            $group addInst $inst
+        }
+    }
+    lappend regions $region $group
+    puts "fence of $unit: [format {%.1f %.1f %.1f %.1f} [microns $x0] [microns $y0] [microns $x1] [microns $y1]] um"
+}
+global_placement -incremental -routability_driven -density $eco(density)
+foreach {region group} $regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }
 detailed_placement
 foreach blockage $hard {
     odb::dbBlockage_destroy $blockage
 }
+
 dict for {inst status} $fixed {
     $inst setPlacementStatus $status
 }
@@ -325,10 +335,35 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
+# A leaf net takes at most this many new registers, nearest first, so that no leaf of the trees
+# gets a slow edge.
+set eco(leaf_loads) 4
+set added_loads [dict create]
+dict for {index members} $eco_classes {
+    set class_members($index) [lmap other $members {dict get $by_key [plain_key $other]}]
+}
 foreach entry $eco_registers {
-    lassign $entry name master_name connections resets sibling_names
+    lassign $entry name master_name connections resets class
     set inst [dict get $by_key [plain_key $name]]
-    set sibling [nearest $inst [lmap other $sibling_names {dict get $by_key [plain_key $other]}]]
+    lassign [center $inst] x y
+    set ranked {}
+    foreach other $class_members($class) {
+        lassign [center $other] ox oy
+        lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+    set sibling ""
+    foreach item [lsort -real -index 0 $ranked] {
+        set other [lindex $item 1]
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {![dict exists $added_loads $leaf] || [dict get $added_loads $leaf] < $eco(leaf_loads)} {
+            set sibling $other
+            dict incr added_loads $leaf
+            break
+        }
+    }
+    if {$sibling eq ""} {
+        fail "no leaf with room for [$inst getName]"
+    }
     foreach pin [concat CLK SCE $resets] {
         set net [[$sibling findITerm $pin] getNet]
         if {$net eq "NULL"} {
@@ -590,6 +625,49 @@ puts $report "new cells in the channels: $in_channels"
 puts $report "scan chain lengths before: $lengths"
 puts $report "scan chain lengths with the new flops: $inserted_lengths"
 puts $report "scan chain lengths after balancing by $moved_runs runs: $final_lengths"
+close $report
+
+# Repair of the new cells' nets on placement parasitics, as the block's own placement had it. The
+# base cells are dont_touch meanwhile, so that only new cells are sized and only new buffers are
+# added; the new cells are legalised again with the base cells locked.
+set held_cells {}
+dict for {inst status} $fixed {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $repair(tree_setup_margin)
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $fixed $inst]} {
+        lappend new_cells $inst
+    }
+}
+dict for {inst status} $fixed {
+    $inst setPlacementStatus LOCKED
+}
+set hard {}
+foreach box $channels {
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+pad_cells
+detailed_placement
+foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {inst status} $fixed {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+estimate_parasitics -placement
+set report [open $reports_dir/eco_place.rpt a]
+puts $report "after repair: [llength $new_cells] new cells, worst setup slack [format %.3f [sta::worst_slack_cmd max]] ns on placement parasitics at $kit(corner)"
 close $report
 
 set target [open $results_dir/e2_cells.txt w]

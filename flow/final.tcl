@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
 
+# an ECO names its own stages
+set start_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "9_route_eco"}]
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "10_final"}]
+
 set ::clock_tree_built 1
-read_stage 9_route_eco $repair(corners)
+read_stage $start_stage $repair(corners)
 set block [ord::get_db_block]
 
 # fillers
@@ -10,8 +14,8 @@ filler_placement $route(fillers)
 global_connect
 check_placement -verbose
 
-write_stage 10_final
-file copy -force $results_dir/10_final.def $results_dir/final.def
+write_stage $stage
+file copy -force $results_dir/$stage.def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # timing on the wires as sign-off extracts them; shorts that the router left are reported by its

@@ -1,10 +1,33 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
 
+# The block's own route runs from 9_detail_route with max-RC parasitics at both corners. An ECO
+# names its stages, reads each corner's own RC, and names the cells that its rounds may change.
+set start_stage [expr {[info exists ::env(ROUTE_ECO_START)] ? $::env(ROUTE_ECO_START) : "9_detail_route"}]
+set stage [expr {[info exists ::env(ROUTE_ECO_STAGE)] ? $::env(ROUTE_ECO_STAGE) : "9_route_eco"}]
+set own_rc [expr {[info exists ::env(ROUTE_ECO_CORNER_RC)] && $::env(ROUTE_ECO_CORNER_RC)}]
+
 set ::clock_tree_built 1
-read_stage 9_detail_route $repair(corners)
+read_stage $start_stage $repair(corners)
 read_shift_mode $repair(corners)
 set block [ord::get_db_block]
+
+# every other cell is dont_touch during the rounds, and gets its own flag back before the write
+set frozen {}
+if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
+    set source [open $::env(ROUTE_ECO_CHANGEABLE)]
+    set changeable [dict create]
+    foreach name [split [read $source] \n] {
+        dict set changeable $name 1
+    }
+    close $source
+    foreach inst [$block getInsts] {
+        if {![dict exists $changeable [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend frozen $inst
+        }
+    }
+}
 
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
@@ -47,8 +70,8 @@ proc worst_slacks {} {
 
 # pins over their slew or capacitance limit, in all scenes unless -scenes is given
 proc limit_misses {args} {
-    global results_dir
-    set file $results_dir/9_route_eco_limits.txt
+    global results_dir stage
+    set file $results_dir/${stage}_limits.txt
     report_check_types -max_slew -max_capacitance -violators {*}$args > $file
     set source [open $file]
     set text [read $source]
@@ -162,8 +185,19 @@ proc size_drivers {} {
 }
 
 proc measure {round} {
-    global reports_dir
-    read_spef [extract_signoff 9_route_eco_$round]
+    global reports_dir stage own_rc repair kept
+    dict set kept $round {}
+    if {$own_rc} {
+        foreach corner $repair(corners) {
+            set spef [extract_signoff ${stage}_${round}_$corner $corner]
+            read_spef -corner $corner $spef
+            dict lappend kept $round $corner $spef
+        }
+    } else {
+        set spef [extract_signoff ${stage}_$round]
+        read_spef $spef
+        dict set kept $round [list "" $spef]
+    }
     set antennas [check_antennas -report_file $reports_dir/route_eco_antenna_$round.rpt]
     report_check_types -max_slew -max_capacitance -violators > $reports_dir/route_eco_limits_$round.rpt
     set figures [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
@@ -256,9 +290,10 @@ puts $report "round changed"
 puts $report [format "%5s %-7s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" round kind slew cap ant drc \
     setup setup hold hold sized added diode nets]
 puts $report [format "%5s %-7s %5s %5s %5s %5s %7s %7s %7s %7s %5s %5s %5s %5s" "" "" "" "" "" "" func shift func shift "" "" "" ""]
+set kept [dict create]
 set figures [measure 0]
-set kept_spef $results_dir/9_route_eco_0.spef
-set markers $reports_dir/detail_route_drc.rpt
+set kept_round 0
+set markers [expr {[info exists ::env(ROUTE_ECO_MARKERS)] ? $::env(ROUTE_ECO_MARKERS) : "$reports_dir/detail_route_drc.rpt"}]
 report_row $report 0 - $figures [router_markers $markers] {- - - -}
 set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
 set kinds {}
@@ -359,10 +394,16 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
             hook_end_round 0
             set figures $previous
             set markers $kept_markers
-            read_spef $kept_spef
+            foreach {corner spef} [dict get $kept $kept_round] {
+                if {$corner eq ""} {
+                    read_spef $spef
+                } else {
+                    read_spef -corner $corner $spef
+                }
+            }
             puts $report "round $round taken back"
         } else {
-            set kept_spef $results_dir/9_route_eco_$round.spef
+            set kept_round $round
             set misses $count
         }
         incr step
@@ -375,7 +416,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     if {[info commands hook_end_round] ne ""} {
         hook_end_round 1
     }
-    set kept_spef $results_dir/9_route_eco_$round.spef
+    set kept_round $round
     set misses $count
 }
 
@@ -391,4 +432,7 @@ check_antennas -report_file $reports_dir/route_eco_antenna.rpt
 file copy -force $markers $reports_dir/route_eco_drc.rpt
 puts [exec cat $reports_dir/route_eco.rpt]
 
-write_stage 9_route_eco
+foreach inst $frozen {
+    $inst setDoNotTouch 0
+}
+write_stage $stage

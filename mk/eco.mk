@@ -33,3 +33,57 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sum
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/unit_cells.tsv
+
+# The ECO's layout stages, on the routed base database; each reads the last one's database.
+ECO_FLOW := build/eco/flow
+ECO_PATCH := $(ECO_FLOW)/patch.tcl
+ECO_START_DB := $(FLOW_DIR)/10_final.odb
+ECO_ENV = RESULTS_DIR=$(ECO_FLOW) ECO_PATCH=$(ECO_PATCH) ECO_START_DB=$(ECO_START_DB)
+
+.PHONY: eco-patch eco-route eco-final
+eco-patch: $(ECO_PATCH)
+eco-route: $(ECO_FLOW)/e3_route.odb
+eco-final: $(ECO_FLOW)/final.gds
+
+# nets of the base layout that the patch may not load
+$(STAMPS)/eco_held.sum: FORCE $(ECO_START_DB)
+	$(call refresh,sha256sum $(ECO_START_DB) flow/eco_held_nets.tcl $(FLOW_COMMON); $(PNR_VERSION))
+
+$(ECO_FLOW)/held_nets.txt: $(STAMPS)/eco_held.sum
+	@mkdir -p $(ECO_FLOW)/reports
+	$(ECO_ENV) ECO_HELD_NETS=$@ $(PNR_RUN) -log $(ECO_FLOW)/held_nets.log flow/eco_held_nets.tcl
+
+# the functional patch: changed registers found by simulating both syntheses, and the new
+# synthesis's cones of them, cut where the base layout has a net of the same function
+$(STAMPS)/eco_patch.sum: FORCE $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt
+	$(call refresh,sha256sum flow/eco_patch.py $(SLOW_LIB) $(SRAM_LIB) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt)
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sum
+	$(or $(PYTHON_EXE),python3) flow/eco_patch.py $(SLOW_LIB) $(SRAM_LIB) $(NETLIST) $(ECO_NETLIST) \
+		$(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt $@ $(ECO_FLOW)/patch_report.txt
+	head -4 $(ECO_FLOW)/patch_report.txt
+
+# $(call eco_stage,NAME,SCRIPT,INPUTS,ENVIRONMENT)
+define eco_stage
+$(STAMPS)/eco_$(1).sum: FORCE $(3)
+	$$(call refresh,sha256sum $(3) $(2) $(FLOW_COMMON) $$(KIT_FILES); echo $(4); $$(PNR_VERSION))
+
+$(ECO_FLOW)/$(1).odb: $(STAMPS)/eco_$(1).sum
+	@mkdir -p $(ECO_FLOW)/reports
+	cp $(FLOW_DIR)/modules.tcl $(FLOW_DIR)/trunk_nets.tcl $(ECO_FLOW)/
+	$(ECO_ENV) SCAN_FREE=1 $(4) $$(PNR_RUN) -log $(ECO_FLOW)/$(1).log $(2)
+	@test -f $$@ || { echo "$(2) wrote no $$@"; exit 1; }
+endef
+
+EXTRACTION := flow/extraction.tcl flow/extract_rc.tcl
+$(eval $(call eco_stage,e1_netlist,flow/eco_netlist.tcl,$(ECO_START_DB) $(ECO_PATCH)))
+$(eval $(call eco_stage,e2_place,flow/eco_place.tcl,$(ECO_FLOW)/e1_netlist.odb $(ECO_PATCH)))
+$(eval $(call eco_stage,e3_route,flow/eco_route.tcl,$(ECO_FLOW)/e2_place.odb))
+$(eval $(call eco_stage,e4_route_eco,flow/route_eco.tcl,$(ECO_FLOW)/e3_route.odb $(EXTRACTION),ROUTE_ECO_START=e3_route ROUTE_ECO_STAGE=e4_route_eco ROUTE_ECO_CORNER_RC=1 ROUTE_ECO_MARKERS=$(ECO_FLOW)/reports/eco_route_markers.rpt ROUTE_ECO_CHANGEABLE=$(ECO_FLOW)/e2_cells.txt))
+$(eval $(call eco_stage,e5_final,flow/final.tcl,$(ECO_FLOW)/e4_route_eco.odb $(EXTRACTION),FINAL_START=e4_route_eco FINAL_STAGE=e5_final))
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/e5_final.odb
+	@test -f $@
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON_EXE) flow/gds.py $< $@

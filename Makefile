@@ -7,6 +7,7 @@ SHELL := bash
 TOP := topsail_ulc
 TAPS ?= 6
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -180,10 +181,19 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST)
+# Release 1.2's layout and ECO 1's are each signed off under their own configuration, and the
+# project's own checks run on both.
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then echo "make: no project checks (mk/checks.mk)"; status=1; \
-	elif ! $(MAKE) -k --no-print-directory $(PROJECT_CHECKS); then status=1; fi; \
+	else \
+		echo "== project checks on the release 1.2 layout"; \
+		$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) || status=1; \
+		echo "== project checks on the ECO 1 layout"; \
+		$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) $(ECO_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory check-eco-strips || status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -239,8 +239,8 @@ sectors' gain reads each sector's headroom per round. No other address changes.
        event.
 
 Both fields come from one round. They change at the accumulator's round boundary, where the round
-that has just ended becomes the last completed round, which is also when its readout starts. The
-peak is kept in manual and automatic mode alike. A write to PEAK<s> is an error, as for
+that has just ended becomes the last completed round, three clk cycles after its readout starts.
+The peak is kept in manual and automatic mode alike. A write to PEAK<s> is an error, as for
 EXPONENT<s>.
 
 .. list-table::

@@ -888,18 +888,33 @@ defines it, in bits 15:0, and in bit 16 whether that round had a saturation even
 map entry and the cases in which requests meet are given in Topsail-ULC interface, under Round peak
 registers (ECO 1 build). No other address, port, latency or throughput changes.
 
-Sector logic
-~~~~~~~~~~~~
+Logic
+~~~~~
 
-Each sector keeps a running peak and a saturation flag beside the two flags of the exponent rule.
-They take the same writes (the sums of remotes 1 to 3 and the remote-0 writes after their shift)
-and are cleared at the same sum boundary, after they have taken the round's last sum. At that
-boundary a 17-bit register takes both, so it changes once a round, in the cycle in which the
-round's readout starts. The register file samples it in one clk cycle, which is why a read returns
-the whole value of one round. The exponent rule itself is unchanged, and the peak is kept whatever
-the exponent mode. A reset of the clk domain clears the running values and the register, and the
-first boundary after the reset loads the cleared values, so PEAK<s> reads 0 until round 0 has
-completed.
+Every value written to the accumulator passes the sector's store stage with store_write: the sums
+of remotes 1 to 3 one cycle after the exponent rule's flags take them at the sum stage, and the
+remote-0 writes after their shift. Each sector registers the larger magnitude of the I and Q values
+that its store stage writes, or 0 in a cycle without a write. The crossbar registers sum_boundary
+once more as round_end. The register file keeps, for each sector, a running peak of these
+magnitudes and a saturation flag fed by the sector's saturation events, and at round_end a 17-bit
+register takes both at once while the running values restart.
+
+At round_end the magnitude register holds the round's last write and the store stage holds the
+next round's first write, so PEAK<s> covers the writes of one round, as the flags do. No
+saturation event falls at sum_boundary or round_end, because those cycles hold remote-0 sums,
+which are never clamped. PEAK<s> changes once a round, three cycles after the round's readout
+starts, and the register file samples it in one clk cycle, which is why a read returns the whole
+value of one round. The exponent rule itself is unchanged, and the peak is kept whatever the
+exponent mode. A reset of the clk domain clears the magnitudes, the running values and the
+registers, and the first round_end after the reset loads the cleared values, so PEAK<s> reads 0
+until round 0 has completed.
+
+The running peak and PEAK<s> stand in the register file and not in the sectors. The sectors' logic
+lies east of the east SRAM column, whose routing the release 1.2 layout fills, and the column is
+then crossed by the 32 magnitude bits and round_end, one wire fewer than the 34 bits of the two
+PEAK registers would need. Kept in the sectors, the peak logic's 600 cells and their buffers left
+the ECO's route with thousands of markers east of the column, and a sector's peak path 4 ns over
+the clock period after routing; it was pipelined once and then split as above.
 
 Verification
 ~~~~~~~~~~~~

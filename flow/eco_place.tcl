@@ -335,8 +335,8 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
-# A leaf net takes at most this many new registers, nearest first, so that no leaf of the trees
-# gets a slow edge.
+# A leaf net of the clock, reset or scan enable trees takes at most this many new registers,
+# nearest first, so that no leaf gets a slow edge.
 set eco(leaf_loads) 4
 set added_loads [dict create]
 dict for {index members} $eco_classes {
@@ -354,10 +354,18 @@ foreach entry $eco_registers {
     set sibling ""
     foreach item [lsort -real -index 0 $ranked] {
         set other [lindex $item 1]
-        set leaf [[[$other findITerm CLK] getNet] getName]
-        if {![dict exists $added_loads $leaf] || [dict get $added_loads $leaf] < $eco(leaf_loads)} {
+        set leaves [lmap pin [concat CLK SCE $resets] {[[$other findITerm $pin] getNet] getName}]
+        set room 1
+        foreach leaf $leaves {
+            if {[dict exists $added_loads $leaf] && [dict get $added_loads $leaf] >= $eco(leaf_loads)} {
+                set room 0
+            }
+        }
+        if {$room} {
             set sibling $other
-            dict incr added_loads $leaf
+            foreach leaf $leaves {
+                dict incr added_loads $leaf
+            }
             break
         }
     }
@@ -615,11 +623,22 @@ set final_lengths {}
 for {set c 0} {$c < $chains} {incr c} {
     lappend final_lengths [flop_count $order($c)]
 }
-set scan_list [open $results_dir/e2_scan_chains.txt w]
+# chains as stitched now, in the form of the first stitching's report
+set scan_report [open $reports_dir/scan_chains.rpt w]
 for {set c 0} {$c < $chains} {incr c} {
-    puts $scan_list [join [lmap inst $order($c) {$inst getName}] { }]
+    set latch ""
+    set behind 0
+    set flops [lmap inst $order($c) {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+    foreach inst $order($c) {
+        if {[$inst findITerm SCD] eq "NULL"} {
+            set latch $inst
+        } elseif {$latch ne ""} {
+            incr behind
+        }
+    }
+    puts $scan_report "chain $c: [llength $flops] flops ($behind pclk behind [expr {$latch eq "" ? "no latch" : [$latch getName]}]), from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
-close $scan_list
+close $scan_report
 puts $report "new cells placed: [llength $new_cells], largest move from the starting place [format %.1f [microns $moved]] um, mean [format %.1f [expr {[microns $displacement] / max(1, [llength $new_cells])}]] um"
 puts $report "new cells in the channels: $in_channels"
 puts $report "scan chain lengths before: $lengths"

@@ -83,7 +83,7 @@ check-placed:
 # case in any line of its log. A case runs the same target as the real check, so a check that no
 # longer fails is seen here. A case whose check stops on an error, or ends without its closing
 # verdict line, fails whatever its items say.
-CHECK_CASES := reserved_tracks clock_layers padding clock_tree reset_trees reset_tree_stage scan_shift reset_x placed_check
+CHECK_CASES := reserved_tracks clock_layers padding clock_tree reset_trees reset_tree_stage scan_shift reset_x placed_check eco_strips
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR)/cases

@@ -80,10 +80,30 @@ $(eval $(call eco_stage,e1_netlist,flow/eco_netlist.tcl,$(ECO_START_DB) $(ECO_PA
 $(eval $(call eco_stage,e2_place,flow/eco_place.tcl,$(ECO_FLOW)/e1_netlist.odb $(ECO_PATCH)))
 $(eval $(call eco_stage,e3_route,flow/eco_route.tcl,$(ECO_FLOW)/e2_place.odb))
 $(eval $(call eco_stage,e4_route_eco,flow/route_eco.tcl,$(ECO_FLOW)/e3_route.odb $(EXTRACTION),ROUTE_ECO_START=e3_route ROUTE_ECO_STAGE=e4_route_eco ROUTE_ECO_CORNER_RC=1 ROUTE_ECO_MARKERS=$(ECO_FLOW)/reports/eco_route_markers.rpt ROUTE_ECO_CHANGEABLE=$(ECO_FLOW)/e2_cells.txt))
-$(eval $(call eco_stage,e5_final,flow/final.tcl,$(ECO_FLOW)/e4_route_eco.odb $(EXTRACTION),FINAL_START=e4_route_eco FINAL_STAGE=e5_final))
+# the final stage keeps the block's stage name, under which the hand-off steps read it
+$(eval $(call eco_stage,10_final,flow/final.tcl,$(ECO_FLOW)/e4_route_eco.odb $(EXTRACTION),FINAL_START=e4_route_eco))
 
-$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/e5_final.odb
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/10_final.odb
 	@test -f $@
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@
+
+# the ECO's hand-off views, by the block's own steps on the ECO's final database
+.PHONY: handoff-eco
+handoff-eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW) \
+		-o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/10_final.odb
+
+# the project's own checks pointed at the ECO's layout, netlists and sign-off parasitics
+ECO_CHECKS = CHECKS_DIR=build/checks-eco CHECK_DB=$(ECO_FLOW)/10_final.odb SCAN_NETLIST=$(ECO_FLOW)/final.v \
+	SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt XCHECK_NETLIST=$(ECO_NETLIST) XCHECK_SOURCES='$(ECO_RTL_FILES)' \
+	CHECK_SPEF=$(wildcard build/signoff/$(TOP)_eco1/parasitics/ss_100C_1v60.spef)
+
+# no new shape on the reserved strips from the ECO, by the reserved tracks check on both layouts
+STRIP_BASE_LOG ?= build/checks/reserved_tracks.log
+STRIP_ECO_LOG ?= build/checks-eco/reserved_tracks.log
+
+.PHONY: check-eco-strips
+check-eco-strips:
+	bash scripts/compare_strips.sh $(STRIP_BASE_LOG) $(STRIP_ECO_LOG)

@@ -25,6 +25,8 @@ step() {
 }
 
 step bench signoff run signoff/topsail_ulc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+step eco-sources make eco-src
+step eco-bench signoff run signoff/topsail_ulc_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-bench
 step model make pytest
 step units make units
 step synth make synth

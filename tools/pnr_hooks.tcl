@@ -29,3 +29,8 @@ proc hook_repair_round {extract_args route_args setup_margin hold_margin} {
 proc hook_route_markers {file} {
     detailed_route -check_only -output_drc $file
 }
+
+# check_wiring counts opens, dead ends, rings and joints by metal alone
+proc hook_check_wiring {} {
+    return [check_wiring]
+}

@@ -15,7 +15,11 @@ proc plain_key {name} {
 }
 set by_key [dict create]
 foreach inst [$block getInsts] {
-    dict set by_key [plain_key [$inst getName]] $inst
+    set key [plain_key [$inst getName]]
+    if {[dict exists $by_key $key]} {
+        fail "[$inst getName] and [[dict get $by_key $key] getName] have one spelling in the netlist"
+    }
+    dict set by_key $key $inst
 }
 proc layout_inst {name} {
     global by_key
@@ -204,12 +208,16 @@ proc is_sweepable {inst} {
     }
     return 1
 }
+# an antenna diode is no load: a net left with diodes alone is dead, and its diodes go with it
+proc is_diode {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
 proc has_loads {net} {
     if {[llength [$net getBTerms]] > 0} {
         return 1
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
             return 1
         }
     }
@@ -253,6 +261,14 @@ while {[llength $pending] > 0} {
         odb::dbInst_destroy $inst
         lappend pending {*}$nets
         lappend swept_nets {*}$nets
+    }
+    set left [$net getITerms]
+    if {[llength $left] > 0 && [llength [lmap iterm $left {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]] == 0} {
+        foreach iterm $left {
+            set diode [$iterm getInst]
+            lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+            odb::dbInst_destroy $diode
+        }
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net

@@ -16,6 +16,19 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# pins of every signal net, so that the route gets each net whose pins change here
+proc net_pins {} {
+    set state [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $state
+}
+set pins_before [net_pins]
+
 set new_cells {}
 set fixed [dict create]
 foreach inst [$block getInsts] {
@@ -361,6 +374,12 @@ foreach entry $eco_registers {
                 set room 0
             }
         }
+        # a leaf that also clocks an SRAM keeps its drawn pin access, so it takes no new load
+        foreach iterm [[[$other findITerm CLK] getNet] getITerms] {
+            if {[is_macro [$iterm getInst]]} {
+                set room 0
+            }
+        }
         if {$room} {
             set sibling $other
             foreach leaf $leaves {
@@ -469,6 +488,8 @@ proc flop_count {list} {
 set lengths {}
 for {set c 0} {$c < $chains} {incr c} {
     lappend lengths [flop_count $order($c)]
+    set chain_head($c) [lindex $order($c) 0]
+    set chain_tail($c) [lindex $order($c) end]
 }
 
 # The chain links change by rotating the nets on scan inputs, so that each link keeps the
@@ -623,6 +644,14 @@ set final_lengths {}
 for {set c 0} {$c < $chains} {incr c} {
     lappend final_lengths [flop_count $order($c)]
 }
+if {[tcl::mathfunc::max {*}$final_lengths] - [tcl::mathfunc::min {*}$final_lengths] > 1} {
+    fail "scan chains left unbalanced: $final_lengths"
+}
+for {set c 0} {$c < $chains} {incr c} {
+    if {[lindex $order($c) 0] ne $chain_head($c) || [lindex $order($c) end] ne $chain_tail($c)} {
+        fail "chain $c has another first or last element than before"
+    }
+}
 # chains as stitched now, in the form of the first stitching's report
 set scan_report [open $reports_dir/scan_chains.rpt w]
 for {set c 0} {$c < $chains} {incr c} {
@@ -692,6 +721,11 @@ close $report
 set target [open $results_dir/e2_cells.txt w]
 puts $target [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
 close $target
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
 set target [open $results_dir/e2_nets.txt w]
 puts $target [join [lsort [dict keys $touched]] \n]
 close $target

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The nets whose pins changed lose their wires and are routed again by an incremental route of
-# the routed database. The trunk nets' wiring, drawn pin access included, is held as special
-# wiring meanwhile, since the router moves routed wires of other nets where it needs the room.
+# the routed database. The trunk nets' wiring and that of the nets on SRAM pins, drawn pin access
+# included, is held as special wiring meanwhile, since the router moves routed wires of other nets
+# where it needs the room.
 # With every other net held too, the changed nets could not be routed around the crossbar's
 # wiring east of the east column: thousands of markers were left.
 # router starts with another seed while markers remain
@@ -23,10 +24,22 @@ foreach file {e1_nets.txt e2_nets.txt} {
     close $source
 }
 
+# Trunk nets and the nets on SRAM pins keep their drawn pin access, so none may be among the
+# changed nets, and their wiring is held while the changed nets route.
 source $results_dir/trunk_nets.tcl
-foreach name $trunk_nets {
+set kept $trunk_nets
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[is_macro [$iterm getInst]] && [$net getSigType] ni {POWER GROUND}} {
+            lappend kept [$net getName]
+            break
+        }
+    }
+}
+set kept [lsort -unique $kept]
+foreach name $kept {
     if {[dict exists $touched $name]} {
-        fail "trunk net $name has changed pins; its drawn access would be lost"
+        fail "$name has changed pins; its drawn access would be lost"
     }
 }
 
@@ -52,11 +65,11 @@ foreach net [$block getNets] {
     }
 }
 
-# trunk wiring held
+# trunk and SRAM pin wiring held
 set held [dict create]
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
-foreach name $trunk_nets {
+foreach name $kept {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -123,7 +136,7 @@ if {$antennas > 0} {
     detailed_route {*}$route_options
 }
 
-# trunk wiring back
+# held wiring back
 dict for {name item} $held {
     lassign $item net wire
     $net destroySWires
@@ -152,8 +165,17 @@ dict for {name shapes} $before {
         }
     }
 }
+set opens "not checked"
+if {[info commands hook_check_wiring] ne ""} {
+    set opens [hook_check_wiring]
+    if {$opens > 0} {
+        fail "the route left $opens wiring faults"
+    }
+}
 set report [open $reports_dir/eco_route.rpt w]
 puts $report "nets with changed pins: $changed"
+puts $report "nets held with the trunk and SRAM pin wiring: [dict size $held]"
+puts $report "wiring faults (opens, dead ends) after the route: $opens"
 puts $report "nets whose wiring changed: $rerouted, of which $moved_aside without a changed pin"
 puts $report "router starts: $starts"
 puts $report "antenna nets after the first route: $antennas"

@@ -15,7 +15,7 @@ $(STAMPS)/eco_src.sum: FORCE
 $(ECO_SRC)/applied: $(STAMPS)/eco_src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	sha256sum $(ECO_PATCHES) > $@
 
 # synthesis of the patched RTL, by the block's own script
@@ -76,7 +76,15 @@ $(ECO_FLOW)/$(1).odb: $(STAMPS)/eco_$(1).sum
 endef
 
 EXTRACTION := flow/extraction.tcl flow/extract_rc.tcl
-$(eval $(call eco_stage,e1_netlist,flow/eco_netlist.tcl,$(ECO_START_DB) $(ECO_PATCH)))
+# The ECO starts from release 1.2's layout, which a clean build of this checkout must write again
+# byte for byte.
+$(ECO_FLOW)/base.ok: $(FLOW_DIR)/final.def eco/base_def.sha256
+	@mkdir -p $(@D)
+	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); actual=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$expected" != "$$actual" ]; then echo "base layout: FAIL, $< is not release 1.2's final DEF ($$actual)"; exit 1; fi
+	echo "base layout: PASS, $< is release 1.2's final DEF" | tee $@
+
+$(eval $(call eco_stage,e1_netlist,flow/eco_netlist.tcl,$(ECO_START_DB) $(ECO_PATCH) $(ECO_FLOW)/base.ok))
 $(eval $(call eco_stage,e2_place,flow/eco_place.tcl,$(ECO_FLOW)/e1_netlist.odb $(ECO_PATCH)))
 $(eval $(call eco_stage,e3_route,flow/eco_route.tcl,$(ECO_FLOW)/e2_place.odb))
 $(eval $(call eco_stage,e4_route_eco,flow/route_eco.tcl,$(ECO_FLOW)/e3_route.odb $(EXTRACTION),ROUTE_ECO_START=e3_route ROUTE_ECO_STAGE=e4_route_eco ROUTE_ECO_CORNER_RC=1 ROUTE_ECO_MARKERS=$(ECO_FLOW)/reports/eco_route_markers.rpt ROUTE_ECO_CHANGEABLE=$(ECO_FLOW)/e2_cells.txt))

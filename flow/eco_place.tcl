@@ -676,8 +676,9 @@ puts $report "scan chain lengths after balancing by $moved_runs runs: $final_len
 close $report
 
 # Repair of the new cells' nets on placement parasitics, as the block's own placement had it. The
-# base cells are dont_touch meanwhile, so that only new cells are sized and only new buffers are
-# added; the new cells are legalised again with the base cells locked.
+# base cells and the nets among them alone are dont_touch meanwhile, so that only new cells are
+# sized and only the new cells' nets get buffers; the new cells are legalised again with the base
+# cells locked.
 set held_cells {}
 dict for {inst status} $fixed {
     if {![$inst isDoNotTouch]} {
@@ -685,11 +686,31 @@ dict for {inst status} $fixed {
         lappend held_cells $inst
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} {
+        continue
+    }
+    set base_only 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $fixed [$iterm getInst]]} {
+            set base_only 0
+            break
+        }
+    }
+    if {$base_only} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair(tree_setup_margin)
 foreach inst $held_cells {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 set new_cells {}
 foreach inst [$block getInsts] {

@@ -238,8 +238,8 @@ sectors' gain reads each sector's headroom per round. No other address changes.
        the specification defines it (-32,768 reads as 32,768). Bit 16: that round had a saturation
        event.
 
-Both fields come from one round. They change at the accumulator's round boundary, where the round
-that has just ended becomes the last completed round, three clk cycles after its readout starts.
+Both fields come from one round. They change once a round, at the second rising clk edge after the
+one that raises sector<s>_first for the readout of the round that they then hold.
 The peak is kept in manual and automatic mode alike. A write to PEAK<s> is an error, as for
 EXPONENT<s>.
 

@@ -902,12 +902,12 @@ register takes both at once while the running values restart.
 At round_end the magnitude register holds the round's last write and the store stage holds the
 next round's first write, so PEAK<s> covers the writes of one round, as the flags do. No
 saturation event falls at sum_boundary or round_end, because those cycles hold remote-0 sums,
-which are never clamped. PEAK<s> changes once a round, three cycles after the round's readout
-starts, and the register file samples it in one clk cycle, which is why a read returns the whole
-value of one round. The exponent rule itself is unchanged, and the peak is kept whatever the
-exponent mode. A reset of the clk domain clears the magnitudes, the running values and the
-registers, and the first round_end after the reset loads the cleared values, so PEAK<s> reads 0
-until round 0 has completed.
+which are never clamped. PEAK<s> changes once a round, at the second clk edge after the one that
+raises sector<s>_first for the round's readout, and the register file samples it in one clk cycle,
+which is why a read returns the whole value of one round. The exponent rule itself is unchanged,
+and the peak is kept whatever the exponent mode. A reset of the clk domain clears the magnitudes,
+the running values and the registers, and the first round_end after the reset loads the cleared
+values, so PEAK<s> reads 0 until round 0 has completed.
 
 The running peak and PEAK<s> stand in the register file and not in the sectors. The sectors' logic
 lies east of the east SRAM column, whose routing the release 1.2 layout fills, and the column is

@@ -15,7 +15,64 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
    endfunction
  
    function automatic int counter_events(int counter, longint c);
-@@ -301,7 +301,7 @@
+@@ -94,6 +94,30 @@
+   always @(posedge rst_n) rst_release_pcycle = pcycle;
+   always @(posedge presetn) presetn_release_pcycle = pcycle;
+ 
++  // clk cycles in which the register file may take the transfer
++  longint launch_cycle;
++  realtime launch_time = -1.0;
++  realtime clk_rise_time = -1.0;
++  bit launch_on_clk_edge;
++  longint response_take_from;
++  longint response_take_until;
++
++  // The request leaves at the pclk edge that ends the setup phase and crosses three clk stages,
++  // so the take is in the third clk cycle after it. A clk edge at the same instant may or may not
++  // see the request, which allows one cycle more.
++  always @(posedge pclk) begin
++    if (apb_state == APB_SETUP) begin
++      launch_cycle = cycle;
++      launch_time = $realtime;
++      launch_on_clk_edge = (clk_rise_time == $realtime);
++    end
++  end
++
++  always @(posedge clk) begin
++    clk_rise_time = $realtime;
++    if (launch_time == $realtime) launch_on_clk_edge = 1'b1;
++  end
++
+   function automatic void apb_setup();
+     int index = config_index(request_address);
+     apb_psel = 1'b1;
+@@ -231,6 +255,13 @@
+       counter_base_low[counter] = counter_events(counter, response_first - COUNTER_MARGIN);
+       counter_base_high[counter] = counter_events(counter, response_last);
+     end
++    // a handshake still settling after a reset can hold the request back, up to the completion
++    response_take_from = launch_cycle + 3;
++    if (response_setup_pcycle - rst_release_pcycle > RECOVERY_PCLK + 2
++        && response_setup_pcycle - presetn_release_pcycle > RECOVERY_PCLK + 2)
++      response_take_until = response_take_from + launch_on_clk_edge;
++    else
++      response_take_until = response_last - 1;
+     if (!write && !response_error) check_read(word, response_data, response_first, response_last);
+   endfunction
+ 
+@@ -271,8 +302,11 @@
+     int epoch;
+     longint clear_first;
+     longint clear_last;
++    longint take_from;
++    longint take_until;
+   } deferred_read_t;
+   deferred_read_t deferred_reads [$];
++  int stat_peak_dropped = 0;
+ 
+   function automatic void check_read(int word, logic [31:0] value, longint first, longint last);
+     int index = config_index(word << 2);
+@@ -301,7 +335,7 @@
        check_status(value, first, last);
      end else if (word >= 8 && word <= 15 && !start_pending) begin
        judge_counter(word, value, first, last);
@@ -24,17 +81,38 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
        deferred_read_t entry;
        entry.word = word;
        entry.value = value;
-@@ -355,6 +355,9 @@
+@@ -310,6 +344,8 @@
+       entry.epoch = epoch;
+       entry.clear_first = (word >= 16 && word <= 17) ? counter_clear_first[word - 8] : 0;
+       entry.clear_last = (word >= 16 && word <= 17) ? counter_clear_last[word - 8] : 0;
++      entry.take_from = response_take_from;
++      entry.take_until = response_take_until;
+       deferred_reads.push_back(entry);
+     end
+   endfunction
+@@ -355,6 +391,9 @@
    function automatic bit deferred_ready(deferred_read_t entry);
      longint newest;
      if (entry.epoch != epoch) return 1'b1;
-+    // a peak read waits for every readout that started up to its end
++    // a peak read waits until every readout that started by its take has been checked
 +    if (entry.word >= 20)
-+      return cycle > entry.last + PEAK_MARGIN && !(in_burst && got_cycle[0] <= entry.last + PEAK_MARGIN);
++      return cycle > entry.take_until && !(in_burst && got_cycle[0] <= entry.take_until);
      if (!start_known) return !start_pending;
      if (entry.word < 16) return 1'b1;
      newest = (entry.last - start_cycle - 252) / ROUND_CYCLES;
-@@ -387,6 +390,8 @@
+@@ -362,7 +401,10 @@
+   endfunction
+ 
+   function automatic void judge_deferred(deferred_read_t entry);
+-    if (entry.epoch != epoch) return;
++    if (entry.epoch != epoch) begin
++      if (entry.word >= 20) stat_peak_dropped++;
++      return;
++    end
+     if (entry.word < 16) begin
+       judge_counter(entry.word, entry.value, entry.first, entry.last);
+     end else if (entry.word <= 17) begin
+@@ -387,6 +429,8 @@
        if (high > 65535) high = 65535;
        if (entry.value[31:16] != 0 || int'(entry.value[15:0]) < low || int'(entry.value[15:0]) > high)
          fail($sformatf("SATURATION_COUNT%0d reads %0d, expected %0d to %0d", s, entry.value, low, high));
@@ -43,15 +121,17 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
      end else begin
        int s = entry.word - 18;
        bit allowed = 1'b0;
-@@ -415,6 +420,86 @@
+@@ -415,6 +459,100 @@
      end
    endfunction
  
-+  // PEAK<s> holds round n from the end of the first cycle of its readout until the next readout,
-+  // and 0 from a reset of the clk domain until the first readout after it
-+  localparam int PEAK_MARGIN = 3;
++  // PEAK<s> takes round n at the end of the cycle after the one in which sector<s>_first marks
++  // its readout, so a take from PEAK_DELAY cycles after that cycle on reads it. From a reset of
++  // the clk domain until then for round 0 it reads 0.
++  localparam int PEAK_DELAY = 2;
 +
 +  int stat_peak_reads = 0;
++  int stat_peak_exact_takes = 0;
 +  int stat_peak_full_scale = 0;
 +  int stat_peak_below_rise = 0;
 +  int stat_peak_below_fall = 0;
@@ -79,20 +159,26 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +    return value[16] ? round_saturated_may[n % RING][s] : !round_saturated_must[n % RING][s];
 +  endfunction
 +
++  function automatic longint peak_held_from(int n);
++    return round_first_cycle[n % RING] + PEAK_DELAY;
++  endfunction
++
 +  function automatic void judge_peak(deferred_read_t entry);
 +    int s = entry.word - 20;
 +    int oldest = (output_rounds > RING) ? output_rounds - RING : 0;
-+    bit zero_held = (output_rounds == 0) || (oldest == 0 && round_first_cycle[0] + PEAK_MARGIN >= entry.first);
++    bit zero_held = (output_rounds == 0) || (oldest == 0 && entry.take_from < peak_held_from(0));
++    bit exact_take = entry.take_from == entry.take_until;
 +    int rounds [$];
 +    int fitting [$];
 +    string seen = zero_held ? " 00000 (reset)" : "";
 +
-+    // the ring no longer holds the rounds of an old read
-+    if (oldest > 0 && round_first_cycle[oldest % RING] - PEAK_MARGIN > entry.first) return;
++    if (oldest > 0 && entry.take_from < peak_held_from(oldest)) begin
++      stat_peak_dropped++;
++      return;
++    end
 +    for (int n = oldest; n < output_rounds; n++) begin
-+      longint held_from = round_first_cycle[n % RING] - PEAK_MARGIN;
-+      longint held_until = (n + 1 < output_rounds) ? round_first_cycle[(n + 1) % RING] + PEAK_MARGIN : NEVER;
-+      if (held_from <= entry.last && held_until >= entry.first) begin
++      longint held_until = (n + 1 < output_rounds) ? peak_held_from(n + 1) - 1 : NEVER;
++      if (peak_held_from(n) <= entry.take_until && held_until >= entry.take_from) begin
 +        rounds.push_back(n);
 +        if (peak_fits(n, s, entry.value)) fitting.push_back(n);
 +        if (peak_exact(n, s)) seen = {seen, $sformatf(" %05h (round %0d)", peak_word(n, s), n)};
@@ -100,8 +186,10 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +      end
 +    end
 +    stat_peak_reads++;
++    if (exact_take) stat_peak_exact_takes++;
 +    if (fitting.size() == 0 && !(zero_held && entry.value == 0)) begin
-+      fail($sformatf("PEAK%0d reads %05h, while the rounds around the read held%s", s, entry.value, seen));
++      fail($sformatf("PEAK%0d reads %05h, taken in clk cycles %0d to %0d, while the rounds then held%s",
++                     s, entry.value, entry.take_from, entry.take_until, seen));
 +      return;
 +    end
 +
@@ -119,11 +207,15 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +      if (n == 0 && epoch > 1) stat_peak_first_round++;
 +    end
 +
-+    // a read across a readout start, with the value of either side exact and the two different
-+    if (rounds.size() == 2 && peak_exact(rounds[0], s) && peak_exact(rounds[1], s)
-+        && peak_word(rounds[0], s) != peak_word(rounds[1], s)) begin
-+      if (entry.value == peak_word(rounds[0], s)) stat_peak_before++;
-+      if (entry.value == peak_word(rounds[1], s)) stat_peak_after++;
++    // a take in the last cycle of one round's value or the first of the next, the two different
++    if (exact_take && fitting.size() == 1) begin
++      int n = fitting[0];
++      if (n > oldest && entry.take_from == peak_held_from(n) && peak_exact(n - 1, s)
++          && peak_word(n - 1, s) != entry.value)
++        stat_peak_after++;
++      if (n + 1 < output_rounds && entry.take_from == peak_held_from(n + 1) - 1
++          && peak_exact(n + 1, s) && peak_word(n + 1, s) != entry.value)
++        stat_peak_before++;
 +    end
 +  endfunction
 +
@@ -316,7 +408,7 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
  
      // unmapped addresses, both directions
      foreach (unmapped[i]) begin
-@@ -745,6 +755,138 @@
+@@ -745,6 +755,140 @@
      finish_run(8);
    endtask
  
@@ -436,11 +528,13 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
 +    read_register(peak_address(0));
 +    read_register(peak_address(1));
 +    wait_rounds(2);
++
 +    read_all_registers();
 +    settle_peak_reads();
 +
-+    $display("note: %0d peak reads, %0d before and %0d after a readout start", stat_peak_reads,
-+             stat_peak_before, stat_peak_after);
++    $display("note: %0d peak reads, %0d taken in a known cycle, %0d before and %0d after a readout start, %0d dropped",
++             stat_peak_reads, stat_peak_exact_takes, stat_peak_before, stat_peak_after, stat_peak_dropped);
++    if (stat_peak_dropped != 0) fail($sformatf("%0d PEAK reads were dropped unjudged", stat_peak_dropped));
 +    require(stat_peak_full_scale > 0, "a peak of 32,768");
 +    require(stat_peak_below_rise > 0, "a peak of 16,383");
 +    require(stat_peak_below_fall > 0, "a peak of 4,095");
@@ -455,7 +549,7 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
    // replay of the model's cases
    logic [43:0] config_word [256];
  
-@@ -842,6 +984,7 @@
+@@ -842,6 +986,7 @@
        "clk_reset": test_clk_reset();
        "apb_reset": test_apb_reset();
        "vectors": test_vectors();

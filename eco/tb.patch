@@ -121,7 +121,7 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
      end else begin
        int s = entry.word - 18;
        bit allowed = 1'b0;
-@@ -415,6 +459,100 @@
+@@ -415,6 +459,110 @@
      end
    endfunction
  
@@ -133,6 +133,7 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +  int stat_peak_reads = 0;
 +  int stat_peak_exact_takes = 0;
 +  int stat_peak_full_scale = 0;
++  int stat_peak_positive_full_scale = 0;
 +  int stat_peak_below_rise = 0;
 +  int stat_peak_below_fall = 0;
 +  int stat_peak_saturated = 0;
@@ -142,6 +143,9 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +  int stat_peak_after = 0;
 +  int stat_peak_reset_zero = 0;
 +  int stat_peak_first_round = 0;
++  int stat_peak_last_write = 0;
++  int stat_peak_last_clamped = 0;
++  int stat_peak_above_final = 0;
 +
 +  function automatic bit peak_exact(int n, int s);
 +    return round_peak_low[n % RING][s] == round_peak_high[n % RING][s]
@@ -199,12 +203,18 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 +      int n = fitting[i];
 +      if (!peak_exact(n, s) || entry.value == 0) continue;
 +      if (entry.value[15:0] == 16'h8000) stat_peak_full_scale++;
++      if (entry.value[15:0] == 16'h7FFF) stat_peak_positive_full_scale++;
 +      if (entry.value[15:0] == 16383) stat_peak_below_rise++;
 +      if (entry.value[15:0] == 4095) stat_peak_below_fall++;
 +      if (entry.value[16]) stat_peak_saturated++;
 +      if (round_manual[n % RING][s]) stat_peak_manual++;
 +      if (round_automatic[n % RING][s]) stat_peak_automatic++;
 +      if (n == 0 && epoch > 1) stat_peak_first_round++;
++      if (round_last_write[n % RING][s]) begin
++        if (entry.value[16]) stat_peak_last_clamped++;
++        else stat_peak_last_write++;
++      end
++      if (int'(entry.value[15:0]) > round_final_peak[n % RING][s]) stat_peak_above_final++;
 +    end
 +
 +    // a take in the last cycle of one round's value or the first of the next, the two different
@@ -225,7 +235,7 @@ diff -ruN a/tb/ulc_tb_apb.svh b/tb/ulc_tb_apb.svh
 diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 --- a/tb/ulc_tb_monitor.svh
 +++ b/tb/ulc_tb_monitor.svh
-@@ -209,6 +209,10 @@
+@@ -209,6 +209,11 @@
      bit matched = 1'b0;
      int saturation_min [2] = '{1000000, 1000000};
      int saturation_max [2] = '{0, 0};
@@ -233,37 +243,45 @@ diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 +    int matched_peak_high [2] = '{0, 0};
 +    bit matched_manual [2] = '{1'b0, 1'b0};
 +    bit matched_automatic [2] = '{1'b0, 1'b0};
++    bit matched_last_write [2] = '{1'b1, 1'b1};
      bit [3:0] resolved_on [CHANNELS];
      bit [3:0] resolved_off [CHANNELS];
  
-@@ -224,6 +228,8 @@
+@@ -224,6 +229,9 @@
          bit [15:0] choices [2];
          int round_min [2];
          int round_max [2];
 +        int peak_low [2];
 +        int peak_high [2];
++        bit last_write [2];
          bit [3:0] candidate_on [CHANNELS];
          bit [3:0] candidate_off [CHANNELS];
          for (int s = 0; s < 2; s++) begin
-@@ -236,6 +242,8 @@
+@@ -236,6 +244,9 @@
            bit any_hold = 1'b0;
            round_min[s] = 0;
            round_max[s] = 0;
 +          peak_low[s] = 0;
 +          peak_high[s] = 0;
++          last_write[s] = 1'b0;
            if (!exponent_allowed) errors += 64;
            for (int k = 0; k < CHANNELS; k++) begin
              int expected_i, expected_q, low, high;
-@@ -248,6 +256,8 @@
+@@ -248,6 +259,13 @@
              end else begin
                round_min[s] += low;
                round_max[s] += high;
++              // channel 63 is the last output position, so remote 3's sum there is the last write
++              if (k == CHANNELS - 1) begin
++                int last = magnitude(got_i[s][k], got_q[s][k]);
++                last_write[s] = channel_remote3_sure && last > channel_early_high && last > peak_high[s];
++              end
 +              if (channel_peak_low > peak_low[s]) peak_low[s] = channel_peak_low;
 +              if (channel_peak_high > peak_high[s]) peak_high[s] = channel_peak_high;
                if (up) any_up = 1'b1;
                if (!down) all_down = 1'b0;
                if (!down && !hold) all_calm = 1'b0;
-@@ -272,6 +282,10 @@
+@@ -272,6 +290,11 @@
              next_choices[s] |= choices[s];
              if (round_min[s] < saturation_min[s]) saturation_min[s] = round_min[s];
              if (round_max[s] > saturation_max[s]) saturation_max[s] = round_max[s];
@@ -271,10 +289,11 @@ diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 +            if (peak_high[s] > matched_peak_high[s]) matched_peak_high[s] = peak_high[s];
 +            if (controls[b][8 * s + 4]) matched_manual[s] = 1'b1;
 +            else matched_automatic[s] = 1'b1;
++            if (!last_write[s]) matched_last_write[s] = 1'b0;
              if (controls[b][8 * s + 4]) stat_manual_rounds++;
            end
            foreach (candidate_on[k]) begin
-@@ -346,6 +360,15 @@
+@@ -346,6 +369,23 @@
        end
      end
  
@@ -285,12 +304,20 @@ diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 +      round_saturated_may[n % RING][s] = saturation_max[s] > 0;
 +      round_manual[n % RING][s] = matched_manual[s];
 +      round_automatic[n % RING][s] = matched_automatic[s];
++      round_last_write[n % RING][s] = matched && matched_last_write[s];
++      round_final_peak[n % RING][s] = matched ? 0 : 32768;
++      if (matched) begin
++        for (int k = 0; k < CHANNELS; k++) begin
++          if (magnitude(got_i[s][k], got_q[s][k]) > round_final_peak[n % RING][s])
++            round_final_peak[n % RING][s] = magnitude(got_i[s][k], got_q[s][k]);
++        end
++      end
 +    end
 +
      exponent_choices = next_choices;
      round_exponent[n % RING][0] = got_exponent[0];
      round_exponent[n % RING][1] = got_exponent[1];
-@@ -456,6 +479,15 @@
+@@ -456,6 +496,17 @@
      int measured;
      output_rounds++;
      round_first_cycle[n % RING] = last - 63;
@@ -302,6 +329,8 @@ diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 +      round_saturated_may[n % RING][s] = 1'b1;
 +      round_manual[n % RING][s] = 1'b0;
 +      round_automatic[n % RING][s] = 1'b0;
++      round_last_write[n % RING][s] = 1'b0;
++      round_final_peak[n % RING][s] = 32768;
 +    end
  
      if (!start_known) begin
@@ -309,7 +338,7 @@ diff -ruN a/tb/ulc_tb_monitor.svh b/tb/ulc_tb_monitor.svh
 diff -ruN a/tb/ulc_tb_reference.svh b/tb/ulc_tb_reference.svh
 --- a/tb/ulc_tb_reference.svh
 +++ b/tb/ulc_tb_reference.svh
-@@ -379,6 +379,18 @@
+@@ -379,6 +379,24 @@
    int stat_store_peaks = 0;
    int stat_store_peaks_q = 0;
  
@@ -320,33 +349,59 @@ diff -ruN a/tb/ulc_tb_reference.svh b/tb/ulc_tb_reference.svh
 +  bit round_saturated_may [RING][2];
 +  bit round_manual [RING][2];
 +  bit round_automatic [RING][2];
++  // the round's peak is its last write alone (remote 3 into channel 63), and its largest final sum
++  bit round_last_write [RING][2];
++  int round_final_peak [RING][2];
 +
-+  // peak range of the combinations that matched in the last evaluate_channel call
++  // peak range of the combinations that matched in the last evaluate_channel call, the largest
++  // write ahead of a remote-3 sum, and whether remote 3 added to the channel in every one of them
 +  int channel_peak_low;
 +  int channel_peak_high;
++  int channel_early_high;
++  bit channel_remote3_sure;
 +
    // One channel of one sector under one routing and exponent. Lists every
    // combination of the gates still open to either value and reports what the
    // matching ones would do to the counters and the next exponent.
-@@ -400,6 +412,8 @@
+@@ -400,6 +418,10 @@
      matched_off = '0;
      expected_i = 0;
      expected_q = 0;
 +    channel_peak_low = 32768;
 +    channel_peak_high = 0;
++    channel_early_high = 0;
++    channel_remote3_sure = 1'b1;
      /*verilator unroll_disable*/
      for (int combo = 0; combo < 16; combo++) begin
        bit allowed = 1'b1;
-@@ -454,6 +468,8 @@
+@@ -408,6 +430,7 @@
+       int peak = 0;
+       int store_peak = 0;
+       int later_peak = 0;
++      int early_peak = 0;
+       bit store_q_only = 1'b0;
+       int events = 0;
+       for (int r = 0; r < REMOTES; r++) begin
+@@ -421,6 +444,7 @@
+       for (int r = 0; r < REMOTES; r++) begin
+         int part_i = combo[r] ? (fft_i[n % RING][r][k] >>> e) : 0;
+         int part_q = combo[r] ? (fft_q[n % RING][r][k] >>> e) : 0;
++        if (r == 3) early_peak = peak;
+         if (r == 0) begin
+           sum_i = part_i;
+           sum_q = part_q;
+@@ -454,6 +478,10 @@
            stat_store_peaks++;
            if (store_q_only) stat_store_peaks_q++;
          end
 +        if (peak < channel_peak_low) channel_peak_low = peak;
 +        if (peak > channel_peak_high) channel_peak_high = peak;
++        if (early_peak > channel_early_high) channel_early_high = early_peak;
++        if (!combo[3]) channel_remote3_sure = 1'b0;
          if (events > 0 || peak >= 16384) may_up = 1'b1;
          else if (peak < 4096) may_down = 1'b1;
          else may_hold = 1'b1;
-@@ -469,7 +485,11 @@
+@@ -469,7 +497,13 @@
          end
        end
      end
@@ -355,6 +410,8 @@ diff -ruN a/tb/ulc_tb_reference.svh b/tb/ulc_tb_reference.svh
 +      saturation_min = 0;
 +      channel_peak_low = 0;
 +      channel_peak_high = 32768;
++      channel_early_high = 32768;
++      channel_remote3_sure = 1'b0;
 +    end
      return any;
    endfunction
@@ -408,7 +465,7 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
  
      // unmapped addresses, both directions
      foreach (unmapped[i]) begin
-@@ -745,6 +755,140 @@
+@@ -745,6 +755,180 @@
      finish_run(8);
    endtask
  
@@ -529,6 +586,42 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
 +    read_register(peak_address(1));
 +    wait_rounds(2);
 +
++    // The round's last write as its peak: a tone in channel 63, the last output position, on
++    // remotes 2 and 3 into both sectors. The sectors swap exponents 0 and 1 every round, so the
++    // last sum clamps in one sector and is twice the remote-2 sum in the other, and every round's
++    // peak differs from the one before.
++    constant_i = '{0, 0, 0, 0};
++    constant_q = '{0, 0, 0, 0};
++    for (int r = 2; r < REMOTES; r++) begin
++      set_tone(r, 0, 63.0, 2500.0, 0.0);
++      write_register(force_on_address(r, 1), 32'h8000_0000);
++    end
++    write_register(ROUTING, 32'h0000_00CC);
++    write_register(EXPONENT_CONTROL, 32'h0000_1110);
++    wait_rounds(TAPS + 1);
++    n = output_rounds + 1;
++    for (int i = 0; i < 8; i++) begin
++      read_peak_near(0, n + i, -ROUND_CYCLES / 4);
++      read_register(peak_address(1));
++      write_register(EXPONENT_CONTROL, (i % 2 == 0) ? 32'h0000_1011 : 32'h0000_1110);
++    end
++
++    // Partial sums above the final sums: channel 0 of remotes 0 to 3 at +24,000, +24,000, -24,000
++    // and -24,000. Sector 0 takes remotes 0 to 2 at exponent 1 (12,000, 24,000, 12,000), sector 1
++    // all four at exponent 0 (a clamp at remote 1 and -15,233 at the end) and then in automatic
++    // mode, where the exponent rises to 1 and 2 and the final sum is about 0.
++    for (int r = 2; r < REMOTES; r++) set_tone(r, 0, 0.0, 0.0, 0.0);
++    constant_i = '{3001, 3001, -3001, -3001};
++    write_register(force_on_address(3, 0), 32'h0000_0001);
++    write_register(ROUTING, 32'h0000_00F7);
++    write_register(EXPONENT_CONTROL, 32'h0000_1011);
++    wait_rounds(TAPS + 1);
++    write_register(EXPONENT_CONTROL, 32'h0000_0011);
++    n = output_rounds + 1;
++    for (int i = 0; i < 4; i++) begin
++      read_peak_near(0, n + i, -ROUND_CYCLES / 4);
++      read_register(peak_address(1));
++    end
 +    read_all_registers();
 +    settle_peak_reads();
 +
@@ -536,6 +629,7 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
 +             stat_peak_reads, stat_peak_exact_takes, stat_peak_before, stat_peak_after, stat_peak_dropped);
 +    if (stat_peak_dropped != 0) fail($sformatf("%0d PEAK reads were dropped unjudged", stat_peak_dropped));
 +    require(stat_peak_full_scale > 0, "a peak of 32,768");
++    require(stat_peak_positive_full_scale > 0, "a peak of 32,767");
 +    require(stat_peak_below_rise > 0, "a peak of 16,383");
 +    require(stat_peak_below_fall > 0, "a peak of 4,095");
 +    require(stat_peak_saturated > 0, "a round with a saturation event");
@@ -543,13 +637,16 @@ diff -ruN a/tb/ulc_tb_tests.svh b/tb/ulc_tb_tests.svh
 +    require(stat_peak_manual > 0 && stat_peak_automatic > 0, "peaks in manual and automatic mode");
 +    require(stat_peak_reset_zero > 0, "a read of 0 after rst_n, before the first readout");
 +    require(stat_peak_first_round > 0, "a read of round 0 after rst_n");
++    require(stat_peak_last_clamped > 0 && stat_peak_last_write > 0,
++            "rounds whose last write is the peak, with and without a clamp");
++    require(stat_peak_above_final > 0, "a peak above every final sum of its round");
 +    finish_run(40);
 +  endtask
 +
    // replay of the model's cases
    logic [43:0] config_word [256];
  
-@@ -842,6 +986,7 @@
+@@ -842,6 +1026,7 @@
        "clk_reset": test_clk_reset();
        "apb_reset": test_apb_reset();
        "vectors": test_vectors();

@@ -123,6 +123,24 @@ def test_partial_sums_count_and_the_peak_follows_the_exponent(eco):
     assert words == [1 << 16 | 32768, 24000, 12000, 12000]
 
 
+def test_last_write_of_the_round_counts(eco):
+    # channel 63 is the last output position, so remote 3's sum there is the round's last write
+    tone = [[None] * eco.CHANNELS for _ in range(4)]
+    tone[2][63] = tone[3][63] = (19995, 1)
+    sector = eco.Sector()
+    sector.accumulate(tone, manual=1)
+    assert sector.peak_word() == 19994
+    sector.accumulate(tone, manual=0)
+    assert sector.peak_word() == 1 << 16 | 32767
+
+
+def test_partial_sum_above_the_final_sum(eco):
+    sector = eco.Sector()
+    output = sector.accumulate(one_channel(eco.CHANNELS, [24000, 24000, -24000, 0]), manual=1)
+    assert sector.peak_word() == 24000
+    assert max(max(abs(i), abs(q)) for i, q in output.sums) == 12000
+
+
 def test_manual_mode_keeps_the_peak(eco):
     sector = eco.Sector()
     sector.accumulate(one_channel(eco.CHANNELS, [20000, 20000, -30000, 0]), manual=5)

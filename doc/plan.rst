@@ -939,10 +939,18 @@ after a reset. The test ``+test=peak`` drives each remote with a constant on I o
 * rst_n alone in traffic, with a read in the first pclk cycle after it, reads of 0 before and
   after the boundary of round 0, and reads of round 0 once its readout has started,
 * manual and automatic exponent mode, with the peak on I and on Q of both the remote-0 writes and
-  the sums.
+  the sums,
+* a round whose last write (channel 63 of remote 3) is its peak, with and without a clamp,
+* partial sums above the final sums (channel-0 constants of +24,000, +24,000, -24,000 and -24,000
+  on the four remotes).
 
-The other tests read PEAK<s> with the rest of the register map, and the registers test takes 0x058
-and 0x05C as unmapped words in place of 0x050 and 0x054. The ECO's sign-off runs the function
-checks (design, testbench, coverage and mutants) on the patched sources. The release 1.2
-testbench, unchanged, also runs on the ECO's netlists, where only its registers test may fail, at
-its reads of 0x050 and 0x054.
+A read whose take cycle the testbench knows is judged against the round of that cycle exactly,
+and a read that the testbench drops (pending at rst_n, or older than its record of rounds) fails
+the peak test. The other tests read PEAK<s> with the rest of the register map, and the registers
+test takes 0x058 and 0x05C as unmapped words in place of 0x050 and 0x054. The ECO's sign-off runs
+the function checks (design, testbench, coverage and mutants) on the patched sources, and its gate
+simulation and equivalence on the ECO's final netlist. The patched testbench also runs on a netlist
+(``make eco-patched-bench``). The release 1.2 testbench, unchanged, runs on the ECO's netlists
+(``make eco-base-bench``), where its registers test passes only if its errors are exactly the
+reads of 0x050 and 0x054 completing without an error response and the refused transfers that they
+take from its count.

@@ -348,10 +348,35 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
-# A leaf net of the clock, reset or scan enable trees takes at most this many new registers,
-# nearest first, so that no leaf gets a slow edge.
+# Each new register joins, on its clock, reset and scan enable pins, the leaf net of its class
+# whose box of sinks grows least by it. A leaf takes at most four new registers, and a clock leaf
+# that also clocks an SRAM takes none, since its drawn pin access is held. Taken from the nearest
+# register, the leaves of the reset tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 4
+set leaf_box [dict create]
 set added_loads [dict create]
+proc box_of {net} {
+    global leaf_box
+    if {![dict exists $leaf_box $net]} {
+        set x0 1e18
+        set y0 1e18
+        set x1 -1e18
+        set y1 -1e18
+        foreach iterm [$net getITerms] {
+            lassign [center [$iterm getInst]] x y
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+        }
+        dict set leaf_box $net [list $x0 $y0 $x1 $y1]
+    }
+    return [dict get $leaf_box $net]
+}
+proc growth {net x y} {
+    lassign [box_of $net] x0 y0 x1 y1
+    return [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y) - ($x1 - $x0) - ($y1 - $y0)}]
+}
 dict for {index members} $eco_classes {
     set class_members($index) [lmap other $members {dict get $by_key [plain_key $other]}]
 }
@@ -359,47 +384,38 @@ foreach entry $eco_registers {
     lassign $entry name master_name connections resets class
     set inst [dict get $by_key [plain_key $name]]
     lassign [center $inst] x y
-    set ranked {}
-    foreach other $class_members($class) {
-        lassign [center $other] ox oy
-        lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
-    }
-    set sibling ""
-    foreach item [lsort -real -index 0 $ranked] {
-        set other [lindex $item 1]
-        set leaves [lmap pin [concat CLK SCE $resets] {[[$other findITerm $pin] getNet] getName}]
-        set room 1
-        foreach leaf $leaves {
-            if {[dict exists $added_loads $leaf] && [dict get $added_loads $leaf] >= $eco(leaf_loads)} {
-                set room 0
-            }
-        }
-        # a leaf that also clocks an SRAM keeps its drawn pin access, so it takes no new load
-        foreach iterm [[[$other findITerm CLK] getNet] getITerms] {
-            if {[is_macro [$iterm getInst]]} {
-                set room 0
-            }
-        }
-        if {$room} {
-            set sibling $other
-            foreach leaf $leaves {
-                dict incr added_loads $leaf
-            }
-            break
-        }
-    }
-    if {$sibling eq ""} {
-        fail "no leaf with room for [$inst getName]"
-    }
     foreach pin [concat CLK SCE $resets] {
-        set net [[$sibling findITerm $pin] getNet]
-        if {$net eq "NULL"} {
-            fail "[$sibling getName] has no net on $pin"
+        set candidates [dict create]
+        foreach other $class_members($class) {
+            set net [[$other findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                dict set candidates $net 1
+            }
         }
+        set best ""
+        foreach net [dict keys $candidates] {
+            if {[dict exists $added_loads $net] && [dict get $added_loads $net] >= $eco(leaf_loads)} {
+                continue
+            }
+            if {$pin eq "CLK" && [llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
+                continue
+            }
+            set cost [growth $net $x $y]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net]
+            }
+        }
+        if {$best eq ""} {
+            fail "no leaf net with room for $pin of [$inst getName]"
+        }
+        set net [lindex $best 1]
         join_net [$inst findITerm $pin] $net
+        dict incr added_loads $net
+        lassign [box_of $net] x0 y0 x1 y1
+        dict set leaf_box $net [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        puts $report "register [$inst getName] $pin on [$net getName], box grown by [format %.1f [microns [lindex $best 0]]] um"
     }
     lappend new_registers $inst
-    puts $report "register [$inst getName] clock [[[$inst findITerm CLK] getNet] getName] from [$sibling getName]"
 }
 
 # scan chains as they stand, each flop's scan input traced back through buffers

@@ -349,10 +349,11 @@ set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
 # Each new register joins, on its clock, reset and scan enable pins, the leaf net of its class
-# whose box of sinks grows least by it. A leaf takes at most four new registers, and a clock leaf
-# that also clocks an SRAM takes none, since its drawn pin access is held. Taken from the nearest
-# register, the leaves of the reset tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
-set eco(leaf_loads) 4
+# whose box of sinks grows least by it. A leaf takes at most eight new registers and no more sinks
+# than the largest leaf of its class drove before, and a clock leaf that also clocks an SRAM takes
+# none, since its drawn pin access is held. Taken from the nearest register, four at most a leaf,
+# the leaves of the reset tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
+set eco(leaf_loads) 8
 set leaf_box [dict create]
 set added_loads [dict create]
 proc box_of {net} {
@@ -392,9 +393,14 @@ foreach entry $eco_registers {
                 dict set candidates $net 1
             }
         }
+        set most 0
+        foreach net [dict keys $candidates] {
+            set most [expr {max($most, [llength [$net getITerms]] - 1 - ([dict exists $added_loads $net] ? [dict get $added_loads $net] : 0))}]
+        }
         set best ""
         foreach net [dict keys $candidates] {
-            if {[dict exists $added_loads $net] && [dict get $added_loads $net] >= $eco(leaf_loads)} {
+            set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
+            if {$added >= $eco(leaf_loads) || [llength [$net getITerms]] - 1 >= $most} {
                 continue
             }
             if {$pin eq "CLK" && [llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {

@@ -349,11 +349,18 @@ set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
 # Each new register joins, on its clock, reset and scan enable pins, the leaf net of its class
-# whose box of sinks grows least by it. A leaf takes at most eight new registers and no more sinks
-# than the largest leaf of its class drove before, and a clock leaf that also clocks an SRAM takes
-# none, since its drawn pin access is held. Taken from the nearest register, four at most a leaf,
-# the leaves of the reset tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
+# whose box of sinks, with the register in it, has the least half-perimeter. A leaf takes at most
+# eight new registers, and a clock leaf that also clocks an SRAM takes none, since its drawn pin
+# access is held. Taken from the nearest register, four at most a leaf, the leaves of the reset
+# tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 8
+set far_pins {}
+# Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
+# nearby get a leaf of their own: a copy of the nearest leaf's driver on that driver's input net,
+# so that the tree keeps its depth.
+set eco(leaf_span) 300
+set eco(own_leaf_reach) 120
+set eco(own_leaf_loads) 12
 set leaf_box [dict create]
 set added_loads [dict create]
 proc box_of {net} {
@@ -393,36 +400,96 @@ foreach entry $eco_registers {
                 dict set candidates $net 1
             }
         }
-        set most 0
-        foreach net [dict keys $candidates] {
-            set most [expr {max($most, [llength [$net getITerms]] - 1 - ([dict exists $added_loads $net] ? [dict get $added_loads $net] : 0))}]
-        }
         set best ""
         foreach net [dict keys $candidates] {
             set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
-            if {$added >= $eco(leaf_loads) || [llength [$net getITerms]] - 1 >= $most} {
+            if {$added >= $eco(leaf_loads)} {
                 continue
             }
             if {$pin eq "CLK" && [llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
                 continue
             }
-            set cost [growth $net $x $y]
+            lassign [box_of $net] x0 y0 x1 y1
+            set cost [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
             if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net]
+                set best [list $cost $net [growth $net $x $y]]
             }
         }
         if {$best eq ""} {
             fail "no leaf net with room for $pin of [$inst getName]"
         }
         set net [lindex $best 1]
+        if {$pin ne "CLK" && [lindex $best 0] > [dbu $eco(leaf_span)]} {
+            lappend far_pins [list $inst $pin $net]
+            continue
+        }
         join_net [$inst findITerm $pin] $net
         dict incr added_loads $net
         lassign [box_of $net] x0 y0 x1 y1
         dict set leaf_box $net [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-        puts $report "register [$inst getName] $pin on [$net getName], box grown by [format %.1f [microns [lindex $best 0]]] um"
+        puts $report "register [$inst getName] $pin on [$net getName], box of [format %.1f [microns [lindex $best 0]]] um, grown by [format %.1f [microns [lindex $best 2]]] um"
     }
     lappend new_registers $inst
 }
+
+# own leaves for the registers that no leaf could take
+proc parent_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return ""
+}
+set own_leaves 0
+while {[llength $far_pins] > 0} {
+    lassign [lindex $far_pins 0] seed pin nearest
+    lassign [center $seed] sx sy
+    set driver ""
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        fail "the leaf [$nearest getName] has no repeater to copy"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set group {}
+    set rest {}
+    foreach item $far_pins {
+        lassign $item inst other_pin other_net
+        lassign [center $inst] x y
+        if {$other_pin eq $pin && [parent_of $other_net] eq $parent && [llength $group] < $eco(own_leaf_loads)
+                && abs($x - $sx) + abs($y - $sy) <= [dbu $eco(own_leaf_reach)]} {
+            lappend group $inst
+        } else {
+            lappend rest $item
+        }
+    }
+    set far_pins $rest
+    incr own_leaves
+    set name "[unit_of $seed]eco1_leaf_$own_leaves"
+    set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_output"]
+    join_net [$leaf findITerm A] $parent
+    [$leaf findITerm [expr {[$leaf findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
+    set xs 0.0
+    set ys 0.0
+    foreach inst $group {
+        [$inst findITerm $pin] connect $net
+        lassign [center $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    $leaf setLocation [expr {round($xs / [llength $group])}] [expr {round($ys / [llength $group])}]
+    $leaf setPlacementStatus PLACED
+    $leaf setDoNotTouch 1
+    $net setDoNotTouch 1
+    dict set touched [$net getName] 1
+    puts $report "leaf $name ([[$driver getMaster] getName]) on [$parent getName] beside [$driver getName], for $pin of [llength $group] registers"
+}
+puts $report "own leaves: $own_leaves"
 
 # scan chains as they stand, each flop's scan input traced back through buffers
 proc scan_pin {inst} {

@@ -12,8 +12,10 @@ read_stage $start_stage $repair(corners)
 read_shift_mode $repair(corners)
 set block [ord::get_db_block]
 
-# every other cell is dont_touch during the rounds, and gets its own flag back before the write
+# every other cell is dont_touch and locked during the rounds, and gets its own flag and status
+# back before the write
 set frozen {}
+set locked {}
 if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
     set source [open $::env(ROUTE_ECO_CHANGEABLE)]
     set changeable [dict create]
@@ -22,9 +24,17 @@ if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
     }
     close $source
     foreach inst [$block getInsts] {
-        if {![dict exists $changeable [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {[dict exists $changeable [$inst getName]]} {
+            continue
+        }
+        if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend frozen $inst
+        }
+        # the repairs' legalisation may not move them either
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
 }
@@ -434,5 +444,8 @@ puts [exec cat $reports_dir/route_eco.rpt]
 
 foreach inst $frozen {
     $inst setDoNotTouch 0
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 write_stage $stage

@@ -916,6 +916,62 @@ PEAK registers would need. Kept in the sectors, the peak logic's 600 cells and t
 the ECO's route with thousands of markers east of the column, and a sector's peak path 4 ns over
 the clock period after routing; it was pipelined once and then split as above.
 
+Layout
+~~~~~~
+
+ECO 1 is made on the routed layout of release 1.2 by scripted stages, each on the last one's
+database, and signed off under its own configuration (topsail_ulc_eco1), whose frozen items are
+the ports, pins and their order, the outline, the placement of every cell of release 1.2 and the
+clock tree, with met5 unchanged.
+
+1. The patched RTL is synthesised by the block's own script. Registers of both syntheses are paired
+   by name and compared by their next state (a clock gate counts as an enable) on random leaf
+   values, in nine batches of different one-densities; a register that reads a new register is
+   changed whatever the values show. The changed registers are read_data_hold[16:0] and error_hold.
+2. The new synthesis's cones of the changed registers and of the 101 new registers are copied into
+   the database, cut where the layout has a net of the same function on every batch (150 nets),
+   which leaves 756 gates. The old cones' gates that nothing reads any more are removed (426).
+3. The new flops are the scan twins of the synthesised ones. They join the clock, reset and
+   scan-enable leaf whose box of sinks, with the flop in it, is smallest, at most eight a leaf; a
+   reset or scan-enable pin that no leaf reaches within 300 um gets a leaf of its own, a copy of
+   the nearest leaf's driver on that driver's input net, so the trees keep their depth. Each new
+   flop joins the chain of its nearest clk flop, and one run of consecutive clk flops then crosses
+   each boundary between neighbouring chains, so the lengths differ by one at most.
+4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side
+   of the macro columns and kept out of the channels, then sized and buffered on placement
+   parasitics with the base cells and their nets held, and legalised.
+5. The nets whose pins changed are routed by an incremental route of the routed database. The
+   wiring of the trunk nets and of the nets on SRAM pins, with their drawn access, is held.
+6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
+   sign-off extraction of each corner with that corner's own rules; then fill and the GDS.
+
+Goals
+~~~~~
+
+The ECO's own figures are bounded from the patched synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added
+     - 1,714
+     - The 756 gates and 101 registers of the patch, and as many again for the buffers of the
+       placement repair and the route ECO, the diodes and the own leaves
+   * - Cells removed
+     - 426
+     - The gates of the replaced cones of read_data_hold[16:0] and error_hold that nothing else
+       reads
+   * - Cells resized, cells moved
+     - 0
+     - Only new cells are sized, and every base cell is locked
+   * - Nets rerouted
+     - 6,000
+     - The nets on the patch's pins (about 2,200 with the leaves and scan links) and the nets that
+       the router moves to make room, about as many again in the trials, with a third to spare
+
 Verification
 ~~~~~~~~~~~~
 

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # back before the write
 set frozen {}
 set locked {}
+file delete -force $reports_dir/route_eco_sized.txt
 if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
     set source [open $::env(ROUTE_ECO_CHANGEABLE)]
     set changeable [dict create]
@@ -194,6 +195,49 @@ proc size_drivers {} {
     return $sized
 }
 
+# In an ECO, a base cell that drives a net over a limit may still be sized: the new cells' wires
+# beside it raise its load. Such a cell gets its flags back unless its master changed, and the
+# cells that were sized are listed for the ECO's configuration.
+proc release_drivers {} {
+    global frozen
+    set released {}
+    if {[llength $frozen] == 0} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach inst $frozen {
+        dict set held $inst 1
+    }
+    foreach name [missing_nets] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [dict exists $held $inst] && [is_standard_cell $inst]} {
+                $inst setDoNotTouch 0
+                lappend released [list $inst [[$inst getMaster] getName] [$inst getPlacementStatus]]
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+    return $released
+}
+
+proc hold_again {released} {
+    global frozen reports_dir
+    foreach item $released {
+        lassign $item inst master status
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setDoNotTouch 1
+            $inst setPlacementStatus $status
+        } else {
+            set frozen [lsearch -all -inline -not -exact $frozen $inst]
+            set file [open $reports_dir/route_eco_sized.txt a]
+            puts $file "sized [$inst getName] $master [[$inst getMaster] getName]"
+            close $file
+        }
+    }
+}
+
 proc measure {round} {
     global reports_dir stage own_rc repair kept
     dict set kept $round {}
@@ -355,7 +399,9 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
         }
         sizing {
             global_route -start_incremental
+            set released [release_drivers]
             puts "round $round: [size_drivers] drivers sized up"
+            hold_again $released
             place_changed $cells_before
             route_changed $nets_before $round $round_options
         }

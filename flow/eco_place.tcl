@@ -10,6 +10,10 @@ source $::env(ECO_PATCH)
 
 # target density of the placer's spreading of the new cells
 set eco(density) 0.7
+# Share of the slew and load limits that placement repair keeps in hand, in percent. Routed,
+# the new nets across the east column ran longer than their estimates, and one ended 2 % over the
+# slew limit after every round of the route ECO.
+set eco(slew_margin) 20
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -349,11 +353,13 @@ set touched [dict create]
 set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
 # Each new register joins, on its clock, reset and scan enable pins, the leaf net of its class
-# whose box of sinks, with the register in it, has the least half-perimeter. A leaf takes at most
-# eight new registers, and a clock leaf that also clocks an SRAM takes none, since its drawn pin
-# access is held. Taken from the nearest register, four at most a leaf, the leaves of the reset
+# whose box of sinks, with the register in it, has the least half-perimeter. A reset or
+# scan-enable leaf takes at most eight new registers and a clock leaf two, and a clock leaf that
+# also clocks an SRAM takes none, since its drawn pin access is held. Taken from the nearest register, four at most a leaf, the leaves of the reset
 # tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 8
+# a clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150
+set eco(clock_leaf_loads) 2
 set far_pins {}
 # Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
 # nearby get a leaf of their own: a copy of the nearest leaf's driver on that driver's input net,
@@ -403,7 +409,7 @@ foreach entry $eco_registers {
         set best ""
         foreach net [dict keys $candidates] {
             set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
-            if {$added >= $eco(leaf_loads)} {
+            if {$added >= ($pin eq "CLK" ? $eco(clock_leaf_loads) : $eco(leaf_loads))} {
                 continue
             }
             if {$pin eq "CLK" && [llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
@@ -793,7 +799,7 @@ foreach net [$block getNets] {
     }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
 repair_timing -setup -setup_margin $repair(tree_setup_margin)
 foreach inst $held_cells {
     $inst setDoNotTouch 0

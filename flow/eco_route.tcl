@@ -99,6 +99,21 @@ foreach name $kept {
     dict set held $name [list $net $wire]
 }
 
+# every base cell locked, so that diodes and legalisation move none of them
+set new_cells [dict create]
+set source [open $results_dir/e2_cells.txt]
+foreach name [split [read $source] \n] {
+    dict set new_cells $name 1
+}
+close $source
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
 # changed nets
 pad_cells
 set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_layers) -]
@@ -149,6 +164,9 @@ dict for {name item} $held {
     $wire attach $net
 }
 check_antennas -report_file $reports_dir/eco_antenna.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 if {[info commands hook_route_markers] ne ""} {
     hook_route_markers $reports_dir/eco_route_markers.rpt

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # back before the write
 set frozen {}
 set locked {}
+set base_masters [dict create]
 file delete -force $reports_dir/route_eco_sized.txt
 if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
     set source [open $::env(ROUTE_ECO_CHANGEABLE)]
@@ -28,6 +29,7 @@ if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
         if {[dict exists $changeable [$inst getName]]} {
             continue
         }
+        dict set base_masters $inst [[$inst getMaster] getName]
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend frozen $inst
@@ -231,9 +233,6 @@ proc hold_again {released} {
             $inst setPlacementStatus $status
         } else {
             set frozen [lsearch -all -inline -not -exact $frozen $inst]
-            set file [open $reports_dir/route_eco_sized.txt a]
-            puts $file "sized [$inst getName] $master [[$inst getMaster] getName]"
-            close $file
         }
     }
 }
@@ -493,5 +492,14 @@ foreach inst $frozen {
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {[dict size $base_masters] > 0} {
+    set file [open $reports_dir/route_eco_sized.txt w]
+    dict for {inst master} $base_masters {
+        if {[[$inst getMaster] getName] ne $master} {
+            puts $file "sized [$inst getName] $master [[$inst getMaster] getName]"
+        }
+    }
+    close $file
 }
 write_stage $stage

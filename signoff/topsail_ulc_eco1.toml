@@ -20,6 +20,8 @@ except = [
     # removed cells of the replaced cones and sized base cells, written by scripts/eco_except.py
     'load_slew14626',
     'load_slew14627',
+    'load_slew18742',
+    'load_slew18763',
     'load_slew2699',
     'load_slew2700',
     'load_slew2705',
@@ -35,6 +37,7 @@ except = [
     'load_slew2851',
     'load_slew3032',
     'load_slew3034',
+    'load_slew885',
     'rebuffer5931',
     'rebuffer6203',
     'rebuffer8031',

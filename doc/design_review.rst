@@ -702,3 +702,107 @@ detailed placement, keeps them from repair and checks their levels was reviewed 
      - Minor
      - Noted. The run record gives the buffers removed
      - Run reset-trees
+
+Findings of the review of ECO 1
+-------------------------------
+
+ECO 1 (the round peak registers) was reviewed from the specification, the register map and the
+change alone: the RTL, testbench and model patches and the ECO's layout scripts. Nothing was run.
+The reviewer traced the RTL cycle by cycle and found it to meet the function, both resets, both
+exponent modes and the read path. The findings are on verification and on the layout scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - No case makes the round's last write, or a partial sum above the final sum, the peak, so
+       a PEAK that drops the last write or closes the round one or two cycles early passes
+     - Serious
+     - Fixed. The peak test adds a round whose last write (channel 63 of remote 3) is its peak,
+       with and without a clamp, and partial sums of +24,000, +24,000, -24,000 and -24,000. The
+       three mutants were seen to pass the old test and fail the new one
+     - Testbench, +test=peak
+   * - PEAK is never checked on the routed netlist, and the patch's equivalence is not stated
+     - Serious
+     - Fixed. The ECO's sign-off runs gate simulation and equivalence of the final netlist with
+       the patched synthesis, and the patched testbench runs on a netlist by make
+       eco-patched-bench. The release 1.2 registers test on the ECO netlist passes only with
+       exactly the expected errors
+     - ECO sign-off (gatesim, equiv, rtl), make eco-patched-bench
+   * - The route can destroy the drawn access of an SRAM pin on a net that gains a load
+     - Serious
+     - Fixed. The route stage stops when a changed net has an SRAM pin, and holds the wiring of
+       every net on an SRAM pin with the trunk's. No changed net had one, and the strip shapes
+       were compared with release 1.2's
+     - ECO route stage, check-eco-strips
+   * - The list of nets that may take no new load is kept only for reused nets
+     - Moderate
+     - Partly fixed. The placement repair keeps off every net among base cells alone, and the
+       route stops on a changed SRAM or trunk net. Loads on register outputs that the cones read
+       are not listed
+     - ECO place and route stages
+   * - A rejected patch can still build an ECO, and the base layout is not pinned to release 1.2
+     - Moderate
+     - Fixed. Each patch must apply with no fuzz, and the first stage stops unless the base final
+       DEF has release 1.2's digest
+     - make eco-src, base layout check of the ECO's first stage
+   * - Reset and scan-enable leaves take any number of new flops and cannot be repaired
+     - Serious
+     - Fixed after a sign-off run showed it: a new flop joins the leaf whose box of sinks with it
+       is smallest, eight at most for a reset or scan-enable leaf and two for a clock leaf, and
+       where no reset or scan-enable leaf stays within 300 um the flops get a leaf of their own at
+       the tree's depth
+     - Reset tree check on the ECO layout, sign-off clocks and electrical checks
+   * - Nets that the placement repair changes are not routed
+     - Serious
+     - Fixed. The nets to route are every net whose pins changed in placement, and the route may
+       add no wiring fault to the base layout's
+     - ECO route stage
+   * - The route can move any net but the trunk's
+     - Moderate
+     - No change. With every other net held, the changed nets did not route (runs eco1). The
+       router moves others where it needs room; they are counted in the rerouted nets' goal, and
+       SRAM pin nets are held
+     - ECO sign-off goals, run eco1
+   * - When PEAK changes is stated three ways and checked within three cycles
+     - Moderate
+     - Fixed. The change is given once against sector<s>_first at the ports, and a read whose
+       take cycle the testbench knows is judged against that cycle's round exactly
+     - Testbench, +test=peak
+   * - Two layout names with one spelling, or a cell without a unit, pass silently
+     - Minor
+     - Fixed. The patch stage stops on two names with one spelling; cells without a unit get no
+       fence, which the stage's log shows
+     - ECO netlist stage
+   * - The model's tests named in the specification are not in the change
+     - Minor
+     - No fault. They are in the model's own tests of the patched copy, outside the patch; cases
+       of a last-write peak and a partial sum above the final sum were added
+     - make pytest
+   * - Net reuse is judged with scan and test mode held low
+     - Minor
+     - No change. Functional mode is what equivalence proves, and the scan chains are checked by
+       shifting
+     - ECO sign-off (equiv), scan shift check
+   * - The sweep stops at antenna diodes and does not check its result
+     - Minor
+     - Fixed. A net left with diodes alone is dead, and its diodes go with it
+     - ECO netlist stage report
+   * - A new clock gate would stop the patch, and the new flops run ungated
+     - Minor
+     - No change. The patch takes no new clock gate, which the ECO's synthesis does not infer;
+       the 101 flops are ungated, as the specification's logic section gives them
+     - ECO patch stage
+   * - The testbench can drop a PEAK read without saying so
+     - Minor
+     - Fixed. Dropped reads are counted and fail the peak test
+     - Testbench, +test=peak
+   * - Scan balance is not asserted
+     - Minor
+     - Fixed. The stage stops on chains that differ by more than one or on a changed chain end,
+       and the scan shift check shifts every chain of the ECO layout
+     - ECO placement stage, scan shift check on the ECO layout

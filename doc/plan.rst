@@ -969,9 +969,10 @@ The ECO's own figures are bounded from the patched synthesis:
      - 0
      - Only new cells are sized, and every base cell is locked
    * - Nets rerouted
-     - 6,000
-     - The nets on the patch's pins (about 2,200 with the leaves and scan links) and the nets that
-       the router moves to make room, about as many again in the trials, with a third to spare
+     - 7,500
+     - The nets on the pins of the patch's 1,098 cells, with the leaves and scan links they join
+       (about 2,900), as many again that the router moves to make room, and the route ECO's
+       rounds, which reroute up to a third more
 
 Verification
 ~~~~~~~~~~~~

@@ -470,4 +470,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 7500

@@ -14,10 +14,6 @@ set eco(density) 0.7
 # the new nets across the east column ran longer than their estimates, and one ended 2 % over the
 # slew limit after every round of the route ECO.
 set eco(slew_margin) 20
-# Setup margin of the new cells' paths at placement, in ns. With the block's 0.1 ns, the sectors'
-# magnitude paths, whose wires cross the crowded strip east of the east column, ended 0.7 ns short
-# after routing.
-set eco(setup_margin) 1.0
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -804,7 +800,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
-repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -setup -setup_margin $repair(tree_setup_margin)
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }

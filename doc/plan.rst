@@ -929,9 +929,8 @@ clock tree, with met5 unchanged.
    values, in nine batches of different one-densities; a register that reads a new register is
    changed whatever the values show. The changed registers are read_data_hold[16:0] and error_hold.
 2. The new synthesis's cones of the changed registers and of the 101 new registers are copied into
-   the database whole (797 gates). No net of the layout is reused: a reused net loads a base driver
-   that the ECO does not size, and in a trial one such net ended over the slew limit. The old
-   cones' gates that nothing reads any more are removed (426).
+   the database, cut where the layout has a net of the same function on every batch (150 nets),
+   which leaves 756 gates. The old cones' gates that nothing reads any more are removed (426).
 3. The new flops are the scan twins of the synthesised ones. They join the clock, reset and
    scan-enable leaf whose box of sinks, with the flop in it, is smallest, at most eight a leaf; a
    reset or scan-enable pin that no leaf reaches within 300 um gets a leaf of its own, a copy of
@@ -958,8 +957,8 @@ The ECO's own figures are bounded from the patched synthesis:
      - Bound
      - Derivation
    * - Cells added
-     - 1,796
-     - The 797 gates and 101 registers of the patch, and as many again for the buffers of the
+     - 1,714
+     - The 756 gates and 101 registers of the patch, and as many again for the buffers of the
        placement repair and the route ECO, the diodes and the own leaves
    * - Cells removed
      - 426

@@ -97,6 +97,13 @@ proc resolve {reference} {
             }
             return $net
         }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                fail "net $name of the patch is not in the layout"
+            }
+            return $net
+        }
         port {
             set port [$block findBTerm $name]
             if {$port eq "NULL" || [$port getNet] eq "NULL"} {

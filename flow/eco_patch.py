@@ -9,12 +9,16 @@ Functions are compared by simulating both netlists on the same random leaf value
 several one-densities so that wide decodes are also exercised; the layout's equivalence with the
 new netlist is proved afterwards, so a difference that the simulation missed cannot pass unseen.
 
-The cones are copied whole, with no net of the layout reused: a reused net loads a base driver
-that the ECO does not size, and one such net ended over the slew limit after routing.
+Where a net of a cone has the same function as a net of the layout, on every simulated batch and
+with both values seen, the layout's net is used and the cone stops there, so that logic which the
+layout already has is not built twice.
 
-usage: eco_patch.py LIBERTY MACRO_LIBERTY OLD.v NEW.v PATCH.tcl REPORT.txt
+usage: eco_patch.py LIBERTY MACRO_LIBERTY OLD.v NEW.v LAYOUT.v HELD_NETS PATCH.tcl REPORT.txt
+
+HELD_NETS lists the layout's nets that may take no new load.
 """
 
+import hashlib
 import random
 import re
 import sys
@@ -284,11 +288,14 @@ def simulate(design, density, compiled):
     return value
 
 
-def cone(design, net, gates):
-    """Combinational gates that drive the net, down to leaves."""
+def cone(design, net, gates, reuse, reused):
+    """Combinational gates that drive the net, down to leaves and to nets that the layout has."""
     stack = [net]
     while stack:
         net = stack.pop()
+        if net in reuse:
+            reused.add(net)
+            continue
         driver = design.driver.get(net)
         if driver is None or design.is_leaf(driver[0]) or driver[0] in gates:
             continue
@@ -321,13 +328,16 @@ def leaves_of(design, net, found):
 
 
 def main():
-    liberty, macro_liberty, old_path, new_path, patch_path, report_path = sys.argv[1:7]
+    liberty, macro_liberty, old_path, new_path, layout_path, held_path, patch_path, report_path = sys.argv[1:9]
+    with open(held_path) as source:
+        held = set(line.strip() for line in source if line.strip())
     sys.setrecursionlimit(100000)
     cells = {}
     read_liberty(liberty, cells)
     read_liberty(macro_liberty, cells)
     old = Design(old_path, cells)
     new = Design(new_path, cells)
+    layout = Design(layout_path, cells)
 
     old_registers = set(old.registers())
     new_registers = set(new.registers())
@@ -410,21 +420,53 @@ def main():
         if new.clock_path(name)[1]:
             raise SystemExit('new register %s is behind a clock gate; the patch adds none' % name)
 
+    # functions of every net of the new netlist and of the layout, as digests over all batches
+    def signatures(design):
+        digests = {}
+        seen = {}
+        nets = sorted(design.driver)
+        for density in DENSITIES:
+            value = simulate(design, density, compiled)
+            for net in nets:
+                word = value(net)
+                digest = digests.setdefault(net, hashlib.blake2b(digest_size=16))
+                digest.update(word.to_bytes(BATCH_BITS // 8, 'little'))
+                if density == DENSITIES[0]:
+                    seen[net] = 0 < word < (1 << BATCH_BITS) - 1
+        return {net: digest.hexdigest() for net, digest in digests.items()}, seen
+
+    new_digest, new_seen = signatures(new)
+    layout_digest, layout_seen = signatures(layout)
+    layout_net = {}
+    for net in sorted(layout_digest):
+        driver = layout.driver[net]
+        if not layout_seen[net] or layout.is_leaf(driver[0]) or net in held:
+            continue
+        layout_net.setdefault(layout_digest[net], net)
+    reuse = {}
+    for net, digest in new_digest.items():
+        driver = new.driver[net]
+        if new_seen[net] and not new.is_leaf(driver[0]) and digest in layout_net:
+            reuse[net] = layout_net[digest]
+
     # cones of the changed sinks and of the new registers' inputs
     gates = set()
+    reused = set()
     for name in changed:
         master, pins = new.instances[name]
         for pin in ('D', 'DE'):
             if pin in pins:
-                cone(new, pins[pin], gates)
+                cone(new, pins[pin], gates, reuse, reused)
     for name in added:
         master, pins = new.instances[name]
         for pin in new.cells[master]['inputs']:
             if pin in pins and pin not in ('CLK', 'CLK_N', 'RESET_B', 'SET_B'):
-                cone(new, pins[pin], gates)
+                cone(new, pins[pin], gates, reuse, reused)
 
     def reference(net):
         """A net of the patch: made by the patch, or a leaf's net in the layout."""
+        if net in reuse:
+            return 'net {%s}' % reuse[net]
         driver = new.driver.get(net)
         if driver is None:
             if net.startswith('CONST_'):
@@ -497,6 +539,7 @@ def main():
         target.write('registers: %d before, %d after, %d added\n' % (len(old_registers), len(new_registers), len(added)))
         target.write('changed sinks: %d\n' % len(changed))
         target.write('gates of the cones: %d\n' % len(gates))
+        target.write('nets of the cones that the layout has: %d\n' % len(reused))
         target.write('simulated: %d batches of %d random bits a leaf, one-densities %s\n'
                      % (len(DENSITIES), BATCH_BITS, ' '.join('%g' % (1 - 2.0 ** -k if inverted else 2.0 ** -k) for k, inverted in DENSITIES)))
         for name in added:

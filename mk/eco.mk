@@ -45,15 +45,22 @@ eco-patch: $(ECO_PATCH)
 eco-route: $(ECO_FLOW)/e3_route.odb
 eco-final: $(ECO_FLOW)/final.gds
 
+# nets of the base layout that the patch may not load
+$(STAMPS)/eco_held.sum: FORCE $(ECO_START_DB)
+	$(call refresh,sha256sum $(ECO_START_DB) flow/eco_held_nets.tcl $(FLOW_COMMON); $(PNR_VERSION))
+
+$(ECO_FLOW)/held_nets.txt: $(STAMPS)/eco_held.sum
+	@mkdir -p $(ECO_FLOW)/reports
+	$(ECO_ENV) ECO_HELD_NETS=$@ $(PNR_RUN) -log $(ECO_FLOW)/held_nets.log flow/eco_held_nets.tcl
+
 # the functional patch: changed registers found by simulating both syntheses, and the new
-# synthesis's cones of them
-$(STAMPS)/eco_patch.sum: FORCE $(NETLIST) $(ECO_NETLIST)
-	$(call refresh,sha256sum flow/eco_patch.py $(SLOW_LIB) $(SRAM_LIB) $(NETLIST) $(ECO_NETLIST))
+# synthesis's cones of them, cut where the base layout has a net of the same function
+$(STAMPS)/eco_patch.sum: FORCE $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt
+	$(call refresh,sha256sum flow/eco_patch.py $(SLOW_LIB) $(SRAM_LIB) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt)
 
 $(ECO_PATCH): $(STAMPS)/eco_patch.sum
-	@mkdir -p $(ECO_FLOW)/reports
 	$(or $(PYTHON_EXE),python3) flow/eco_patch.py $(SLOW_LIB) $(SRAM_LIB) $(NETLIST) $(ECO_NETLIST) \
-		$@ $(ECO_FLOW)/patch_report.txt
+		$(FLOW_DIR)/final.v $(ECO_FLOW)/held_nets.txt $@ $(ECO_FLOW)/patch_report.txt
 	head -4 $(ECO_FLOW)/patch_report.txt
 
 # $(call eco_stage,NAME,SCRIPT,INPUTS,ENVIRONMENT)

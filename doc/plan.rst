@@ -969,7 +969,7 @@ The ECO's own figures are bounded from the patched synthesis:
      - Only new cells are sized, and every base cell is locked
    * - Nets rerouted
      - 7,500
-     - The nets on the pins of the patch's 1,098 cells, with the leaves and scan links they join
+     - The nets on the pins of the patch's 857 cells, with the leaves and scan links they join
        (about 2,900), as many again that the router moves to make room, and the route ECO's
        rounds, which reroute up to a third more
 

@@ -197,9 +197,10 @@ proc size_drivers {} {
     return $sized
 }
 
-# In an ECO, a base cell that drives a net over a limit may still be sized: the new cells' wires
-# beside it raise its load. Such a cell gets its flags back unless its master changed, and the
-# cells that were sized are listed for the ECO's configuration.
+# In an ECO, a base cell that drives a net over a limit may still be sized, or its net buffered: the
+# new cells' wires beside it, or the new loads on it, raise its load. Such a cell gets its flags
+# back unless its master changed, and the cells that were sized are listed for the ECO's
+# configuration.
 proc release_drivers {} {
     global frozen
     set released {}
@@ -379,7 +380,9 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
 
     switch $kind {
         router {
+            set released [release_drivers]
             hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
+            hold_again $released
         }
         layers {
             set nets [missing_nets]

@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] common.tcl]
 # wiring east of the east column: thousands of markers were left.
 # router starts with another seed while markers remain
 set eco_route(starts) 3
+# base nets at least this long, in um, keep their wiring
+set eco_route(held_length) 400
 
 set ::clock_tree_built 1
 read_stage e2_place $repair(corners)
@@ -34,6 +36,15 @@ foreach net [$block getNets] {
             lappend kept [$net getName]
             break
         }
+    }
+}
+# Long nets of the base layout are held too: the router's detours around new cells took two nets
+# across the east column, already driven by the largest inverters, over the slew limit.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}
+            && [$wire getLength] >= [dbu $eco_route(held_length)]} {
+        lappend kept [$net getName]
     }
 }
 set kept [lsort -unique $kept]
@@ -198,7 +209,7 @@ if {[info commands hook_check_wiring] ne ""} {
 }
 set report [open $reports_dir/eco_route.rpt w]
 puts $report "nets with changed pins: $changed"
-puts $report "nets held with the trunk and SRAM pin wiring: [dict size $held]"
+puts $report "nets held with the trunk, SRAM pin and long wiring: [dict size $held]"
 puts $report "wiring faults (opens, dead ends) after the route: $opens"
 puts $report "nets whose wiring changed: $rerouted, of which $moved_aside without a changed pin"
 puts $report "router starts: $starts"

@@ -9,41 +9,40 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.2 is commit 5583891. Its whole sign-off, run by `make signoff` from a clean checkout of
-that commit, ends `SIGNOFF PASS`: the RTL and its testbench, equivalence, timing in both modes at
-every corner, routing from a global route without overflow and with no router marker, DRC, LVS,
-antennas, slew and load limits, the power grid and its drop. One of the manufacturability rules,
-which the project's own checks measure, stays open: shapes on the reserved met4 tracks at the SRAM
-pins, listed with its figure, attempts and cause in signoff/pending, so `make signoff` exits
-non-zero. `signoff run --release` on the same checkout also ended `SIGNOFF PASS`. runs/signoff.csv
-holds the main figures, written by the --record option of a sign-off of the same layout (commit
-b28ef62). Releases 1.1 and 1.0 were commits df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0
-um, is fixed at the RTL freeze.
+Release 1.3 is commit @RELEASE@. It holds two layouts, each signed off under its own
+configuration: release 1.2's layout, which a clean build of this checkout writes again byte for
+byte, and ECO 1, which adds the round peak registers PEAK<s> (0x050 + 4s) to that routed layout by
+scripted stages (specification, ECO 1: round peak registers). `make signoff` from a clean checkout
+builds both, signs off both and runs the project's own checks on both layouts. @VERDICTS@
+One of the manufacturability rules, which the project's own checks measure, stays open on both
+layouts: shapes on the reserved met4 tracks at the SRAM pins, listed with its figure, attempts and
+cause in signoff/pending, so `make signoff` exits non-zero; ECO 1 adds no such shape. runs/signoff.csv
+holds the main figures of both configurations. Releases 1.2, 1.1 and 1.0 were commits 5583891,
+df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
 
 ## Targets and results
 
-Figures come from the whole sign-off of release 1.2 and the project's own checks on the same layout
-(runs/release-1-2.rst), unless the row says otherwise.
+Figures come from the whole sign-off of each layout and the project's own checks on it in the
+clean checkout of release 1.3 (runs/release-1-3.rst), unless the row says otherwise.
 
-| Target | Specification | Result |
-|---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | met in both modes at every corner: setup +0.496 ns (func, ss), hold +0.015 ns (shift, ff) |
-| Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench, run workload) |
-| Latency | at most 420 cycles, equal every round | 354 cycles in every round of every run (testbench) |
-| Input delay, remote ports | 5.9 ns | met (sign-off timing) |
-| Output delay, sector ports | 6.5 ns | met (sign-off timing) |
-| APB input and output delay | 8 ns | met (sign-off timing) |
-| Clock insertion at ss | at most 3.5 ns | 3.072 ns on the sign-off parasitics (project's check) |
-| Clock skew at ss, without derates | at most 0.6 ns | 0.462 ns (project's check) |
-| Static IR drop | at most 3% per rail, 4 mW per SRAM | 0.065% (estimate: the SRAM has a typical view only) |
-| Outline | 45% at a 1.6 : 1 outline, fixed at the RTL freeze | die 2,037.8 x 1,273.0 um; 42.2% of the core less the macros with their halos |
-| Reserved met4 tracks | zero shapes | **458 block shapes** outside the macros, all on the nets of the **161 SRAM pins** in use on the strips |
-| Clock trunks on met3 and met4 | zero segments off them | 0 runs beyond pin access (2,883 pin-access segments reported apart) |
-| Padding on cells of five or more signal pins | every cell | every cell (12,576 checked) |
-| Reset and scan-enable trees | at most 8, 3 and 11 levels (clk reset, pclk reset, scan_en) | 8, 3 and 11 levels; every reset, set and scan-enable pin on its own tree |
-| Global route, DRC, LVS, router | clean | no overflow, no DRC marker, LVS clean, no router marker |
-| Antenna, slew, load | none over | none at any corner in either mode |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Specification | Release 1.2 layout | ECO 1 layout |
+|---|---|---|---|
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns (shift, ff) | setup @E_SETUP@, hold @E_HOLD@ |
+| Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench) | 1.0 sample a cycle (testbench) |
+| Latency | at most 420 cycles, equal every round | 354 cycles in every round | 354 cycles in every round |
+| PEAK<s> registers | peak(n) and saturation of the last round (ECO 1) | not present (0x050 and 0x054 unmapped) | every case of the peak test met, on the patched sources and the ECO's netlists |
+| Port delays | 5.9 ns in, 6.5 ns out, APB 8 ns | met (sign-off timing) | met (sign-off timing) |
+| Clock insertion and skew at ss | at most 3.5 ns and 0.6 ns | 3.072 and 0.462 ns | @E_TREE@ |
+| Static IR drop | at most 3% per rail | 0.065% | @E_IR@ |
+| Reserved met4 tracks | zero shapes | **458 block shapes**, all on the nets of the **161 SRAM pins** on the strips | **@E_STRIPS@ block shapes**, none added |
+| Clock trunks on met3 and met4 | zero segments off them | 0 runs beyond pin access | 0 runs beyond pin access |
+| Padding on cells of five or more signal pins | every cell | every cell (12,576) | every cell (@E_PAD@) |
+| Reset and scan-enable trees | at most 8, 3 and 11 levels | 8, 3 and 11 levels, every pin on its own tree | @E_TREES@ |
+| Scan chains | eight, lengths within one | 785 x 7 and 784 | @E_SCAN@ |
+| Global route, DRC, LVS, router | clean | clean | clean |
+| Antenna, slew, load | none over | none at any corner in either mode | @E_ELEC@ |
+| ECO changes | goals of the specification | - | @E_GOALS@ |
+| Sign-off | SIGNOFF PASS | @B_VERDICT@ | @E_VERDICT@ |
 
 ## Building and testing
 
@@ -56,8 +55,10 @@ the routed layout as sign-off does, and KLayout for the GDS merge. Nothing else 
 |---|---|
 | `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, the counter's unit run, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, reset trees, and every check's bad inputs) |
 | `make place` | Synthesis and the layout stages through detailed placement, into build/flow |
-| `make signoff` | Every stage to GDS, the whole sign-off in both modes and the project's own checks |
+| `make signoff` | Every stage of both layouts to GDS, the whole sign-off of each under its own configuration, and the project's own checks on both |
 | `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script, each read back once (the models at every corner) |
+| `make eco-final` | ECO 1's layout on the routed base layout: the patched sources, their synthesis, the patch and its layout stages |
+| `make handoff-eco` | The same views of ECO 1's layout |
 | `make picture` | The layout picture above, from the routed DEF |
 
 build/ is a link to a folder outside the checkout. Stages are redone when the content of their

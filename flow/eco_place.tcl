@@ -358,8 +358,9 @@ set report [open $reports_dir/eco_place.rpt w]
 # also clocks an SRAM takes none, since its drawn pin access is held. Taken from the nearest register, four at most a leaf, the leaves of the reset
 # tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 8
-# a clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150
-set eco(clock_leaf_loads) 2
+# A clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150;
+# with two a leaf, flops of the register file went to leaves 600 um away and read 320 ps.
+set eco(clock_leaf_loads) 4
 set far_pins {}
 # Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
 # nearby get a leaf of their own: a copy of the nearest leaf's driver on that driver's input net,
@@ -780,6 +781,8 @@ dict for {inst status} $fixed {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
+    # repair also moves cells off the rails that sag most
+    $inst setPlacementStatus LOCKED
 }
 set held_nets {}
 foreach net [$block getNets] {

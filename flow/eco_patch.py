@@ -476,29 +476,36 @@ def main():
             return 'new %s' % net
         return 'pin {%s} %s' % (driver[0], driver[1])
 
-    # Registers on the same clock port, without a clock gate before or after, and on the same
-    # reset net, as a class for each new register; a new register takes its clock, reset and scan
-    # enable from a near register of its class in the layout.
+    # Two classes for each new register: the registers on its clock port without a clock gate
+    # before or after, whose clock leaves it may join, and the registers on its reset net, whose
+    # reset and scan-enable leaves it may join.
     classes = {}
     class_of = {}
+
+    def class_index(key, members):
+        if key not in classes:
+            if not members:
+                raise SystemExit('new register has no register of class %s' % (key,))
+            classes[key] = (len(classes), members)
+        return classes[key][0]
+
     for name in added:
         port, gates_between = new.clock_path(name)
         pins = new.instances[name][1]
-        key = (port, pins.get('RESET_B'), pins.get('SET_B'))
-        if key not in classes:
-            found = []
+        clock_key = ('clock', port)
+        reset_key = ('reset', pins.get('RESET_B'), pins.get('SET_B'))
+        clock_members = []
+        reset_members = []
+        if clock_key not in classes or reset_key not in classes:
             for other in common:
                 if other in changed:
                     continue
-                if old.clock_path(other) != (port, []) or new.clock_path(other) != (port, []):
-                    continue
                 other_pins = new.instances[other][1]
-                if (other_pins.get('RESET_B'), other_pins.get('SET_B')) == key[1:]:
-                    found.append(other)
-            if not found:
-                raise SystemExit('new register %s has no register on the same clock and reset' % name)
-            classes[key] = (len(classes), found)
-        class_of[name] = classes[key][0]
+                if old.clock_path(other) == (port, []) and new.clock_path(other) == (port, []):
+                    clock_members.append(other)
+                if (other_pins.get('RESET_B'), other_pins.get('SET_B')) == reset_key[1:]:
+                    reset_members.append(other)
+        class_of[name] = (class_index(clock_key, clock_members), class_index(reset_key, reset_members))
 
     order = sorted(gates)
     with open(patch_path, 'w') as target:
@@ -511,7 +518,7 @@ def main():
                 if pin in pins and pin not in ('CLK', 'CLK_N', 'RESET_B', 'SET_B'):
                     connections.append('{%s {%s}}' % (pin, reference(pins[pin])))
             resets = [pin for pin in ('RESET_B', 'SET_B') if pin in pins]
-            target.write('    {{%s} %s {%s} {%s} %d}\n' % (name, master, ' '.join(connections), ' '.join(resets), class_of[name]))
+            target.write('    {{%s} %s {%s} {%s} {%d %d}}\n' % (name, master, ' '.join(connections), ' '.join(resets), *class_of[name]))
         target.write('}\n')
         target.write('set eco_classes {\n')
         for key, (index, members) in sorted(classes.items(), key=lambda item: item[1][0]):

@@ -396,10 +396,12 @@ dict for {index members} $eco_classes {
     set class_members($index) [lmap other $members {dict get $by_key [plain_key $other]}]
 }
 foreach entry $eco_registers {
-    lassign $entry name master_name connections resets class
+    lassign $entry name master_name connections resets classes
+    lassign $classes clock_class reset_class
     set inst [dict get $by_key [plain_key $name]]
     lassign [center $inst] x y
     foreach pin [concat CLK SCE $resets] {
+        set class [expr {$pin eq "CLK" ? $clock_class : $reset_class}]
         set candidates [dict create]
         foreach other $class_members($class) {
             set net [[$other findITerm $pin] getNet]

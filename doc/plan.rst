@@ -931,19 +931,24 @@ clock tree, with met5 unchanged.
 2. The new synthesis's cones of the changed registers and of the 101 new registers are copied into
    the database, cut where the layout has a net of the same function on every batch (150 nets),
    which leaves 756 gates. The old cones' gates that nothing reads any more are removed (426).
-3. The new flops are the scan twins of the synthesised ones. They join the clock, reset and
-   scan-enable leaf whose box of sinks, with the flop in it, is smallest, at most eight a leaf; a
-   reset or scan-enable pin that no leaf reaches within 300 um gets a leaf of its own, a copy of
-   the nearest leaf's driver on that driver's input net, so the trees keep their depth. Each new
-   flop joins the chain of its nearest clk flop, and one run of consecutive clk flops then crosses
-   each boundary between neighbouring chains, so the lengths differ by one at most.
+3. The new flops are the scan twins of the synthesised ones. Each joins the leaf whose box of
+   sinks, with the flop in it, is smallest: a clock leaf of the ungated registers on its clock, at
+   most four new flops a leaf and none on a leaf that clocks an SRAM, and a reset and a
+   scan-enable leaf of the registers on its reset, at most eight a leaf. A reset or scan-enable
+   pin that no leaf reaches within 300 um gets a leaf of its own, a copy of the nearest leaf's
+   driver on that driver's input net, so the trees keep their depth. Each new flop joins the chain
+   of its nearest clk flop, and one run of consecutive clk flops then crosses each boundary between
+   neighbouring chains, so the lengths differ by one at most.
 4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side
    of the macro columns and kept out of the channels, then sized and buffered on placement
    parasitics with the base cells and their nets held, and legalised.
 5. The nets whose pins changed are routed by an incremental route of the routed database. The
-   wiring of the trunk nets and of the nets on SRAM pins, with their drawn access, is held.
+   wiring of the trunk nets and of the nets on SRAM pins, with their drawn access, and of every
+   base net of 400 um or more is held; the router moves other nets where it needs room.
 6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
-   sign-off extraction of each corner with that corner's own rules; then fill and the GDS.
+   sign-off extraction of each corner with that corner's own rules. A base cell that drives a net
+   over a limit is set free for the round, to be sized or have its net buffered; the cells so
+   sized are listed among the frozen exceptions. Fill and the GDS follow.
 
 Goals
 ~~~~~

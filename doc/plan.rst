@@ -969,9 +969,13 @@ The ECO's own figures are bounded from the patched synthesis:
      - 426
      - The gates of the replaced cones of read_data_hold[16:0] and error_hold that nothing else
        reads
-   * - Cells resized, cells moved
+   * - Cells resized
+     - 10
+     - Only new cells are sized, but for the few base drivers of nets that the new wiring took over
+       a limit
+   * - Cells moved
      - 0
-     - Only new cells are sized, and every base cell is locked
+     - Every base cell is locked
    * - Nets rerouted
      - 7,500
      - The nets on the pins of the patch's 857 cells, with the leaves and scan links they join

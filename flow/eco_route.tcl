@@ -39,11 +39,63 @@ foreach net [$block getNets] {
     }
 }
 # Long nets of the base layout are held too: the router's detours around new cells took two nets
-# across the east column, already driven by the largest inverters, over the slew limit.
+# across the east column, already driven by the largest inverters, over the slew limit. A long net
+# with met1 or met2 over a new cell is left free, since it would shut in the cell's pins.
+set bin [dbu 10]
+set cell_bins [dict create]
+set source [open $results_dir/e2_cells.txt]
+foreach name [split [read $source] \n] {
+    if {$name eq ""} {
+        continue
+    }
+    set box [[$block findInst $name] getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend cell_bins "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+close $source
+proc over_new_cell {x0 y0 x1 y1} {
+    global cell_bins bin
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $cell_bins "$bx,$by"]} {
+                continue
+            }
+            foreach box [dict get $cell_bins "$bx,$by"] {
+                lassign $box cx0 cy0 cx1 cy1
+                if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}
-            && [$wire getLength] >= [dbu $eco_route(held_length)]} {
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}
+            || [$wire getLength] < [dbu $eco_route(held_length)]} {
+        continue
+    }
+    set free 0
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName]}]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer in {met1 met2} && [over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set free 1
+            break
+        }
+    }
+    if {!$free} {
         lappend kept [$net getName]
     }
 }

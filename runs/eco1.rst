@@ -1,0 +1,110 @@
+ECO 1
+=====
+
+ECO 1 adds the round peak registers PEAK<s> to the routed layout of release 1.2 (specification,
+ECO 1: round peak registers). Each sector registers the magnitude of its writes, and the register
+file keeps the running peaks and PEAK<s>. The layout was built by ``make eco-final`` at commit
+@COMMIT@ on the base layout, whose final DEF the same checkout wrote again byte for byte (sha256
+353b299d...b6, release 1.2's), and signed off by ``signoff run signoff/topsail_ulc_eco1.toml`` on
+that build (run eco1). The release build is recorded in run release-1-3.
+
+Patch
+-----
+
+::
+
+  registers: 6279 before, 6380 after, 101 added
+  changed sinks: 18
+  gates of the cones: 997
+
+The changed registers are read_data_hold[16:0] and error_hold. The patch stage removed 426 cells of
+their old cones (400 in u_apb/u_clk, 6 in u_apb, 20 repair buffers).
+
+Layout stages
+-------------
+
+::
+
+@STAGES@
+
+Before and after
+----------------
+
+Release 1.2 from its sign-off (run release-1-2), ECO 1 from run eco1. Slew is the worst pin and
+the count of pins over the 0.5 ns limit.
+
+@TABLE@
+
+Stage times
+-----------
+
+@TIMES@
+
+The release 1.2 testbench on the ECO netlist
+--------------------------------------------
+
+@BENCH@
+
+How the layout was reached
+--------------------------
+
+The first layouts kept the running peak and PEAK<s> in the sectors, east of the east SRAM column,
+where the base layout's routing is full. These trials ran in scratch folders on the stages as they
+stood between commits 60d457a and 7947408, each judged by its route and by timing on the sign-off
+extraction after the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - New cells
+     - Route
+     - Result
+   * - Peak in the sectors, every other net's wiring held
+     - 1,588
+     - global route 17,299 tracks over; 26,387 markers
+     - the first scan stitching, by quota, sent links across the die along its south edge
+   * - Same, chains balanced by runs between neighbouring chains, placer spreading in fences
+     - 887
+     - 453 tracks over; 1,361 to 6,084 markers, with 0 to 12 um of other wiring set free around
+       the new cells
+     - the router rests after one start without gain
+   * - Same, incremental route with only the trunk held
+     - 887
+     - no marker, 4,200 nets rewired
+     - setup -8.2 ns and 1,826 slew pins after the route; after 8 rounds of the route ECO (28
+       minutes) -4.1 ns and 237 pins
+   * - Peak pipelined once, placement repair
+     - 2,094
+     - 5,783 to 7,082 markers
+     - setup +0.61 ns on the extraction of the routes as they stood
+   * - Peak in the register file, leaves taken from the nearest register
+     - 1,968
+     - no marker
+     - reset leaves grown to 600 by 750 um; 56 to 361 slew pins left after the route ECO
+   * - Leaves by the smallest box, own leaves beyond 300 um, cones cut at reused nets
+     - 1,362
+     - no marker
+     - sign-off: 2 slew pins at 0.51 ns on a reused net's base driver, clock slew 232 ps at tt
+       on leaves with 8 new flops, 29 base cells moved by the diode repair
+   * - Same, reuse kept, two flops a clock leaf, base cells locked through the route
+     - 1,479
+     - no marker
+     - sign-off: two base nets across the east column, on the largest inverters, detoured to
+       1,100 and 1,280 um and read 0.51 and 0.52 ns; clock leaves of 600 um read 320 ps at tt;
+       8 base cells moved by the placement repair
+   * - Cones copied whole, no net reused
+     - 1,867
+     - no marker
+     - setup -0.70 to -0.86 ns on the sectors' magnitude paths after the route, with a 1 ns
+       placement margin too
+   * - As released: reuse, leaf classes apart, four flops a clock leaf, long nets held, base
+       cells locked through the repair
+     - @CELLS@
+     - no marker
+     - run eco1
+
+What failed or went unchecked
+-----------------------------
+
+@OPEN@

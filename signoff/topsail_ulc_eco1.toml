@@ -24,7 +24,6 @@ except = [
     'load_slew18742',
     'load_slew18752',
     'load_slew18769',
-    'load_slew18868',
     'load_slew2699',
     'load_slew2700',
     'load_slew2705',
@@ -40,12 +39,10 @@ except = [
     'load_slew2851',
     'load_slew3032',
     'load_slew3034',
-    'load_slew432',
     'load_slew885',
     'rebuffer5931',
     'rebuffer6203',
     'rebuffer8031',
-    'rebuffer8046',
     'u_apb/_0452_',
     'u_apb/_0455_',
     'u_apb/_0467_',
@@ -452,7 +449,6 @@ except = [
     'u_apb/u_clk/rebuffer9757',
     'u_apb/u_clk/rebuffer9846',
     'u_apb/u_clk/rebuffer9936',
-    'u_crossbar/u_sector0/_1389_',
     # end of the removed and sized cells
 ]
 reason = "The new flops (each sector's write magnitude, the round end, and the register file's running peaks and PEAK<s>) join leaves of the clock tree. The cells listed by name are the gates and buffers of the replaced cones of read_data_hold[16:0] and error_hold, which the patch stage removed once nothing read them, and the few base drivers that the route ECO sized because the new cells' wires beside their nets took them over the slew limit."

@@ -17,13 +17,9 @@ except = [
     "u_crossbar/round_end*",
     "u_apb/u_registers/g_peak*",
     "u_apb/u_registers/peak*",
-    # removed cells of the replaced cones and sized base cells, written by scripts/eco_except.py
+    # removed cells of the replaced cones, written by scripts/eco_except.py
     'load_slew14626',
     'load_slew14627',
-    'load_slew18734',
-    'load_slew18742',
-    'load_slew18752',
-    'load_slew18769',
     'load_slew2699',
     'load_slew2700',
     'load_slew2705',
@@ -39,7 +35,6 @@ except = [
     'load_slew2851',
     'load_slew3032',
     'load_slew3034',
-    'load_slew885',
     'rebuffer5931',
     'rebuffer6203',
     'rebuffer8031',
@@ -449,9 +444,9 @@ except = [
     'u_apb/u_clk/rebuffer9757',
     'u_apb/u_clk/rebuffer9846',
     'u_apb/u_clk/rebuffer9936',
-    # end of the removed and sized cells
+    # end of the removed cells
 ]
-reason = "The new flops (each sector's write magnitude, the round end, and the register file's running peaks and PEAK<s>) join leaves of the clock tree. The cells listed by name are the gates and buffers of the replaced cones of read_data_hold[16:0] and error_hold, which the patch stage removed once nothing read them, and the few base drivers that the route ECO sized because the new cells' wires beside their nets took them over the slew limit."
+reason = "The new flops (each sector's write magnitude, the round end, and the register file's running peaks and PEAK<s>) join leaves of the clock tree. The cells listed by name are the gates and buffers of the replaced cones of read_data_hold[16:0] and error_hold, which the patch stage removed once nothing read them."
 
 # bounds on the ECO's own figures, derived in the specification (ECO 1: round peak registers)
 [[goal]]

@@ -948,7 +948,7 @@ clock tree, with met5 unchanged.
 6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
    sign-off extraction of each corner with that corner's own rules. A base cell that drives a net
    over a limit is set free for the round, to be sized or have its net buffered; the cells so
-   sized are listed among the frozen exceptions. Fill and the GDS follow.
+   sized count as resized cells. Fill and the GDS follow.
 
 Goals
 ~~~~~

@@ -359,8 +359,12 @@ set report [open $reports_dir/eco_place.rpt w]
 # tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 8
 # A clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150,
-# and with four 163 ps.
-set eco(clock_leaf_loads) 2
+# and with four 163 ps on leaves up to 250 um wide.
+set eco(clock_leaf_loads) 4
+# Beyond this half-perimeter a new flop's clock comes from a leaf of its own instead, a copy of
+# the nearest leaf's buffer on that buffer's input net, since the register file's ungated clock
+# leaves are few and a leaf of 350 um read 208 ps.
+set eco(clock_leaf_span) 150
 set far_pins {}
 # Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
 # nearby get a leaf of their own: a copy of the nearest leaf's driver on that driver's input net,
@@ -428,7 +432,7 @@ foreach entry $eco_registers {
             fail "no leaf net with room for $pin of [$inst getName]"
         }
         set net [lindex $best 1]
-        if {$pin ne "CLK" && [lindex $best 0] > [dbu $eco(leaf_span)]} {
+        if {[lindex $best 0] > [dbu [expr {$pin eq "CLK" ? $eco(clock_leaf_span) : $eco(leaf_span)}]]} {
             lappend far_pins [list $inst $pin $net]
             continue
         }

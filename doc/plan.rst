@@ -936,9 +936,11 @@ clock tree, with met5 unchanged.
 3. The new flops are the scan twins of the synthesised ones. Each joins the leaf whose box of
    sinks, with the flop in it, is smallest: a clock leaf of the ungated registers on its clock, at
    most four new flops a leaf and none on a leaf that clocks an SRAM, and a reset and a
-   scan-enable leaf of the registers on its reset, at most eight a leaf. A clock pin that no leaf
-   reaches within 150 um, or a reset or scan-enable pin within 300 um, gets a leaf of its own, a
-   copy of the nearest leaf's buffer on that buffer's input net, so the trees keep their depth. Each new flop joins the chain
+   scan-enable leaf of the registers on its reset, at most eight a leaf. A reset or scan-enable
+   pin that no leaf reaches within 300 um gets a leaf of its own, a copy of the nearest leaf's
+   buffer on that buffer's input net, so those trees keep their depth. A clock pin that no leaf
+   reaches within 150 um gets a leaf of its own one level below the nearest leaf (the leaves'
+   buffers hang on trunk nets, whose drawn access is held), with the tree's smallest buffer. Each new flop joins the chain
    of its nearest clk flop, and one run of consecutive clk flops then crosses each boundary between
    neighbouring chains, so the lengths differ by one at most.
 4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side

@@ -361,9 +361,9 @@ set eco(leaf_loads) 8
 # A clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150,
 # and with four 163 ps on leaves up to 250 um wide.
 set eco(clock_leaf_loads) 4
-# Beyond this half-perimeter a new flop's clock comes from a leaf of its own instead, a copy of
-# the nearest leaf's buffer on that buffer's input net, since the register file's ungated clock
-# leaves are few and a leaf of 350 um read 208 ps.
+# Beyond this half-perimeter a new flop's clock comes from a leaf of its own instead, one level
+# below the nearest leaf, since the register file's ungated clock leaves are few and a leaf of
+# 350 um read 208 ps.
 set eco(clock_leaf_span) 150
 set far_pins {}
 # Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
@@ -467,13 +467,23 @@ while {[llength $far_pins] > 0} {
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
         fail "the leaf [$nearest getName] has no repeater to copy"
     }
-    set parent [[$driver findITerm A] getNet]
+    # A clock leaf's buffer hangs on a trunk net, whose drawn access the route holds, so a clock
+    # leaf of its own hangs one level down, on the nearest leaf itself, with the tree's smallest
+    # buffer.
+    if {$pin eq "CLK"} {
+        set parent $nearest
+        set leaf_master [[ord::get_db] findMaster [lindex $cts(buffers) 0]]
+    } else {
+        set parent [[$driver findITerm A] getNet]
+        set leaf_master [$driver getMaster]
+    }
     set group {}
     set rest {}
     foreach item $far_pins {
         lassign $item inst other_pin other_net
         lassign [center $inst] x y
-        if {$other_pin eq $pin && [parent_of $other_net] eq $parent && [llength $group] < $eco(own_leaf_loads)
+        set other_parent [expr {$other_pin eq "CLK" ? $other_net : [parent_of $other_net]}]
+        if {$other_pin eq $pin && $other_parent eq $parent && [llength $group] < $eco(own_leaf_loads)
                 && abs($x - $sx) + abs($y - $sy) <= [dbu $eco(own_leaf_reach)]} {
             lappend group $inst
         } else {
@@ -483,7 +493,7 @@ while {[llength $far_pins] > 0} {
     set far_pins $rest
     incr own_leaves
     set name "[unit_of $seed]eco1_leaf_$own_leaves"
-    set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+    set leaf [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block "${name}_output"]
     join_net [$leaf findITerm A] $parent
     [$leaf findITerm [expr {[$leaf findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
@@ -500,7 +510,7 @@ while {[llength $far_pins] > 0} {
     $leaf setDoNotTouch 1
     $net setDoNotTouch 1
     dict set touched [$net getName] 1
-    puts $report "leaf $name ([[$driver getMaster] getName]) on [$parent getName] beside [$driver getName], for $pin of [llength $group] registers"
+    puts $report "leaf $name ([$leaf_master getName]) on [$parent getName], for $pin of [llength $group] registers"
 }
 puts $report "own leaves: $own_leaves"
 

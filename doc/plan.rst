@@ -929,10 +929,8 @@ clock tree, with met5 unchanged.
    values, in nine batches of different one-densities; a register that reads a new register is
    changed whatever the values show. The changed registers are read_data_hold[16:0] and error_hold.
 2. The new synthesis's cones of the changed registers and of the 101 new registers are copied into
-   the database, cut where the layout has a net of the same function on every batch and a driver
-   larger than the smallest drive (113 nets), which leaves 811 gates. The ECO sizes no base cell,
-   and a reused net on a base gate of the smallest drive ended over the slew limit in a trial. The
-   old cones' gates that nothing reads any more are removed (426).
+   the database, cut where the layout has a net of the same function on every batch (150 nets),
+   which leaves 756 gates. The old cones' gates that nothing reads any more are removed (426).
 3. The new flops are the scan twins of the synthesised ones. Each joins the leaf whose box of
    sinks, with the flop in it, is smallest: a clock leaf of the ungated registers on its clock, at
    most four new flops a leaf and none on a leaf that clocks an SRAM, and a reset and a
@@ -966,8 +964,8 @@ The ECO's own figures are bounded from the patched synthesis:
      - Bound
      - Derivation
    * - Cells added
-     - 1,824
-     - The 811 gates and 101 registers of the patch, and as many again for the buffers of the
+     - 1,714
+     - The 756 gates and 101 registers of the patch, and as many again for the buffers of the
        placement repair and the route ECO, the diodes and the own leaves
    * - Cells removed
      - 426
@@ -982,7 +980,7 @@ The ECO's own figures are bounded from the patched synthesis:
      - Every base cell is locked
    * - Nets rerouted
      - 7,500
-     - The nets on the pins of the patch's 912 cells, with the leaves and scan links they join
+     - The nets on the pins of the patch's 857 cells, with the leaves and scan links they join
        (about 2,900), as many again that the router moves to make room, and the route ECO's
        rounds, which reroute up to a third more
 

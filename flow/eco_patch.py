@@ -11,8 +11,7 @@ new netlist is proved afterwards, so a difference that the simulation missed can
 
 Where a net of a cone has the same function as a net of the layout, on every simulated batch and
 with both values seen, the layout's net is used and the cone stops there, so that logic which the
-layout already has is not built twice. A net whose driver has the smallest drive is not reused:
-the ECO sizes no base cell, and one such net ended over the slew limit after routing.
+layout already has is not built twice.
 
 usage: eco_patch.py LIBERTY MACRO_LIBERTY OLD.v NEW.v LAYOUT.v HELD_NETS PATCH.tcl REPORT.txt
 
@@ -328,12 +327,6 @@ def leaves_of(design, net, found):
                 stack.append(pins[pin])
 
 
-def weak(master):
-    """A cell of the smallest drives, which the ECO does not size, takes no new load."""
-    match = re.search(r'_(\d+)$', master)
-    return match is not None and int(match.group(1)) <= 1
-
-
 def main():
     liberty, macro_liberty, old_path, new_path, layout_path, held_path, patch_path, report_path = sys.argv[1:9]
     with open(held_path) as source:
@@ -447,7 +440,7 @@ def main():
     layout_net = {}
     for net in sorted(layout_digest):
         driver = layout.driver[net]
-        if not layout_seen[net] or layout.is_leaf(driver[0]) or net in held or weak(layout.instances[driver[0]][0]):
+        if not layout_seen[net] or layout.is_leaf(driver[0]) or net in held:
             continue
         layout_net.setdefault(layout_digest[net], net)
     reuse = {}

@@ -452,7 +452,7 @@ reason = "The new flops (each sector's write magnitude, the round end, and the r
 # bounds on the ECO's own figures, derived in the specification (ECO 1: round peak registers)
 [[goal]]
 figure = "cells_added"
-max = 1824
+max = 1714
 
 [[goal]]
 figure = "cells_removed"

@@ -3,10 +3,10 @@ ECO 1
 
 ECO 1 adds the round peak registers PEAK<s> to the routed layout of release 1.2 (specification,
 ECO 1: round peak registers). Each sector registers the magnitude of its writes, and the register
-file keeps the running peaks and PEAK<s>. The layout was built by ``make eco-final`` at commit
-@COMMIT@ on the base layout, whose final DEF the same checkout wrote again byte for byte (sha256
-353b299d...b6, release 1.2's), and signed off by ``signoff run signoff/topsail_ulc_eco1.toml`` on
-that build (run eco1). The release build is recorded in run release-1-3.
+file keeps the running peaks and PEAK<s>. The layout was built by ``make eco-final`` in a clean clone
+of commit 32f8be4 beside the repository, on the base layout, whose final DEF the same clone wrote
+again byte for byte (sha256 353b299d...b6, release 1.2's), and signed off there by
+``signoff run signoff/topsail_ulc_eco1.toml --record`` (run eco1, also run release-1-3).
 
 Patch
 -----
@@ -15,7 +15,8 @@ Patch
 
   registers: 6279 before, 6380 after, 101 added
   changed sinks: 18
-  gates of the cones: 997
+  gates of the cones: 756
+  nets of the cones that the layout has: 150
 
 The changed registers are read_data_hold[16:0] and error_hold. The patch stage removed 426 cells of
 their old cones (400 in u_apb/u_clk, 6 in u_apb, 20 repair buffers).
@@ -25,7 +26,24 @@ Layout stages
 
 ::
 
-@STAGES@
+  e2 place:  new cells placed: 857, largest move from the starting place 466.6 um, mean 133.8 um
+            new cells in the channels: 0
+            own leaves: 6 (clock 4, reset 2)
+            scan chain lengths after balancing by 7 runs: 797 797 798 797 797 798 798 798
+            after repair: 1497 new cells
+  e3 route: nets with changed pins: 2371
+            nets held with the trunk, SRAM pin and long wiring: 1368
+            nets whose wiring changed: 4161, of which 1792 without a changed pin
+            router starts: 2, markers of the whole layout after routing: 0
+  e4 route ECO (pins over slew and capacitance limits, router markers, worst slack in ns):
+    round kind     slew   cap   drc   setup   setup    hold    hold
+                                       func   shift    func   shift
+        0 -         102     1     0   0.366  17.207  -0.010  -0.401
+        1 router      8     0     0   0.366  16.689   0.048   0.051
+        2 router      6     0     0   0.366  16.689   0.048   0.051
+        4 sizing      2     0     0   0.366  16.689   0.048   0.051
+        6 layers      0     1     0   0.366  16.689   0.048   0.051
+    left: u_crossbar/u_sector1/u_sram/u_macro/dout1[22], 0.03 pF against 0.03 pF at ss
 
 Before and after
 ----------------
@@ -38,7 +56,10 @@ the count of pins over the 0.5 ns limit.
 Stage times
 -----------
 
-@TIMES@
+The ECO's stages took 26 minutes in the clean clone, two jobs sharing the machine: the patch and
+the netlist stage under a minute, placement with its repair half a minute, the route 15 minutes,
+the route ECO 9 and the final stage with the GDS 2. The base layout's full build, synthesis to GDS,
+took 10 minutes in the same clone.
 
 The release 1.2 testbench on the ECO netlist
 --------------------------------------------

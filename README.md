@@ -9,40 +9,42 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.3 is commit @RELEASE@. It holds two layouts, each signed off under its own
-configuration: release 1.2's layout, which a clean build of this checkout writes again byte for
-byte, and ECO 1, which adds the round peak registers PEAK<s> (0x050 + 4s) to that routed layout by
-scripted stages (specification, ECO 1: round peak registers). `make signoff` from a clean checkout
-builds both, signs off both and runs the project's own checks on both layouts. @VERDICTS@
-One of the manufacturability rules, which the project's own checks measure, stays open on both
-layouts: shapes on the reserved met4 tracks at the SRAM pins, listed with its figure, attempts and
-cause in signoff/pending, so `make signoff` exits non-zero; ECO 1 adds no such shape. runs/signoff.csv
-holds the main figures of both configurations. Releases 1.2, 1.1 and 1.0 were commits 5583891,
-df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
+Release 1.2 is commit 5583891, and a clean build of this checkout still writes its layout byte for
+byte; `signoff run --release` on that layout in a clean clone of commit 32f8be4 ended
+`SIGNOFF PASS topsail_ulc: 30 passed`. ECO 1, which adds the round peak registers PEAK<s>
+(0x050 + 4s) to that routed layout by scripted stages (specification, ECO 1: round peak registers),
+is built by `make eco-final` and signed off under its own configuration, topsail_ulc_eco1. It is
+not released: its sign-off in the same clone ended with three items open, each listed with its
+figure and cause in signoff/pending (a capacitance of 28.2 fF against 27.56 fF on one SRAM output,
+8 clock pins at up to 158 ps against 150 ps at tt, and two base drivers moved by their sizing), and
+the project's clock trunk check fails on the ECO layout (runs/eco1.rst). `make signoff` builds both
+layouts, signs off both and runs the project's own checks on both. One manufacturability rule, which
+the project's own checks measure, stays open on both layouts: shapes on the reserved met4 tracks at
+the SRAM pins, listed in signoff/pending; ECO 1 adds none. runs/signoff.csv holds the main figures
+of both configurations. Releases 1.1 and 1.0 were commits df2e3ae and 3b20ba6. The outline,
+2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each layout and the project's own checks on it in the
-clean checkout of release 1.3 (runs/release-1-3.rst), unless the row says otherwise.
+Figures of the release 1.2 layout come from its sign-off (runs/release-1-2.rst), repeated with
+--release on the clean clone of commit 32f8be4; those of ECO 1 from its sign-off and the project's
+own checks in the same clone (runs/eco1.rst).
 
 | Target | Specification | Release 1.2 layout | ECO 1 layout |
 |---|---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns (shift, ff) | setup @E_SETUP@, hold @E_HOLD@ |
-| Throughput | one complex sample a cycle | 1.0 sample a cycle (testbench) | 1.0 sample a cycle (testbench) |
-| Latency | at most 420 cycles, equal every round | 354 cycles in every round | 354 cycles in every round |
-| PEAK<s> registers | peak(n) and saturation of the last round (ECO 1) | not present (0x050 and 0x054 unmapped) | every case of the peak test met, on the patched sources and the ECO's netlists |
-| Port delays | 5.9 ns in, 6.5 ns out, APB 8 ns | met (sign-off timing) | met (sign-off timing) |
-| Clock insertion and skew at ss | at most 3.5 ns and 0.6 ns | 3.072 and 0.462 ns | @E_TREE@ |
-| Static IR drop | at most 3% per rail | 0.065% | @E_IR@ |
-| Reserved met4 tracks | zero shapes | **458 block shapes**, all on the nets of the **161 SRAM pins** on the strips | **@E_STRIPS@ block shapes**, none added |
-| Clock trunks on met3 and met4 | zero segments off them | 0 runs beyond pin access | 0 runs beyond pin access |
-| Padding on cells of five or more signal pins | every cell | every cell (12,576) | every cell (@E_PAD@) |
-| Reset and scan-enable trees | at most 8, 3 and 11 levels | 8, 3 and 11 levels, every pin on its own tree | @E_TREES@ |
-| Scan chains | eight, lengths within one | 785 x 7 and 784 | @E_SCAN@ |
-| Global route, DRC, LVS, router | clean | clean | clean |
-| Antenna, slew, load | none over | none at any corner in either mode | @E_ELEC@ |
-| ECO changes | goals of the specification | - | @E_GOALS@ |
-| Sign-off | SIGNOFF PASS | @B_VERDICT@ | @E_VERDICT@ |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns | met in both modes at every corner (slack check passes); setup +0.366 ns, hold +0.048 ns on the flow's extraction |
+| Throughput, latency | one sample a cycle, at most 420 cycles | 1.0, 354 cycles | 1.0, 354 cycles |
+| PEAK<s> registers | peak(n) and saturation of the last round | not present (0x050 and 0x054 unmapped) | every case of the peak test met on the patched sources, gate simulation and equivalence of the final netlist pass |
+| Port delays | 5.9 ns in, 6.5 ns out, APB 8 ns | met | met |
+| Clock slew at the flops | at most 150 ps at tt | met | **8 pins over, up to 158 ps** |
+| Reserved met4 tracks | zero shapes | **458 block shapes** on the nets of the **161 SRAM pins** on the strips | **456**, none added |
+| Clock trunks on met3 and met4 | zero segments off them | 0 | **270**, on the leaf nets that the ECO's own clock leaves turned into trunk nets |
+| Padding, reset and scan-enable trees | every cell; at most 8, 3 and 11 levels | met | met (12,870 cells; 8, 3 and 11 levels) |
+| Scan chains | eight, lengths within one | 785 x 7 and 784 | 797 x 4 and 798 x 4, every chain shifted |
+| Global route, DRC, LVS, router, antenna | clean | clean | clean |
+| Slew and load | none over | none | **one SRAM output at 28.2 fF against 27.56 fF** |
+| Frozen base layout | ports, pins, outline, placement, clock tree, met5 | - | **two sized base drivers moved**; all else kept |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release) | @E_VERDICT@ |
 
 ## Building and testing
 

@@ -51,7 +51,36 @@ Before and after
 Release 1.2 from its sign-off (run release-1-2), ECO 1 from run eco1. Slew is the worst pin and
 the count of pins over the 0.5 ns limit.
 
-@TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - ECO 1
+   * - Worst setup (ns)
+     - +0.496
+     - +0.456
+   * - Worst hold (ns)
+     - +0.015
+     - +0.009
+   * - Slew pins over the limit, ss and ff, both modes
+     - 0
+     - 0
+   * - Capacitance pins over the limit
+     - 0
+     - 1 at ss in both modes (SRAM dout1[22] of sector 1, 28.2 fF against 27.56)
+   * - Clock slew at the flops, tt
+     - met
+     - 8 pins over 150 ps, worst 158 ps
+   * - Cells added, removed, resized, moved (goals 1,714, 426, 10, 0)
+     - -
+     - 1,652, 426, 9, **2**
+   * - Nets rerouted (goal 7,500)
+     - -
+     - 4,932
+   * - Cell area (um2), power at tt (mW)
+     - 431,813; 121.4
+     - 441,107; 122.1
 
 Stage times
 -----------
@@ -64,7 +93,25 @@ took 10 minutes in the same clone.
 The release 1.2 testbench on the ECO netlist
 --------------------------------------------
 
-@BENCH@
+``make eco-base-bench ECO_BENCH_NETLIST=build/eco/flow/final.v`` ran the release 1.2 testbench,
+unchanged, on the ECO's final netlist, and ``make eco-patched-bench`` the patched one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.2 testbench
+     - Patched testbench
+   * - workload, phases, thresholds, masks, routing, saturation, fft, clk_reset, apb_reset, vectors
+     - PASS
+     - PASS
+   * - registers
+     - PASS, with exactly the expected errors: the reads of 0x050 and 0x054 complete without an
+       error response, and 22 transfers are refused
+     - PASS
+   * - peak
+     - (not in the release 1.2 testbench)
+     - PASS
 
 How the layout was reached
 --------------------------
@@ -121,11 +168,22 @@ extraction after the route.
        placement margin too
    * - As released: reuse, leaf classes apart, four flops a clock leaf, long nets held, base
        cells locked through the repair
-     - @CELLS@
+     - 1,497
      - no marker
      - run eco1
 
 What failed or went unchecked
 -----------------------------
 
-@OPEN@
+- The sign-off of ECO 1 is not clean: one SRAM output over its load limit, 8 clock pins over the
+  clock slew limit at tt, and two base drivers moved after their sizing (signoff/pending).
+- The project's clock trunk check fails on the ECO layout with 270 segments off met3 and met4: the
+  own clock leaves hang on leaf nets, which the check then reads as trunk nets routed on met1 and
+  met2.
+- The route could not hold every other net's wiring; it holds the trunk's, the SRAM pins' and every
+  base net of 400 um or more, and moved 1,792 other nets.
+- ``make handoff-eco`` was written but not run on this layout.
+- Sign-off verdict of ECO 1: ``SIGNOFF FAIL topsail_ulc_eco1 (not signed off): 26 passed; failed:
+  frozen, clocks, electrical, goals``, each failing item listed in signoff/pending. Its figures were
+  written into runs/signoff.csv by that run's --record, so later runs of this layout are compared
+  with them.

@@ -269,3 +269,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 431,813
+   * - eco1
+     - 32f8be4 (clean clone)
+     - ECO 1 on the release 1.2 layout, whole sign-off, SIGNOFF FAIL (4 checks open, listed)
+     - +0.456
+     - 0
+     - +0.009
+     - 0
+     - 0 (router 0)
+     - 441,107

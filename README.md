@@ -32,7 +32,7 @@ own checks in the same clone (runs/eco1.rst).
 
 | Target | Specification | Release 1.2 layout | ECO 1 layout |
 |---|---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns | met in both modes at every corner (slack check passes); setup +0.366 ns, hold +0.048 ns on the flow's extraction |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns | met in both modes at every corner: setup +0.456 ns, hold +0.009 ns |
 | Throughput, latency | one sample a cycle, at most 420 cycles | 1.0, 354 cycles | 1.0, 354 cycles |
 | PEAK<s> registers | peak(n) and saturation of the last round | not present (0x050 and 0x054 unmapped) | every case of the peak test met on the patched sources, gate simulation and equivalence of the final netlist pass |
 | Port delays | 5.9 ns in, 6.5 ns out, APB 8 ns | met | met |
@@ -44,7 +44,7 @@ own checks in the same clone (runs/eco1.rst).
 | Global route, DRC, LVS, router, antenna | clean | clean | clean |
 | Slew and load | none over | none | **one SRAM output at 28.2 fF against 27.56 fF** |
 | Frozen base layout | ports, pins, outline, placement, clock tree, met5 | - | **two sized base drivers moved**; all else kept |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release) | @E_VERDICT@ |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release), 30 passed | SIGNOFF FAIL, 26 passed; frozen, clocks, electrical and goals (cells moved) open, listed in signoff/pending |
 
 ## Building and testing
 

@@ -753,9 +753,12 @@ exponent modes and the read path. The findings are on verification and on the la
    * - Reset and scan-enable leaves take any number of new flops and cannot be repaired
      - Serious
      - Fixed after a sign-off run showed it: a new flop joins the leaf whose box of sinks with it
-       is smallest, eight at most for a reset or scan-enable leaf and two for a clock leaf, and
+       is smallest, eight at most for a reset or scan-enable leaf and four for a clock leaf, and
        where no reset or scan-enable leaf stays within 300 um the flops get a leaf of their own at
-       the tree's depth
+       the tree's depth. A later sign-off run read 158 ps of clock edge at tt on a leaf of four
+       new flops, so a clock leaf now also takes a flop only while an estimate of its driver's
+       edge stays under 135 ps, and a flop that no such leaf reaches moves into the nearest
+       leaf's box
      - Reset tree check on the ECO layout, sign-off clocks and electrical checks
    * - Nets that the placement repair changes are not routed
      - Serious

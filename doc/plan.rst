@@ -936,9 +936,13 @@ clock tree, with met5 unchanged.
    most four new flops a leaf and none on a leaf that clocks an SRAM, and a reset and a
    scan-enable leaf of the registers on its reset, at most eight a leaf. A reset or scan-enable
    pin that no leaf reaches within 300 um gets a leaf of its own, a copy of the nearest leaf's
-   buffer on that buffer's input net, so those trees keep their depth. A clock pin that no leaf
-   reaches within 150 um gets a leaf of its own one level below the nearest leaf (the leaves'
-   buffers hang on trunk nets, whose drawn access is held), with the tree's smallest buffer. Each new flop joins the chain
+   buffer on that buffer's input net, so those trees keep their depth. A clock leaf takes a new
+   flop only while the edge at its driver stays under 135 ps at tt by an estimate: the sinks' pin
+   capacitance and 0.19 fF per um of their rectilinear spanning tree, on a line of load against
+   edge for each driver master that the ECO's first layout gave under sign-off's extraction. A
+   flop that no leaf with room reaches within 150 um moves into the box of the nearest leaf that
+   has room for it. No clock leaf of its own is made: hung on a leaf net, it would turn that net
+   into a trunk net, which must route on met3 and met4 alone. Each new flop joins the chain
    of its nearest clk flop, and one run of consecutive clk flops then crosses each boundary between
    neighbouring chains, so the lengths differ by one at most.
 4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side
@@ -950,7 +954,11 @@ clock tree, with met5 unchanged.
 6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
    sign-off extraction of each corner with that corner's own rules. A base cell that drives a net
    over a limit is set free for the round, to be sized or have its net buffered; the cells so
-   sized count as resized cells. Fill and the GDS follow.
+   sized count as resized cells. The rounds' own sizing takes only a master that fits where the
+   cell stands, clear of its neighbours and their padding, and every base cell stays locked
+   through the legalisation. The rounds' own routes hold the trunk's wiring and that of the nets
+   on SRAM pins, as step 5 does. A round that moves a base cell, or leaves a macro pin over a
+   limit that was not over before, is taken back. Fill and the GDS follow.
 
 Goals
 ~~~~~

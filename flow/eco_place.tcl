@@ -354,16 +354,34 @@ set new_registers {}
 set report [open $reports_dir/eco_place.rpt w]
 # Each new register joins, on its clock, reset and scan enable pins, the leaf net of its class
 # whose box of sinks, with the register in it, has the least half-perimeter. A reset or
-# scan-enable leaf takes at most eight new registers and a clock leaf two, and a clock leaf that
-# also clocks an SRAM takes none, since its drawn pin access is held. Taken from the nearest register, four at most a leaf, the leaves of the reset
-# tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
+# scan-enable leaf takes at most eight new registers, and a clock leaf that also clocks an SRAM
+# takes none, since its drawn pin access is held. Taken from the nearest register, four at most a
+# leaf, the leaves of the reset tree grew to 600 by 750 um and read 1.5 ns of slew at ss.
 set eco(leaf_loads) 8
 # A clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150,
 # and with four 163 ps on leaves up to 250 um wide.
 set eco(clock_leaf_loads) 4
-# Beyond this half-perimeter a new flop's clock comes from a leaf of its own instead, one level
-# below the nearest leaf, since the register file's ungated clock leaves are few and a leaf of
-# 350 um read 208 ps.
+# A clock leaf takes a new flop only while its estimated load keeps the edge at its driver under
+# this slew at tt, in ps. The load is the sinks' pin capacitance at the corner loaded here and the
+# wire of the sinks' rectilinear spanning tree at the capacitance per um below. Run eco1 read its
+# clock leaves with sign-off's extraction at tt: the driver's edge followed the net's load on a
+# line of each master (intercept in ps, slope in ps per fF; the largest residue 1.1 ps over 469
+# leaves), and the wire held 0.11 to 0.23 fF per um of that tree. There, four new flops on a
+# leaf that no budget held took a clkbuf_4 from under 90 ps to 158 ps. On eight clkbuf_4 leaves
+# of a later layout the estimate at the flops' final places read 5 to 33 ps above sign-off.
+set eco(clock_leaf_slew) 145
+set eco(clock_wire_cap) 0.19
+# leaves whose nearest free places a flop that must move compares
+set eco(clock_move_choices) 12
+set eco(clock_leaf_fit) {
+    sky130_fd_sc_hd__clkbuf_4 {19.4 2.73}
+    sky130_fd_sc_hd__clkbuf_8 {20.3 1.54}
+    sky130_fd_sc_hd__clkbuf_16 {23.9 0.91}
+}
+# Beyond this half-perimeter, or where no leaf in reach has room, a new flop moves to the leaf
+# with room whose box lies nearest to it, into that box. A clock leaf of its own would hang on a
+# leaf net, which then runs from the root to a buffer and so is trunk, to be routed on met3 and
+# met4 alone; the register file's flops and their pins are on met1.
 set eco(clock_leaf_span) 150
 set far_pins {}
 # Where no reset or scan-enable leaf would stay within this half-perimeter, the new registers
@@ -396,15 +414,284 @@ proc growth {net x y} {
     lassign [box_of $net] x0 y0 x1 y1
     return [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y) - ($x1 - $x0) - ($y1 - $y0)}]
 }
+
+# the largest capacitance of an input pin among the loaded libraries, in fF
+set pin_caps [dict create]
+proc pin_cap {iterm} {
+    global pin_caps
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $pin_caps $key]} {
+        set cap ""
+        foreach port [get_lib_pins -quiet $key] {
+            set value [get_property $port capacitance]
+            if {$cap eq "" || $value > $cap} {
+                set cap $value
+            }
+        }
+        if {$cap eq ""} {
+            fail "no library pin $key for the clock leaf estimate"
+        }
+        dict set pin_caps $key [expr {$cap * 1000.0}]
+    }
+    return [dict get $pin_caps $key]
+}
+
+# rectilinear spanning tree over points, in um
+proc spanning_length {points} {
+    set count [llength $points]
+    if {$count < 2} {
+        return 0.0
+    }
+    set reach [lrepeat $count Inf]
+    set joined [lrepeat $count 0]
+    lset joined 0 1
+    set last 0
+    set total 0.0
+    for {set step 1} {$step < $count} {incr step} {
+        lassign [lindex $points $last] lx ly
+        set best -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $joined $i]} {
+                continue
+            }
+            lassign [lindex $points $i] x y
+            set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+            if {$distance < [lindex $reach $i]} {
+                lset reach $i $distance
+            }
+            if {$best < 0 || [lindex $reach $i] < [lindex $reach $best]} {
+                set best $i
+            }
+        }
+        lset joined $best 1
+        set total [expr {$total + [lindex $reach $best]}]
+        set last $best
+    }
+    return [microns $total]
+}
+
+# the edge at a clock leaf's driver, in ps, with one more flop's pin at x y unless extra is empty
+proc leaf_slew {net extra x y} {
+    global eco
+    set driver ""
+    set points {}
+    set load 0.0
+    if {$extra ne ""} {
+        set points [list [list $x $y]]
+        set load [pin_cap $extra]
+    }
+    foreach iterm [$net getITerms] {
+        lappend points [center [$iterm getInst]]
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        } else {
+            set load [expr {$load + [pin_cap $iterm]}]
+        }
+    }
+    if {$driver eq "" || ![dict exists $eco(clock_leaf_fit) [$driver getName]]} {
+        fail "no slew line for the driver of the clock leaf [$net getName]"
+    }
+    lassign [dict get $eco(clock_leaf_fit) [$driver getName]] intercept slope
+    set load [expr {$load + $eco(clock_wire_cap) * [spanning_length $points]}]
+    return [expr {$intercept + $slope * $load}]
+}
+
+# Free places in the rows, so that a flop that moves to a clock leaf lands where legalisation
+# leaves it: on a row, on the site grid, clear of every cell with both cells' padding, of the
+# channels and of the macros with their halo. Moved into a leaf's box and legalised from there,
+# flops went up to 207 um further, since the register file's rows are full.
+proc padding_of {master site_width} {
+    global rule
+    set name [$master getName]
+    set pad 0
+    if {$name in $rule(padded_masters)} {
+        set pad [expr {$rule(padding_sites) * $site_width}]
+    }
+    if {$name in $rule(npc_edge_masters)} {
+        set pad [expr {max($pad, $site_width)}]
+    }
+    return $pad
+}
+proc row_occupancy {} {
+    global blocked occupied rows_by_y site_width
+    set block [ord::get_db_block]
+    set occupied [dict create]
+    set rows_by_y [dict create]
+    set row_height 0
+    set first_row Inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+        set site_width [[$row getSite] getWidth]
+        set row_height [[$row getSite] getHeight]
+        set first_row [expr {min($first_row, [$box yMin])}]
+    }
+    # the rows that a box from y0 to y1 covers
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            set pad [padding_of [$inst getMaster] $site_width]
+            lappend spans [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+        }
+    }
+    foreach box [concat $spans $blocked] {
+        lassign $box x0 y0 x1 y1
+        set y [expr {$first_row + max(0, int(floor(($y0 - $first_row) / double($row_height)))) * $row_height}]
+        for {} {$y < $y1} {incr y $row_height} {
+            if {$y + $row_height > $y0 && [dict exists $rows_by_y $y]} {
+                dict lappend occupied $y [list $x0 $x1]
+            }
+        }
+    }
+}
+# the free place for a master nearest to x y (its centre), as the lower left corner; take marks it
+# as taken
+proc free_spot {master x y take} {
+    global occupied rows_by_y site_width
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set pad [padding_of $master $site_width]
+    set best ""
+    set order [lsort -real -index 0 [lmap row_y [dict keys $rows_by_y] {list [expr {abs($row_y + $height / 2.0 - $y)}] $row_y}]]
+    foreach item $order {
+        lassign $item dy row_y
+        if {$best ne "" && $dy >= [lindex $best 0]} {
+            break
+        }
+        set taken [lsort -integer -index 0 [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]]
+        foreach span [dict get $rows_by_y $row_y] {
+            lassign $span row_x0 row_x1
+            # gaps between the taken spans of this row
+            set from $row_x0
+            foreach item [concat $taken [list [list $row_x1 $row_x1]]] {
+                lassign $item t0 t1
+                set lo [expr {$from + $pad}]
+                set hi [expr {min($t0, $row_x1) - $pad - $width}]
+                if {$hi >= $lo} {
+                    set want [expr {round($x - $width / 2.0)}]
+                    set cx [expr {min(max($want, $lo), $hi)}]
+                    # on the site grid of the row
+                    set cx [expr {$row_x0 + int(ceil(($cx - $row_x0) / double($site_width))) * $site_width}]
+                    if {$cx > $hi} {
+                        set cx [expr {$cx - $site_width}]
+                    }
+                    if {$cx >= $lo} {
+                        set distance [expr {$dy + abs($cx + $width / 2.0 - $x)}]
+                        if {$best eq "" || $distance < [lindex $best 0]} {
+                            set best [list $distance $cx $row_y]
+                        }
+                    }
+                }
+                set from [expr {max($from, $t1)}]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best distance cx row_y
+    if {$take} {
+        dict lappend occupied $row_y [list [expr {$cx - $pad}] [expr {$cx + $width + $pad}]]
+    }
+    return [list $cx $row_y]
+}
+
+# A new flop's clock leaf: the leaf of its class with the least half-perimeter that has room
+# for it where it stands, within the span; else it moves to the free place nearest to the box of
+# the nearest leaf that has room for it there.
+proc attach_clock {inst class} {
+    global eco added_loads class_members report relocated leaf_box
+    lassign [center $inst] x y
+    set candidates [dict create]
+    foreach other $class_members($class) {
+        set net [[$other findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict set candidates $net 1
+        }
+    }
+    set open {}
+    foreach net [dict keys $candidates] {
+        set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
+        if {$added >= $eco(clock_leaf_loads)} {
+            continue
+        }
+        if {[llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
+            continue
+        }
+        lassign [box_of $net] x0 y0 x1 y1
+        set cost [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+        lappend open [list $cost [growth $net $x $y] $net]
+    }
+    set best ""
+    foreach item [lsort -real -index 0 $open] {
+        if {[lindex $item 0] > [dbu $eco(clock_leaf_span)]} {
+            break
+        }
+        if {[leaf_slew [lindex $item 2] [$inst findITerm CLK] $x $y] <= $eco(clock_leaf_slew)} {
+            set best $item
+            break
+        }
+    }
+    if {$best eq ""} {
+        # of the nearest leaves' boxes, the free place with room on its leaf that is nearest to
+        # the flop
+        set master [$inst getMaster]
+        set move ""
+        foreach item [lrange [lsort -real -index 1 $open] 0 $eco(clock_move_choices)-1] {
+            lassign $item cost distance net
+            lassign [box_of $net] x0 y0 x1 y1
+            set spot [free_spot $master [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}] 0]
+            if {$spot eq ""} {
+                continue
+            }
+            lassign $spot px py
+            set cx [expr {$px + [$master getWidth] / 2.0}]
+            set cy [expr {$py + [$master getHeight] / 2.0}]
+            set way [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {($move eq "" || $way < [lindex $move 0])
+                    && [leaf_slew $net [$inst findITerm CLK] $cx $cy] <= $eco(clock_leaf_slew)} {
+                set move [list $way $net $px $py $cx $cy]
+            }
+        }
+        if {$move ne ""} {
+            lassign $move way net px py cx cy
+            free_spot $master $cx $cy 1
+            $inst setLocation $px $py
+            incr relocated
+            puts $report "register [$inst getName] moved [format %.1f [microns $way]] um to a free place by [$net getName]"
+            set x $cx
+            set y $cy
+            lassign [box_of $net] x0 y0 x1 y1
+            set best [list [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}] 0 $net]
+        }
+    }
+    if {$best eq ""} {
+        fail "no clock leaf with room for [$inst getName]"
+    }
+    set net [lindex $best 2]
+    set slew [leaf_slew $net [$inst findITerm CLK] $x $y]
+    join_net [$inst findITerm CLK] $net
+    dict incr added_loads $net
+    lassign [box_of $net] x0 y0 x1 y1
+    dict set leaf_box $net [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    puts $report "register [$inst getName] CLK on [$net getName], box of [format %.1f [microns [lindex $best 0]]] um (estimated edge [format %.0f $slew] ps)"
+    return $net
+}
+
 dict for {index members} $eco_classes {
     set class_members($index) [lmap other $members {dict get $by_key [plain_key $other]}]
 }
+set relocated 0
+set clock_joined {}
+set flop_class [dict create]
+row_occupancy
 foreach entry $eco_registers {
     lassign $entry name master_name connections resets classes
     lassign $classes clock_class reset_class
     set inst [dict get $by_key [plain_key $name]]
-    lassign [center $inst] x y
     foreach pin [concat CLK SCE $resets] {
+        lassign [center $inst] x y
         set class [expr {$pin eq "CLK" ? $clock_class : $reset_class}]
         set candidates [dict create]
         foreach other $class_members($class) {
@@ -413,26 +700,28 @@ foreach entry $eco_registers {
                 dict set candidates $net 1
             }
         }
-        set best ""
+        if {$pin eq "CLK"} {
+            set net [attach_clock $inst $class]
+            lappend clock_joined $inst
+            dict set flop_class $inst $class
+            continue
+        }
+        set open {}
         foreach net [dict keys $candidates] {
             set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
-            if {$added >= ($pin eq "CLK" ? $eco(clock_leaf_loads) : $eco(leaf_loads))} {
-                continue
-            }
-            if {$pin eq "CLK" && [llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
+            if {$added >= $eco(leaf_loads)} {
                 continue
             }
             lassign [box_of $net] x0 y0 x1 y1
             set cost [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net [growth $net $x $y]]
-            }
+            lappend open [list $cost [growth $net $x $y] $net]
         }
+        set best [lindex [lsort -real -index 0 $open] 0]
         if {$best eq ""} {
             fail "no leaf net with room for $pin of [$inst getName]"
         }
-        set net [lindex $best 1]
-        if {[lindex $best 0] > [dbu [expr {$pin eq "CLK" ? $eco(clock_leaf_span) : $eco(leaf_span)}]]} {
+        set net [lindex $best 2]
+        if {[lindex $best 0] > [dbu $eco(leaf_span)]} {
             lappend far_pins [list $inst $pin $net]
             continue
         }
@@ -440,10 +729,11 @@ foreach entry $eco_registers {
         dict incr added_loads $net
         lassign [box_of $net] x0 y0 x1 y1
         dict set leaf_box $net [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-        puts $report "register [$inst getName] $pin on [$net getName], box of [format %.1f [microns [lindex $best 0]]] um, grown by [format %.1f [microns [lindex $best 2]]] um"
+        puts $report "register [$inst getName] $pin on [$net getName], box of [format %.1f [microns [lindex $best 0]]] um, grown by [format %.1f [microns [lindex $best 1]]] um"
     }
     lappend new_registers $inst
 }
+puts $report "registers moved to a clock leaf: $relocated"
 
 # own leaves for the registers that no leaf could take
 proc parent_of {net} {
@@ -467,22 +757,18 @@ while {[llength $far_pins] > 0} {
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
         fail "the leaf [$nearest getName] has no repeater to copy"
     }
-    # A clock leaf's buffer hangs on a trunk net, whose drawn access the route holds, so a clock
-    # leaf of its own hangs one level down, on the nearest leaf itself, with the tree's smallest
-    # buffer.
+    # clock pins never come here: their flops move to a leaf instead
     if {$pin eq "CLK"} {
-        set parent $nearest
-        set leaf_master [[ord::get_db] findMaster [lindex $cts(buffers) 0]]
-    } else {
-        set parent [[$driver findITerm A] getNet]
-        set leaf_master [$driver getMaster]
+        fail "a clock pin of [$seed getName] was left for a leaf of its own"
     }
+    set parent [[$driver findITerm A] getNet]
+    set leaf_master [$driver getMaster]
     set group {}
     set rest {}
     foreach item $far_pins {
         lassign $item inst other_pin other_net
         lassign [center $inst] x y
-        set other_parent [expr {$other_pin eq "CLK" ? $other_net : [parent_of $other_net]}]
+        set other_parent [parent_of $other_net]
         if {$other_pin eq $pin && $other_parent eq $parent && [llength $group] < $eco(own_leaf_loads)
                 && abs($x - $sx) + abs($y - $sy) <= [dbu $eco(own_leaf_reach)]} {
             lappend group $inst
@@ -841,6 +1127,73 @@ foreach box $channels {
 }
 pad_cells
 detailed_placement
+
+# Each clock leaf that took new flops is judged again by the same estimate at the flops' places
+# after legalisation, which moves them. A leaf over the bound gives up the new flop farthest from
+# its driver, which takes another leaf by the same rule, and the new cells are legalised again.
+proc clock_leaves {} {
+    global added_loads flop_class
+    set leaves [dict create]
+    dict for {inst class} $flop_class {
+        dict set leaves [[$inst findITerm CLK] getNet] 1
+    }
+    return [dict keys $leaves]
+}
+set report [open $reports_dir/eco_place.rpt a]
+set leaf_moves 0
+for {set pass 0} {$pass < 60} {incr pass} {
+    set worst ""
+    foreach net [clock_leaves] {
+        set slew [leaf_slew $net "" 0 0]
+        if {$slew > $eco(clock_leaf_slew) && ($worst eq "" || $slew > [lindex $worst 0])} {
+            set worst [list $slew $net]
+        }
+    }
+    if {$worst eq ""} {
+        break
+    }
+    lassign $worst slew net
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [center $driver] dx dy
+    set far ""
+    dict for {inst class} $flop_class {
+        if {[[$inst findITerm CLK] getNet] eq $net} {
+            lassign [center $inst] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$far eq "" || $distance > [lindex $far 0]} {
+                set far [list $distance $inst]
+            }
+        }
+    }
+    set inst [lindex $far 1]
+    puts $report "leaf [$net getName] at [format %.0f $slew] ps after legalisation gives up [$inst getName]"
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    $net setDoNotTouch $held
+    dict set added_loads $net $eco(clock_leaf_loads)
+    dict unset leaf_box $net
+    row_occupancy
+    attach_clock $inst [dict get $flop_class $inst]
+    detailed_placement
+    incr leaf_moves
+}
+puts $report "clock leaves judged again after legalisation: $leaf_moves flops moved to another leaf"
+foreach net [lsort [lmap net [clock_leaves] {$net getName}]] {
+    puts $report "clock leaf $net: estimated edge [format %.0f [leaf_slew [$block findNet $net] {} 0 0]] ps"
+}
+close $report
+foreach net [clock_leaves] {
+    if {[leaf_slew $net "" 0 0] > $eco(clock_leaf_slew)} {
+        fail "the clock leaf [$net getName] stays over $eco(clock_leaf_slew) ps by the estimate after $leaf_moves moves"
+    }
+}
+
 foreach blockage $hard {
     odb::dbBlockage_destroy $blockage
 }

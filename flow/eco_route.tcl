@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] held_wiring.tcl]
 
 # The nets whose pins changed lose their wires and are routed again by an incremental route of
 # the routed database. The trunk nets' wiring and that of the nets on SRAM pins, drawn pin access
@@ -134,33 +135,7 @@ foreach net [$block getNets] {
 }
 
 # trunk and SRAM pin wiring held
-set held [dict create]
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-foreach name $kept {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            # a via that the router generated is a block via, with no tech via
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    $wire detach
-    $net setSpecial
-    dict set held $name [list $net $wire]
-}
+set held [hold_wiring $kept]
 
 # every base cell locked, so that diodes and legalisation move none of them
 set new_cells [dict create]
@@ -220,12 +195,7 @@ if {$antennas > 0} {
 }
 
 # held wiring back
-dict for {name item} $held {
-    lassign $item net wire
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-}
+release_wiring $held
 check_antennas -report_file $reports_dir/eco_antenna.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] held_wiring.tcl]
 
 # The block's own route runs from 9_detail_route with max-RC parasitics at both corners. An ECO
 # names its stages, reads each corner's own RC, and names the cells that its rounds may change.
@@ -17,6 +18,7 @@ set block [ord::get_db_block]
 set frozen {}
 set locked {}
 set base_masters [dict create]
+set base_places [dict create]
 file delete -force $reports_dir/route_eco_sized.txt
 if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
     set source [open $::env(ROUTE_ECO_CHANGEABLE)]
@@ -30,6 +32,7 @@ if {[info exists ::env(ROUTE_ECO_CHANGEABLE)]} {
             continue
         }
         dict set base_masters $inst [[$inst getMaster] getName]
+        dict set base_places $inst [list {*}[$inst getLocation] [$inst getOrient]]
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend frozen $inst
@@ -47,6 +50,21 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 source $results_dir/trunk_nets.tcl
 if {[info commands hook_hold_layers] ne ""} {
     hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
+}
+# In an ECO, the trunk's wiring and that of the nets on SRAM pins, drawn pin access included, is
+# held while the rounds' own routes run. Unheld, the route of a round that took two nets to the
+# upper layers moved an SRAM output's net, which then read over its capacitance limit.
+set held_names {}
+if {[dict size $base_masters] > 0} {
+    set held_names $trunk_nets
+    foreach net [$block getNets] {
+        foreach iterm [$net getITerms] {
+            if {[is_macro [$iterm getInst]] && [$net getSigType] ni {POWER GROUND}} {
+                lappend held_names [$net getName]
+                break
+            }
+        }
+    }
 }
 
 # the router's own extraction for its repair rounds, as in the final stage
@@ -93,6 +111,22 @@ proc limit_misses {args} {
     return [lsort -unique [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\))} $text]]
 }
 
+# pins of macros over their slew or capacitance limit
+proc macro_misses {} {
+    set pins {}
+    foreach pin [limit_misses] {
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+        if {$cell eq ""} {
+            continue
+        }
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {$master ne "NULL" && [string match BLOCK* [$master getType]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 proc net_state {} {
     set state [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -136,9 +170,55 @@ proc larger_masters {master} {
     return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
 }
 
+# Whether a master fits where a cell stands, on its row and clear of every other cell and of the
+# sites that padded neighbours keep free. A base cell in an ECO is sized only so, since [frozen]
+# placement keeps its place: legalised, two larger drivers moved by a row and by 20 um.
+proc fits_in_place {inst master} {
+    global rule
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set on_row 0
+    set site_width 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x1} {
+            set on_row 1
+            set site_width [[$row getSite] getWidth]
+        }
+    }
+    if {!$on_row} {
+        return 0
+    }
+    set padded [concat $rule(padded_masters)]
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box yMax] <= $y || [$box yMin] >= $y1} {
+            continue
+        }
+        set name [[$other getMaster] getName]
+        set pad 0
+        if {$name in $padded || [$master getName] in $padded} {
+            set pad [expr {$rule(padding_sites) * $site_width}]
+        }
+        if {$name in $rule(npc_edge_masters) || [$master getName] in $rule(npc_edge_masters)} {
+            set pad [expr {max($pad, $site_width)}]
+        }
+        if {[$box xMax] + $pad > $x && [$box xMin] - $pad < $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Each net that misses gets the smallest larger drive that clears it without a new miss on the
 # driver's inputs. Nets that no drive clears keep their driver and are left to the buffering.
 proc size_drivers {} {
+    global base_masters
     set block [ord::get_db_block]
     set nets {}
     foreach pin [limit_misses] {
@@ -173,9 +253,17 @@ proc size_drivers {} {
             incr input_misses [llength [limit_misses -net $input]]
         }
         set original [[$driver getMaster] getName]
+        set place [$driver getLocation]
         set kept 0
         foreach candidate [larger_masters [$driver getMaster]] {
+            if {[dict exists $base_masters $driver]
+                    && ![fits_in_place $driver [[ord::get_db] findMaster $candidate]]} {
+                continue
+            }
             replace_cell [$driver getName] $candidate
+            if {[dict exists $base_masters $driver]} {
+                $driver setLocation {*}$place
+            }
             if {[llength [limit_misses -net $name]] > 0} {
                 continue
             }
@@ -192,6 +280,9 @@ proc size_drivers {} {
             incr sized
         } elseif {[[$driver getMaster] getName] ne $original} {
             replace_cell [$driver getName] $original
+            if {[dict exists $base_masters $driver]} {
+                $driver setLocation {*}$place
+            }
         }
     }
     return $sized
@@ -223,6 +314,39 @@ proc release_drivers {} {
         }
     }
     return $released
+}
+
+# In an ECO, the router's repair leaves the nets among base cells alone unless they miss a limit:
+# its first round put a chain of three buffers 30 um away on a base nor4_1's net, which then read
+# 0.80 ns at ss, with no room beside that cell for a larger drive.
+proc hold_base_nets {} {
+    global base_masters
+    set kept {}
+    if {[dict size $base_masters] == 0} {
+        return {}
+    }
+    set missing [dict create]
+    foreach name [missing_nets] {
+        dict set missing $name 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+                || [dict exists $missing [$net getName]]} {
+            continue
+        }
+        set base_only 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $base_masters [$iterm getInst]]} {
+                set base_only 0
+                break
+            }
+        }
+        if {$base_only && [llength [$net getBTerms]] == 0} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    return $kept
 }
 
 proc hold_again {released} {
@@ -293,13 +417,15 @@ proc missing_nets {} {
     return [lsort -unique $nets]
 }
 
-# unchanged cells keep their places while new and resized cells are legalised
+# unchanged cells, and in an ECO every base cell, keep their places while new and resized cells
+# are legalised
 proc place_changed {cells_before} {
+    global base_masters
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-                && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && (([dict exists $cells_before $name]
+                && [dict get $cells_before $name] eq [[$inst getMaster] getName]) || [dict exists $base_masters $inst])} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -350,6 +476,7 @@ set kept_round 0
 set markers [expr {[info exists ::env(ROUTE_ECO_MARKERS)] ? $::env(ROUTE_ECO_MARKERS) : "$reports_dir/detail_route_drc.rpt"}]
 report_row $report 0 - $figures [router_markers $markers] {- - - -}
 set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+set macro_kept [expr {[dict size $base_masters] > 0 ? [macro_misses] : {}}]
 set kinds {}
 if {[info commands hook_repair_round] ne ""} {
     lappend kinds router
@@ -381,7 +508,11 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     switch $kind {
         router {
             set released [release_drivers]
+            set kept_nets [hold_base_nets]
             hook_repair_round $extract_options $round_options $repair(setup_margin) $repair(hold_margin)
+            foreach net $kept_nets {
+                $net setDoNotTouch 0
+            }
             hold_again $released
         }
         layers {
@@ -389,6 +520,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
             set moved [llength $nets]
             puts "round $round: $moved nets routed again on $upper_layers"
             hook_hold_layers $nets $upper_layers
+            set held [hold_wiring $held_names]
             global_route -start_incremental
             foreach name $nets {
                 set net [$block findNet $name]
@@ -398,21 +530,35 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
             }
             global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
             detailed_route {*}$round_options
+            release_wiring $held
         }
         sizing {
+            set held [hold_wiring $held_names]
             global_route -start_incremental
             set released [release_drivers]
             puts "round $round: [size_drivers] drivers sized up"
             hold_again $released
             place_changed $cells_before
             route_changed $nets_before $round $round_options
+            release_wiring $held
         }
     }
 
     # antennas left on the detailed routes
     if {[check_antennas] > 0} {
         repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        set held [hold_wiring $held_names]
         detailed_route {*}$round_options
+        release_wiring $held
+    }
+
+    # In an ECO, a base cell that left its place, or a new miss on a macro's pin, which no round
+    # can repair, takes the round back.
+    set moved_base {}
+    dict for {inst spot} $base_places {
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne $spot} {
+            lappend moved_base [$inst getName]
+        }
     }
 
     set resized 0
@@ -444,10 +590,18 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     }
     report_row $report $round $kind $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
     set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+    if {[llength $moved_base] > 0} {
+        puts $report "round $round moved base cells: [join $moved_base {, }]"
+    }
+    set macro_now [expr {[dict size $base_masters] > 0 ? [macro_misses] : {}}]
+    set macro_new [lmap pin $macro_now {expr {$pin in $macro_kept ? [continue] : $pin}}]
+    if {[llength $macro_new] > 0} {
+        puts $report "round $round left macro pins over a limit: [join $macro_new {, }]"
+    }
 
     # A round that does not lower the count is taken back where the tool can, and the next kind
     # of round follows.
-    if {$count >= $misses} {
+    if {$count >= $misses || [llength $moved_base] > 0 || [llength $macro_new] > 0} {
         if {[info commands hook_end_round] ne ""} {
             hook_end_round 0
             set figures $previous
@@ -463,6 +617,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
         } else {
             set kept_round $round
             set misses $count
+            set macro_kept $macro_now
         }
         incr step
         if {$step >= [llength $kinds]} {
@@ -474,6 +629,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     if {[info commands hook_end_round] ne ""} {
         hook_end_round 1
     }
+    set macro_kept $macro_now
     set kept_round $round
     set misses $count
 }

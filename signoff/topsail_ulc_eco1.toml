@@ -17,7 +17,6 @@ except = [
     "u_crossbar/round_end*",
     "u_apb/u_registers/g_peak*",
     "u_apb/u_registers/peak*",
-    "*eco1_leaf_*",
     # removed cells of the replaced cones, written by scripts/eco_except.py
     'load_slew14626',
     'load_slew14627',
@@ -447,7 +446,7 @@ except = [
     'u_apb/u_clk/rebuffer9936',
     # end of the removed cells
 ]
-reason = "The new flops (each sector's write magnitude, the round end, and the register file's running peaks and PEAK<s>) join leaves of the clock tree, and where no leaf is near, leaves of their own (eco1_leaf_*), one level below the nearest leaf. The cells listed by name are the gates and buffers of the replaced cones of read_data_hold[16:0] and error_hold, which the patch stage removed once nothing read them."
+reason = "The new flops (each sector's write magnitude, the round end, and the register file's running peaks and PEAK<s>) join leaves of the clock tree that have room for them, some moved beside such a leaf; no clock leaf of their own is made. The cells listed by name are the gates and buffers of the replaced cones of read_data_hold[16:0] and error_hold, which the patch stage removed once nothing read them."
 
 # bounds on the ECO's own figures, derived in the specification (ECO 1: round peak registers)
 [[goal]]

@@ -100,7 +100,7 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(CELL_GDS) $(SRAM_GDS)
 # the ECO's hand-off views, by the block's own steps on the ECO's final database
 .PHONY: handoff-eco
 handoff-eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def
-	$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW) \
+	$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW) HANDOFF_ECO=0 \
 		-o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/10_final.odb
 
 # the project's own checks pointed at the ECO's layout, netlists and sign-off parasitics

@@ -21,8 +21,16 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/reserved_tracks.txt \
 
 .PHONY: handoff handoff-cases
 
+# make handoff writes and reads back the views of ECO 1's layout too (mk/eco.mk), unless it is
+# that layout's own call
+HANDOFF_ECO ?= 1
+
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@grep -hE '^(PASS|FAIL)' $(HANDOFF_CHECKS:%.txt=%.log) | sort | uniq -c
+ifeq ($(HANDOFF_ECO),1)
+	@echo "== hand-off views of the ECO 1 layout"
+	$(MAKE) --no-print-directory handoff-eco
+endif
 
 # every step runs on four threads, one session at a time
 $(HANDOFF_DIR)/%: PNR_THREADS := 4

@@ -278,3 +278,13 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 441,107
+   * - eco1-b
+     - bc4c048 (clean clone)
+     - ECO 1 on the release 1.2 layout, whole sign-off of both configurations, SIGNOFF PASS for
+       both (record eco1)
+     - +0.417
+     - 0
+     - +0.019 (shift, ff)
+     - 0
+     - 0 (router 0)
+     - 441,127

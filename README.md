@@ -9,42 +9,42 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.2 is commit 5583891, and a clean build of this checkout still writes its layout byte for
-byte; `signoff run --release` on that layout in a clean clone of commit 32f8be4 ended
-`SIGNOFF PASS topsail_ulc: 30 passed`. ECO 1, which adds the round peak registers PEAK<s>
-(0x050 + 4s) to that routed layout by scripted stages (specification, ECO 1: round peak registers),
-is built by `make eco-final` and signed off under its own configuration, topsail_ulc_eco1. It is
-not released: its sign-off in the same clone ended with three items open, each listed with its
-figure and cause in signoff/pending (a capacitance of 28.2 fF against 27.56 fF on one SRAM output,
-8 clock pins at up to 158 ps against 150 ps at tt, and two base drivers moved by their sizing), and
-the project's clock trunk check fails on the ECO layout (runs/eco1.rst). `make signoff` builds both
-layouts, signs off both and runs the project's own checks on both. One manufacturability rule, which
-the project's own checks measure, stays open on both layouts: shapes on the reserved met4 tracks at
-the SRAM pins, listed in signoff/pending; ECO 1 adds none. runs/signoff.csv holds the main figures
-of both configurations. Releases 1.1 and 1.0 were commits df2e3ae and 3b20ba6. The outline,
-2,037.8 x 1,273.0 um, is fixed at the RTL freeze.
+Release 1.3 is the commit that brings this README. It adds ECO 1, the round peak registers
+PEAK<s> (0x050 + 4s), to the routed layout of release 1.2 by scripted stages (specification, ECO 1:
+round peak registers), and signs it off under its own configuration, topsail_ulc_eco1; its layout
+is that of commit bc4c048, whose flow inputs this commit leaves unchanged. In a clean clone of
+bc4c048, `make signoff SIGNOFF_FLAGS=--record` built release 1.2's layout again byte for byte (its
+final DEF as commit 5583891 wrote it), built the ECO on it, and ended `SIGNOFF PASS topsail_ulc: 29
+passed` and `SIGNOFF PASS topsail_ulc_eco1: 30 passed`; the record check compares no figure in such
+a run, and the figures it wrote are this commit's runs/signoff.csv. The project's own checks passed
+on both layouts but for one manufacturability rule, shapes on the reserved met4 tracks at the SRAM
+pins, which stays open on both as in release 1.2 and is listed in signoff/pending; ECO 1 adds no
+shape on those strips. Release 1.2 (commit 5583891) stays the layout without PEAK<s>; releases 1.1
+and 1.0 were commits df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
+freeze.
 
 ## Targets and results
 
-Figures of the release 1.2 layout come from its sign-off (runs/release-1-2.rst), repeated with
---release on the clean clone of commit 32f8be4; those of ECO 1 from its sign-off and the project's
-own checks in the same clone (runs/eco1.rst).
+Figures of the release 1.2 layout come from its --release sign-off in a clean clone of commit
+32f8be4 (runs/release-1-2.rst), those of ECO 1 from the sign-off and the project's own checks in
+the clean clone of commit bc4c048 (runs/eco1.rst).
 
-| Target | Specification | Release 1.2 layout | ECO 1 layout |
+| Target | Specification | Release 1.2 layout | ECO 1 layout (release 1.3) |
 |---|---|---|---|
-| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns | met in both modes at every corner: setup +0.456 ns, hold +0.009 ns |
+| Clock | 76.8 MHz (13.02 ns), setup and hold at ss, hold also at ff | setup +0.496 ns (func, ss), hold +0.015 ns | setup +0.417 ns (func, ss), hold +0.019 ns (shift, ff) |
 | Throughput, latency | one sample a cycle, at most 420 cycles | 1.0, 354 cycles | 1.0, 354 cycles |
-| PEAK<s> registers | peak(n) and saturation of the last round | not present (0x050 and 0x054 unmapped) | every case of the peak test met on the patched sources, gate simulation and equivalence of the final netlist pass |
+| PEAK<s> registers | peak(n) and saturation of the last round | not present (0x050 and 0x054 unmapped) | every case of the peak test met; gate simulation and equivalence of the final netlist pass |
 | Port delays | 5.9 ns in, 6.5 ns out, APB 8 ns | met | met |
-| Clock slew at the flops | at most 150 ps at tt | met | **8 pins over, up to 158 ps** |
-| Reserved met4 tracks | zero shapes | **458 block shapes** on the nets of the **161 SRAM pins** on the strips | **456**, none added |
-| Clock trunks on met3 and met4 | zero segments off them | 0 | **270**, on the leaf nets that the ECO's own clock leaves turned into trunk nets |
+| Clock slew at the flops | at most 150 ps at tt | 89.1 ps | 144.7 ps |
+| Reserved met4 tracks | zero shapes | **458 block shapes** on the nets of the **161 SRAM pins** on the strips | **458**, none added |
+| Clock trunks on met3 and met4 | zero segments off them | 0 | 0 |
 | Padding, reset and scan-enable trees | every cell; at most 8, 3 and 11 levels | met | met (12,870 cells; 8, 3 and 11 levels) |
 | Scan chains | eight, lengths within one | 785 x 7 and 784 | 797 x 4 and 798 x 4, every chain shifted |
 | Global route, DRC, LVS, router, antenna | clean | clean | clean |
-| Slew and load | none over | none | **one SRAM output at 28.2 fF against 27.56 fF** |
-| Frozen base layout | ports, pins, outline, placement, clock tree, met5 | - | **two sized base drivers moved**; all else kept |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release), 30 passed | SIGNOFF FAIL, 26 passed; frozen, clocks, electrical and goals (cells moved) open, listed in signoff/pending |
+| Slew and load | none over | none | none |
+| Frozen base layout | ports, pins, outline, placement, clock tree, met5 | - | all kept: 0 cells moved, 7 base drivers resized in place |
+| ECO goals | cells added, removed, resized, moved; nets rerouted | - | 1,660 of 1,714; 426 of 426; 7 of 10; 0 of 0; 4,975 of 7,500 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release), 30 passed | SIGNOFF PASS, 30 passed (--record) |
 
 ## Building and testing
 
@@ -58,9 +58,9 @@ the routed layout as sign-off does, and KLayout for the GDS merge. Nothing else 
 | `make test` | What CI runs (`.ci/run`): the testbench with coverage and mutants, the model's tests, the counter's unit run, synthesis, the flow through detailed placement with its checks, equivalence with the RTL, the early sign-off run, and the project's own checks that need no routing (scan shift, padding, four-state reset, reset trees, and every check's bad inputs) |
 | `make place` | Synthesis and the layout stages through detailed placement, into build/flow |
 | `make signoff` | Every stage of both layouts to GDS, the whole sign-off of each under its own configuration, and the project's own checks on both |
-| `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script, each read back once (the models at every corner) |
+| `make handoff` | The GDS, abstract, timing models, netlists, parasitics, constraints, pin order and rule script of both layouts, each read back once (the models at every corner) |
 | `make eco-final` | ECO 1's layout on the routed base layout: the patched sources, their synthesis, the patch and its layout stages |
-| `make handoff-eco` | The same views of ECO 1's layout |
+| `make handoff-eco` | The same views of ECO 1's layout alone |
 | `make picture` | The layout picture above, from the routed DEF |
 
 build/ is a link to a folder outside the checkout. Stages are redone when the content of their

@@ -357,6 +357,47 @@ on its own run-time copy of the kit (with PDK_ROOT, PLATFORM_DIR and KIT_DIR set
 padding, reserved tracks and wire estimates match the block's, and by routing its slice-to-slice
 nets on the free reserved tracks only.
 
+ECO 1 layout (release 1.3)
+--------------------------
+
+Release 1.3 delivers ECO 1, the round peak registers PEAK<s>, on the routed layout of release 1.2
+(specification, ECO 1: round peak registers; interface description, Round peak registers (ECO 1 build)). Its
+sign-off keeps release 1.2's ports, pins, pin order, outline, placement and clock tree, and met5,
+unchanged, so the notes above hold for it but for the figures here. ``make handoff`` writes its
+views into ``build/eco/flow/handoff`` by the same steps and reads each one back (run release-1-3):
+every read-back passed, the models within 0.02 ns of flat timing at all three corners.
+
+.. list-table:: ECO 1 layout: insertion and skew (hand-off parasitics)
+   :header-rows: 1
+
+   * - Corner
+     - clk latest (ns)
+     - clk earliest (ns)
+     - clk skew (ns)
+     - pclk latest (ns)
+     - pclk skew (ns)
+   * - ss_100C_1v60
+     - 3.074
+     - 2.532
+     - 0.542
+     - 3.308
+     - 0.007
+   * - tt_025C_1v80
+     - 1.755
+     - 1.433
+     - 0.322
+     - 1.936
+     - 0.006
+   * - ff_n40C_1v95
+     - 1.154
+     - 0.952
+     - 0.202
+     - 1.281
+     - 0.005
+
+clk has 6,309 sinks in the ECO layout (101 new flops). The chip should take the ECO layout's
+timing models, not release 1.2's, wherever it uses release 1.3.
+
 Open items
 ----------
 

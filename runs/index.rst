@@ -288,3 +288,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 441,127
+   * - release-1-3
+     - 46bbe0f (layouts of bc4c048)
+     - signoff run --release on each configuration, SIGNOFF PASS for both
+     - +0.417 (ECO 1), +0.496 (base)
+     - 0
+     - +0.019 (ECO 1), +0.015 (base)
+     - 0
+     - 0 (router 0)
+     - 441,127 (ECO 1)

@@ -9,15 +9,18 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.3 is the commit that brings this README. It adds ECO 1, the round peak registers
+Release 1.3 is commit 46bbe0f. It adds ECO 1, the round peak registers
 PEAK<s> (0x050 + 4s), to the routed layout of release 1.2 by scripted stages (specification, ECO 1:
 round peak registers), and signs it off under its own configuration, topsail_ulc_eco1; its layout
-is that of commit bc4c048, whose flow inputs this commit leaves unchanged. In a clean clone of
+is that of commit bc4c048, whose flow inputs 46bbe0f leaves unchanged. In a clean clone of
 bc4c048, `make signoff SIGNOFF_FLAGS=--record` built release 1.2's layout again byte for byte (its
 final DEF as commit 5583891 wrote it), built the ECO on it, and ended `SIGNOFF PASS topsail_ulc: 29
 passed` and `SIGNOFF PASS topsail_ulc_eco1: 30 passed`; the record check compares no figure in such
-a run, and the figures it wrote are this commit's runs/signoff.csv. The project's own checks passed
-on both layouts but for one manufacturability rule, shapes on the reserved met4 tracks at the SRAM
+a run, and the figures it wrote are release 1.3's runs/signoff.csv. `signoff run --release`, once
+on each configuration in that clone brought to commit 46bbe0f, ended `SIGNOFF PASS topsail_ulc: 30
+passed` and `SIGNOFF PASS topsail_ulc_eco1: 31 passed`, each with its record 17 of 17
+(runs/release-1-3.rst). The project's own checks passed on both layouts but for one
+manufacturability rule, shapes on the reserved met4 tracks at the SRAM
 pins, which stays open on both as in release 1.2 and is listed in signoff/pending; ECO 1 adds no
 shape on those strips. Release 1.2 (commit 5583891) stays the layout without PEAK<s>; releases 1.1
 and 1.0 were commits df2e3ae and 3b20ba6. The outline, 2,037.8 x 1,273.0 um, is fixed at the RTL
@@ -44,7 +47,7 @@ the clean clone of commit bc4c048 (runs/eco1.rst).
 | Slew and load | none over | none | none |
 | Frozen base layout | ports, pins, outline, placement, clock tree, met5 | - | all kept: 0 cells moved, 7 base drivers resized in place |
 | ECO goals | cells added, removed, resized, moved; nets rerouted | - | 1,660 of 1,714; 426 of 426; 7 of 10; 0 of 0; 4,975 of 7,500 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release), 30 passed | SIGNOFF PASS, 30 passed (--record) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (--release), 30 passed | SIGNOFF PASS (--release), 31 passed |
 
 ## Building and testing
 

@@ -29,6 +29,12 @@ of them):
 
   PASS  record       17 of 17 items passed      (each configuration)
 
+A second clean clone, of commit 46bbe0f, then ran ``make signoff`` without --record, as a new user
+would, in 37 minutes with other runs on the machine: both layouts built again (the same final DEFs
+byte for byte), ``SIGNOFF PASS topsail_ulc: 30 passed`` and ``SIGNOFF PASS topsail_ulc_eco1: 31
+passed``, each with its record 17 of 17, and the project's checks as in the table below (make
+exits 2 on the listed reserved-track row).
+
 The base layout's final DEF was written byte for byte as release 1.2's (sha256 353b299d...b6) and
 the ECO's final DEF (sha256 79d89b26...06) was the same in the clean clone and in the main build.
 

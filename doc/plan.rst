@@ -176,6 +176,52 @@ The pre-adders ``a + b`` and ``a - b`` grow to 17 bits, the products and sums ar
 rounded results saturate. Equation (1) of the reference misprints the imaginary part, which is
 ``ad + bc``; equation (2) gives it correctly. At ``m = 0`` the product returns its input exactly.
 
+Delay lines
+~~~~~~~~~~~
+
+Each butterfly holds its feedback delay line of DELAY words (i and q, 32 bits a word). A line of 4
+or more words is an addressed register file: a free-running 5-bit counter, reset to 0 and advanced
+every cycle whatever the block position, gives the address, and each butterfly takes its low
+``log2(DELAY)`` bits. In every cycle the butterfly reads the word at the address, which was written
+DELAY cycles before, and the clock edge that ends the cycle writes the new word over it. Each word
+stands behind its own clock gate, whose enable is the address's decode, so its flops take one clock
+edge in DELAY cycles. The lines of 2 words and 1 word stay shift registers (see Clock gating, under
+Power). The delay from write to read is DELAY cycles exactly, as in the shift register, so the
+pipeline's schedule and results are unchanged. The words have no reset, and the outputs are
+defined from the first block after reset as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Butterfly
+     - Words
+     - Form
+     - Read selection, 2:1 levels
+   * - Stage 1, type one
+     - 32
+     - Register file, 32 gates
+     - 5
+   * - Stage 2, type two
+     - 16
+     - Register file, 16 gates
+     - 4
+   * - Stage 3, type one
+     - 8
+     - Register file, 8 gates
+     - 3
+   * - Stage 4, type two
+     - 4
+     - Register file, 4 gates
+     - 2
+   * - Stage 5, type one
+     - 2
+     - Shift register
+     - 
+   * - Stage 6, type two
+     - 1
+     - Register
+     - 
+
 Energy detection and gating
 ---------------------------
 
@@ -303,9 +349,13 @@ Clocks and scan
 
 ``clk`` (13.02 ns) drives everything but the APB target's pclk half, and the TAPS + 3 SRAMs take clk
 on both ports. ``pclk`` (20.0 ns) is asynchronous to clk. Clock gates are sky130_fd_sc_hd__sdlclkp
-with scan_en on the test enable, and stand only behind the wrapper ulc_clock_gate. The register file
-and counters are gated explicitly, and synthesis infers gates for other register groups with a common
-enable. In shift mode the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
+with scan_en on the test enable, and stand only behind the wrapper ulc_clock_gate, which the RTL
+instantiates. Every register group of 4 or more bits that shares an enable stands behind a gate, in
+every unit and in both clock domains, as do the words of the FFT's delay lines. A gated register is
+written unconditionally in its gated clock, so it keeps no hold multiplexer. A gate in front of
+registers with an asynchronous reset also opens while that reset is asserted, so that a reset held
+from power-up loads the defaults at the clock edges. Narrower groups keep their multiplexers. In
+shift mode every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
 every flip-flop after the floorplan, and eight chains are stitched by location after global placement,
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
@@ -907,6 +957,74 @@ lines (2,016 flops clocked every cycle, 9.1 mW) held in memories instead of shif
 the 387 enable flops that synthesis left as multiplexers on their own data (1.4 mW with their
 clocks) behind clock gates.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.5 takes the power that only the RTL can: registers that take a clock edge in every cycle
+without a new value. The release 1.4 block drew 117.29 mW, of which the flops took 23.5 mW and the
+clock leaves 6.8 mW. The butterflies' delay lines alone held 2,016 flops at 4.4 to 4.7 uW each, and
+the leaves spend about 1.1 uW for each flop that they clock (sign-off's instance table of release
+1.4, run release-1-4).
+
+The figures below are at tt on the workload, from the kit's Liberty and the release 1.4 sign-off.
+A flop's clock pin takes 0.040 pJ a cycle, 3.1 uW at 76.8 MHz, whatever its data. A gate
+(sdlclkp_1) with its enable low took 2.1 uW in the APB register file, and its own clock pin adds
+about 0.9 uW to the net that drives it, so a gate costs about 3 uW in every cycle. Each time it
+opens, a word of 32 flops takes about 1.9 pJ: its clock pins 1.3 pJ, the gated net of about 100 fF
+0.3 pJ, and the half of its bits that change 0.3 pJ.
+
+For a word of a delay line of DELAY words, the shift register spends 32 x (4.5 + 1.1) = 179 uW. As
+a register file the word spends the gate's 3 uW, 146 / DELAY uW for its writes, about 8 uW because
+each bit of the write data now drives DELAY data pins instead of one, and about 20 uW in the read
+selection, whose first level switches its select in every cycle.
+
+.. list-table:: Delay lines, estimated at tt on the workload
+   :header-rows: 1
+
+   * - Words
+     - Shift register, a word
+     - Register file, a word
+     - Saving, whole line
+   * - 32
+     - 179 uW
+     - 36 uW
+     - 4.6 mW
+   * - 16
+     - 179 uW
+     - 40 uW
+     - 2.2 mW
+   * - 8
+     - 179 uW
+     - 49 uW
+     - 1.0 mW
+   * - 4
+     - 179 uW
+     - 68 uW
+     - 0.44 mW
+   * - 2
+     - 179 uW
+     - 82 uW (one selection level, two loads a bit)
+     - 0.19 mW
+
+The four lines of 4 words or more are register files, for an expected 8.2 mW. The line of 2 words
+would save about 0.2 mW, which is within the error of these estimates and would add two gated
+branches that the clock tree must balance, so it stays a shift register with the line of 1 word.
+
+The read selects one of DELAY words by the address, in ``log2(DELAY)`` levels of 2:1 selection, 5
+for the first stage. At ss a sky130_fd_sc_hd__mux2_1 takes 0.64 to 0.74 ns, so the selection adds
+about 3.5 ns ahead of the butterfly's adders on the path from the line. In the release 1.4 layout
+the path from the third stage's line to its first word had 1.9 ns of slack at ss after the sizing for
+power, and the adders had been sized down on it, so synthesis must build faster adders there. The
+setup goal of 0.35 ns stands.
+
+An enable register group pays for a gate where its flops' clock edges saved exceed the gate's 3 uW.
+A flop and its leaf share take about 4.2 uW at an edge, so with an enable that is on in half the
+cycles 2 bits save 4.2 uW, and with the gate's own net 4 bits leave a clear margin. Groups of 4 or
+more bits that share an enable are gated, and narrower ones keep their multiplexers. Release 1.4
+had 387 enable flops, which synthesis built as flops with a multiplexer on their own data (1.4 mW
+with their clocks). 549 flops, enable registers among them, took a clock edge in every cycle and a
+new value in fewer than one cycle in twenty.
+
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -965,7 +1083,8 @@ RTL freeze
 
 The RTL is ready to freeze at the commit that added the round sync (ea20ef1), with TAPS = 6. The
 outline above follows from its scan netlist and is fixed from then on. A later change of the RTL
-needs a reason from a report, a review or a failing test. One such change was made after the freeze.
+needs a reason from a report, a review or a failing test. Two such changes were made after the
+freeze.
 
 The reserved-track check on the routed layout of commit 546b575 found 178 SRAM pins in use under
 reserved strips, among them 81 data inputs and 70 data outputs. The tap banks store 28 of their 32
@@ -1021,6 +1140,14 @@ the maps above.
 Under the keep-out in force, clk0 and wmask0[1] lie 0.04 um apart on the reserved grid, and every
 site that clears both cuts a supply off, so they stay on strips at every usable site. Every address
 pin is in use with 256 words, and wmask0[1] must be tied, so no bit map moves a control pin.
+
+The freeze was reopened for release 1.5, for power alone. Release 1.4 missed the power goal at
+117.29 mW, and run power found that the rest lay in flops that take a clock edge without a new value,
+which only the RTL can change. Release 1.5 puts the FFT's delay lines of 4 words or more into
+clock-gated register files (Delay lines, under FFT) and the register groups of 4 bits or more that
+share an enable behind clock gates (Clock gating, under Power). Ports, function, outline, macro
+sites and pin order are unchanged, and release 1.2's testbench, unchanged, judges the new RTL and
+every netlist.
 
 ECO 1: round peak registers
 ---------------------------

@@ -54,6 +54,7 @@ module ulc_apb #(
     ulc_apb_pclk u_pclk (
         .pclk                  (pclk),
         .presetn_sync          (presetn_sync),
+        .scan_en               (scan_en),
         .apb_psel              (apb_psel),
         .apb_penable           (apb_penable),
         .apb_pwrite            (apb_pwrite),
@@ -78,6 +79,7 @@ module ulc_apb #(
     ulc_apb_clk u_clk (
         .clk                   (clk),
         .reset_n               (reset_n),
+        .scan_en               (scan_en),
         .request               (request),
         .reset_request         (reset_request),
         .clk_reset_acknowledge (clk_reset_acknowledge),

@@ -1,6 +1,7 @@
 module ulc_apb_clk (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        request,
     input  logic        reset_request,
@@ -72,28 +73,51 @@ module ulc_apb_clk (
     // is left. The minimum hold makes sure pclk has seen this request before
     // its acknowledge is trusted, because after a second reset in quick
     // succession the acknowledge can still be the one of the first.
+    logic hold_count_clk;
+
+    ulc_clock_gate u_hold_count_gate (
+        .clk         (clk),
+        .enable      ((clk_reset_request && hold_count != 4'd15) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (hold_count_clk)
+    );
+
+    always_ff @(posedge hold_count_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            hold_count <= '0;
+        end else begin
+            hold_count <= hold_count + 4'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             clk_reset_request <= 1'b1;
-            hold_count        <= '0;
-        end else if (clk_reset_request) begin
-            if (hold_count != 4'd15) begin
-                hold_count <= hold_count + 4'd1;
-            end else if (clk_reset_acknowledge_sync && request_sync == acknowledge) begin
-                clk_reset_request <= 1'b0;
-            end
+        end else if (clk_reset_request && hold_count == 4'd15
+                     && clk_reset_acknowledge_sync && request_sync == acknowledge) begin
+            clk_reset_request <= 1'b0;
         end
     end
 
     // response, kept through rst_n so that a read completed just before it
     // still reaches pclk intact
+    logic read_data_clk;
+
+    ulc_clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (take && !held_write),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (take) begin
             error_hold <= register_error;
-            if (!held_write) begin
-                read_data_hold <= register_read_data;
-            end
         end
+    end
+
+    always_ff @(posedge read_data_clk) begin
+        read_data_hold <= register_read_data;
     end
 
 endmodule

@@ -1,6 +1,7 @@
 module ulc_apb_pclk (
     input  logic        pclk,
     input  logic        presetn_sync,
+    input  logic        scan_en,
 
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -122,12 +123,19 @@ module ulc_apb_pclk (
 
     // held for clk until the acknowledge and never reset, because clk may
     // still take a transfer that was in flight when presetn came
-    always_ff @(posedge pclk) begin
-        if (!busy && transfer && link_ready) begin
-            held_address <= apb_paddr[11:2];
-            held_write   <= apb_pwrite;
-            held_data    <= apb_pwdata;
-        end
+    logic held_clk;
+
+    ulc_clock_gate u_held_gate (
+        .clk         (pclk),
+        .enable      (!busy && transfer && link_ready),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held_address <= apb_paddr[11:2];
+        held_write   <= apb_pwrite;
+        held_data    <= apb_pwdata;
     end
 
 endmodule

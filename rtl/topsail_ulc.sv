@@ -82,6 +82,7 @@ module topsail_ulc #(
     ulc_input u_input (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .remote_sync         (remote_sync),
         .remote_valid        ({remote3_valid, remote2_valid, remote1_valid, remote0_valid}),
         .remote_i            ({remote3_i, remote2_i, remote1_i, remote0_i}),

@@ -1,6 +1,7 @@
 module ulc_input (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        remote_sync,
     input  logic [3:0]  remote_valid,
@@ -41,12 +42,21 @@ module ulc_input (
     assign start = !running && port_sync;
     assign slot_end = cycle_count[1:0] == 2'd3;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic counter_clk;
+
+    ulc_clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      (running || start || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge reset_n) begin
         if (!reset_n) begin
             running <= 1'b0;
             cycle_count <= 8'd0;
             round_count <= 2'd0;
-        end else if (running || start) begin
+        end else begin
             running <= 1'b1;
             cycle_count <= cycle_count + 8'd1;
             if (cycle_count == 8'd255) begin
@@ -71,11 +81,18 @@ module ulc_input (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int r = 0; r < 4; r++) begin
-            if (port_valid[r] && !taken[r]) begin
-                capture[r] <= port_sample[r];
-            end
+    for (genvar r = 0; r < 4; r++) begin : g_capture
+        logic capture_clk;
+
+        ulc_clock_gate u_capture_gate (
+            .clk         (clk),
+            .enable      (port_valid[r] && !taken[r]),
+            .test_enable (scan_en),
+            .gated_clk   (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
+            capture[r] <= port_sample[r];
         end
     end
 
@@ -93,22 +110,43 @@ module ulc_input (
     end
 
     // remote 0 is written in the cycle after the boundary, so the write register is its holding register
-    always_ff @(posedge clk) begin
-        if (slot_end) begin
-            for (int r = 1; r < 4; r++) begin
-                hold[r] <= slot_sample[r];
-            end
+    logic hold_clk;
+
+    ulc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (slot_end),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        for (int r = 1; r < 4; r++) begin
+            hold[r] <= slot_sample[r];
         end
     end
 
     // missing and extra samples
-    always_ff @(posedge clk or negedge reset_n) begin
+    // The event registers are clocked only while an event is due or still shown, because they
+    // hold zero in almost every cycle.
+    logic [3:0] extra_next;
+    logic       event_clk;
+
+    assign extra_next = taken & port_valid;
+
+    ulc_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (slot_end || |extra_next || |missing_event || |extra_event || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge reset_n) begin
         if (!reset_n) begin
             missing_event <= 4'b0000;
             extra_event <= 4'b0000;
         end else begin
             missing_event <= slot_end ? ~(taken | port_valid) : 4'b0000;
-            extra_event <= (running || start) ? (taken & port_valid) : 4'b0000;
+            extra_event <= (running || start) ? extra_next : 4'b0000;
         end
     end
 

@@ -109,6 +109,7 @@ module topsail_ulc #(
     ) u_polyphase (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .frame_write_enable  (frame_write_enable),
         .frame_write_address (frame_write_address),
         .frame_write_data    (frame_write_data),

@@ -3,6 +3,7 @@ module ulc_polyphase #(
 ) (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
 
     input  logic               frame_write_enable,
     input  logic [7:0]         frame_write_address,
@@ -33,14 +34,30 @@ module ulc_polyphase #(
     assign next_step = read_step + 8'd1;
     assign next_phase = read_phase + {1'b0, round_end};
 
+    logic step_clk;
+
+    ulc_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (reading || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             reading <= 1'b0;
+        end else if (processing_start) begin
+            reading <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge step_clk or negedge reset_n) begin
+        if (!reset_n) begin
             read_step <= 8'd0;
             read_round <= '0;
             read_phase <= 2'd0;
             bank0_address <= 8'd0;
-        end else if (reading) begin
+        end else begin
             read_step <= next_step;
             read_phase <= next_phase;
             if (round_end && read_round != ROUND_BITS'(TAPS)) begin
@@ -52,8 +69,6 @@ module ulc_polyphase #(
                 2'd2: bank0_address <= {next_step[3:0], next_step[7:4]};
                 default: bank0_address <= {next_step[1:0], next_step[7:2]};
             endcase
-        end else if (processing_start) begin
-            reading <= 1'b1;
         end
     end
 
@@ -181,7 +196,18 @@ module ulc_polyphase #(
 
     assign tap_control = {tap_valid, tap_step[5:0] == 6'd0, tap_step[7:6], tap_tag};
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // Control changes only where tap_step[5:0] passes 0 and 1, and each stage follows one cycle
+    // later, so it is clocked in the first four steps of each 64 and until tap_valid rises.
+    logic control_clk;
+
+    ulc_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (!tap_valid || tap_step[5:2] == 4'd0 || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
             for (int s = 0; s < CONTROL_DEPTH; s++) begin
                 control[s] <= 6'd0;
@@ -195,23 +221,36 @@ module ulc_polyphase #(
     end
 
     // filter outputs, v = round(acc, 14); data stays zero until the first output
+    logic filter_clk;
+
+    ulc_clock_gate u_filter_gate (
+        .clk         (clk),
+        .enable      (control[CONTROL_DEPTH-1][5] || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (filter_clk)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             filter_valid <= 1'b0;
             filter_first <= 1'b0;
             filter_remote <= 2'd0;
             filter_tag <= 2'd0;
-            filter_i <= 16'sd0;
-            filter_q <= 16'sd0;
         end else begin
             filter_valid <= control[CONTROL_DEPTH-1][5];
             filter_first <= control[CONTROL_DEPTH-1][4];
             filter_remote <= control[CONTROL_DEPTH-1][3:2];
             filter_tag <= control[CONTROL_DEPTH-1][1:0];
-            if (control[CONTROL_DEPTH-1][5]) begin
-                filter_i <= upper_i + 16'(lower_carry_i);
-                filter_q <= upper_q + 16'(lower_carry_q);
-            end
+        end
+    end
+
+    always_ff @(posedge filter_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            filter_i <= 16'sd0;
+            filter_q <= 16'sd0;
+        end else begin
+            filter_i <= upper_i + 16'(lower_carry_i);
+            filter_q <= upper_q + 16'(lower_carry_q);
         end
     end
 

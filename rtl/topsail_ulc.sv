@@ -196,6 +196,7 @@ module topsail_ulc #(
     ulc_crossbar u_crossbar (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .gated_valid          (gated_valid),
         .gated_first          (gated_first),
         .gated_remote         (gated_remote),

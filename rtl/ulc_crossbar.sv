@@ -1,6 +1,7 @@
 module ulc_crossbar (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        gated_valid,
     input  logic        gated_first,
@@ -84,33 +85,51 @@ module ulc_crossbar (
     assign boundary    = gated_valid && gated_first && (gated_remote == 2'd0);
     assign routing_now = boundary ? cfg_routing : routing_round;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic boundary_clk;
+
+    ulc_clock_gate u_boundary_gate (
+        .clk         (clk),
+        .enable      (boundary || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (boundary_clk)
+    );
+
+    always_ff @(posedge boundary_clk or negedge reset_n) begin
         if (!reset_n) begin
             routing_round          <= '0;
             exponent_control_round <= '0;
             half                   <= 1'b0;
             round_seen             <= 1'b0;
-        end else if (boundary) begin
+            readout_live           <= 1'b0;
+        end else begin
             routing_round          <= cfg_routing;
             exponent_control_round <= {cfg_exponent_control[12:8], cfg_exponent_control[4:0]};
             half                   <= !half;
             round_seen             <= 1'b1;
+            readout_live           <= round_seen;
         end
     end
 
     // readout of the finished half during the remote-0 pass
+    logic readout_clk;
+
     assign readout_read = boundary ? round_seen : readout_active && readout_live;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    ulc_clock_gate u_readout_gate (
+        .clk         (clk),
+        .enable      (boundary || readout_active || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (readout_clk)
+    );
+
+    always_ff @(posedge readout_clk or negedge reset_n) begin
         if (!reset_n) begin
             readout_active  <= 1'b0;
-            readout_live    <= 1'b0;
             readout_channel <= '0;
         end else if (boundary) begin
             readout_active  <= 1'b1;
-            readout_live    <= round_seen;
             readout_channel <= 6'd1;
-        end else if (readout_active) begin
+        end else begin
             readout_active  <= readout_channel != 6'd63;
             readout_channel <= readout_channel + 6'd1;
         end
@@ -218,6 +237,7 @@ module ulc_crossbar (
     ulc_crossbar_sector u_sector0 (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .read_address      (read_address),
         .read_enable       (read_enable[0]),
         .input_contribute  (input_contribute[0]),
@@ -246,6 +266,7 @@ module ulc_crossbar (
     ulc_crossbar_sector u_sector1 (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .read_address      (read_address),
         .read_enable       (read_enable[1]),
         .input_contribute  (input_contribute[1]),

@@ -1,6 +1,7 @@
 module ulc_crossbar_sector (
     input  logic              clk,
     input  logic              reset_n,
+    input  logic              scan_en,
 
     input  logic [7:0]        read_address,
     input  logic              read_enable,
@@ -52,8 +53,35 @@ module ulc_crossbar_sector (
 
     logic [3:0]         readout_exponent;
 
+    // Each stage of the data pipeline is loaded only for a write, because its value is read
+    // only in the cycles of that write's add, sum and store.
+    logic shift_clk;
+    logic sum_clk;
+    logic store_clk;
+
+    ulc_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (input_write),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    ulc_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (add_write),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    ulc_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (sum_write),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
     // contribution, shifted now except in the remote-0 pass
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shift_clk) begin
         if (!input_contribute) begin
             shift_i <= '0;
             shift_q <= '0;
@@ -95,7 +123,7 @@ module ulc_crossbar_sector (
     assign clamp_i = add_i[16] != add_i[15];
     assign clamp_q = add_q[16] != add_q[15];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
         if (add_remote_zero) begin
             sum_i <= shift_i;
             sum_q <= shift_q;
@@ -162,10 +190,19 @@ module ulc_crossbar_sector (
         end
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic exponent_clk;
+
+    ulc_clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (sum_boundary || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (exponent_clk)
+    );
+
+    always_ff @(posedge exponent_clk or negedge reset_n) begin
         if (!reset_n) begin
             exponent <= '0;
-        end else if (sum_boundary) begin
+        end else begin
             exponent <= exponent_next;
         end
     end
@@ -173,7 +210,7 @@ module ulc_crossbar_sector (
     // write stage, where the remote-0 pass takes its shift
     assign store_shift = sum_boundary ? exponent_next : exponent;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge store_clk) begin
         if (sum_remote_zero) begin
             store_i <= sum_i >>> store_shift;
             store_q <= sum_q >>> store_shift;
@@ -192,24 +229,49 @@ module ulc_crossbar_sector (
     end
 
     // readout
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic readout_exponent_clk;
+    logic sector_clk;
+
+    ulc_clock_gate u_readout_exponent_gate (
+        .clk         (clk),
+        .enable      (readout_start || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (readout_exponent_clk)
+    );
+
+    always_ff @(posedge readout_exponent_clk or negedge reset_n) begin
         if (!reset_n) begin
             readout_exponent <= '0;
-        end else if (readout_start) begin
+        end else begin
             readout_exponent <= exponent;
         end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            sector_valid    <= 1'b0;
-            sector_first    <= 1'b0;
+            sector_valid <= 1'b0;
+            sector_first <= 1'b0;
+        end else begin
+            sector_valid <= readout_valid;
+            sector_first <= readout_first;
+        end
+    end
+
+    // the data outputs are zero whenever sector_valid is low, so they need a clock only for a
+    // readout and in the cycle after it
+    ulc_clock_gate u_sector_gate (
+        .clk         (clk),
+        .enable      (readout_valid || sector_valid || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (sector_clk)
+    );
+
+    always_ff @(posedge sector_clk or negedge reset_n) begin
+        if (!reset_n) begin
             sector_i        <= '0;
             sector_q        <= '0;
             sector_exponent <= '0;
         end else begin
-            sector_valid    <= readout_valid;
-            sector_first    <= readout_first;
             sector_i        <= readout_valid ? read_data[15:0] : 16'd0;
             sector_q        <= readout_valid ? read_data[31:16] : 16'd0;
             sector_exponent <= readout_valid ? readout_exponent : 4'd0;

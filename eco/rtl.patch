@@ -1,7 +1,7 @@
 diff -ruN a/rtl/topsail_ulc.sv b/rtl/topsail_ulc.sv
 --- a/rtl/topsail_ulc.sv
 +++ b/rtl/topsail_ulc.sv
-@@ -190,6 +190,8 @@
+@@ -192,6 +192,8 @@
      logic [12:0] cfg_exponent_control;
      logic [1:0]  saturation_event;
      logic [7:0]  sector_exponent;
@@ -10,7 +10,7 @@ diff -ruN a/rtl/topsail_ulc.sv b/rtl/topsail_ulc.sv
  
      ulc_crossbar u_crossbar (
          .clk                  (clk),
-@@ -214,7 +216,9 @@
+@@ -217,7 +219,9 @@
          .sector1_q            (sector1_q),
          .sector1_exponent     (sector1_exponent),
          .saturation_event     (saturation_event),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/topsail_ulc.sv b/rtl/topsail_ulc.sv
      );
  
      // register file
-@@ -246,7 +250,9 @@
+@@ -249,7 +253,9 @@
          .saturation_event     (saturation_event),
          .running              (running),
          .detector_started     (detector_started),
@@ -46,7 +46,7 @@ diff -ruN a/rtl/ulc_apb.sv b/rtl/ulc_apb.sv
  );
  
      logic        request;
-@@ -115,7 +117,9 @@
+@@ -117,7 +119,9 @@
          .saturation_event     (saturation_event),
          .running              (running),
          .detector_started     (detector_started),
@@ -132,7 +132,7 @@ diff -ruN a/rtl/ulc_apb_registers.sv b/rtl/ulc_apb_registers.sv
 diff -ruN a/rtl/ulc_crossbar.sv b/rtl/ulc_crossbar.sv
 --- a/rtl/ulc_crossbar.sv
 +++ b/rtl/ulc_crossbar.sv
-@@ -28,7 +28,9 @@
+@@ -29,7 +29,9 @@
      output logic [3:0]  sector1_exponent,
  
      output logic [1:0]  saturation_event,
@@ -143,7 +143,7 @@ diff -ruN a/rtl/ulc_crossbar.sv b/rtl/ulc_crossbar.sv
  );
  
      logic        boundary;
-@@ -240,7 +242,8 @@
+@@ -260,7 +262,8 @@
          .sector_q          (sector0_q),
          .sector_exponent   (sector0_exponent),
          .saturation_event  (saturation_event[0]),
@@ -153,7 +153,7 @@ diff -ruN a/rtl/ulc_crossbar.sv b/rtl/ulc_crossbar.sv
      );
  
      ulc_crossbar_sector u_sector1 (
-@@ -268,9 +271,19 @@
+@@ -289,9 +292,19 @@
          .sector_q          (sector1_q),
          .sector_exponent   (sector1_exponent),
          .saturation_event  (saturation_event[1]),
@@ -177,7 +177,7 @@ diff -ruN a/rtl/ulc_crossbar.sv b/rtl/ulc_crossbar.sv
 diff -ruN a/rtl/ulc_crossbar_sector.sv b/rtl/ulc_crossbar_sector.sv
 --- a/rtl/ulc_crossbar_sector.sv
 +++ b/rtl/ulc_crossbar_sector.sv
-@@ -28,7 +28,8 @@
+@@ -29,7 +29,8 @@
      output logic [3:0]        sector_exponent,
  
      output logic              saturation_event,
@@ -187,7 +187,7 @@ diff -ruN a/rtl/ulc_crossbar_sector.sv b/rtl/ulc_crossbar_sector.sv
  );
  
      logic [31:0]        read_data;
-@@ -148,6 +149,23 @@
+@@ -176,6 +177,23 @@
          end
      end
  

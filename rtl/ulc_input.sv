@@ -127,7 +127,8 @@ module ulc_input (
 
     // missing and extra samples
     // The event registers are clocked only while an event is due or still shown, because they
-    // hold zero in almost every cycle.
+    // hold zero in almost every cycle. taken is clear while the counters stand, so extra_next
+    // needs no check of running.
     logic [3:0] extra_next;
     logic       event_clk;
 
@@ -146,7 +147,7 @@ module ulc_input (
             extra_event <= 4'b0000;
         end else begin
             missing_event <= slot_end ? ~(taken | port_valid) : 4'b0000;
-            extra_event <= (running || start) ? extra_next : 4'b0000;
+            extra_event <= extra_next;
         end
     end
 

@@ -82,6 +82,7 @@ module topsail_ulc #(
     ulc_input u_input (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .remote_sync         (remote_sync),
         .remote_valid        ({remote3_valid, remote2_valid, remote1_valid, remote0_valid}),
         .remote_i            ({remote3_i, remote2_i, remote1_i, remote0_i}),
@@ -108,6 +109,7 @@ module topsail_ulc #(
     ) u_polyphase (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .frame_write_enable  (frame_write_enable),
         .frame_write_address (frame_write_address),
         .frame_write_data    (frame_write_data),
@@ -194,6 +196,7 @@ module topsail_ulc #(
     ulc_crossbar u_crossbar (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .gated_valid          (gated_valid),
         .gated_first          (gated_first),
         .gated_remote         (gated_remote),

@@ -205,7 +205,15 @@ pad_cells
 detailed_placement
 
 # leaf trees under the taps and behind the gates, and the stock tree on pclk
+# The builder gives a net behind a gate a tree only when the net is listed, so the pclk gates'
+# nets are listed with pclk.
 set pclk_net [[$block findBTerm pclk] getNet]
+foreach iterm [$pclk_net getITerms] {
+    set gate_output [[$iterm getInst] findITerm GCLK]
+    if {$gate_output ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gate_nets [$gate_output getNet]
+    }
+}
 clock_tree_synthesis -buf_list $cts(buffers) \
     -clk_nets [concat $tap_nets [lmap net $gate_nets {$net getName}] [list [$pclk_net getName]]] \
     -max_slew $cts(max_slew) -max_skew $cts(max_skew) -sink_clustering_size $cts(sink_cluster_size) \

@@ -33,10 +33,6 @@ set_keep_registers
 # units are kept as groups of cells for the per-unit count; logic is still optimised across them
 set_keep_hierarchy -all -across
 
-# clock gates
-# gates that the RTL instantiates stay; further enables get the kit's gate with a test enable
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
-
 # design
 set_reset_inputs {rst_n presetn}
 read_rtl -top $top -parameter TAPS=$::env(TAPS) {*}$::env(RTL_FILES)
@@ -50,18 +46,6 @@ write_register_record $out/registers.tsv
 write_hints $out/hints
 write_netlist $out/$top.hier.v
 write_netlist -flat -paths $out/$top.v
-
-# gatesyn ties the test enable of the gates it infers to 0; in the netlist for the flow it is
-# joined to scan_en, as on the gates that the RTL places, so that shift reaches their registers
-set source [open $out/$top.v]
-set netlist [read $source]
-close $source
-set pattern {(sky130_fd_sc_hd__sdlclkp_[0-9]+ +\\[^ ]*clockgate\$_[0-9]+ +\([^;]*?)\.SCE\([^)]*\)}
-set joined [regsub -all $pattern $netlist {\1.SCE(scan_en)} netlist]
-set target [open $out/$top.v w]
-puts -nonewline $target $netlist
-close $target
-puts "inferred clock gates joined to scan_en: $joined"
 
 # standard cells of each unit, macros excluded; the wrappers are counted together wherever they stand
 set wrappers {ulc_sram_256x32 ulc_clock_gate ulc_sync ulc_reset_sync}

@@ -52,8 +52,8 @@ if {[llength $missing] > 0} {
     fail "flops without a scan twin: [lsort -unique $missing]"
 }
 
-# Synthesis ties the test enable of the clock gates it infers to a constant inside their unit,
-# so each gate's SCE is joined to scan_en here, or its registers would get no clock in shift.
+# A clock gate whose test enable is not scan_en would leave its registers without a clock in
+# shift, so its SCE is joined to scan_en here.
 set joined 0
 set ties {}
 foreach inst [$block getInsts] {

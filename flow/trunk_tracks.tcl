@@ -95,8 +95,7 @@ if {$tolerance eq ""} {
 }
 
 # trunk masters and their pins on the clock path
-# The clock gates are those of the netlist: the one that the RTL instantiates and the one that
-# synthesis infers. The pclk delay cells stay out, since the trunk rule covers the clk tree only,
+# The clock gates are the RTL's and the drive that synthesis may give them. The pclk delay cells stay out, since the trunk rule covers the clk tree only,
 # and their 0.2 um input cannot have a track over it in both N and FS rows.
 set clock_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 set names [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer) $clock_gates]]

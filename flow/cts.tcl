@@ -77,6 +77,64 @@ proc split_by_y {sinks count} {
     return $groups
 }
 
+# gates beside their registers, with leaves of their own
+# The builder put a root, a level and the leaves behind a gate of 32 registers, so a gated
+# register came a level later than one under a tap, and a gate that stood by its enable's
+# logic drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives
+# a leaf of its own for every cts(gate_leaf_sinks) of them, with the larger drive of
+# cts(gate_drive) where it has more than one; the balancing below delays those that are early. The builder leaves an unlisted net behind a gate as it is. Placement repair
+# took these nets for data nets and may have buffered them, so those buffers are taken out.
+proc gate_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$inst findITerm A] eq $iterm && [$output getNet] ne "NULL"} {
+            set below [$output getNet]
+            lappend sinks {*}[gate_sinks $below]
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $below
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
+set gate_nets {}
+set gate_leaves 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    $net setSigType CLOCK
+    lappend gate_nets $net
+    set sinks [gate_sinks $net]
+    lassign [lindex [split_by_y $sinks 1] 0] gate_x gate_y
+    $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+    set count [expr {int(ceil([llength $sinks] / double($cts(gate_leaf_sinks))))}]
+    if {$count > 1} {
+        $inst swapMaster [[ord::get_db] findMaster $cts(gate_drive)]
+    }
+    foreach group [split_by_y $sinks $count] {
+        lassign $group leaf_x leaf_y members
+        set leaf [trunk_buffer clkbuf_leaf_gate_$gate_leaves $leaf_x $leaf_y $net]
+        foreach item $members {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $leaf
+        }
+        incr gate_leaves
+    }
+}
+puts "cts: [llength $gate_nets] gates, $gate_leaves leaves behind them"
+
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set band_sinks [dict create]
@@ -117,7 +175,6 @@ proc next_hub {band} {
 
 set tap_nets {}
 set balance_pins [dict create]
-set gate_nets {}
 dict for {band sinks} $band_sinks {
     lassign $band_edges($band) x0 x1
     set band_x [expr {($x0 + $x1) / 2}]
@@ -151,7 +208,6 @@ dict for {band sinks} $band_sinks {
             foreach item $tap_members {
                 [lindex $item 0] connect $tap
                 set gate [[lindex $item 0] getInst]
-                lappend gate_nets [[$gate findITerm GCLK] getNet]
                 dict set balance_pins [$gate getName] CLK
             }
             incr t
@@ -204,25 +260,38 @@ puts "cts: $repeaters repeaters on hub nets to far drivers"
 pad_cells
 detailed_placement
 
-# leaf trees under the taps and behind the gates, and the stock tree on pclk
-# The builder gives a net behind a gate a tree only when the net is listed, so the pclk gates'
-# nets are listed with pclk.
+# pclk's gates and a tap for its other registers
+# A gate at the bottom of pclk's own tree put its registers a whole tree later than the rest
+# (1.3 ns of skew), so the gates hang at the port beside one tap that takes pclk's other
+# registers. The builder gives a net behind a gate a tree only when the net is listed.
 set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_registers {}
 foreach iterm [$pclk_net getITerms] {
     set gate_output [[$iterm getInst] findITerm GCLK]
-    if {$gate_output ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend gate_nets [$gate_output getNet]
+    if {$gate_output eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+        lassign [$iterm getAvgXY] - x y
+        lappend pclk_registers [list $iterm $x $y]
     }
 }
+lassign [lindex [split_by_y $pclk_registers 1] 0] tap_x tap_y
+$pclk_net setSigType CLOCK
+set pclk_tap [trunk_buffer pclk_tap $tap_x $tap_y $pclk_net]
+foreach item $pclk_registers {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $pclk_tap
+}
+pad_cells
+detailed_placement
+
 clock_tree_synthesis -buf_list $cts(buffers) \
-    -clk_nets [concat $tap_nets [lmap net $gate_nets {$net getName}] [list [$pclk_net getName]]] \
+    -clk_nets [concat $tap_nets [list [$pclk_tap getName]]] \
     -max_slew $cts(max_slew) -max_skew $cts(max_skew) -sink_clustering_size $cts(sink_cluster_size) \
     -apply_ndr none
 
 # The builder starts each leaf tree with a root of its own, which a tap with one load merely
 # repeats: such a root is taken out and its loads join the tap.
 set bypassed 0
-foreach name $tap_nets {
+foreach name [concat $tap_nets [list [$pclk_tap getName]]] {
     set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} {

@@ -223,6 +223,8 @@ set cts(balance_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(balance_step) 0.3
 set cts(balance_rounds) 5
 set cts(tap_gates) 8
+set cts(gate_leaf_sinks) 32
+set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
 # Farthest x from a hub to a driver of another band without a repeater. After routing, the west
 # band's driver 588 um from its hub met the slew limit and the east band's 662 um from its hub missed it.
 set cts(trunk_reach) 600.0

@@ -132,6 +132,7 @@ module topsail_ulc #(
     ulc_fft64 u_fft (
         .clk           (clk),
         .reset_n       (reset_n),
+        .scan_en       (scan_en),
         .filter_valid  (filter_valid),
         .filter_first  (filter_first),
         .filter_remote (filter_remote),

@@ -1,6 +1,7 @@
 module ulc_fft64 (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        filter_valid,
     input  logic        filter_first,
     input  logic [1:0]  filter_remote,
@@ -40,6 +41,17 @@ module ulc_fft64 (
             count <= 6'd0;
         end else begin
             count <= index + 6'd1;
+        end
+    end
+
+    // delay line address
+    logic [4:0] delay_address;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            delay_address <= 5'd0;
+        end else begin
+            delay_address <= delay_address + 5'd1;
         end
     end
 
@@ -86,6 +98,8 @@ module ulc_fft64 (
         .DELAY(32)
     ) u_first (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[4:0]),
         .butterfly (index[5]),
         .in_i      (filter_i),
         .in_q      (filter_q),
@@ -97,6 +111,8 @@ module ulc_fft64 (
         .DELAY(16)
     ) u_second (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[3:0]),
         .butterfly (second_control[0]),
         .rotate    (second_control[1]),
         .in_i      (first_i),
@@ -142,6 +158,8 @@ module ulc_fft64 (
         .DELAY(8)
     ) u_third (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[2:0]),
         .butterfly (third_control),
         .in_i      (first_twiddle_i),
         .in_q      (first_twiddle_q),
@@ -153,6 +171,8 @@ module ulc_fft64 (
         .DELAY(4)
     ) u_fourth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[1:0]),
         .butterfly (fourth_control[0]),
         .rotate    (fourth_control[1]),
         .in_i      (third_i),
@@ -198,6 +218,8 @@ module ulc_fft64 (
         .DELAY(2)
     ) u_fifth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[0]),
         .butterfly (fifth_control),
         .in_i      (second_twiddle_i),
         .in_q      (second_twiddle_q),
@@ -209,6 +231,8 @@ module ulc_fft64 (
         .DELAY(1)
     ) u_sixth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (1'b0),
         .butterfly (sixth_control[0]),
         .rotate    (sixth_control[1]),
         .in_i      (fifth_i),

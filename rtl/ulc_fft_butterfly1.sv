@@ -2,6 +2,8 @@ module ulc_fft_butterfly1 #(
     parameter int DELAY = 32
 ) (
     input  logic               clk,
+    input  logic               scan_en,
+    input  logic [(DELAY > 1 ? $clog2(DELAY) : 1)-1:0] address,
     input  logic               butterfly,
     input  logic signed [15:0] in_i,
     input  logic signed [15:0] in_q,
@@ -17,17 +19,14 @@ module ulc_fft_butterfly1 #(
         end
     endfunction
 
-    logic signed [15:0] delay_i [DELAY];
-    logic signed [15:0] delay_q [DELAY];
+    logic signed [15:0] feedback_i;
+    logic signed [15:0] feedback_q;
     logic signed [15:0] head_i;
     logic signed [15:0] head_q;
     logic signed [15:0] sum_i;
     logic signed [15:0] sum_q;
     logic signed [15:0] difference_i;
     logic signed [15:0] difference_q;
-
-    assign head_i = delay_i[DELAY-1];
-    assign head_q = delay_q[DELAY-1];
 
     // saturating add and subtract
     assign sum_i = saturate(17'(head_i) + 17'(in_i));
@@ -36,12 +35,35 @@ module ulc_fft_butterfly1 #(
     assign difference_q = saturate(17'(head_q) - 17'(in_q));
 
     // feedback delay line
-    always_ff @(posedge clk) begin
-        delay_i[0] <= butterfly ? difference_i : in_i;
-        delay_q[0] <= butterfly ? difference_q : in_q;
-        for (int k = 1; k < DELAY; k++) begin
-            delay_i[k] <= delay_i[k-1];
-            delay_q[k] <= delay_q[k-1];
+    assign feedback_i = butterfly ? difference_i : in_i;
+    assign feedback_q = butterfly ? difference_q : in_q;
+
+    if (DELAY >= 4) begin : g_file
+        ulc_fft_delay_file #(
+            .DELAY(DELAY)
+        ) u_delay (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .address (address),
+            .write_i (feedback_i),
+            .write_q (feedback_q),
+            .read_i  (head_i),
+            .read_q  (head_q)
+        );
+    end else begin : g_shift
+        logic signed [15:0] delay_i [DELAY];
+        logic signed [15:0] delay_q [DELAY];
+
+        assign head_i = delay_i[DELAY-1];
+        assign head_q = delay_q[DELAY-1];
+
+        always_ff @(posedge clk) begin
+            delay_i[0] <= feedback_i;
+            delay_q[0] <= feedback_q;
+            for (int k = 1; k < DELAY; k++) begin
+                delay_i[k] <= delay_i[k-1];
+                delay_q[k] <= delay_q[k-1];
+            end
         end
     end
 

@@ -248,8 +248,18 @@ module ulc_fft64 (
     logic       previous_valid;
     logic [1:0] previous_remote;
     logic [1:0] previous_tag;
+    logic       block_gated_clk;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // both gates also open while reset_n is low, because a reset held from power-up has no
+    // falling edge and the reset values must then be loaded at the clock edges
+    ulc_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (index == 6'd0 || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (block_gated_clk)
+    );
+
+    always_ff @(posedge block_gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             current_valid <= 1'b0;
             current_remote <= 2'd0;
@@ -257,7 +267,7 @@ module ulc_fft64 (
             previous_valid <= 1'b0;
             previous_remote <= 2'd0;
             previous_tag <= 2'd0;
-        end else if (index == 6'd0) begin
+        end else begin
             current_valid <= filter_valid;
             current_remote <= filter_remote;
             current_tag <= filter_tag;
@@ -269,6 +279,7 @@ module ulc_fft64 (
 
     // output registers
     logic output_valid;
+    logic output_gated_clk;
 
     assign output_valid = (output_index == 6'd0) ? previous_valid : fft_valid;
 
@@ -277,20 +288,32 @@ module ulc_fft64 (
             fft_valid <= 1'b0;
             fft_first <= 1'b0;
             fft_position <= 6'd0;
-            fft_remote <= 2'd0;
-            fft_tag <= 2'd0;
             fft_i <= 16'd0;
             fft_q <= 16'd0;
         end else begin
             fft_valid <= output_valid;
             fft_first <= output_valid & (output_index == 6'd0);
             fft_position <= output_index;
-            if (output_index == 6'd0) begin
-                fft_remote <= previous_remote;
-                fft_tag <= previous_tag;
-            end
             fft_i <= output_valid ? sixth_i : 16'd0;
             fft_q <= output_valid ? sixth_q : 16'd0;
+        end
+    end
+
+    // block remote and tag at the output
+    ulc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_index == 6'd0 || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (output_gated_clk)
+    );
+
+    always_ff @(posedge output_gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            fft_remote <= 2'd0;
+            fft_tag <= 2'd0;
+        end else begin
+            fft_remote <= previous_remote;
+            fft_tag <= previous_tag;
         end
     end
 

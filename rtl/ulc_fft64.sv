@@ -1,6 +1,7 @@
 module ulc_fft64 (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        filter_valid,
     input  logic        filter_first,
     input  logic [1:0]  filter_remote,
@@ -40,6 +41,17 @@ module ulc_fft64 (
             count <= 6'd0;
         end else begin
             count <= index + 6'd1;
+        end
+    end
+
+    // delay line address
+    logic [4:0] delay_address;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            delay_address <= 5'd0;
+        end else begin
+            delay_address <= delay_address + 5'd1;
         end
     end
 
@@ -86,6 +98,8 @@ module ulc_fft64 (
         .DELAY(32)
     ) u_first (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[4:0]),
         .butterfly (index[5]),
         .in_i      (filter_i),
         .in_q      (filter_q),
@@ -97,6 +111,8 @@ module ulc_fft64 (
         .DELAY(16)
     ) u_second (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[3:0]),
         .butterfly (second_control[0]),
         .rotate    (second_control[1]),
         .in_i      (first_i),
@@ -142,6 +158,8 @@ module ulc_fft64 (
         .DELAY(8)
     ) u_third (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[2:0]),
         .butterfly (third_control),
         .in_i      (first_twiddle_i),
         .in_q      (first_twiddle_q),
@@ -153,6 +171,8 @@ module ulc_fft64 (
         .DELAY(4)
     ) u_fourth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[1:0]),
         .butterfly (fourth_control[0]),
         .rotate    (fourth_control[1]),
         .in_i      (third_i),
@@ -198,6 +218,8 @@ module ulc_fft64 (
         .DELAY(2)
     ) u_fifth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (delay_address[0]),
         .butterfly (fifth_control),
         .in_i      (second_twiddle_i),
         .in_q      (second_twiddle_q),
@@ -209,6 +231,8 @@ module ulc_fft64 (
         .DELAY(1)
     ) u_sixth (
         .clk       (clk),
+        .scan_en   (scan_en),
+        .address   (1'b0),
         .butterfly (sixth_control[0]),
         .rotate    (sixth_control[1]),
         .in_i      (fifth_i),
@@ -224,8 +248,18 @@ module ulc_fft64 (
     logic       previous_valid;
     logic [1:0] previous_remote;
     logic [1:0] previous_tag;
+    logic       block_gated_clk;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // both gates also open while reset_n is low, because a reset held from power-up has no
+    // falling edge and the reset values must then be loaded at the clock edges
+    ulc_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (index == 6'd0 || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (block_gated_clk)
+    );
+
+    always_ff @(posedge block_gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             current_valid <= 1'b0;
             current_remote <= 2'd0;
@@ -233,7 +267,7 @@ module ulc_fft64 (
             previous_valid <= 1'b0;
             previous_remote <= 2'd0;
             previous_tag <= 2'd0;
-        end else if (index == 6'd0) begin
+        end else begin
             current_valid <= filter_valid;
             current_remote <= filter_remote;
             current_tag <= filter_tag;
@@ -245,6 +279,7 @@ module ulc_fft64 (
 
     // output registers
     logic output_valid;
+    logic output_gated_clk;
 
     assign output_valid = (output_index == 6'd0) ? previous_valid : fft_valid;
 
@@ -253,20 +288,32 @@ module ulc_fft64 (
             fft_valid <= 1'b0;
             fft_first <= 1'b0;
             fft_position <= 6'd0;
-            fft_remote <= 2'd0;
-            fft_tag <= 2'd0;
             fft_i <= 16'd0;
             fft_q <= 16'd0;
         end else begin
             fft_valid <= output_valid;
             fft_first <= output_valid & (output_index == 6'd0);
             fft_position <= output_index;
-            if (output_index == 6'd0) begin
-                fft_remote <= previous_remote;
-                fft_tag <= previous_tag;
-            end
             fft_i <= output_valid ? sixth_i : 16'd0;
             fft_q <= output_valid ? sixth_q : 16'd0;
+        end
+    end
+
+    // block remote and tag at the output
+    ulc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_index == 6'd0 || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (output_gated_clk)
+    );
+
+    always_ff @(posedge output_gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            fft_remote <= 2'd0;
+            fft_tag <= 2'd0;
+        end else begin
+            fft_remote <= previous_remote;
+            fft_tag <= previous_tag;
         end
     end
 

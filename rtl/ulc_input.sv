@@ -110,17 +110,18 @@ module ulc_input (
     end
 
     // remote 0 is written in the cycle after the boundary, so the write register is its holding register
-    logic hold_clk;
+    // a gate for each remote keeps each gated clock beside its own register
+    for (genvar r = 1; r < 4; r++) begin : g_hold
+        logic hold_clk;
 
-    ulc_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (slot_end),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
+        ulc_clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (slot_end),
+            .test_enable (scan_en),
+            .gated_clk   (hold_clk)
+        );
 
-    always_ff @(posedge hold_clk) begin
-        for (int r = 1; r < 4; r++) begin
+        always_ff @(posedge hold_clk) begin
             hold[r] <= slot_sample[r];
         end
     end

@@ -37,9 +37,11 @@ set hub_y [expr {([[[lindex $first_row 0] getBBox] yMax] + [[[lindex $first_row 
 # The tree builder joins its clusters in twos to fours, which on this die took 11 to 15 levels
 # and zigzagged between the bands. The upper levels are built here instead: a root at the pin,
 # a hub in the first channel of each hub band, drivers in each band, and under each driver a tap
-# for every group of about cts(tap_sinks) registers. The clock gates get taps of their own on
-# the hubs, a level above the drivers, since a gate and the leaves behind it take about as long
-# as a driver's level and the builder's leaves under a register tap.
+# for every group of about cts(tap_sinks) registers. The clock gates get taps of their own for
+# every cts(tap_gates) gates on the hubs, a level above the drivers, since a gate and its own
+# leaf take about as long as a driver's level and the builder's leaves under a register tap.
+# The gate taps of the bands in cts(driver_gate_bands) hang from their drivers instead: the
+# FFT band's 98 gates, on its hubs, made the hub nets 0.25 ns slower for every register.
 set buffer [[ord::get_db] findMaster $cts(trunk_buffer)]
 proc trunk_buffer {name x y input} {
     global block buffer
@@ -204,7 +206,8 @@ dict for {band sinks} $band_sinks {
         set t 0
         foreach tap_group [split_by_y $gates [expr {int(ceil([llength $gates] / double($cts(tap_gates))))}]] {
             lassign $tap_group tap_x tap_y tap_members
-            set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y [next_hub $nearest_hub]]
+            set gate_source [expr {$band in $cts(driver_gate_bands) ? $driver : [next_hub $nearest_hub]}]
+            set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y $gate_source]
             foreach item $tap_members {
                 [lindex $item 0] connect $tap
                 set gate [[lindex $item 0] getInst]
@@ -313,6 +316,39 @@ foreach name [concat $tap_nets [list [$pclk_tap getName]]] {
     incr bypassed
 }
 puts "cts: [llength $tap_nets] taps, $bypassed leaf tree roots taken out"
+# leaves of registers in a column's channel rows
+# The channel rows hold the SRAM interface and have no free site, so legalisation moved such a
+# leaf 400 um out to the core's edge. It stands at the nearer band edge beside the column instead.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach column $columns {
+        lassign $column x0 x1
+        if {$sink_x > $x0 && $sink_x < $x1} {
+            set edge_x [expr {$sink_x - $x0 < $x1 - $sink_x ? $x0 - [dbu $cts(channel_leaf_offset)] : $x1 + [dbu $cts(channel_leaf_offset)]}]
+            $inst setLocation [expr {int($edge_x)}] [expr {int($sink_y)}]
+            incr moved_leaves
+            break
+        }
+    }
+}
+puts "cts: $moved_leaves leaves of channel registers at a band edge"
 hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
 pad_cells
 detailed_placement

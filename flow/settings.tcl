@@ -212,19 +212,22 @@ set cts(trunk_band) fft
 set cts(trunk_rule_width) 2
 set cts(taps_per_row) 1
 # upper levels built by flow/cts.tcl: hubs in these bands, a driver for about this many sinks
-# of a band, and a tap for about this many registers of a driver, or gates of a hub, and for
-# each stretch of this many microns along the band
+# of a band (a gate counts as one), and a tap for about this many registers of a driver, or
+# gates of a hub, and for each stretch of this many microns along the band
 set cts(hub_bands) {tap fft fft}
-set cts(driver_sinks) 1500
+set cts(driver_sinks) 800
 set cts(tap_sinks) 150
 set cts(tap_span) 200.0
 # the cell that delays an early tap, and about its delay at ss with a tap as its load
 set cts(balance_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(balance_step) 0.3
 set cts(balance_rounds) 5
-set cts(tap_gates) 8
+set cts(tap_gates) 16
+set cts(driver_gate_bands) {fft}
 set cts(gate_leaf_sinks) 32
 set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
+# distance of a channel registers' leaf from the column's edge, into the band
+set cts(channel_leaf_offset) 5.0
 # Farthest x from a hub to a driver of another band without a repeater. After routing, the west
 # band's driver 588 um from its hub met the slew limit and the east band's 662 um from its hub missed it.
 set cts(trunk_reach) 600.0

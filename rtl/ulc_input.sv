@@ -66,10 +66,10 @@ module ulc_input (
     end
 
     // capture and holding registers
-    logic [3:0]  taken;
-    logic [27:0] capture [4];
-    logic [27:0] slot_sample [4];
-    logic [27:0] hold [1:3];
+    logic [3:0]       taken;
+    logic [3:0][27:0] capture;
+    logic [27:0]      slot_sample [4];
+    logic [3:1][27:0] hold;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin

@@ -8,6 +8,7 @@
     "build/eco/src/rtl/ulc_sram_256x32.sv",
     "build/eco/src/rtl/ulc_coefficient_rom.sv",
     "build/eco/src/rtl/ulc_twiddle_rom.sv",
+    "build/eco/src/rtl/ulc_fft_delay_file.sv",
     "build/eco/src/rtl/ulc_fft_butterfly1.sv",
     "build/eco/src/rtl/ulc_fft_butterfly2.sv",
     "build/eco/src/rtl/ulc_fft_twiddle.sv",

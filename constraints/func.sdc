@@ -20,11 +20,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
+# test_mode is low in functional mode, so the reset synchronizers are not bypassed; it is high
+# and static in every test mode, which the shift mode times
+set_case_analysis 0 [get_ports test_mode]
 if {!$::scan_free} {
-    # test_mode is low in functional mode, so the reset synchronizers are not bypassed
-    set_case_analysis 0 [get_ports test_mode]
     # scan_en is low in functional mode, so shift paths and the clock gates' test enable are idle
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is static in both modes, and is free here only so that repair sees the shift
+    # paths; a clock gate's test enable is checked against the gate's own clock, which comes a
+    # gate and a leaf ahead of its registers', so it is not timed while scan_en is free
+    set_false_path -setup -from [get_ports scan_en] -to [get_pins -hierarchical */u_gate/SCE]
 }
 
 # ports

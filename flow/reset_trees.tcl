@@ -445,6 +445,8 @@ set kept {}
 set untouched 0
 foreach {name port} {clk_reset rst_n pclk_reset presetn} {
     lassign [reset_mux $port] mux last
+    # the multiplexer drives every band's fan buffer, and placement repair left it at any size
+    $mux swapMaster [[ord::get_db] findMaster $reset_trees(mux)]
     set net [[$mux findITerm X] getNet]
     set removed [collapse $net]
     set by_band [tree_sinks $net]

@@ -40,6 +40,7 @@ set hub_y [expr {([[[lindex $first_row 0] getBBox] yMax] + [[[lindex $first_row 
 # for every group of about cts(tap_sinks) registers. The clock gates get taps of their own for
 # every cts(tap_gates) gates on the hubs, a level above the drivers, since a gate and its own
 # leaf take about as long as a driver's level and the builder's leaves under a register tap.
+# A gate tap hangs from its driver's hub, so that a far band's gates share its driver's repeater.
 # The gate taps of the bands in cts(driver_gate_bands) hang from their drivers instead: the
 # FFT band's 98 gates, on its hubs, made the hub nets 0.25 ns slower for every register.
 set buffer [[ord::get_db] findMaster $cts(trunk_buffer)]
@@ -81,11 +82,14 @@ proc split_by_y {sinks count} {
 
 # gates beside their registers, with leaves of their own
 # The builder put a root, a level and the leaves behind a gate of 32 registers, so a gated
-# register came a level later than one under a tap, and a gate that stood by its enable's
-# logic drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives
-# a leaf of its own for every cts(gate_leaf_sinks) of them, with the larger drive of
-# cts(gate_drive) where it has more than one; the balancing below delays those that are early. The builder leaves an unlisted net behind a gate as it is. Placement repair
-# took these nets for data nets and may have buffered them, so those buffers are taken out.
+# register came a level later than one under a tap, and a gate that stood by its enable's logic
+# drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives a leaf
+# of its own for every cts(gate_leaf_sinks) of them, with the larger drive of cts(gate_drive)
+# where it has more than one; the balancing below delays those that are early. The builder
+# leaves an unlisted net behind a gate as it is. Placement repair took these nets for data nets
+# and may have buffered them, so those buffers are taken out. Gates moved at the detailed
+# placement stage instead, ahead of the scan_en tree, left the energy SRAM's south channel 248
+# tracks over at global route.
 proc gate_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -94,7 +98,7 @@ proc gate_sinks {net} {
         }
         set inst [$iterm getInst]
         set output [$inst findITerm X]
-        if {$output ne "NULL" && [$inst findITerm A] eq $iterm && [$output getNet] ne "NULL"} {
+        if {[string match *__buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
             set below [$output getNet]
             lappend sinks {*}[gate_sinks $below]
             $iterm disconnect
@@ -119,6 +123,9 @@ foreach inst [$block getInsts] {
     $net setSigType CLOCK
     lappend gate_nets $net
     set sinks [gate_sinks $net]
+    if {[llength $sinks] == 0} {
+        fail "clock gate [$inst getName] drives no register"
+    }
     lassign [lindex [split_by_y $sinks 1] 0] gate_x gate_y
     $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
     set count [expr {int(ceil([llength $sinks] / double($cts(gate_leaf_sinks))))}]
@@ -136,6 +143,84 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $gate_nets] gates, $gate_leaves leaves behind them"
+
+# test enables of the moved gates
+# The scan_en tree was built with each gate where placement had put it, and a moved gate left
+# on its first leaf put up to 0.77 ns of slew on that leaf's net. A gate that moved farther than
+# cts(leaf_reach) from its leaf joins the nearest leaf of the tree that serves registers of its
+# own clock.
+set pclk_port_net [[$block findBTerm pclk] getNet]
+proc on_pclk {inst} {
+    global pclk_port_net
+    set input [$inst findITerm CLK]
+    for {set depth 0} {$depth < 4 && $input ne "NULL" && [$input getNet] ne "NULL"} {incr depth} {
+        set net [$input getNet]
+        if {$net eq $pclk_port_net} {
+            return 1
+        }
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq ""} {
+            return 0
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+    }
+    return 0
+}
+set scan_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match scan_enable_tree_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sinks [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match scan_enable_tree_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend scan_leaves [list $net $x $y [tcl::mathfunc::max {*}[lmap sink $sinks {on_pclk $sink}]]]
+}
+set rehung 0
+foreach net $gate_nets {
+    set gate [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set enable [$gate findITerm SCE]
+    lassign [$gate getLocation] gate_x gate_y
+    set domain [on_pclk $gate]
+    set nearest ""
+    foreach leaf $scan_leaves {
+        lassign $leaf leaf_net x y leaf_domain
+        if {$leaf_domain != $domain} {
+            continue
+        }
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf_net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        fail "no scan_en leaf for the clock of [$gate getName]"
+    }
+    set first [$enable getNet]
+    set first_driver [lindex [lmap iterm [$first getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$first_driver getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu $cts(leaf_reach)] && $first ne $nearest} {
+        # the tree's nets are dont_touch, which stops a pin from moving between them
+        set held [list [$first isDoNotTouch] [$nearest isDoNotTouch]]
+        $first setDoNotTouch 0
+        $nearest setDoNotTouch 0
+        $enable disconnect
+        $enable connect $nearest
+        $first setDoNotTouch [lindex $held 0]
+        $nearest setDoNotTouch [lindex $held 1]
+        incr rehung
+    }
+}
+puts "cts: $rehung gate test enables moved to a nearer scan_en leaf"
 
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
@@ -193,7 +278,8 @@ dict for {band sinks} $band_sinks {
     set d 0
     foreach group [split_by_y $sinks $drivers] {
         lassign $group - driver_y members
-        set driver [trunk_buffer clock_${band}_$d $band_x $driver_y [next_hub $nearest_hub]]
+        set driver_hub [next_hub $nearest_hub]
+        set driver [trunk_buffer clock_${band}_$d $band_x $driver_y $driver_hub]
         set registers {}
         set gates {}
         foreach item $members {
@@ -206,7 +292,7 @@ dict for {band sinks} $band_sinks {
         set t 0
         foreach tap_group [split_by_y $gates [expr {int(ceil([llength $gates] / double($cts(tap_gates))))}]] {
             lassign $tap_group tap_x tap_y tap_members
-            set gate_source [expr {$band in $cts(driver_gate_bands) ? $driver : [next_hub $nearest_hub]}]
+            set gate_source [expr {$band in $cts(driver_gate_bands) ? $driver : $driver_hub}]
             set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y $gate_source]
             foreach item $tap_members {
                 [lindex $item 0] connect $tap
@@ -237,12 +323,26 @@ dict for {band sinks} $band_sinks {
 # A driver that hangs from a hub of another band, farther than cts(trunk_reach) in x, gets a
 # repeater halfway along the hub's channel. The east band's driver hung 660 um from its hub in
 # the FFT band, and that hub net's loads saw 0.59 to 0.61 ns of slew after routing. A repeater at
-# the edge of the FFT band still left 0.65 ns on the 520 um from there to the driver.
+# the edge of the FFT band still left 0.65 ns on the 520 um from there to the driver. The far
+# loads of one band share their repeater: a second trunk from the channel to the east band's
+# gate tap took the channel's east mouth 64 tracks over.
+proc band_of {x} {
+    global band_edges
+    foreach band [array names band_edges] {
+        lassign $band_edges($band) x0 x1
+        if {$x >= $x0 && $x <= $x1} {
+            return $band
+        }
+    }
+    return ""
+}
+
 set repeaters 0
 dict for {hub_band hub_nets} $hubs {
     foreach net $hub_nets {
         set hub [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
         lassign [$hub getLocation] hub_x hub_y
+        set far [dict create]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
@@ -251,10 +351,15 @@ dict for {hub_band hub_nets} $hubs {
             if {abs($load_x - $hub_x) <= [dbu $cts(trunk_reach)]} {
                 continue
             }
-            $iterm disconnect
-            set name clock_reach_$repeaters
-            set repeated [trunk_buffer $name [expr {($hub_x + $load_x) / 2}] $hub_y $net]
-            $iterm connect $repeated
+            dict lappend far [band_of $load_x] [list $iterm $load_x]
+        }
+        dict for {band loads} $far {
+            set load_x [expr {[tcl::mathop::+ {*}[lmap item $loads {lindex $item 1}]] / [llength $loads]}]
+            set repeated [trunk_buffer clock_reach_$repeaters [expr {($hub_x + $load_x) / 2}] $hub_y $net]
+            foreach item $loads {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $repeated
+            }
             incr repeaters
         }
     }
@@ -316,9 +421,15 @@ foreach name [concat $tap_nets [list [$pclk_tap getName]]] {
     incr bypassed
 }
 puts "cts: [llength $tap_nets] taps, $bypassed leaf tree roots taken out"
-# leaves of registers in a column's channel rows
-# The channel rows hold the SRAM interface and have no free site, so legalisation moved such a
-# leaf 400 um out to the core's edge. It stands at the nearer band edge beside the column instead.
+hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
+pad_cells
+detailed_placement
+
+# leaves that legalisation took far from their registers
+# The channel rows hold the SRAM interface and may have no free site, and legalisation once
+# moved the leaf of a tap bank's read flops 400 um out to the core's edge. Such a leaf stands at
+# the nearer edge of the column instead, beside its registers' rows. A leaf that found room in
+# its channel stays, since the east column's mouths have no track to spare.
 set moved_leaves 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -333,11 +444,12 @@ foreach inst [$block getInsts] {
             lappend ys $y
         }
     }
-    if {[llength $xs] == 0} {
-        continue
-    }
     set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $sink_x) + abs($leaf_y - $sink_y) <= [dbu $cts(leaf_reach)]} {
+        continue
+    }
     foreach column $columns {
         lassign $column x0 x1
         if {$sink_x > $x0 && $sink_x < $x1} {
@@ -348,10 +460,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "cts: $moved_leaves leaves of channel registers at a band edge"
-hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
-pad_cells
-detailed_placement
+puts "cts: $moved_leaves leaves of channel registers moved back beside their column"
+if {$moved_leaves > 0} {
+    pad_cells
+    detailed_placement
+}
 
 # leaf drivers sized down
 # Each leaf buffer of the builder takes the smallest size of cts(leaf_sizes) that keeps the edge at

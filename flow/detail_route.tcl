@@ -4,8 +4,9 @@ set ::clock_tree_built 1
 read_stage 8_global_route $repair(corners)
 set block [ord::get_db_block]
 
-# Detailed routing starts only from a global route without overflow, unless a trial named in
-# ROUTE_TRIAL asks to go on.
+# Detailed routing starts only from a global route within route(overflow_limit) tracks of
+# overflow, unless a trial named in ROUTE_TRIAL asks to go on. Its markers are counted below and
+# by the route ECO.
 set source [open $reports_dir/global_route_overflow.rpt]
 set line [gets $source]
 close $source
@@ -13,8 +14,8 @@ if {![regexp {^overflow (\d+) } $line -> overflow]} {
     fail "unreadable global route overflow: $line"
 }
 set trial [expr {[info exists ::env(ROUTE_TRIAL)] ? $::env(ROUTE_TRIAL) : ""}]
-if {$overflow > 0 && $trial eq ""} {
-    fail "global route left $overflow tracks of overflow; detailed routing starts only from none"
+if {$overflow > $route(overflow_limit) && $trial eq ""} {
+    fail "global route left $overflow tracks of overflow; detailed routing starts only from $route(overflow_limit) or fewer"
 }
 
 pad_cells

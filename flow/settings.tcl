@@ -138,6 +138,7 @@ set scan(enable_max_fanout) 16
 set reset_trees(leaf_buffer) sky130_fd_sc_hd__buf_8
 set reset_trees(buffer) sky130_fd_sc_hd__buf_16
 set reset_trees(inverter) sky130_fd_sc_hd__inv_2
+set reset_trees(mux) sky130_fd_sc_hd__mux2_8
 # loads in pF at which these buffers reach 0.35 ns of transition at ss, and the estimated wire
 # capacitance per micron, as on met1 and met2
 set reset_trees(leaf_load) 0.14
@@ -226,7 +227,10 @@ set cts(tap_gates) 16
 set cts(driver_gate_bands) {fft}
 set cts(gate_leaf_sinks) 32
 set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
-# distance of a channel registers' leaf from the column's edge, into the band
+# a leaf farther than cts(leaf_reach) from its registers after legalisation moves to the edge of
+# their column, cts(channel_leaf_offset) into the band; a gate moved as far from its scan_en leaf
+# joins a nearer one
+set cts(leaf_reach) 150.0
 set cts(channel_leaf_offset) 5.0
 # Farthest x from a hub to a driver of another band without a repeater. After routing, the west
 # band's driver 588 um from its hub met the slew limit and the east band's 662 um from its hub missed it.
@@ -234,6 +238,11 @@ set cts(trunk_reach) 600.0
 
 # routing
 set route(layer_adjustment) 0.0
+# Detailed routing starts from a global route with at most this many tracks of overflow. With
+# the datapath's clock gates, the east column's south inner channel ended 23 to 36 tracks over
+# at its mouths, and the detailed router left no marker there (run clock-gating); a route
+# farther over is taken as failed.
+set route(overflow_limit) 50
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(detail_iterations) 30

@@ -40,7 +40,9 @@ set hub_y [expr {([[[lindex $first_row 0] getBBox] yMax] + [[[lindex $first_row 
 # for every group of about cts(tap_sinks) registers. The clock gates get taps of their own for
 # every cts(tap_gates) gates on the hubs, a level above the drivers, since a gate and its own
 # leaf take about as long as a driver's level and the builder's leaves under a register tap.
-# A gate tap hangs from its driver's hub, so that a far band's gates share its driver's repeater.
+# A gate tap hangs from its driver's hub and stands beside the driver, so that a far band's
+# gates share its driver's repeater and its net: with the tap among its gates, 27 um from the
+# driver, that net read 0.60 ns of slew at both after routing.
 # The gate taps of the bands in cts(driver_gate_bands) hang from their drivers instead: the
 # FFT band's 98 gates, on its hubs, made the hub nets 0.25 ns slower for every register.
 set buffer [[ord::get_db] findMaster $cts(trunk_buffer)]
@@ -292,8 +294,12 @@ dict for {band sinks} $band_sinks {
         set t 0
         foreach tap_group [split_by_y $gates [expr {int(ceil([llength $gates] / double($cts(tap_gates))))}]] {
             lassign $tap_group tap_x tap_y tap_members
-            set gate_source [expr {$band in $cts(driver_gate_bands) ? $driver : $driver_hub}]
-            set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y $gate_source]
+            if {$band in $cts(driver_gate_bands)} {
+                set tap_x [expr {max($x0 + [dbu $cts(channel_leaf_offset)], min($x1 - [dbu $cts(channel_leaf_offset)], $tap_x))}]
+                set tap [trunk_buffer clock_${band}_${d}_gates_$t $tap_x $tap_y $driver]
+            } else {
+                set tap [trunk_buffer clock_${band}_${d}_gates_$t $band_x [expr {$driver_y + [dbu $cts(gate_tap_offset)]}] $driver_hub]
+            }
             foreach item $tap_members {
                 [lindex $item 0] connect $tap
                 set gate [[lindex $item 0] getInst]
@@ -307,6 +313,10 @@ dict for {band sinks} $band_sinks {
         set t 0
         foreach tap_group [split_by_y $registers $taps] {
             lassign $tap_group tap_x tap_y tap_members
+            # A tap whose registers lean into a column's channel rows stands at the band's edge. Two
+            # of the east band's taps stood in the south and north inner channels, and the driver's
+            # net, 13 % longer, read 0.53 ns of slew after routing.
+            set tap_x [expr {max($x0 + [dbu $cts(channel_leaf_offset)], min($x1 - [dbu $cts(channel_leaf_offset)], $tap_x))}]
             set tap [trunk_buffer clock_${band}_${d}_$t $tap_x $tap_y $driver]
             dict set balance_pins clock_${band}_${d}_$t A
             foreach item $tap_members {

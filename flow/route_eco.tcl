@@ -402,6 +402,18 @@ proc report_row {report round kind figures markers changes} {
 # two and a half times the distance, so the wire sets the slew, and the channel rows have no room
 # for a repeater. Such a net is routed again on the upper layers alone, which keeps its cells.
 set upper_layers {met3 met4}
+
+# The reset and scan_en trees are dont_touch so that repair keeps their cells, but their nets may
+# be routed again: the east band's longest hops detoured round the crowded south inner channel.
+proc is_tree_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(clk_reset|pclk_reset|scan_enable)_tree_\d+$} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc missing_nets {} {
     set block [ord::get_db_block]
     set nets {}
@@ -411,7 +423,7 @@ proc missing_nets {} {
             continue
         }
         set net [$block findNet [get_full_name $net]]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && (![$net isDoNotTouch] || [is_tree_net $net])} {
             lappend nets [$net getName]
         }
     }

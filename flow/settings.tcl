@@ -123,7 +123,7 @@ set place(density) 0.58
 set place(tap_registers) {u_polyphase/coefficient 12 ulc_polyphase}
 set place(tap_bank) {u_polyphase/g_tap[%d].u_bank/u_macro}
 # the crossbar's input data registers by the edge of the middle macro they stand beside, and the unit
-set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south} ulc_crossbar u_energy/u_energy_sram/u_macro}
+set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south u_crossbar/routing_round north u_crossbar/exponent_control_round north} ulc_crossbar u_energy/u_energy_sram/u_macro}
 set place(signal_layers) met1-met4
 set place(seed) 1
 
@@ -225,6 +225,7 @@ set cts(balance_step) 0.3
 set cts(balance_rounds) 5
 set cts(tap_gates) 16
 set cts(driver_gate_bands) {fft}
+set cts(gate_tap_offset) 5.0
 set cts(gate_leaf_sinks) 32
 set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
 # a leaf farther than cts(leaf_reach) from its registers after legalisation moves to the edge of

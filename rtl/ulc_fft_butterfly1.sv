@@ -38,34 +38,17 @@ module ulc_fft_butterfly1 #(
     assign feedback_i = butterfly ? difference_i : in_i;
     assign feedback_q = butterfly ? difference_q : in_q;
 
-    if (DELAY >= 4) begin : g_file
-        ulc_fft_delay_file #(
-            .DELAY(DELAY)
-        ) u_delay (
-            .clk     (clk),
-            .scan_en (scan_en),
-            .address (address),
-            .write_i (feedback_i),
-            .write_q (feedback_q),
-            .read_i  (head_i),
-            .read_q  (head_q)
-        );
-    end else begin : g_shift
-        logic signed [15:0] delay_i [DELAY];
-        logic signed [15:0] delay_q [DELAY];
-
-        assign head_i = delay_i[DELAY-1];
-        assign head_q = delay_q[DELAY-1];
-
-        always_ff @(posedge clk) begin
-            delay_i[0] <= feedback_i;
-            delay_q[0] <= feedback_q;
-            for (int k = 1; k < DELAY; k++) begin
-                delay_i[k] <= delay_i[k-1];
-                delay_q[k] <= delay_q[k-1];
-            end
-        end
-    end
+    ulc_fft_delay_file #(
+        .DELAY(DELAY)
+    ) u_delay (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .address (address),
+        .write_i (feedback_i),
+        .write_q (feedback_q),
+        .read_i  (head_i),
+        .read_q  (head_q)
+    );
 
     always_ff @(posedge clk) begin
         out_i <= butterfly ? sum_i : head_i;

@@ -197,12 +197,13 @@ module ulc_polyphase #(
     assign tap_control = {tap_valid, tap_step[5:0] == 6'd0, tap_step[7:6], tap_tag};
 
     // Control changes only where tap_step[5:0] passes 0 and 1, and each stage follows one cycle
-    // later, so it is clocked in the first four steps of each 64 and until tap_valid rises.
+    // later, so it is clocked in the first CONTROL_DEPTH + 1 steps of each 64 and until tap_valid
+    // rises.
     logic control_clk;
 
     ulc_clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (!tap_valid || tap_step[5:2] == 4'd0 || !reset_n),
+        .enable      (!tap_valid || tap_step[5:0] <= 6'(CONTROL_DEPTH) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );

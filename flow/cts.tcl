@@ -85,9 +85,11 @@ proc split_by_y {sinks count} {
 # gates beside their registers, with leaves of their own
 # The builder put a root, a level and the leaves behind a gate of 32 registers, so a gated
 # register came a level later than one under a tap, and a gate that stood by its enable's logic
-# drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives a leaf
-# of its own for every cts(gate_leaf_sinks) of them, with the larger drive of cts(gate_drive)
-# where it has more than one; the balancing below delays those that are early. The builder
+# drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives leaves
+# of its own (leaf_groups below); the balancing below delays those that are early. A gate with
+# more than one leaf drives them through a hub buffer beside it: the registers of a few gates
+# stand along a bank column, and the gate itself, driving leaves up to 500 um apart, put 1.9 ns
+# of slew on its net. The builder
 # leaves an unlisted net behind a gate as it is. Placement repair took these nets for data nets
 # and may have buffered them, so those buffers are taken out. Gates moved at the detailed
 # placement stage instead, ahead of the scan_en tree, left the energy SRAM's south channel 248
@@ -114,8 +116,27 @@ proc gate_sinks {net} {
     return $sinks
 }
 
+# A gate's registers split at the median of the longer side of their box until each group has at
+# most cts(gate_leaf_sinks) registers within cts(gate_leaf_span) of half-perimeter. A register
+# file's words are placed along its bit slices, and leaves of 32 registers in a row spanned up
+# to 400 um, with an edge of up to 241 ps at tt.
+proc leaf_groups {sinks} {
+    global cts
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $cts(gate_leaf_sinks) && $width + $height <= [dbu $cts(gate_leaf_span)]} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] [leaf_groups [lrange $sorted $half end]]]
+}
+
 set gate_nets {}
 set gate_leaves 0
+set gate_hubs 0
 foreach inst [$block getInsts] {
     set output [$inst findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -130,13 +151,15 @@ foreach inst [$block getInsts] {
     }
     lassign [lindex [split_by_y $sinks 1] 0] gate_x gate_y
     $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
-    set count [expr {int(ceil([llength $sinks] / double($cts(gate_leaf_sinks))))}]
-    if {$count > 1} {
-        $inst swapMaster [[ord::get_db] findMaster $cts(gate_drive)]
+    set groups [leaf_groups $sinks]
+    set leaf_input $net
+    if {[llength $groups] > 1} {
+        set leaf_input [trunk_buffer clock_gate_hub_$gate_hubs $gate_x $gate_y $net]
+        incr gate_hubs
     }
-    foreach group [split_by_y $sinks $count] {
-        lassign $group leaf_x leaf_y members
-        set leaf [trunk_buffer clkbuf_leaf_gate_$gate_leaves $leaf_x $leaf_y $net]
+    foreach members $groups {
+        lassign [lindex [split_by_y $members 1] 0] leaf_x leaf_y
+        set leaf [trunk_buffer clkbuf_leaf_gate_$gate_leaves $leaf_x $leaf_y $leaf_input]
         foreach item $members {
             [lindex $item 0] disconnect
             [lindex $item 0] connect $leaf
@@ -144,7 +167,7 @@ foreach inst [$block getInsts] {
         incr gate_leaves
     }
 }
-puts "cts: [llength $gate_nets] gates, $gate_leaves leaves behind them"
+puts "cts: [llength $gate_nets] gates, $gate_hubs hubs and $gate_leaves leaves behind them"
 
 # test enables of the moved gates
 # The scan_en tree was built with each gate where placement had put it, and a moved gate left
@@ -512,6 +535,8 @@ foreach inst [$block getInsts] {
     dict incr leaf_sizes "$master>[[$inst getMaster] getName]"
 }
 puts "cts: leaf drivers by size before and after: $leaf_sizes"
+set over_aim [lmap inst [$block getInsts] {expr {[string match clkbuf_leaf_* [$inst getName]] && [leaf_edge $inst] > $cts(leaf_slew) ? [$inst getName] : [continue]}}]
+puts "cts: [llength $over_aim] leaves over [format %.2f $cts(leaf_slew)] ns at the largest size: [lrange $over_aim 0 9]"
 pad_cells
 detailed_placement
 

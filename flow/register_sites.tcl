@@ -98,7 +98,7 @@ foreach {prefix edge} $groups {
     set y [expr {$edge eq "north" ? [$macro_box yMax] : [$macro_box yMin]}]
     set matched 0
     foreach inst [$block getInsts] {
-        if {[regexp "^$prefix\\\\?\\\[" [$inst getName]]} {
+        if {[regexp "^${prefix}(\\\\?\\\[|\\\$)" [$inst getName]]} {
             place_register $inst [expr {($low + $high) / 2}] $y $low $high
             incr matched
         }

@@ -122,8 +122,13 @@ set place(density) 0.58
 # each tap's coefficient registers as {name prefix, bits a tap, unit}, and the tap's bank
 set place(tap_registers) {u_polyphase/coefficient 12 ulc_polyphase}
 set place(tap_bank) {u_polyphase/g_tap[%d].u_bank/u_macro}
-# the crossbar's input data registers by the edge of the middle macro they stand beside, and the unit
-set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south u_crossbar/routing_round north u_crossbar/exponent_control_round north} ulc_crossbar u_energy/u_energy_sram/u_macro}
+# the crossbar's input data registers by the edge of the middle macro they stand beside, and the unit;
+# the round registers, which take the APB's routing and exponent control at a round boundary, stand
+# by the north inner channel, so that those data leave the south one, whose mouths the global
+# route left up to 36 tracks over
+set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south u_crossbar/routing_round north
+    u_crossbar/exponent_control_round north u_crossbar/half north u_crossbar/round_seen north
+    u_crossbar/readout_live north} ulc_crossbar u_energy/u_energy_sram/u_macro}
 set place(signal_layers) met1-met4
 set place(seed) 1
 
@@ -227,7 +232,7 @@ set cts(tap_gates) 16
 set cts(driver_gate_bands) {fft}
 set cts(gate_tap_offset) 5.0
 set cts(gate_leaf_sinks) 32
-set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
+set cts(gate_leaf_span) 200.0
 # a leaf farther than cts(leaf_reach) from its registers after legalisation moves to the edge of
 # their column, cts(channel_leaf_offset) into the band; a gate moved as far from its scan_en leaf
 # joins a nearer one

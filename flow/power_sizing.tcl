@@ -4,11 +4,13 @@
 # next smaller drive of its own kind (buf_4 to buf_2, sdfxtp_2 to sdfxtp_1), in its place. The
 # timer then reads the design again, and each sized cell on a path that now keeps less than the
 # margin, whose net's edge is now slower than power(slew_aim), or that is on a net with a pin over
-# its slew or capacitance limit, gets its drive back. Rounds go on while they size cells. Clock cells, cells that are dont_touch or not placed, and cells
+# its slew or capacitance limit, gets its drive back. Rounds go on while they size cells. Clock
+# cells, cells that are dont_touch or not placed, the cells on the resets' release paths, and cells
 # without a smaller drive keep theirs. A smaller cell keeps its origin, so it fits where it stood.
 
-# smaller drives of the same cell, by the kit's names, with the same pins: next smaller first
-proc smaller_masters {master} {
+# other drives of the same cell, by the kit's names (buf_2, buf_4, ...), with the same pins:
+# the nearest first, larger or smaller
+proc drive_masters {master direction} {
     if {![regexp {^(.+)_(\d+)$} [$master getName] -> base size]} {
         return {}
     }
@@ -16,14 +18,16 @@ proc smaller_masters {master} {
     set found {}
     foreach library [[ord::get_db] getLibs] {
         foreach candidate [$library getMasters] {
-            if {[regexp {^(.+)_(\d+)$} [$candidate getName] -> other drive] && $other eq $base && $drive < $size
+            if {[regexp {^(.+)_(\d+)$} [$candidate getName] -> other drive] && $other eq $base
+                    && ($direction eq "larger" ? $drive > $size : $drive < $size)
                     && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
                     && [get_lib_cells -quiet [$candidate getName]] ne ""} {
                 lappend found [list $drive [$candidate getName]]
             }
         }
     }
-    return [lmap item [lsort -integer -decreasing -index 0 $found] {lindex $item 1}]
+    set order [expr {$direction eq "larger" ? "-increasing" : "-decreasing"}]
+    return [lmap item [lsort -integer $order -index 0 $found] {lindex $item 1}]
 }
 
 # worst setup slack over a cell's outputs; a cell without a timed output reads as none
@@ -45,11 +49,30 @@ proc output_slack {inst} {
     return $worst
 }
 
+# The cells on the release paths of the resets keep their drives. The chip times those paths
+# from its own pins, and sized down in release 1.4 they asked for rst_n's release 1.0 ns earlier.
+proc release_path_cells {} {
+    global power
+    set cells [dict create]
+    foreach path [find_timing_paths -from [get_ports $power(kept_ports)] -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne ""} {
+                dict set cells [sta::sta_to_db_inst $cell] 1
+            }
+        }
+    }
+    return $cells
+}
+
 proc power_candidates {} {
     set found {}
+    set kept [release_path_cells]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+                || [dict exists $kept $inst]} {
             continue
         }
         set clock 0
@@ -62,7 +85,7 @@ proc power_candidates {} {
         if {$clock || [$inst findITerm GCLK] ne "NULL"} {
             continue
         }
-        if {[llength [smaller_masters $master]] > 0} {
+        if {[llength [drive_masters $master smaller]] > 0} {
             lappend found $inst
         }
     }
@@ -100,7 +123,7 @@ proc power_sizing {margin guard max_rounds slew_aim} {
             }
             set master [[$inst getMaster] getName]
             if {![dict exists $masters_cache $master]} {
-                dict set masters_cache $master [smaller_masters [$inst getMaster]]
+                dict set masters_cache $master [drive_masters [$inst getMaster] smaller]
             }
             dict lappend history $inst $master
             replace_cell [$inst getName] [lindex [dict get $masters_cache $master] 0]

@@ -152,25 +152,6 @@ proc cell_state {} {
     return $state
 }
 
-# Larger drives of the same cell, by the kit's names (buf_4, buf_8, ...), with the same pins.
-proc larger_masters {master} {
-    if {![regexp {^(.+)_(\d+)$} [$master getName] -> base size]} {
-        return {}
-    }
-    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-    set found {}
-    foreach library [[ord::get_db] getLibs] {
-        foreach candidate [$library getMasters] {
-            if {[regexp {^(.+)_(\d+)$} [$candidate getName] -> other drive] && $other eq $base && $drive > $size
-                    && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
-                    && [get_lib_cells -quiet [$candidate getName]] ne ""} {
-                lappend found [list $drive [$candidate getName]]
-            }
-        }
-    }
-    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
-}
-
 # Whether a master fits where a cell stands, on its row and clear of every other cell and of the
 # sites that padded neighbours keep free. A base cell in an ECO is sized only so, since [frozen]
 # placement keeps its place: legalised, two larger drivers moved by a row and by 20 um.
@@ -256,7 +237,7 @@ proc size_drivers {} {
         set original [[$driver getMaster] getName]
         set place [$driver getLocation]
         set kept 0
-        foreach candidate [larger_masters [$driver getMaster]] {
+        foreach candidate [drive_masters [$driver getMaster] larger] {
             if {[dict exists $base_masters $driver]
                     && ![fits_in_place $driver [[ord::get_db] findMaster $candidate]]} {
                 continue
@@ -466,6 +447,97 @@ proc route_changed {nets_before round options} {
     detailed_route {*}$options
 }
 
+# worst setup and hold slack over both modes
+proc worst_setup_hold {figures} {
+    set slacks [dict get $figures slacks]
+    return [list [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}] \
+        [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]]
+}
+
+proc miss_count {figures} {
+    return [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+}
+
+# nets over a limit routed again on the upper layers alone
+proc layers_round {round options} {
+    global upper_layers held_names reports_dir
+    set block [ord::get_db_block]
+    set nets [missing_nets]
+    puts "round $round: [llength $nets] nets routed again on $upper_layers"
+    hook_hold_layers $nets $upper_layers
+    set held [hold_wiring $held_names]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
+    detailed_route {*}$options
+    release_wiring $held
+    return [llength $nets]
+}
+
+# drivers of nets over a limit sized up, then placed and routed again
+proc sizing_round {round options cells_before nets_before} {
+    global held_names
+    set held [hold_wiring $held_names]
+    global_route -start_incremental
+    set released [release_drivers]
+    puts "round $round: [size_drivers] drivers sized up"
+    hold_again $released
+    place_changed $cells_before
+    route_changed $nets_before $round $options
+    release_wiring $held
+}
+
+proc repair_route_antennas {options} {
+    global route held_names
+    if {[check_antennas] > 0} {
+        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        set held [hold_wiring $held_names]
+        detailed_route {*}$options
+        release_wiring $held
+    }
+}
+
+# cells resized, cells added (diodes apart), diodes and nets rerouted since a state
+proc round_changes {cells_before nets_before rerouted} {
+    global route
+    set resized 0
+    set added 0
+    set diodes 0
+    dict for {name master} [cell_state] {
+        if {![dict exists $cells_before $name]} {
+            incr added
+            if {$master eq $route(diode)} {
+                incr diodes
+            }
+        } elseif {[dict get $cells_before $name] ne $master} {
+            incr resized
+        }
+    }
+    dict for {name pins} [net_state] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            incr rerouted
+        }
+    }
+    return [list $resized [expr {$added - $diodes}] $diodes $rerouted]
+}
+
+# a round taken back leaves the parasitics of the last kept round
+proc read_kept_parasitics {round} {
+    global kept
+    foreach {corner spef} [dict get $kept $round] {
+        if {$corner eq ""} {
+            read_spef $spef
+        } else {
+            read_spef -corner $corner $spef
+        }
+    }
+}
+
 lassign [split $place(signal_layers) -] bottom top
 set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route(detail_iterations) -verbose 1]
@@ -488,7 +560,7 @@ set figures [measure 0]
 set kept_round 0
 set markers [expr {[info exists ::env(ROUTE_ECO_MARKERS)] ? $::env(ROUTE_ECO_MARKERS) : "$reports_dir/detail_route_drc.rpt"}]
 report_row $report 0 - $figures [router_markers $markers] {- - - -}
-set misses [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+set misses [miss_count $figures]
 set macro_kept [expr {[dict size $base_masters] > 0 ? [macro_misses] : {}}]
 set kinds {}
 if {[info commands hook_repair_round] ne ""} {
@@ -502,9 +574,7 @@ set step 0
 set kind [lindex $kinds $step]
 
 for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round} {
-    set slacks [dict get $figures slacks]
-    set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
-    set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
+    lassign [worst_setup_hold $figures] setup hold
     if {$misses == 0 && $setup >= 0 && $hold >= 0} {
         break
     }
@@ -529,41 +599,15 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
             hold_again $released
         }
         layers {
-            set nets [missing_nets]
-            set moved [llength $nets]
-            puts "round $round: $moved nets routed again on $upper_layers"
-            hook_hold_layers $nets $upper_layers
-            set held [hold_wiring $held_names]
-            global_route -start_incremental
-            foreach name $nets {
-                set net [$block findNet $name]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$round.rpt
-            detailed_route {*}$round_options
-            release_wiring $held
+            set moved [layers_round $round $round_options]
         }
         sizing {
-            set held [hold_wiring $held_names]
-            global_route -start_incremental
-            set released [release_drivers]
-            puts "round $round: [size_drivers] drivers sized up"
-            hold_again $released
-            place_changed $cells_before
-            route_changed $nets_before $round $round_options
-            release_wiring $held
+            sizing_round $round $round_options $cells_before $nets_before
         }
     }
 
     # antennas left on the detailed routes
-    if {[check_antennas] > 0} {
-        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-        set held [hold_wiring $held_names]
-        detailed_route {*}$round_options
-        release_wiring $held
-    }
+    repair_route_antennas $round_options
 
     # In an ECO, a base cell that left its place, or a new miss on a macro's pin, which no round
     # can repair, takes the round back.
@@ -574,25 +618,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
         }
     }
 
-    set resized 0
-    set added 0
-    set diodes 0
-    dict for {name master} [cell_state] {
-        if {![dict exists $cells_before $name]} {
-            incr added
-            if {$master eq $route(diode)} {
-                incr diodes
-            }
-        } elseif {[dict get $cells_before $name] ne $master} {
-            incr resized
-        }
-    }
-    set rerouted $moved
-    dict for {name pins} [net_state] {
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-            incr rerouted
-        }
-    }
+    set changes [round_changes $cells_before $nets_before $moved]
     set previous $figures
     set figures [measure $round]
 
@@ -601,8 +627,8 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     if {[file exists $reports_dir/route_eco_drc_$round.rpt]} {
         set markers $reports_dir/route_eco_drc_$round.rpt
     }
-    report_row $report $round $kind $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
-    set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+    report_row $report $round $kind $figures [router_markers $markers] $changes
+    set count [miss_count $figures]
     if {[llength $moved_base] > 0} {
         puts $report "round $round moved base cells: [join $moved_base {, }]"
     }
@@ -619,13 +645,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
             hook_end_round 0
             set figures $previous
             set markers $kept_markers
-            foreach {corner spef} [dict get $kept $kept_round] {
-                if {$corner eq ""} {
-                    read_spef $spef
-                } else {
-                    read_spef -corner $corner $spef
-                }
-            }
+            read_kept_parasitics $kept_round
             puts $report "round $round taken back"
         } else {
             set kept_round $round
@@ -653,9 +673,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
 # the round is kept only if both modes keep that setup slack, hold still meets, and no pin,
 # antenna or router marker is added (specification, Power).
 if {[dict size $base_masters] == 0 && $power(recover)} {
-    set slacks [dict get $figures slacks]
-    set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
-    set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
+    lassign [worst_setup_hold $figures] setup hold
     if {$misses > 0 || $setup < $power(setup_margin) || $hold < 0} {
         puts $report "power round not run: $misses misses, setup [format %.3f $setup], hold [format %.3f $hold]"
     } else {
@@ -678,31 +696,8 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
         place_changed $cells_before
         route_changed $nets_before $round $round_options
         release_wiring $held
-        if {[check_antennas] > 0} {
-            repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-            set held [hold_wiring $held_names]
-            detailed_route {*}$round_options
-            release_wiring $held
-        }
-        set resized 0
-        set added 0
-        set diodes 0
-        dict for {name master} [cell_state] {
-            if {![dict exists $cells_before $name]} {
-                incr added
-                if {$master eq $route(diode)} {
-                    incr diodes
-                }
-            } elseif {[dict get $cells_before $name] ne $master} {
-                incr resized
-            }
-        }
-        set rerouted 0
-        dict for {name pins} [net_state] {
-            if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-                incr rerouted
-            }
-        }
+        repair_route_antennas $round_options
+        set changes [round_changes $cells_before $nets_before 0]
         set previous $figures
         set figures [measure $round]
         set kept_markers $markers
@@ -710,8 +705,8 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
         if {[file exists $reports_dir/route_eco_drc_$round.rpt]} {
             set markers $reports_dir/route_eco_drc_$round.rpt
         }
-        report_row $report $round power $figures [router_markers $markers] [list $resized [expr {$added - $diodes}] $diodes $rerouted]
-        set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+        report_row $report $round power $figures [router_markers $markers] $changes
+        set count [miss_count $figures]
 
         # Nets that the new routes took over a limit get their drivers sized up again, or are
         # routed again on the upper layers, within the same round.
@@ -729,45 +724,19 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
             set nets_fix [net_state]
             set cells_fix [cell_state]
             if {$fix_kind eq "layers"} {
-                set nets [missing_nets]
-                puts "round $fix_round: [llength $nets] nets routed again on $upper_layers"
-                hook_hold_layers $nets $upper_layers
-                set held [hold_wiring $held_names]
-                global_route -start_incremental
-                foreach name $nets {
-                    set net [$block findNet $name]
-                    if {[$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                }
-                global_route -end_incremental -congestion_report_file $reports_dir/route_eco_congestion_$fix_round.rpt
-                detailed_route {*}$fix_options
-                release_wiring $held
+                layers_round $fix_round $fix_options
             } else {
-                set held [hold_wiring $held_names]
-                global_route -start_incremental
-                puts "round $fix_round: [size_drivers] drivers sized up"
-                place_changed $cells_fix
-                route_changed $nets_fix $fix_round $fix_options
-                release_wiring $held
+                sizing_round $fix_round $fix_options $cells_fix $nets_fix
             }
             set figures [measure $fix_round]
             if {[file exists $reports_dir/route_eco_drc_$fix_round.rpt]} {
                 set markers $reports_dir/route_eco_drc_$fix_round.rpt
             }
-            set fixed 0
-            dict for {name master} [cell_state] {
-                if {[dict exists $cells_fix $name] && [dict get $cells_fix $name] ne $master} {
-                    incr fixed
-                }
-            }
-            report_row $report $fix_round $fix_kind $figures [router_markers $markers] [list $fixed 0 0 -]
-            set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antennas]}]
+            report_row $report $fix_round $fix_kind $figures [router_markers $markers] [round_changes $cells_fix $nets_fix 0]
+            set count [miss_count $figures]
             dict set kept $round [dict get $kept $fix_round]
         }
-        set slacks [dict get $figures slacks]
-        set setup [expr {min([dict get $slacks setup func], [dict get $slacks setup shift])}]
-        set hold [expr {min([dict get $slacks hold func], [dict get $slacks hold shift])}]
+        lassign [worst_setup_hold $figures] setup hold
         if {$count > $misses || $setup < $power(setup_margin) || $hold < 0
                 || [router_markers $markers] > $before_markers} {
             if {[info commands hook_end_round] eq ""} {
@@ -776,13 +745,7 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
             hook_end_round 0
             set figures $previous
             set markers $kept_markers
-            foreach {corner spef} [dict get $kept $kept_round] {
-                if {$corner eq ""} {
-                    read_spef $spef
-                } else {
-                    read_spef -corner $corner $spef
-                }
-            }
+            read_kept_parasitics $kept_round
             puts $report "round $round taken back"
         } else {
             if {[info commands hook_end_round] ne ""} {

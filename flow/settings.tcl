@@ -190,6 +190,7 @@ set power(size_rounds) 1
 # had gone round, up to 1.04 ns.
 set power(slew_aim) 0.42
 set power(fix_kinds) {sizing layers sizing layers}
+set power(kept_ports) {rst_n presetn}
 
 # clock tree
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -16,12 +16,9 @@ foreach name {LEAF_FIT_DEF LEAF_FIT_SPEF LEAF_FIT_SDC KIT_DIR} {
         exit 1
     }
 }
+source [file join [file dirname [info script]] tt_views.tcl]
 set kit_dir $::env(KIT_DIR)
-read_lef $kit_dir/tech.lef
-read_lef $kit_dir/cells.lef
-read_lef $kit_dir/macro.lef
-read_liberty $kit_dir/lib/tt_025C_1v80.lib
-read_liberty $kit_dir/lib/macro.lib
+read_tt_views $kit_dir
 read_def $::env(LEAF_FIT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEAF_FIT_SDC)

@@ -27,8 +27,32 @@ import sys
 
 UNITS = ('u_input', 'u_polyphase', 'u_fft', 'u_energy', 'u_crossbar', 'u_apb')
 
-# (class, test on (leaf name, master)) in order; the first that matches takes the cell
 FLOP = re.compile(r'__(s?e?df|dfx|dfr|dfs|dlx|dlr)')
+
+# classes by master, then by the leaf name of the cells that the flow adds, in order
+CELL_CLASSES = (
+    (('tapvpwrvgnd', 'fill_', 'decap', 'diode', 'conb'), 'taps, fillers, ties, diodes'),
+    (('sdlclkp', 'dlclkp'), 'clock: gates'),
+)
+CLOCK_CLASSES = (
+    (('clkbuf_leaf_',), 'clock: leaf buffers'),
+    (('clock_balance_',), 'clock: balance buffers'),
+    (('clock_', 'macro_clock_'), 'clock: trunk (scripted levels)'),
+    (('clkbuf_',), 'clock: levels built by the tree builder'),
+    (('pclk_delay_',), 'clock: pclk delay cells'),
+)
+REPAIR_CLASSES = (
+    (('hold',), 'repair: hold buffers'),
+    (('load_slew', 'max_cap', 'max_length', 'wire', 'fanout', 'antbuf', 'antload'), 'repair: design-rule buffers'),
+    (('rebuffer', 'split', 'clone'), 'repair: timing buffers'),
+)
+
+
+def first_class(text, classes):
+    for prefixes, name in classes:
+        if text.startswith(prefixes):
+            return name
+    return None
 
 
 def classify(name, master):
@@ -39,35 +63,21 @@ def classify(name, master):
         unit = 'top'
     if master.startswith('sky130_sram'):
         return 'SRAMs (Liberty power)'
-    if cell.startswith(('tapvpwrvgnd', 'fill_', 'decap', 'diode', 'conb')):
-        return 'taps, fillers, ties, diodes'
-    if cell.startswith(('sdlclkp', 'dlclkp')):
-        return 'clock: gates'
-    if leaf.startswith('clkbuf_leaf_'):
-        return 'clock: leaf buffers'
-    if leaf.startswith('clock_balance_'):
-        return 'clock: balance buffers'
-    if leaf.startswith(('clock_', 'macro_clock_')):
-        return 'clock: trunk (scripted levels)'
-    if leaf.startswith('clkbuf_'):
-        return 'clock: levels built by the tree builder'
-    if leaf.startswith('pclk_delay_'):
-        return 'clock: pclk delay cells'
+    found = first_class(cell, CELL_CLASSES) or first_class(leaf, CLOCK_CLASSES)
+    if found:
+        return found
     if FLOP.search(master):
         return 'flops: ' + unit
     if re.match(r'(clk_reset|pclk_reset|scan_en|reset)_tree', leaf) or '_tree_' in leaf:
         return 'reset and scan-enable trees'
-    if leaf.startswith('hold'):
-        return 'repair: hold buffers'
-    if leaf.startswith(('load_slew', 'max_cap', 'max_length', 'wire', 'fanout', 'antbuf', 'antload')):
-        return 'repair: design-rule buffers'
-    if leaf.startswith(('rebuffer', 'split', 'clone')):
-        return 'repair: timing buffers'
-    if leaf.startswith(('input', 'output')) and re.match(r'(input|output)\d+$', leaf):
+    found = first_class(leaf, REPAIR_CLASSES)
+    if found:
+        return found
+    if re.match(r'(input|output)\d+$', leaf):
         return 'repair: port buffers'
     if leaf.startswith('sram_write_buffer_'):
         return 'SRAM interface buffers'
-    if leaf.startswith('remap') or leaf.startswith('_') or '$' in leaf or 'eco' in leaf or leaf.startswith('g_'):
+    if leaf.startswith(('remap', '_', 'g_')) or '$' in leaf or 'eco' in leaf:
         return 'logic: ' + unit
     return None
 

@@ -17,12 +17,9 @@ foreach name {KIT_DIR ESTIMATE_DB ESTIMATE_ACTIVITY ESTIMATE_OUT SDC_FILE} {
     }
 }
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] tt_views.tcl]
 set kit_dir $::env(KIT_DIR)
-read_lef $kit_dir/tech.lef
-read_lef $kit_dir/cells.lef
-read_lef $kit_dir/macro.lef
-read_liberty $kit_dir/lib/tt_025C_1v80.lib
-read_liberty $kit_dir/lib/macro.lib
+read_tt_views $kit_dir
 read_db $::env(ESTIMATE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

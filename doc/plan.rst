@@ -354,8 +354,11 @@ instantiates. Every register group of 4 or more bits that shares an enable stand
 every unit and in both clock domains, as do the words of the FFT's delay lines. A gated register is
 written unconditionally in its gated clock, so it keeps no hold multiplexer. A gate in front of
 registers with an asynchronous reset also opens while that reset is asserted, so that a reset held
-from power-up loads the defaults at the clock edges. Narrower groups keep their multiplexers. In
-shift mode every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
+from power-up loads the defaults at the clock edges. Narrower groups keep their multiplexers. Each
+gate stands beside its registers and drives clock leaves of its own, each for at most 32 of them
+within 200 um of half-perimeter, through a hub buffer where it has more than one. Its clock is
+balanced against the ungated registers within the insertion and skew budgets (3.5 and 0.6 ns at
+ss). In shift mode every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
 every flip-flop after the floorplan, and eight chains are stitched by location after global placement,
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
@@ -1024,6 +1027,54 @@ more bits that share an enable are gated, and narrower ones keep their multiplex
 had 387 enable flops, which synthesis built as flops with a multiplexer on their own data (1.4 mW
 with their clocks). 549 flops, enable registers among them, took a clock edge in every cycle and a
 new value in fewer than one cycle in twenty.
+
+Those of the 549 that stand in groups of 4 or more bits, and that a valid or write strobe of their
+own stage qualifies, are gated as well: the crossbar sectors' shift, sum and store stages (loaded
+only for the write that reads them), their readout outputs (zero whenever sector_valid is low, so
+clocked only for a readout and the cycle after it), and the polyphase filter's control pipeline
+(whose inputs change only in the first steps of each 64). ulc_energy has none: its idle
+registers are valid and tag flags of 1 or 2 bits. The 11 enable flops left keep their
+multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and reading.
+
+.. list-table:: Clock gates and the flops behind them, by unit, from synthesis of release 1.5 (scripts/gated_flops.py)
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops behind a gate
+     - Flops
+   * - ulc_input
+     - 9
+     - 215
+     - 375
+   * - ulc_polyphase
+     - 3
+     - 71
+     - 971
+   * - ulc_fft64
+     - 62
+     - 1,934 (1,920 of them in the four register files)
+     - 3,099
+   * - ulc_energy
+     - 0
+     - 0
+     - 362
+   * - ulc_crossbar
+     - 14
+     - 308
+     - 520
+   * - ulc_apb
+     - 35
+     - 897
+     - 953
+   * - Reset synchronizers
+     - 0
+     - 0
+     - 4
+   * - Block
+     - 123
+     - 3,425
+     - 6,284
 
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

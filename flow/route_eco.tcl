@@ -526,16 +526,20 @@ proc round_changes {cells_before nets_before rerouted} {
     return [list $resized [expr {$added - $diodes}] $diodes $rerouted]
 }
 
-# a round taken back leaves the parasitics of the last kept round
-proc read_kept_parasitics {round} {
-    global kept
-    foreach {corner spef} [dict get $kept $round] {
+# a round taken back leaves the figures, markers and parasitics of the last kept round
+proc take_back {round} {
+    global kept kept_round figures previous markers kept_markers report
+    hook_end_round 0
+    set figures $previous
+    set markers $kept_markers
+    foreach {corner spef} [dict get $kept $kept_round] {
         if {$corner eq ""} {
             read_spef $spef
         } else {
             read_spef -corner $corner $spef
         }
     }
+    puts $report "round $round taken back"
 }
 
 lassign [split $place(signal_layers) -] bottom top
@@ -642,11 +646,7 @@ for {set round 1} {$round <= $route(eco_rounds) + [llength $kinds]} {incr round}
     # of round follows.
     if {$count >= $misses || [llength $moved_base] > 0 || [llength $macro_new] > 0} {
         if {[info commands hook_end_round] ne ""} {
-            hook_end_round 0
-            set figures $previous
-            set markers $kept_markers
-            read_kept_parasitics $kept_round
-            puts $report "round $round taken back"
+            take_back $round
         } else {
             set kept_round $round
             set misses $count
@@ -742,11 +742,7 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
             if {[info commands hook_end_round] eq ""} {
                 fail "the power round lost setup, hold, limits or routing, and the tool cannot take it back"
             }
-            hook_end_round 0
-            set figures $previous
-            set markers $kept_markers
-            read_kept_parasitics $kept_round
-            puts $report "round $round taken back"
+            take_back $round
         } else {
             if {[info commands hook_end_round] ne ""} {
                 hook_end_round 1

@@ -10,13 +10,8 @@
 # largest residue, and the wire capacitance per micron of the spanning tree. A net without
 # parasitics or no leaf at all stops the script; a master with fewer than three leaves gets no line.
 
-foreach name {LEAF_FIT_DEF LEAF_FIT_SPEF LEAF_FIT_SDC KIT_DIR} {
-    if {![info exists ::env($name)]} {
-        puts stderr "ERROR: $name is not set"
-        exit 1
-    }
-}
 source [file join [file dirname [info script]] tt_views.tcl]
+require_environment {LEAF_FIT_DEF LEAF_FIT_SPEF LEAF_FIT_SDC KIT_DIR}
 set kit_dir $::env(KIT_DIR)
 read_tt_views $kit_dir
 read_def $::env(LEAF_FIT_DEF)

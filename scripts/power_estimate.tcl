@@ -10,14 +10,9 @@
 # It is an estimate: a placement's wires are priced by the flow's per-micron values, and sign-off
 # measures power on its own simulation of the final netlist.
 
-foreach name {KIT_DIR ESTIMATE_DB ESTIMATE_ACTIVITY ESTIMATE_OUT SDC_FILE} {
-    if {![info exists ::env($name)]} {
-        puts stderr "ERROR: $name is not set"
-        exit 1
-    }
-}
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] tt_views.tcl]
+require_environment {KIT_DIR ESTIMATE_DB ESTIMATE_ACTIVITY ESTIMATE_OUT SDC_FILE}
 set kit_dir $::env(KIT_DIR)
 read_tt_views $kit_dir
 read_db $::env(ESTIMATE_DB)

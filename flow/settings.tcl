@@ -160,8 +160,9 @@ set reset_trees(spine) {tap west}
 # the east mouths carry each sector's port to the east band, and a leaf from there left the first
 # inner channel's east mouth one track over.
 set reset_trees(channel_band) {east fft}
-# levels of buffers from each source to its deepest sink, which the placed design is checked against
-set reset_trees(levels) {rst_n 8 presetn 3 scan_en 11}
+# levels of buffers from each source to its deepest sink, which the placed design is checked against;
+# the east band's scan_en tree takes a fourth level in the band for the crossbar's clock gates
+set reset_trees(levels) {rst_n 8 presetn 3 scan_en 12}
 
 # repair
 set repair(max_fanout) 16

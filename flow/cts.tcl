@@ -87,9 +87,11 @@ proc split_by_y {sinks count} {
 # register came a level later than one under a tap, and a gate that stood by its enable's logic
 # drove a long wire to them (1.9 ns at ss). Each gate moves to its registers and drives leaves
 # of its own (leaf_groups below); the balancing below delays those that are early. A gate with
-# more than one leaf drives them through a hub buffer beside it: the registers of a few gates
-# stand along a bank column, and the gate itself, driving leaves up to 500 um apart, put 1.9 ns
-# of slew on its net. The builder
+# up to cts(gate_hub_leaves) leaves within cts(gate_hub_span) of each other drives them itself,
+# with the larger drive of cts(gate_drive); a gate with more, or farther, leaves drives them
+# through a hub buffer beside it. The registers of a few gates stand along a bank column, and the
+# gate itself, driving leaves up to 500 um apart, put 1.9 ns of slew on its net; a hub in front
+# of two near leaves put its 0.3 ns on the latest registers of the clock (a register file's word). The builder
 # leaves an unlisted net behind a gate as it is. Placement repair took these nets for data nets
 # and may have buffered them, so those buffers are taken out. Gates moved at the detailed
 # placement stage instead, ahead of the scan_en tree, left the energy SRAM's south channel 248
@@ -152,13 +154,19 @@ foreach inst [$block getInsts] {
     lassign [lindex [split_by_y $sinks 1] 0] gate_x gate_y
     $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
     set groups [leaf_groups $sinks]
+    set centres [lmap members $groups {lrange [lindex [split_by_y $members 1] 0] 0 1}]
+    set xs [lmap centre $centres {lindex $centre 0}]
+    set ys [lmap centre $centres {lindex $centre 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set leaf_input $net
-    if {[llength $groups] > 1} {
+    if {[llength $groups] > $cts(gate_hub_leaves) || $spread > [dbu $cts(gate_hub_span)]} {
         set leaf_input [trunk_buffer clock_gate_hub_$gate_hubs $gate_x $gate_y $net]
         incr gate_hubs
+    } elseif {[llength $groups] > 1} {
+        $inst swapMaster [[ord::get_db] findMaster $cts(gate_drive)]
     }
-    foreach members $groups {
-        lassign [lindex [split_by_y $members 1] 0] leaf_x leaf_y
+    foreach members $groups centre $centres {
+        lassign $centre leaf_x leaf_y
         set leaf [trunk_buffer clkbuf_leaf_gate_$gate_leaves $leaf_x $leaf_y $leaf_input]
         foreach item $members {
             [lindex $item 0] disconnect

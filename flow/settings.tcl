@@ -226,15 +226,21 @@ set cts(hub_bands) {tap fft fft}
 set cts(driver_sinks) 800
 set cts(tap_sinks) 150
 set cts(tap_span) 200.0
-# the cell that delays an early tap, and about its delay at ss with a tap as its load
+# the cell that delays an early tap or gate, and about its delay at ss; with a gate as its load it
+# read 0.40 ns at sign-off, where a step of 0.3 ns had put the east band's shift gate 0.09 ns
+# after the latest register
 set cts(balance_buffer) sky130_fd_sc_hd__clkbuf_4
-set cts(balance_step) 0.3
+set cts(balance_step) 0.4
 set cts(balance_rounds) 5
 set cts(tap_gates) 16
 set cts(driver_gate_bands) {fft}
 set cts(gate_tap_offset) 5.0
-set cts(gate_leaf_sinks) 32
+# Leaves of 32 registers within 200 um read up to 165 ps at tt after routing.
+set cts(gate_leaf_sinks) 24
 set cts(gate_leaf_span) 200.0
+set cts(gate_hub_leaves) 2
+set cts(gate_hub_span) 150.0
+set cts(gate_drive) sky130_fd_sc_hd__sdlclkp_2
 # a leaf farther than cts(leaf_reach) from its registers after legalisation moves to the edge of
 # their column, cts(channel_leaf_offset) into the band; a gate moved as far from its scan_en leaf
 # joins a nearer one

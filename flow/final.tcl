@@ -14,6 +14,31 @@ filler_placement $route(fillers)
 global_connect
 check_placement -verbose
 
+# holes in the routed metal
+# The router closed a ring of one SRAM write net on met4 around 0.11 um2, under the least enclosed
+# area of the kit's rule m4.7. A hole that one net's wires enclose is filled with that net's metal,
+# and a hole between nets or cells stops the stage. The areas are the kit's, in um2.
+set min_hole_area {met1 0.14 met2 0.14 met3 0.2 met4 0.2}
+set holes_def $results_dir/${stage}_holes.def
+write_def $holes_def
+set holes [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] metal_holes.py] $holes_def {*}$min_hole_area]
+set filled 0
+foreach line [split $holes \n] {
+    lassign $line kind net layer x0 y0 x1 y1 area
+    if {$kind eq "between"} {
+        fail "a $area um2 hole on $layer at ([microns $x0], [microns $y0]) between $net"
+    }
+    if {$kind ne "fill"} {
+        continue
+    }
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $swire [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    puts "final: $area um2 hole of $net on $layer at ([microns $x0], [microns $y0]) filled"
+    incr filled
+}
+puts "final: $filled holes filled"
+file delete $holes_def
+
 write_stage $stage
 file copy -force $results_dir/$stage.def $results_dir/final.def
 write_verilog $results_dir/final.v

@@ -147,3 +147,14 @@ check-cases:
 	[[ $$failed -eq 0 ]]
 
 endif
+
+# The final stage's hole finder on two cases: a ring of one net, whose hole it fills, and a ring
+# that a second net closes, which stops the stage.
+.PHONY: check-metal-holes-cases
+check-metal-holes-cases: $(KIT_DIR)/rules.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) flow/metal_holes.py tests/cases/metal_holes/one_net.def met4 0.2 2>&1 | tee $(CHECKS_DIR)/metal_holes_one_net.log \
+		| grep -q '^fill a met4 1150 1150 1450 1550 ' || { echo "metal holes: FAIL, the ring of one net is not filled"; exit 1; }
+	$(PYTHON_EXE) flow/metal_holes.py tests/cases/metal_holes/two_nets.def met4 0.2 2>&1 | tee $(CHECKS_DIR)/metal_holes_two_nets.log \
+		| grep -q '^between {a b} met4 ' || { echo "metal holes: FAIL, the ring of two nets is not found"; exit 1; }
+	@echo "metal holes cases: PASS"

@@ -89,7 +89,7 @@ $(eval $(call eco_stage,e2_place,flow/eco_place.tcl,$(ECO_FLOW)/e1_netlist.odb $
 $(eval $(call eco_stage,e3_route,flow/eco_route.tcl,$(ECO_FLOW)/e2_place.odb flow/held_wiring.tcl))
 $(eval $(call eco_stage,e4_route_eco,flow/route_eco.tcl,$(ECO_FLOW)/e3_route.odb $(EXTRACTION) flow/held_wiring.tcl flow/power_sizing.tcl,ROUTE_ECO_START=e3_route ROUTE_ECO_STAGE=e4_route_eco ROUTE_ECO_CORNER_RC=1 ROUTE_ECO_MARKERS=$(ECO_FLOW)/reports/eco_route_markers.rpt ROUTE_ECO_CHANGEABLE=$(ECO_FLOW)/e2_cells.txt))
 # the final stage keeps the block's stage name, under which the hand-off steps read it
-$(eval $(call eco_stage,10_final,flow/final.tcl,$(ECO_FLOW)/e4_route_eco.odb $(EXTRACTION),FINAL_START=e4_route_eco))
+$(eval $(call eco_stage,10_final,flow/final.tcl,$(ECO_FLOW)/e4_route_eco.odb $(EXTRACTION) flow/metal_holes.py,FINAL_START=e4_route_eco))
 
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/10_final.odb
 	@test -f $@

@@ -41,6 +41,7 @@ step reset-x make -f Makefile -f mk/checks.mk check-reset-x
 step check-cases make -f Makefile -f mk/checks.mk check-cases
 step trunk-tracks make -f Makefile -f mk/checks.mk check-cases CHECK_CASES=trunk_tracks
 step pin-access make check-pin-access-cases
+step metal-holes make -f Makefile -f mk/checks.mk check-metal-holes-cases
 
 echo "steps that failed: ${failures[*]:-none}"
 echo "total time: $SECONDS s"

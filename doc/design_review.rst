@@ -890,3 +890,99 @@ were worked by hand from the figures that the specification gives. Nothing was r
      - Fixed: 0.4, 0.2 and 0.2 mW; 17.0 mW of switching outside the clock tree; 33 mA of standard
        cells on the rails
      - Specification, Power and Power grid
+
+Findings of the review of the clock-gated datapath
+--------------------------------------------------
+
+The clock gating of release 1.5 was reviewed from the specification as changed (Delay lines, Clocks
+and scan, Clock gating) and the change to the RTL alone, without the flow, the runs or the
+testbench. The reviewer traced the RTL and ran short comparisons of its own outside the project:
+the FFT against release 1.4's over 33,677 valid outputs, and the block against release 1.4's RTL
+over 158,364 clk cycles with random remotes, 4,000 APB transfers and resets of both domains, with
+a latch model of the gate cell and a behavioural SRAM. Neither showed a difference at the ports.
+The findings are timing and test risks and places where the specification was wrong or silent.
+"Sign-off" below is the block's sign-off run of run clock-gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The read selection and the select tree on delay_address sit inside the butterfly's loop,
+       and the specification derives the slack of the third stage only
+     - Moderate
+     - Measured on the release 1.5 block: +0.514 ns of setup at ss, the worst path in the second twiddle multiplier. On sign-off's parasitics with the functional constraints, paths from delay_address through the selection keep 1.145 ns and paths into the words' data pins 1.791 ns
+     - Sign-off slack (both modes, three corners)
+   * - A late clock at a delay file's gate would let the latch take the next cycle's decode, so
+       that every word is written one address off, which RTL simulation cannot show
+     - Serious
+     - No fault on the layout: sign-off times the gate cell's own setup and hold checks at every
+       GATE pin. On sign-off's parasitics the delay files' 60 GATE pins keep 7.40 ns of setup at ss and 0.675 ns of hold at ff, and the 123 gates 4.98 and 0.414 ns
+     - Sign-off slack; gate-level simulation of the testbench at sign-off
+   * - Paths from port_sample, the butterfly input and the APB pins into gated registers are
+       short and need hold repair in both modes, which the power estimate leaves out
+     - Moderate
+     - Measured: hold met in both modes, +0.075 ns at ff; the delay words' data pins keep 0.250 ns. The block has 437 hold buffers, which take 0.12 mW
+     - Sign-off slack, runs/clock-gating.rst
+   * - A gated register sits behind a gate, a hub and a leaf, against the 3.5 ns insertion and
+       0.6 ns skew budgets, and a gate may drive its registers with the wrapper's sdlclkp_1
+     - Serious
+     - Fixed in the clock tree stage: each gate drives leaves of at most 24 registers within 200 um,
+       itself (sdlclkp_2) where it has two near leaves and through a hub buffer otherwise, and
+       every gate, SRAM clock leaf and register tap is balanced. The clock tree check reads 3.360 ns of insertion and 0.465 ns of skew at ss on sign-off's parasitics, and sign-off's worst edge at a clock pin is 119.2 ps at tt. A trial with a hub behind every gate of two leaves or more read 3.484 and 0.601 ns and 286 pins over 150 ps (run clock-gating)
+     - Clock tree check on sign-off's parasitics, sign-off clocks check
+   * - The polyphase control gate opens for a fixed four steps, which only works with three
+       control stages; a fourth stage would hold the block's first step for the whole block
+     - Moderate
+     - Fixed: the gate opens for CONTROL_DEPTH + 1 steps. The testbench runs the depth of 3
+       only, and no build with a fourth stage was made
+     - Testbench, all tests
+   * - The clk reset reaches 48 gate enables in every band, and the reset trees' description
+       (few gates, one inverter) and load tables no longer hold
+     - Moderate
+     - The specification now describes these loads. The reset tree check passes on the release 1.5 block: 1,324 reset pins and 46 other loads on the clk reset within 8 levels, and 6,407 SCE pins within 12 levels, one more than before since the east band's tree took a fourth level (specification, Reset and scan-enable distribution). Sign-off's electrical check finds no net over its transition limit
+     - Reset tree check, sign-off electrical check
+   * - Clocks and scan gates every register group of 4 bits or more, which ECO 1's PEAK registers
+       are, while ECO 1 keeps the block's clock tree; its patches target restructured code
+     - Minor
+     - The specification now exempts the ECO's registers: the ECO makes no gate or leaf of its
+       own, and its synthesis infers none. The patch applies to the release 1.5 sources with
+       line offsets only, unchanged in content. ECO 1 itself has not been carried onto the release 1.5 block: its route ended with 1,687 router markers and -4.78 ns of setup (run clock-gating), and stays open
+     - ECO patch stage; the ECO's bench, coverage and mutants in CI
+   * - The register-file estimate leaves out repair and hold buffers on the write-data and select
+       nets, the idle flops' data pins and the gates' hubs and leaves, so 8.2 mW is an upper bound
+     - Minor
+     - Measured at sign-off by class and unit (runs/clock-gating.rst): 110.64 mW, of which the flops 14.8 mW (23.5 mW in release 1.4) and the FFT's flops 6.6 mW; the logic of the three datapath units rose by 2.5 mW and the design-rule buffers to 11.1 mW, so the saving was 6.65 mW against 8.2 mW expected
+     - Sign-off power, scripts/power_breakdown.py
+   * - About 21,000 um2 of selection and gates land in the FFT band inside the fixed outline, and
+       neither the new utilization nor the band's congestion is derived
+     - Moderate
+     - Measured: 27,564 cells after synthesis (25,474 in release 1.4) and 457,225 um2 of cell area on the routed block (404,637), 86.0 % utilisation by sign-off's measure. The global route ended 6 tracks over on 6 edges, and the detailed router left no marker
+     - Sign-off size and placement checks, global route report
+   * - The input counter's gate and the polyphase step gate are open in every cycle once
+       running, so they save nothing; round_count and read_round keep an inner enable
+     - Minor
+     - Accepted: the rule of Clocks and scan is now stated by the register group, and the
+       specification names these two gates as open while the block runs and the two registers
+       that keep their multiplexer behind a gate. Their cost is two gates and their leaves
+     - Specification, Clock gating
+   * - Several changes hold only on reachable states (the event flags, the control pipeline, the
+       sector stages, the delay files), and only release 1.2's testbench checks them
+     - Moderate
+     - Open. The testbench is locked for this release, so no shadow property or cover point was
+       added. The block's outputs are compared with the reference model by the testbench on the
+       RTL and on the netlists, and the mutant draw on the new RTL is in runs/mutants.rst; the
+       reviewer's comparison with release 1.4's RTL is not part of the project. A unit bench of
+       ulc_fft64 that keeps valid high through a reset would see pre-reset words, which the
+       block cannot show because ulc_polyphase resets filter_valid
+     - Testbench, mutant draw (runs/mutants.rst)
+   * - The delay-line instance names moved, unused ports of the shift-register branch and the
+       input unit's packed arrays written from several blocks draw lint warnings
+     - Minor
+     - No script or constraint names the words. Sign-off's RTL check passes. The shift-register
+       branch (DELAY under 4) leaves address and scan_en unused by design, and each bit of
+       capture and hold has exactly one writer
+     - Sign-off rtl and equiv checks

@@ -351,14 +351,20 @@ Clocks and scan
 on both ports. ``pclk`` (20.0 ns) is asynchronous to clk. Clock gates are sky130_fd_sc_hd__sdlclkp
 with scan_en on the test enable, and stand only behind the wrapper ulc_clock_gate, which the RTL
 instantiates. Every register group of 4 or more bits that shares an enable stands behind a gate, in
-every unit and in both clock domains, as do the words of the FFT's delay lines. A gated register is
-written unconditionally in its gated clock, so it keeps no hold multiplexer. A gate in front of
-registers with an asynchronous reset also opens while that reset is asserted, so that a reset held
-from power-up loads the defaults at the clock edges. Narrower groups keep their multiplexers. Each
-gate stands beside its registers and drives clock leaves of its own, each for at most 32 of them
-within 200 um of half-perimeter, through a hub buffer where it has more than one. Its clock is
-balanced against the ungated registers within the insertion and skew budgets (3.5 and 0.6 ns at
-ss). In shift mode every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
+every unit and in both clock domains, as do the words of the FFT's delay lines. ECO 1's registers
+are the exception, since the ECO keeps the block's clock tree. A gated register is written
+unconditionally in its gated clock, so it keeps no hold multiplexer, except round_count in
+ulc_input and read_round in ulc_polyphase, which keep an enable of their own behind the counter
+gates. Those two gates, on the running and reading flags, stay open while the block runs and save
+power only while it is idle. A gate in front of registers with an asynchronous reset also opens
+while that reset is asserted. The term matters to RTL simulation alone: a reset held low from time
+zero has no falling edge, so the RTL's registers take their defaults at the clock edges, while the
+netlist's reset pins act on the level. Narrower groups keep their multiplexers. Each gate stands
+beside its registers and drives clock leaves of its own, each for at most 24 of them within 200 um
+of half-perimeter. A gate with two leaves within 150 um drives them itself as a sdlclkp_2, and a gate
+with more, or farther, leaves drives them through a hub buffer. Every gate, register tap and SRAM
+clock leaf is balanced within the insertion and skew budgets (3.5 and 0.6 ns at ss). In shift mode
+every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
 every flip-flop after the floorplan, and eight chains are stitched by location after global placement,
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
@@ -373,8 +379,8 @@ repair put on these nets. Later repair leaves the trees as they are. The clk res
 multiplexer behind the last stage of the clk synchronizer (the multiplexer passes rst_n in
 test_mode), the pclk reset at the one behind the pclk synchronizer, and scan_en at its port. The
 sinks are the asynchronous reset and set pins of the registers and the SCE pins of the scan flops
-and clock gates. The few gates that take the clk reset as logic are loads of the same tree, and
-those that take it inverted hang from one inverter on it.
+and clock gates. The clock gates that open while the clk reset is asserted take it as logic, as do
+a few other cells, and are loads of the same tree (46 besides the reset pins in release 1.5).
 
 Each synchronizer stands with its multiplexer in the band that holds most of its tree's loads, at
 their median y. Global placement had put the clk synchronizer in the south corner of the east band,
@@ -513,7 +519,8 @@ the middle column from the strip's edge is 511 um.
      - 11
 
 No reset sink may lie more than 8 levels from the clk reset's source or 3 from the pclk reset's, and
-no SCE pin more than 11 from scan_en. The placed design is checked against these limits in CI and
+no SCE pin more than 12 from scan_en. In release 1.5 the east band's scan_en tree, with the
+crossbar's clock gates among its 468 SCE pins, took a fourth level in the band, 12 in all. The placed design is checked against these limits in CI and
 among the project's own checks. The scan_en root stands at its port in the south-west corner, so its
 far bands take most of their levels in repeaters.
 
@@ -1076,6 +1083,21 @@ multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and
      - 3,425
      - 6,284
 
+The release 1.5 block drew 110.64 mW at sign-off, 6.65 mW under release 1.4 and 5.4 mW under the
+goal (run release-1-5, with the breakdown by class and unit in run clock-gating). The flops took
+14.8 mW instead of 23.5, the FFT's 6.6 mW instead of about 14, and the clock leaves 4.4 mW instead
+of 6.8. Against the 8.2 mW expected, the register files' selection and the fan-out of their write
+data took part of the saving back: the logic of ulc_polyphase, ulc_fft64 and ulc_energy rose from
+9.9 to 12.3 mW, and the design-rule buffers from 5.3 to 11.1 mW. The latter rose also because
+the route ECO took its round of sizing for power back on this layout, whose new routes left 15
+pins over a slew limit. Where the round was kept, on a trial layout of the same RTL, it saved
+about 2.3 mW, mostly in design-rule buffers and the FFT's logic (run clock-gating), so the flow
+keeps it. The figures of the table of delay lines are therefore an upper bound on the saving.
+
+The cells grew from 25,474 to 27,564 after synthesis and the cell area from 404,637 to
+457,225 um2 on the routed block (86.0 % utilisation by sign-off's measure), within the fixed
+outline. The global route ended 6 tracks over on 6 edges, against the flow's limit of 50.
+
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1226,6 +1248,10 @@ that its store stage writes, or 0 in a cycle without a write. The crossbar regis
 once more as round_end. The register file keeps, for each sector, a running peak of these
 magnitudes and a saturation flag fed by the sector's saturation events, and at round_end a 17-bit
 register takes both at once while the running values restart.
+
+The ECO's registers keep their enable multiplexers and stand behind no clock gate, although they
+form groups of 4 bits or more. The ECO makes no gate or clock leaf of its own, since it keeps the
+block's clock tree and hangs its flops on the block's leaves, and its synthesis infers no gate.
 
 At round_end the magnitude register holds the round's last write and the store stage holds the
 next round's first write, so PEAK<s> covers the writes of one round, as the flags do. No

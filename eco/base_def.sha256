@@ -1,1 +1,1 @@
-7ad6e8ed502aad0efcaf1ec7c0b115e51f360a26376dcf40fc8f75e715922004  block layout of release 1.4
+98878635854fae7d72d86cb6868f83a177c3da4c3181b9c94a8db74bfc83be6c  block layout of release 1.5

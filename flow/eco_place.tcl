@@ -371,9 +371,10 @@ set eco(clock_leaf_loads) 4
 # leaves), and the wire held 0.11 to 0.23 fF per um of that tree. There, four new flops on a
 # leaf that no budget held took a clkbuf_4 from under 90 ps to 158 ps. On eight clkbuf_4 leaves
 # of a later layout the estimate at the flops' final places read 5 to 33 ps above sign-off.
-# Release 1.4 sizes the leaves down (274 clkbuf_8, 140 clkbuf_4, 51 clkbuf_16), and the lines
-# below are fitted again on its block layout by scripts/clock_leaf_fit.tcl (largest residue
-# 1.1 ps over 465 leaves; the wire held 0.085 to 0.32 fF per um, median 0.135). Its ECO layout
+# Release 1.4 sizes the leaves down (274 clkbuf_8, 140 clkbuf_4, 51 clkbuf_16). The lines below
+# are fitted on the release 1.5 block by scripts/clock_leaf_fit.tcl: 510 leaves, 203 clkbuf_8,
+# 148 clkbuf_4 and 159 clkbuf_16, largest residue 4.3 ps on a clkbuf_4 leaf behind a clock gate
+# and 1.7 ps otherwise; the wire held 0.058 to 0.254 fF per um of spanning tree, median 0.145. Its ECO layout
 # read 146.6 ps at sign-off on a clkbuf_8 leaf estimated at 145 ps, whose box a moved flop took
 # from 89 to 270 um of tree. An aim of 140 ps moved 21 flops up to 571 um, and their nets left the
 # route ECO with 182 pins over a limit, more buffers and less setup slack, so the aim stays.
@@ -383,9 +384,9 @@ set eco(clock_wire_cap) 0.19
 # leaves are sized down, 41 of the 101 new flops found no room among the 12 nearest
 set eco(clock_move_choices) 40
 set eco(clock_leaf_fit) {
-    sky130_fd_sc_hd__clkbuf_4 {19.7 2.70}
-    sky130_fd_sc_hd__clkbuf_8 {18.7 1.59}
-    sky130_fd_sc_hd__clkbuf_16 {21.9 0.94}
+    sky130_fd_sc_hd__clkbuf_4 {20.9 2.66}
+    sky130_fd_sc_hd__clkbuf_8 {18.3 1.60}
+    sky130_fd_sc_hd__clkbuf_16 {22.3 0.95}
 }
 # Beyond this half-perimeter, or where no leaf in reach has room, a new flop moves to the leaf
 # with room whose box lies nearest to it, into that box. A clock leaf of its own would hang on a

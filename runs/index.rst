@@ -315,3 +315,12 @@ flow's own estimates.
      - 0
      - 0 (router 0)
      - 415,433 (ECO 1)
+   * - clock-gating
+     - d5ad144 (block); ECO 1 not carried
+     - Block sign-off in the main build, all checks but record pass; ECO 1's route did not close
+     - +0.514 (block)
+     - 0
+     - +0.075 (block)
+     - 6 tracks
+     - 0 (router 0; one met4 hole filled by the final stage)
+     - 457,225 (block)

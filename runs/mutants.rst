@@ -190,3 +190,55 @@ Unchecked
 Mutants 93, 95, 100 and 104 are left as survivors on reasoning that was not proved. The new
 check of mutant 19 holds for the clock periods and pclk phase of the testbench; the margin to the
 RTL's figure is one pclk cycle. The sign-off draw was not repeated with another seed.
+
+Release 1.5
+-----------
+
+The clock-gated RTL of release 1.5 changes the draw, since the mutants are drawn from the RTL. On
+the release 1.5 block (run release-1-5) sign-off drew the same 30 and 20 mutants' numbers over the
+new RTL and caught 29 of 30 and 17 of 20 (96.7% and 85.0%), with both bars met. Three of the 50
+were found equivalent by the check itself (21, 26 and 104) and one set aside (18). The testbench is
+locked for this release, so no check was added for the four survivors. Each is listed with the
+test that would catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Effect at the ports
+     - Test that would catch it
+   * - 4
+     - all
+     - ``fft_tag`` of ulc_fft64 without its reset (new with the output gate)
+     - None for a reset that spans a clk edge: the output gate opens while reset_n is low, so
+       the register takes previous_tag's reset value at the first edge. A reset that ends before
+       any clk edge leaves the tag unknown until the first block's output
+     - A reset released before the first clk edge, then a check that the first block's tag at
+       the crossbar is known and zero
+   * - 94
+     - control
+     - The energy SRAM's write enable stuck at 1 (mutant 95 of the earlier draw)
+     - As before: the extra writes fall before the detector starts
+     - A check of the energy SRAM's contents, or of its write enable, before the detector's
+       first round
+   * - 100
+     - control
+     - The position test inverted in the FFT's ``output_valid`` (as before)
+     - As before: valid rises 13 positions early after each reset, with zero data that round 1
+       overwrites
+     - A check that fft_valid stays low until the first block's position 0 after reset, at the
+       FFT's boundary
+   * - 105
+     - control
+     - ``gated_valid`` of ulc_energy without its reset (mutant 104 of the earlier draw)
+     - As before: only a reset taken while clk is stopped leaves it high
+     - A reset taken with clk stopped, then a check of the first sector write
+
+Mutant 104 of this draw takes the clk reset out of the FFT block gate's enable, and the check
+finds it equivalent: in the netlist the reset pins act on the level, so the term matters only to
+RTL simulation of a reset held from time zero (specification, Clocks and scan).
+
+No equivalence run was made on the release 1.5 survivors; their effects above are reasoned from
+the RTL and were not proved.

@@ -37,7 +37,7 @@ CELL_CLASSES = (
 CLOCK_CLASSES = (
     (('clkbuf_leaf_',), 'clock: leaf buffers'),
     (('clock_balance_',), 'clock: balance buffers'),
-    (('clock_', 'macro_clock_'), 'clock: trunk (scripted levels)'),
+    (('clock_', 'macro_clock_', 'pclk_tap'), 'clock: trunk (scripted levels)'),
     (('clkbuf_',), 'clock: levels built by the tree builder'),
     (('pclk_delay_',), 'clock: pclk delay cells'),
 )

@@ -146,7 +146,6 @@ check-cases:
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
-endif
 
 # The final stage's hole finder on two cases: a ring of one net, whose hole it fills, and a ring
 # that a second net closes, which stops the stage.
@@ -158,3 +157,5 @@ check-metal-holes-cases: $(KIT_DIR)/rules.tcl
 	$(PYTHON_EXE) flow/metal_holes.py tests/cases/metal_holes/two_nets.def met4 0.2 2>&1 | tee $(CHECKS_DIR)/metal_holes_two_nets.log \
 		| grep -q '^between {a b} met4 ' || { echo "metal holes: FAIL, the ring of two nets is not found"; exit 1; }
 	@echo "metal holes cases: PASS"
+
+endif

@@ -52,12 +52,14 @@ source $results_dir/trunk_nets.tcl
 if {[info commands hook_hold_layers] ne ""} {
     hook_hold_layers $trunk_nets $rule(clock_trunk_layers)
 }
-# In an ECO, the trunk's wiring and that of the nets on SRAM pins, drawn pin access included, is
-# held while the rounds' own routes run. Unheld, the route of a round that took two nets to the
-# upper layers moved an SRAM output's net, which then read over its capacitance limit.
-set held_names {}
+# The trunk's wiring, drawn pin access included, is held while the rounds' own routes run. Unheld
+# on the release 1.5 block, a round's route took a gate's output net from its drawn stack and
+# reached the gate's pin by a 2 um jog on met1 and met2, which the trunk layer check fails. In an
+# ECO the wiring of the nets on SRAM pins is held as well: unheld, the route of a round that took
+# two nets to the upper layers moved an SRAM output's net, which then read over its capacitance
+# limit.
+set held_names $trunk_nets
 if {[dict size $base_masters] > 0} {
-    set held_names $trunk_nets
     foreach net [$block getNets] {
         foreach iterm [$net getITerms] {
             if {[is_macro [$iterm getInst]] && [$net getSigType] ni {POWER GROUND}} {

@@ -179,7 +179,11 @@ set repair(hold_margin) 0.05
 # 0.36 ns sized the same 9,100 cells and saved the same 2.4 mW: the rest are at their smallest
 # drive or on paths that a smaller drive would take under the margin. A second and third round
 # gave back more drives than they took (5,143 sized, 5,312 given back in the second).
-set power(recover) 1
+# The round is off from release 1.5: on the clock-gated block it saved 2.2 mW (110.6 to 108.4 mW
+# at sign-off against the goal of 116), took setup from +0.512 to +0.428 ns on its own measure,
+# left one pin at 0.503 ns against the 0.5 ns slew limit at sign-off, and put base paths under the
+# margin of ECO 1's placement repair, which then stalled on them.
+set power(recover) 0
 set power(setup_margin) 0.36
 set power(size_guard) 0.3
 set power(size_rounds) 1

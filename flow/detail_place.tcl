@@ -13,6 +13,13 @@ set_routing_layers -signal $place(signal_layers) -clock [join $rule(clock_trunk_
 # here; the clock ports keep their trees.
 buffer_ports -inputs -outputs
 
+# A tie cell for each load, beside it. Synthesis gives a constant one tie cell for all its loads;
+# one such net ran from the west edge to the crossbar's round_seen register, and repair's chain of
+# buffers along it left three pins up to 0.57 ns against the 0.5 ns slew limit at sign-off, which
+# times constant nets while the flow's timer passes them by.
+repair_tie_fanout -separation $place(tie_separation) $kit(tie_master)/HI
+repair_tie_fanout -separation $place(tie_separation) $kit(tie_master)/LO
+
 # design rules
 estimate_parasitics -placement
 set_max_fanout $repair(max_fanout) [current_design]

@@ -130,6 +130,9 @@ set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south u_c
     u_crossbar/exponent_control_round north u_crossbar/half north u_crossbar/round_seen north
     u_crossbar/readout_live north} ulc_crossbar u_energy/u_energy_sram/u_macro}
 set place(signal_layers) met1-met4
+# gap in um between a load and the tie cell of its own that detailed placement gives it; above
+# zero, design-rule repair leaves the tie cells apart
+set place(tie_separation) 1
 set place(seed) 1
 
 # scan

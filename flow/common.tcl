@@ -313,36 +313,12 @@ proc is_gated {iterm} {
 # buffer, the pin gets a leaf buffer of its own beside that flop's leaf buffer, on the same net,
 # so that no wire runs from a leaf net to the macro.
 proc hang_macro_clocks {lifted {buffer ""}} {
-    set block [ord::get_db_block]
-    set flop_clocks [dict create]
-    foreach inst [$block getInsts] {
-        if {[is_flop [$inst getMaster]]} {
-            set pin [$inst findITerm CLK]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![is_gated $pin]} {
-                dict lappend flop_clocks [clock_source $pin] $pin
-            }
-        }
-    }
+    set flop_clocks [ungated_clock_pins]
     set count 0
     foreach {iterm source} $lifted {
         lassign [$iterm getAvgXY] - x y
-        set best ""
-        set distance 1e30
-        foreach pin [dict get $flop_clocks $source] {
-            lassign [$pin getAvgXY] - px py
-            set d [expr {abs($px - $x) + abs($py - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set best $pin
-            }
-        }
-        set leaf_net [$best getNet]
-        set leaf_driver ""
-        foreach candidate [$leaf_net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set leaf_driver [$candidate getInst]
-            }
-        }
+        set leaf_net [[nearest_pin [dict get $flop_clocks $source] $x $y] getNet]
+        set leaf_driver [net_driver $leaf_net]
         set leaf_cell ""
         if {$leaf_driver ne ""} {
             set leaf_cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$leaf_driver getName]]]
@@ -352,16 +328,62 @@ proc hang_macro_clocks {lifted {buffer ""}} {
             continue
         }
         set name macro_clock_$count
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect [[$leaf_driver findITerm A] getNet]
-        set net [odb::dbNet_create $block ${name}_leaf]
-        $net setSigType CLOCK
-        [$inst findITerm X] connect $net
-        $iterm connect $net
+        set inst [clock_buffer $name $buffer $x $y [[$leaf_driver findITerm A] getNet] ${name}_leaf]
+        $iterm connect [[$inst findITerm X] getNet]
         incr count
     }
+}
+
+# the clock pins of the flops behind no clock gate, by the port of their clock
+proc ungated_clock_pins {} {
+    set pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_flop [$inst getMaster]]} {
+            set pin [$inst findITerm CLK]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![is_gated $pin]} {
+                dict lappend pins [clock_source $pin] $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# of the pins, the one nearest to x y (dbu) by the Manhattan distance
+proc nearest_pin {pins x y} {
+    set best ""
+    set distance Inf
+    foreach pin $pins {
+        lassign [$pin getAvgXY] - px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $pin
+        }
+    }
+    return $best
+}
+
+# the instance that drives a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# a clock buffer of the master at x y on the net parent, driving a clock net of its own
+proc clock_buffer {name master x y parent net_name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $parent
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
 }
 
 # insertion and skew at the slow corner: propagated arrivals without derates at every sink, on

@@ -463,6 +463,53 @@ foreach name [concat $tap_nets [list [$pclk_tap getName]]] {
 }
 puts "cts: [llength $tap_nets] taps, $bypassed leaf tree roots taken out"
 hang_macro_clocks $macro_clocks $cts(macro_leaf_buffer)
+
+# spare leaves (cts(spare_leaves) in the settings)
+set ungated_clk [dict get [ungated_clock_pins] clk]
+set spares 0
+foreach {path count} $cts(spare_leaves) {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {[string match "$path/*" [plain_name [$inst getName]]] && [is_flop [$inst getMaster]]} {
+            lassign [[$inst findITerm CLK] getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        fail "spare leaves: no flops under $path"
+    }
+    # at the quantiles of the flops along the longer side of their box, and at their median
+    # across it: a sector's box reaches over its SRAM to the interface flops in the channel
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set n [llength $xs]
+    set along [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
+    for {set i 0} {$i < $count} {incr i} {
+        set k [expr {int(($i + 0.5) * $n / $count)}]
+        if {$along} {
+            set x [lindex $xs $k]
+            set y [lindex $ys [expr {$n / 2}]]
+        } else {
+            set x [lindex $xs [expr {$n / 2}]]
+            set y [lindex $ys $k]
+        }
+        set best [nearest_pin $ungated_clk $x $y]
+        set leaf_driver [net_driver [$best getNet]]
+        if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+            fail "spare leaves: the leaf of [[$best getInst] getName] has no buffer to stand beside"
+        }
+        set name clock_spare_leaf_$spares
+        set inst [clock_buffer $name $cts(spare_leaf_buffer) $x $y [[$leaf_driver findITerm A] getNet] ${name}_net]
+        set net [[$inst findITerm X] getNet]
+        # repair would take a buffer without loads out
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        puts [format "cts: spare leaf %s for %s at (%.1f, %.1f) um on %s" $name $path [microns $x] [microns $y] [[[$leaf_driver findITerm A] getNet] getName]]
+        incr spares
+    }
+}
 pad_cells
 detailed_placement
 

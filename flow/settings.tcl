@@ -221,6 +221,14 @@ set cts(max_skew) 0.3
 set cts(sink_cluster_size) 30
 set cts(delay_buffer) sky130_fd_sc_hd__clkdlybuf4s18_2
 set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+# Spare clock leaves for ECOs: leaf buffers without loads, this many under each instance path,
+# spread along the longer side of its flops' box, each on the parent net of the nearest ungated
+# clk leaf, so that it stands at that leaf's depth. Release 1.5 gates most registers of the APB
+# register file and the crossbar sectors; ECO 1's 101 new registers found no ungated leaf with
+# room within reach there; 73 and 75 of them, in two trials, moved up to 620 um across the macros
+# to other leaves, and the ECO's route ended with 1,787 markers.
+set cts(spare_leaves) {u_apb/u_registers 4 u_crossbar/u_sector0 2 u_crossbar/u_sector1 2}
+set cts(spare_leaf_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6
 set cts(trunk_band) fft

@@ -9,8 +9,10 @@ source [file join [file dirname [info script]] held_wiring.tcl]
 # wiring east of the east column: thousands of markers were left.
 # router starts with another seed while markers remain
 set eco_route(starts) 3
-# base nets at least this long, in um, keep their wiring
-set eco_route(held_length) 400
+# base nets at least this long, in um, keep their wiring; on the release 1.5 block, at 400 um the
+# held nets filled the south inner channel's east mouth, where the ECO's nets from the sectors to
+# the register file cross, and the route left 171 markers, at 800 um 67
+set eco_route(held_length) 800
 
 set ::clock_tree_built 1
 read_stage e2_place $repair(corners)
@@ -113,24 +115,10 @@ if {[info commands hook_check_wiring] ne ""} {
 }
 
 # each net's wiring before the route, to count the nets that the route changed
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set shape [odb::dbShape]
-    set iterator [odb::dbWireShapeItr]
-    set shapes {}
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        lappend shapes [list [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-    return [lsort $shapes]
-}
 set before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [wire_shapes $net]
+        dict set before [$net getName] [wiring_signature $net]
     }
 }
 
@@ -214,7 +202,7 @@ set rerouted 0
 set moved_aside 0
 dict for {name shapes} $before {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [wire_shapes $net] ne $shapes} {
+    if {$net ne "NULL" && [wiring_signature $net] ne $shapes} {
         incr rerouted
         if {![dict exists $touched $name]} {
             incr moved_aside

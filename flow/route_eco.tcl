@@ -59,6 +59,15 @@ if {[info commands hook_hold_layers] ne ""} {
 # two nets to the upper layers moved an SRAM output's net, which then read over its capacitance
 # limit.
 set held_names $trunk_nets
+# Held in the rounds' own routes, the trunk's wiring is still open to the router's repair, which
+# holds nothing and routes 20 or more trunk nets again: on the release 1.5 block it took a net
+# between two balance buffers off its met3 joint and onto met1 beside the pins. A copy of the
+# trunk's wiring is therefore kept, and a trunk net that gained wires below the trunk's layers,
+# its pins the same, gets it back after the last round, and the router then moves the wires that
+# had taken its room. Given back whole, the 23 nets that the repair had routed again left 236
+# markers; the three that had gained met1 wires left four, and a pass of the router round them
+# alone, the rest of the trunk held, left one between two trunk nets.
+set trunk_kept [keep_wiring $trunk_nets]
 if {[dict size $base_masters] > 0} {
     foreach net [$block getNets] {
         foreach iterm [$net getITerms] {
@@ -136,12 +145,7 @@ proc net_state {} {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-        }
-        dict set state [$net getName] [lsort $pins]
+        dict set state [$net getName] [pin_signature $net]
     }
     return $state
 }
@@ -751,6 +755,31 @@ if {[dict size $base_masters] == 0 && $power(recover)} {
             }
             set kept_round $round
         }
+    }
+}
+
+set below_trunk {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [[[ord::get_db_tech] findLayer [lindex $rule(clock_trunk_layers) 0]] getRoutingLevel]} {
+        lappend below_trunk [$layer getName]
+    }
+}
+set restored [restore_wiring $trunk_kept $below_trunk]
+if {[llength $restored] > 0} {
+    puts "trunk nets given their wiring back: [join $restored {, }]"
+    # the wires that had moved into their room, trunk nets among them, are routed again round them
+    set markers $reports_dir/route_eco_drc_restored.rpt
+    set held [hold_wiring $restored]
+    detailed_route {*}[concat $route_options -output_drc $markers]
+    release_wiring $held
+    set figures [measure restored]
+    if {[info commands hook_route_markers] eq ""} {
+        fail "no count of the router markers after the trunk's wiring came back (hook_route_markers)"
+    }
+    hook_route_markers $markers
+    report_row $report restored trunk $figures [router_markers $markers] [list - - - [llength $restored]]
+    if {[router_markers $markers] > 0} {
+        fail "the trunk's wiring given back left [router_markers $markers] router markers ($markers)"
     }
 }
 

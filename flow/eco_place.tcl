@@ -363,6 +363,9 @@ set eco(leaf_loads) 8
 # A clock leaf took eight in a trial and its edge at the flops grew to 232 ps at tt, against 150,
 # and with four 163 ps on leaves up to 250 um wide.
 set eco(clock_leaf_loads) 4
+# The block's spare clock leaves (clock_spare_leaf_*, without loads of their own) take up to this
+# many new flops, as long as the estimate below keeps their edge within bounds.
+set eco(spare_leaf_loads) 24
 # A clock leaf takes a new flop only while its estimated load keeps the edge at its driver under
 # this slew at tt, in ps. The load is the sinks' pin capacitance at the corner loaded here and the
 # wire of the sinks' rectilinear spanning tree at the capacitance per um below. Run eco1 read its
@@ -611,19 +614,26 @@ proc free_spot {master x y take} {
 # for it where it stands, within the span; else it moves to the free place nearest to the box of
 # the nearest leaf that has room for it there.
 proc attach_clock {inst class} {
-    global eco added_loads class_members report relocated leaf_box
+    global eco added_loads class_members report relocated leaf_box spare_leaves
     lassign [center $inst] x y
     set candidates [dict create]
     foreach other $class_members($class) {
         set net [[$other findITerm CLK] getNet]
         if {$net ne "NULL"} {
-            dict set candidates $net 1
+            dict set candidates $net $eco(clock_leaf_loads)
+        }
+    }
+    # the spare leaves on the class's clock
+    set source [clock_source [[lindex $class_members($class) 0] findITerm CLK]]
+    foreach spare $spare_leaves {
+        if {[clock_source [$spare findITerm A]] eq $source} {
+            dict set candidates [[$spare findITerm X] getNet] $eco(spare_leaf_loads)
         }
     }
     set open {}
-    foreach net [dict keys $candidates] {
+    dict for {net room} $candidates {
         set added [expr {[dict exists $added_loads $net] ? [dict get $added_loads $net] : 0}]
-        if {$added >= $eco(clock_leaf_loads)} {
+        if {$added >= $room} {
             continue
         }
         if {[llength [lmap iterm [$net getITerms] {expr {[is_macro [$iterm getInst]] ? $iterm : [continue]}}]] > 0} {
@@ -692,6 +702,8 @@ proc attach_clock {inst class} {
 dict for {index members} $eco_classes {
     set class_members($index) [lmap other $members {dict get $by_key [plain_key $other]}]
 }
+set spare_leaves [lmap inst [$block getInsts] {expr {[string match clock_spare_leaf_* [$inst getName]] ? $inst : [continue]}}]
+puts $report "spare clock leaves of the block: [llength $spare_leaves]"
 set relocated 0
 set clock_joined {}
 set flop_class [dict create]
@@ -1115,7 +1127,10 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
-repair_timing -setup -setup_margin $repair(tree_setup_margin)
+# The repair rebuilds no cones and moves no cells: on the release 1.5 block its rebuilt cones
+# took 338 more cells that legalisation spread over 500 um of the crossbar's strip, whose vertical
+# tracks then ran 2,000 and more over at the ECO's global route.
+repair_timing -setup -setup_margin $repair(tree_setup_margin) -skip_remap -skip_cell_moves
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -1186,7 +1201,7 @@ for {set pass 0} {$pass < 60} {incr pass} {
     $net setDoNotTouch 0
     [$inst findITerm CLK] disconnect
     $net setDoNotTouch $held
-    dict set added_loads $net $eco(clock_leaf_loads)
+    dict set added_loads $net [expr {max($eco(clock_leaf_loads), $eco(spare_leaf_loads))}]
     dict unset leaf_box $net
     row_occupancy
     attach_clock $inst [dict get $flop_class $inst]

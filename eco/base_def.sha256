@@ -1,1 +1,1 @@
-98878635854fae7d72d86cb6868f83a177c3da4c3181b9c94a8db74bfc83be6c  block layout of release 1.5
+a192b8bbe34cd4607db5b75d9cac50730a7901d05fe2d9618b80fa60a3805d7f  block layout of release 1.5

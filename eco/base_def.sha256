@@ -1,1 +1,1 @@
-a192b8bbe34cd4607db5b75d9cac50730a7901d05fe2d9618b80fa60a3805d7f  block layout of release 1.5
+b81a878115020d21ffef5037e4b96f44721f553541408e40119a15176c5f618c  block layout of release 1.5

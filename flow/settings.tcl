@@ -226,8 +226,11 @@ set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 # clk leaf, so that it stands at that leaf's depth. Release 1.5 gates most registers of the APB
 # register file and the crossbar sectors; ECO 1's 101 new registers found no ungated leaf with
 # room within reach there; 73 and 75 of them, in two trials, moved up to 620 um across the macros
-# to other leaves, and the ECO's route ended with 1,787 markers.
-set cts(spare_leaves) {u_apb/u_registers 4 u_crossbar/u_sector0 2 u_crossbar/u_sector1 2}
+# to other leaves, and the ECO's route ended with 1,787 markers. Each spare's branch loads a trunk
+# net, and the balancing then brings the rest of the tree to it: with four spares in the register
+# file and two in each sector, clk's insertion read 3.520 ns at ss against the clock tree check's
+# 3.5 ns; with the counts below, 3.498 ns.
+set cts(spare_leaves) {u_apb/u_registers 2 u_crossbar/u_sector0 1 u_crossbar/u_sector1 1}
 set cts(spare_leaf_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(insertion_limit) 3.5
 set cts(skew_limit) 0.6

@@ -57,17 +57,26 @@ while {[llength $pending] > 0} {
     }
 }
 
-# Parasitics: extracted where the tree is routed, else estimated from placement.
+# Parasitics: extracted where the tree is routed, else estimated from placement. A net of the
+# tree without loads (a spare leaf's) has nothing to route.
 set routed 0
+set loaded 0
 foreach net $tree_nets {
-    if {[$net getWire] ne "NULL"} {
-        incr routed
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        incr loaded
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
     }
 }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     # the sign-off run's own extraction at this corner, where it exists
-    if {$routed != [llength $tree_nets] || ![file exists $::env(CHECK_SPEF)]} {
-        give_up "$::env(CHECK_SPEF) is missing, or the tree is not routed"
+    if {![file exists $::env(CHECK_SPEF)]} {
+        give_up "$::env(CHECK_SPEF) is missing"
+    }
+    if {$routed != $loaded} {
+        give_up "[expr {$loaded - $routed}] of the tree's $loaded nets with loads are not routed"
     }
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"

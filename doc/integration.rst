@@ -6,10 +6,11 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of release 1.4, whose block layout is that of commit 8d4a079. A figure marked
-"sign-off" comes from the whole sign-off of that layout (run release-1-4), and a figure marked
-"hand-off" from the views that ``make handoff`` built from the same routed database in the same
-clean clone (run release-1-4).
+Figures are those of release 1.5, whose block layout is that of commit 7b03d15. A figure marked
+"sign-off" comes from the whole sign-off of that layout (run release-1-5), and a figure marked
+"hand-off" from the views that ``make handoff HANDOFF_ECO=0`` built from the same routed database
+in a clean clone (run release-1-5). Release 1.5 has no ECO 1 layout; section ECO 1 layout gives
+release 1.4's.
 
 Views
 -----
@@ -79,27 +80,30 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.013
-     - 2.542
-     - 0.471
-     - 3.195
-     - 0.011
+     - 3.425
+     - 2.995
+     - 0.429
+     - 3.396
+     - 0.353
    * - tt_025C_1v80
-     - 1.721
-     - 1.444
-     - 0.276
-     - 1.866
-     - 0.005
+     - 1.928
+     - 1.668
+     - 0.260
+     - 1.949
+     - 0.184
    * - ff_n40C_1v95
-     - 1.133
-     - 0.957
-     - 0.176
-     - 1.235
-     - 0.003
+     - 1.266
+     - 1.088
+     - 0.178
+     - 1.275
+     - 0.119
 
-clk has 6,208 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
-tree at ss has 3.091 ns of insertion and 0.471 ns of skew (sign-off), within the specification's
-3.5 ns and 0.6 ns. The models give the same range as min_clock_tree_path and max_clock_tree_path
+clk has 6,213 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
+tree at ss has 3.498 ns of insertion and 0.429 ns of skew (the project's clock tree check on the
+sign-off parasitics), within the specification's 3.5 ns and 0.6 ns. Most registers now stand
+behind clock gates (specification, Clock gating), and pclk's gated registers arrive up to 0.35 ns
+before its others at ss. Four clock leaf buffers without loads (clock_spare_leaf_*) are spares for
+ECOs and belong to the clk tree. The models give the same range as min_clock_tree_path and max_clock_tree_path
 arcs of each clock pin.
 
 Resets and round sync
@@ -114,8 +118,8 @@ shifts.
 
 The clk synchronizer stands in the FFT band with its reset tree (x = 1,338 um), while the rst_n
 pin lies at the west end of the south edge (x = 20 um), so the release of rst_n must reach the pin
-6.18 ns ahead of the clk edge at ss (5.18 ns in release 1.3, whose repeaters on that path were larger
-before the sizing for power). A release that comes later is still taken, one clk cycle later or earlier, since the
+3.53 ns ahead of the clk edge at ss (hand-off; 5.18 ns in release 1.3 and 6.18 ns in release 1.4,
+whose sizing for power had taken the repeaters on that path down; release 1.5 has no such sizing). A release that comes later is still taken, one clk cycle later or earlier, since the
 synchronizer resolves it.
 
 remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
@@ -130,25 +134,25 @@ is timed like the remote ports. Pulsing it every round is allowed, since later p
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - remote_sync
-     - setup to clk
+     - setup to clk (release 1.4; not measured again)
      - -0.788
      - -0.614
      - -0.421
    * - remote_sync
-     - hold to clk
+     - hold to clk (release 1.4; not measured again)
      - 1.522
      - 0.956
      - 0.624
    * - rst_n
      - release, setup to clk
-     - 6.179
-     - 3.225
-     - 2.000
+     - 3.533
+     - 1.859
+     - 1.206
    * - presetn
      - release, setup to pclk
-     - -2.988
-     - -1.722
-     - -1.124
+     - -1.541
+     - -0.921
+     - -0.588
 
 Setup and hold are counted from the clock edge at the block's pin, the worse of rise and fall. The large hold and negative
 setup follow from the insertion of the block's tree, which the chip must give the same edge.
@@ -277,7 +281,7 @@ The block's static drop is 0.033% on VDD and 0.065% on VSS (sign-off), measured 
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
-Power at tt_025C_1v80 is 117.3 mW at the workload's activity (sign-off), 121.4 mW in release 1.3. The SRAM has a typical view
+Power at tt_025C_1v80 is 111.2 mW at the workload's activity (sign-off), 117.3 mW in release 1.4. The SRAM has a typical view
 only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
 rests on that estimate too.
 
@@ -361,7 +365,10 @@ nets on the free reserved tracks only.
 ECO 1 layout
 ------------
 
-ECO 1, the round peak registers PEAK<s>, is built on the routed block layout above (specification,
+Release 1.5 has no ECO 1 layout: its route does not close on the clock-gated block (run
+clock-gating). What follows is release 1.4's ECO 1 layout, built on release 1.4's block.
+
+ECO 1, the round peak registers PEAK<s>, is built on the routed block layout (specification,
 ECO 1: round peak registers; interface description, Round peak registers (ECO 1 build)). Its
 sign-off keeps the block's ports, pins, pin order, outline, placement and clock tree, and met5,
 unchanged, so the notes above hold for it but for the figures here. ``make handoff`` writes its
@@ -406,20 +413,20 @@ layout's timing models, not the block's, wherever it uses ECO 1.
 Open items
 ----------
 
-Release 1.4 is not signed off: its power misses the goal of 116.0 mW in both layouts, and every
-other sign-off check passes. One manufacturability rule, measured by the project's own check,
-stays open as before. Both are listed in the sign-off list of open items.
+Release 1.5's block is signed off. ECO 1 is not carried onto it, and one manufacturability rule,
+measured by the project's own check, stays open as before. Both are listed in the sign-off list of
+open items.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Power on the workload at tt
-     - 117.3 mW for the block and 118.1 mW for the ECO 1 layout, against at most 116.0 mW
+   * - ECO 1 on the release 1.5 block
+     - Not built: its route left 67 router markers and -2.74 ns of setup (run clock-gating)
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
-       and 445 block shapes outside the macros, every one on the net of such a pin: the drawn pin
+       and 463 block shapes outside the macros, every one on the net of such a pin: the drawn pin
        access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block

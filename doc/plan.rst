@@ -1083,20 +1083,30 @@ multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and
      - 3,425
      - 6,284
 
-The release 1.5 block drew 110.64 mW at sign-off, 6.65 mW under release 1.4 and 5.4 mW under the
-goal (run release-1-5, with the breakdown by class and unit in run clock-gating). The flops took
-14.8 mW instead of 23.5, the FFT's 6.6 mW instead of about 14, and the clock leaves 4.4 mW instead
+The release 1.5 block drew 111.15 mW at sign-off, 6.14 mW under release 1.4 and 4.85 mW under
+the goal (runs clock-gating and release-1-5, with the breakdown by class and unit). The flops took
+14.8 mW instead of 23.5, the FFT's 6.6 mW instead of about 14, and the clock leaves 4.5 mW instead
 of 6.8. Against the 8.2 mW expected, the register files' selection and the fan-out of their write
 data took part of the saving back: the logic of ulc_polyphase, ulc_fft64 and ulc_energy rose from
-9.9 to 12.3 mW, and the design-rule buffers from 5.3 to 11.1 mW. The latter rose also because
-the route ECO took its round of sizing for power back on this layout, whose new routes left 15
-pins over a slew limit. Where the round was kept, on a trial layout of the same RTL, it saved
-about 2.3 mW, mostly in design-rule buffers and the FFT's logic (run clock-gating), so the flow
-keeps it. The figures of the table of delay lines are therefore an upper bound on the saving.
+9.9 to 12.3 mW, and the design-rule buffers from 5.3 to 11.1 mW. The route ECO's round of sizing
+for power is off from this release: on a layout of the same RTL it saved 2.2 mW, but took setup
+from +0.512 to +0.428 ns and left one pin over the slew limit at sign-off, and the goal is met
+without it. The figures of the table of delay lines are therefore an upper bound on the saving.
+
+Spare clock leaves. The gating leaves few ungated leaves where an ECO adds ungated registers: ECO 1
+adds 68 in the APB register file and 33 in the crossbar, whose registers now stand mostly behind
+gates, and its new flops found no leaf with room within reach. The clock tree stage therefore
+places leaf buffers without loads (clkbuf_16) as spares: two in the APB register file and one in
+each crossbar sector, at the quantiles of their flops along the longer side of the unit's box, each
+on the parent net of the nearest ungated clk leaf, so that it stands at a leaf's depth. Each spare
+draws 12.6 uW in its own cell at tt on the workload (sign-off's instance table), with the
+switching of its branch on the parent net on top, and the branch loads a trunk net that the
+balancing then follows: with eight spares clk's insertion rose to 3.520 ns at ss, with these four it is 3.498 ns
+against the limit of 3.5 ns.
 
 The cells grew from 25,474 to 27,564 after synthesis and the cell area from 404,637 to
-457,225 um2 on the routed block (86.0 % utilisation by sign-off's measure), within the fixed
-outline. The global route ended 6 tracks over on 6 edges, against the flow's limit of 50.
+457,230 um2 on the routed block (86.0 % utilisation by sign-off's measure), within the fixed
+outline. The global route ended 13 tracks over on 13 edges, against the flow's limit of 50.
 
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1277,7 +1287,8 @@ ECO 1 is made on the block's routed layout of the same checkout by scripted stag
 last one's database, and signed off under its own configuration (topsail_ulc_eco1), whose frozen
 items are the ports, pins and their order, the outline, the placement of every cell of the block
 and the clock tree, with met5 unchanged. Release 1.3 built it on release 1.2's layout, and
-release 1.4 on its own, whose clock leaves and drives are sized for power (Power).
+release 1.4 on its own, whose clock leaves and drives are sized for power (Power). Release 1.5's
+block has spare clock leaves for it (Clock gating); ECO 1 is not yet carried onto that block.
 
 1. The patched RTL is synthesised by the block's own script. Registers of both syntheses are paired
    by name and compared by their next state (a clock gate counts as an enable) on random leaf
@@ -1297,16 +1308,19 @@ release 1.4 on its own, whose clock leaves and drives are sized for power (Power
    edge for each driver master, fitted on the block's layout under sign-off's extraction at tt
    (scripts/clock_leaf_fit.tcl). A flop that no leaf with room reaches within 150 um moves into
    the box of the nearest leaf, of the 40 nearest, that has room for it. The leaves that release
-   1.4 sizes down leave less room: among the 12 nearest, 41 of the 101 new flops found none. No clock leaf of its own is made: hung on a leaf net, it would turn that net
+   1.4 sizes down leave less room: among the 12 nearest, 41 of the 101 new flops found none. The
+   block's spare clock leaves take up to 24 new flops each under the same estimate. No clock leaf
+   of its own is made: hung on a leaf net, it would turn that net
    into a trunk net, which must route on met3 and met4 alone. Each new flop joins the chain
    of its nearest clk flop, and one run of consecutive clk flops then crosses each boundary between
    neighbouring chains, so the lengths differ by one at most.
 4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side
    of the macro columns and kept out of the channels, then sized and buffered on placement
-   parasitics with the base cells and their nets held, and legalised.
+   parasitics with the base cells and their nets held, and legalised. The repair rebuilds no
+   cones and moves no cells.
 5. The nets whose pins changed are routed by an incremental route of the routed database. The
    wiring of the trunk nets and of the nets on SRAM pins, with their drawn access, and of every
-   base net of 400 um or more is held; the router moves other nets where it needs room.
+   base net of 800 um or more is held; the router moves other nets where it needs room.
 6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
    sign-off extraction of each corner with that corner's own rules. A base cell that drives a net
    over a limit is set free for the round, to be sized or have its net buffered; the cells so

@@ -4,9 +4,13 @@ Clock gating of the datapath
 Release 1.5 takes the power that only the RTL could: the FFT's delay lines of 4 words or more
 became register files with a clock gate per word, and register groups of 4 bits or more that share
 an enable stand behind clock gates in every unit (specification, Clock gating). 123 gates now hold
-3,425 of the 6,284 flops. The block was placed, routed and signed off at commit d5ad144 with
-signoff/pending as changed after it, in the main build; this was not a clean-clone run and not a
-recorded one. ECO 1 was not carried onto the new block.
+3,425 of the 6,284 flops.
+
+The block was first placed, routed and signed off at commit d5ad144 in the main build (sections
+Before and after to Trials that were not kept; not a clean-clone run, not recorded). The layout
+was then changed until it passed every check but the reserved tracks, and the release layout is
+that of the clean clone in section The release layout. ECO 1 was not carried onto the new block
+(section ECO 1 on the clock-gated block).
 
 Before and after
 ----------------
@@ -154,17 +158,147 @@ Trials that were not kept
    * - A root per hub band, and the SRAM clock leaves balanced as well
      - Global route 48 tracks over, setup +0.290 ns, skew 0.824 ns
 
+The release layout
+------------------
+
+Between the first layout and the release the flow changed in five steps, each judged on the
+routed block in the main build and then taken into a full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (commit)
+     - Cause, as read on the layout
+     - Effect
+   * - The route ECO holds the trunk's wiring in its own rounds in the block too (e0cdc6d)
+     - A round's route had taken u_crossbar/_001_ off its drawn stack and onto a 2 um met1 and
+       met2 jog beside its gate: the clock trunk layer check's four segments
+     - That check passes on that layout
+   * - No round of sizing for power (11eb6f6)
+     - Kept on that layout, it saved 2.2 mW (108.4 against 110.6 mW), took setup from +0.512 to
+       +0.428 ns, and left one pin at 0.503 ns against the 0.5 ns slew limit at sign-off; its
+       sized-down base paths then stood under the margin of ECO 1's placement repair, which stalled
+     - Power stays 4.9 mW under the goal without it (item 3.2 of the job: it does not pay)
+   * - A tie cell of its own beside each constant load (7940d52)
+     - One tie at the west edge fed the crossbar's round_seen register through a chain of repair
+       buffers; three of its pins read up to 0.57 ns at sign-off, which times constant nets
+     - Electrical passes
+   * - Spare clock leaves (937c8ce, 9e9f821)
+     - ECO 1's new registers found no ungated leaf with room near the register file and the
+       sectors (section ECO 1 below)
+     - Two clkbuf_16 leaves without loads in the register file and one in each sector. Four and
+       two had loaded the FFT and east taps, and the balancing took clk's insertion to 3.520 ns
+       against 3.5 (a full run without spares read 3.439 ns but left 19 pins over a slew limit
+       after the route ECO; spares added after the balancing read 3.591 ns and 0.602 ns of skew)
+   * - The trunk nets that the router's repair gave wires below met3 get their kept wiring back
+       after the route ECO, and the router moves what had taken their room (6f8dad6)
+     - The repair routes 20 or more trunk nets again and put met1 joints on three; giving all of
+       them back left 236 router markers, giving back the three left four, of which a router pass
+       round them left none
+     - The clock trunk layer check passes; the clock tree check reads no unloaded spare net as
+       unrouted (bcbdfeb)
+
+The release layout, from its sign-off run on the flow inputs of commit 9e9f821 before the clean
+clone; the clean clone's recorded run is in run release-1-5. Both builds wrote the same final DEF
+(sha256 b81a8781..., eco/base_def.sha256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block 1.4
+     - Block 1.5, first layout
+     - Block 1.5, release
+   * - power_mw (goal at most 116.0)
+     - 117.29
+     - 110.64
+     - 111.15
+   * - setup_slack_ns (goal at least 0.35)
+     - +0.430
+     - +0.514
+     - +0.438
+   * - hold slack, both modes, ss and ff
+     - +0.064
+     - +0.075
+     - +0.044
+   * - clk insertion / skew at ss (clock tree check)
+     - 3.091 / 0.471 ns
+     - 3.360 / 0.465 ns
+     - 3.498 / 0.429 ns
+   * - worst edge at a clock pin, tt (sign-off, clocks)
+     - 124.2 ps
+     - 119.2 ps
+     - 120.8 ps
+   * - cell area, utilisation (sign-off)
+     - 404,637 um2
+     - 457,225 um2, 86.0 %
+     - 457,230 um2, 86.0 %
+   * - global route overflow (flow's limit 50)
+     - 0
+     - 6 tracks
+     - 13 tracks
+   * - reserved-track shapes, all on SRAM pin nets (listed)
+     - 445
+     - not run
+     - 463
+
+Power by class on the release layout (scripts/power_breakdown.py on that sign-off run), in mW:
+flops 14.77 (of which ulc_fft64 6.63), clock leaf buffers 4.45 (the four spares among them), rest
+of the clock tree 4.90, design-rule buffers 11.05, port and hold buffers 0.22, logic of
+ulc_polyphase, ulc_fft64 and ulc_energy 12.34, other logic and SRAM interface buffers 0.58;
+standard cells 48.32, SRAMs 62.83. Without the power round the design-rule buffers stay where the
+first layout had them (11.08 mW).
+
+The project's checks on the release layout: clock tree (3.498 / 0.429 ns), clock trunk layers (0
+segments off met3 and met4), reset trees (8, 3 and 12 levels), padding pass; reserved tracks fails
+as listed (463 block shapes, every one on the net of an SRAM pin on a strip). The insertion keeps
+2 ps in hand.
+
+ECO 1 on the clock-gated block
+------------------------------
+
+eco/rtl.patch applies to the new RTL unchanged, and the patch stage finds the same 18 changed and
+101 new registers (822 gates in the cones). The layout stages did not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base and ECO settings
+     - Result
+   * - First layout, ECO stages as in release 1.4 (clock leaf lines fitted again)
+     - 75 new flops moved to leaves with room up to 620 um away, across the east column and the
+       FFT band's macros; 2,563 cells after placement repair; route 1,687 markers (previous
+       session), route ECO -4.78 ns
+   * - The same with leaves taking up to 12 new flops; then also leaves reached within 250 um,
+       on the layout with the trunk held and the power round kept
+     - 73 flops moved, 1,787 markers; 69 moved, 4,190 markers
+   * - Spare leaves in the block (four and two a sector)
+     - 64 flops moved, now within their units (the register file's to its spares); global route
+       of the ECO 6,049 tracks over in the crossbar's strip beside sector 0
+   * - Placement repair that rebuilds no cones and moves no cells (its rebuilt cones had spread 338
+       cells over 500 um of the strip)
+     - 171 markers, the rest at the south inner channel's east mouth and the south edge, where
+       the sectors' nets to the register file cross
+   * - Base nets of 800 um or more kept in the ECO's route (400 before)
+     - 67 markers; the route ECO starts at -2.742 ns of setup with 226 pins over a limit, and every
+       round it tried was taken back or left it worse (-4.341 ns after the last kept round)
+
+The cause that remains is room in the crossbar's strip. Its rows beside the sectors' store stages,
+where the ECO's magnitude logic must stand, are 64 to 85 % full in release 1.5 against 50 to 65 %
+in release 1.4 (standard cell area per 50 um of strip, both final layouts), so the new logic and
+its repair buffers spread along the strip, their nets run its length, and the global route of the
+ECO leaves 2,400 tracks over against 542 for release 1.4's ECO on its own base (run in a clone of
+8d4a079 in this session). The sectors' nets to the register file then find the channel mouths
+full. A base that keeps room in the strip beside the store stages (a partial placement blockage
+there, say) is the next step; it was not tried. No ECO layout, ECO sign-off, except list or bench
+on an ECO netlist exists for release 1.5, and the trials with spares ran on layouts with four and
+two spares, not on the release layout.
+
 What is still open
 ------------------
 
-- ECO 1 on this block: the ECO's stages ran with the clock leaf lines fitted again
-  (flow/eco_place.tcl) and eco/base_def.sha256 naming this block, and its route ended with 1,687
-  router markers and -4.78 ns of setup; the final stage then stopped on a met1 hole between two
-  nets. The cause was not found. No ECO layout, sign-off, except list or bench on the ECO netlist
-  exists for release 1.5.
-- Clock trunk layers on the block (4 segments of one net), listed in signoff/pending.
-- The tie of the constant-one inputs: one cell serves the block, and a long constant net is not
-  timed by the flow, which may leave a slew miss for sign-off alone to find.
-- rst_n's release ahead of the clk edge was not measured (no hand-off run).
-- No clean-clone sign-off, no recorded run, no signoff run --release and no hand-off were made.
+- ECO 1 on the clock-gated block (section above), listed in signoff/pending.
+- The clock insertion keeps 2 ps in hand at ss; the spare leaves cost about 20 ps of it.
+- The route ECO's repair still routes trunk nets again; only those that gain wires below met3 get
+  their wiring back.
 - The mutant draw on the new RTL leaves four survivors (runs/mutants.rst).

@@ -316,11 +316,22 @@ flow's own estimates.
      - 0 (router 0)
      - 415,433 (ECO 1)
    * - clock-gating
-     - d5ad144 (block); ECO 1 not carried
-     - Block sign-off in the main build, all checks but record pass; ECO 1's route did not close
-     - +0.514 (block)
+     - d5ad144 (first layout) to 9e9f821 (release layout); ECO 1 not carried
+     - Block sign-off in the main build, all checks but record pass, on the first and the release
+       layout; ECO 1's route did not close (67 markers at best, route ECO -2.74 ns)
+     - +0.514 (first), +0.438 (release)
      - 0
-     - +0.075 (block)
-     - 6 tracks
-     - 0 (router 0; one met4 hole filled by the final stage)
-     - 457,225 (block)
+     - +0.075 (first), +0.044 (release)
+     - 6 and 13 tracks
+     - 0 (router 0; one met4 hole filled by the final stage on the first layout)
+     - 457,230 (release)
+   * - release-1-5
+     - 7b03d15 (layout), records after it
+     - Clean clone beside the repository: signoff run --record and --release on the block, the
+       project's checks, make handoff HANDOFF_ECO=0; ECO 1 not built
+     - +0.438
+     - 0
+     - +0.044
+     - 13 tracks
+     - 0 (router 0)
+     - 457,230

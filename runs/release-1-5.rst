@@ -76,3 +76,10 @@ The job's items
   miss at sign-off, with the goal met without it, so it is off. Item 3 (rst_n's release): 3.53 ns
   at ss, within release 1.3's 5.18 ns.
 - Power goal: met, 111.15 mW against 116.0.
+
+Release 1.4 from its own commit
+-------------------------------
+
+A clone of commit 8d4a079 (release 1.4's layouts) built the block to its final DEF in this session,
+sha256 7ad6e8ed502aad0e..., the file that run release-1-4 records; its ECO 1 stages were started
+and stopped during the route, so the ECO 1 layout of release 1.4 was not built again.

@@ -325,7 +325,10 @@ to 0. The
 first readout after it is invalid. Outputs are low from the assertion of rst_n. The pclk half of the
 APB target sees the clk domain in reset: a transfer in flight or started while the clk domain is in
 reset, or before its half of the handshake is idle again, completes with ``apb_pslverr`` and no
-effect.
+effect. The clk half's reset request crosses into pclk and is held for at least 16 clk cycles and
+until the pclk half acknowledges it or is in reset itself, since a reset of the pclk half clears all
+that the request waits for. So rst_n inside presetn, or presetn soon after rst_n, leaves no request
+behind when presetn ends.
 
 A reset of the pclk domain alone resets the APB target's pclk half. The clk-domain registers and the
 datapath are not affected. The clk half of the handshake is cleared synchronously by a reset request
@@ -1229,8 +1232,9 @@ The freeze was reopened for release 1.5, for power alone. Release 1.4 missed the
 which only the RTL can change. Release 1.5 puts the FFT's delay lines of 4 words or more into
 clock-gated register files (Delay lines, under FFT) and the register groups of 4 bits or more that
 share an enable behind clock gates (Clock gating, under Power). Ports, function, outline, macro
-sites and pin order are unchanged, and release 1.2's testbench, unchanged, judges the new RTL and
-every netlist.
+sites and pin order are unchanged. The testbench that judges the RTL and every netlist is release
+1.2's with one case added to test apb_reset (rst_n inside presetn, then a write in the first pclk
+cycle after presetn), which the RTL's handshake of the two resets meets.
 
 ECO 1: round peak registers
 ---------------------------

@@ -70,9 +70,11 @@ module ulc_apb_clk (
     end
 
     // clk reset request, held until pclk has cleared its half and no request
-    // is left. The minimum hold makes sure pclk has seen this request before
-    // its acknowledge is trusted, because after a second reset in quick
-    // succession the acknowledge can still be the one of the first.
+    // is left: pclk acknowledges the request, or is in reset itself, which
+    // clears its half as well. The minimum hold makes sure pclk has seen this
+    // request before its acknowledge is trusted, because after a second reset
+    // in quick succession the acknowledge can still be the one of the first,
+    // and that the reset request seen is pclk's present one.
     logic hold_count_clk;
 
     ulc_clock_gate u_hold_count_gate (
@@ -94,7 +96,8 @@ module ulc_apb_clk (
         if (!reset_n) begin
             clk_reset_request <= 1'b1;
         end else if (clk_reset_request && hold_count == 4'd15
-                     && clk_reset_acknowledge_sync && request_sync == acknowledge) begin
+                     && (clk_reset_acknowledge_sync || reset_request_sync)
+                     && request_sync == acknowledge) begin
             clk_reset_request <= 1'b0;
         end
     end

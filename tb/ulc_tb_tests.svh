@@ -716,6 +716,32 @@
                      response_ready_pcycle - release_pcycle, quickest_transfer + RELEASE_PCLK));
   endtask
 
+  // rst_n comes and goes while presetn is held, and presetn ends long after. The clk domain
+  // has left reset by then, so the access in the first pclk cycle after presetn is taken.
+  task automatic clk_reset_inside_apb_reset(bit write, logic [11:0] address, logic [31:0] data);
+    longint release_pcycle;
+    @(posedge pclk);
+    #2.3 presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    assert_clk_reset();
+    wait_cycles(4);
+    release_clk_reset();
+    repeat (60) @(posedge pclk);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    response_ready = 1'b0;
+    request_pending = 1'b1;
+    #1.0 presetn = 1'b1;
+    release_pcycle = pcycle;
+    while (!response_ready) @(posedge pclk);
+    #0.5;
+    if (response_setup_pcycle != release_pcycle)
+      fail("the access after presetn did not start in the first pclk cycle");
+    if (response_error)
+      fail("the access in the first pclk cycle after presetn, with rst_n released 60 pclk cycles before, completed with apb_pslverr");
+  endtask
+
   task automatic test_apb_reset();
     for (int r = 0; r < REMOTES; r++) begin
       set_tone(r, 0, 6.0 + 11.0 * r, 1500.0, 0.0);
@@ -739,6 +765,9 @@
     toggle_parity(0);
     apb_reset_during(1'b0, ROUTING, 32'h0, 12'h000);
     read_all_registers();
+    clk_reset_inside_apb_reset(1'b1, ROUTING, 32'h0000_005A);
+    read_register(ROUTING);
+    wait_rounds(1);
     write_register(force_on_address(3, 1), 32'h0000_FFFF);
     read_register(force_on_address(3, 1));
     wait_rounds(5);

@@ -95,8 +95,9 @@ if {$tolerance eq ""} {
 }
 
 # trunk masters and their pins on the clock path
-# The clock gates are the RTL's and the drive that synthesis may give them. The pclk delay cells stay out, since the trunk rule covers the clk tree only,
-# and their 0.2 um input cannot have a track over it in both N and FS rows.
+# The clock gates are the RTL's and the drive that synthesis may give them. The trunk rule covers the clk and pclk trees
+# alike, but the pclk delay cells stay out: their 0.2 um input cannot have a track over it in both N and FS rows, so the
+# router reaches it.
 set clock_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 set names [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer) $clock_gates]]
 set pins {}

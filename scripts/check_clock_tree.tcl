@@ -13,48 +13,57 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 
-# sinks of clk, traced through buffers, inverters and clock gates
-set port [$block findBTerm clk]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    give_up "the design has no clk port with a net"
-}
-set pending [list [$port getNet]]
-set seen [dict create]
-set sinks {}
+# sinks of each clock port, traced through buffers, inverters and clock gates
 set tree_nets {}
+set tree_sinks [dict create]
 set buffers 0
 set diodes 0
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen $net]} {
+set missing_ports {}
+foreach port_name $io(clock_ports) {
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend missing_ports $port_name
         continue
     }
-    dict set seen $net 1
-    lappend tree_nets $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+    set pending [list [$port getNet]]
+    set seen [dict create]
+    set sinks {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} {
             continue
         }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set output NULL
-        if {[is_buffer $master]} {
-            incr buffers
-            set output [[$inst findITerm [lindex [signal_pins $master OUTPUT] 0]] getNet]
-        } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            set output [[$inst findITerm GCLK] getNet]
-        } elseif {[llength [signal_pins $master OUTPUT]] == 0} {
-            # an antenna diode on a clock net loads it but is no sink
-            incr diodes
-            continue
-        } else {
-            lappend sinks $iterm
-            continue
-        }
-        if {$output ne "NULL"} {
-            lappend pending $output
+        dict set seen $net 1
+        lappend tree_nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set output NULL
+            if {[is_buffer $master]} {
+                incr buffers
+                set output [[$inst findITerm [lindex [signal_pins $master OUTPUT] 0]] getNet]
+            } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } elseif {[llength [signal_pins $master OUTPUT]] == 0} {
+                # an antenna diode on a clock net loads it but is no sink
+                incr diodes
+                continue
+            } else {
+                lappend sinks $iterm
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
         }
     }
+    dict set tree_sinks $port_name $sinks
+}
+if {[llength $missing_ports] > 0} {
+    give_up "the design has no net on the clock ports [join $missing_ports {, }]"
 }
 
 # Parasitics: extracted where the tree is routed, else estimated from placement. A net of the
@@ -91,41 +100,64 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement (the tree is not routed)"
 } else {
-    give_up "$routed of [llength $tree_nets] nets of the clk tree are routed"
+    give_up "$routed of [llength $tree_nets] nets of the clock trees are routed"
 }
 puts "corner $kit(corner), propagated clocks, no derates, parasitics $parasitics"
 
-# arrivals of the rising edge of clk at every sink
-set by_iterm [dict create]
-foreach iterm $sinks {
-    dict set by_iterm $iterm 1
+# the clock on each clock port
+set port_clock [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set port_clock [get_full_name $source] [get_name $clock]
+    }
 }
-set arrivals {}
+
+# arrivals of the rising edge of each port's clock at every sink of its tree
+set by_iterm [dict create]
+dict for {port_name sinks} $tree_sinks {
+    foreach iterm $sinks {
+        dict set by_iterm $iterm $port_name
+    }
+}
+set arrivals [dict create]
 set macro_lines {}
-set missing {}
-set found 0
+set missing [dict create]
+set found [dict create]
 foreach pin [get_pins -hierarchical *] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![dict exists $by_iterm $iterm]} {
         continue
     }
-    incr found
+    set port_name [dict get $by_iterm $iterm]
+    dict incr found $port_name
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set arrival [get_property $pin arrival_max_rise]
-    if {"clk" ni $clocks || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        lappend missing $name
+    if {![dict exists $port_clock $port_name] || [dict get $port_clock $port_name] ni $clocks
+        || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        dict lappend missing $port_name $name
         continue
     }
-    lappend arrivals [list $arrival $name]
+    dict lappend arrivals $port_name [list $arrival $name]
     if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
         lappend macro_lines [format "  %s %.3f ns" $name $arrival]
     }
 }
-verdict sinks [expr {[llength $sinks] > 0 && $found == [llength $sinks] && [llength $missing] == 0}] \
-    "[llength $sinks] sink pins behind $buffers buffers ($diodes antenna diodes not counted), [llength $arrivals] with a clk arrival[expr {[llength $missing] ? ", none at [join [lrange $missing 0 7] { }]" : ""}]"
+dict for {port_name sinks} $tree_sinks {
+    set clock [expr {[dict exists $port_clock $port_name] ? [dict get $port_clock $port_name] : "no clock"}]
+    set port_found [expr {[dict exists $found $port_name] ? [dict get $found $port_name] : 0}]
+    set port_arrivals [expr {[dict exists $arrivals $port_name] ? [dict get $arrivals $port_name] : {}}]
+    set port_missing [expr {[dict exists $missing $port_name] ? [dict get $missing $port_name] : {}}]
+    verdict sinks [expr {[llength $sinks] > 0 && $port_found == [llength $sinks] && [llength $port_missing] == 0}] \
+        "$port_name: [llength $sinks] sink pins, [llength $port_arrivals] with an arrival of $clock[expr {[llength $port_missing] ? ", none at [join [lrange $port_missing 0 7] { }]" : ""}]"
+}
+puts "INFO trees: $buffers buffers, $diodes antenna diodes not counted as sinks"
 
 # every SRAM clock pin hangs on clk
+set clk_sinks [dict create]
+foreach iterm [expr {[dict exists $tree_sinks clk] ? [dict get $tree_sinks clk] : {}}] {
+    dict set clk_sinks $iterm 1
+}
 set macro_pins 0
 set off_tree {}
 foreach inst [$block getInsts] {
@@ -137,7 +169,7 @@ foreach inst [$block getInsts] {
             continue
         }
         incr macro_pins
-        if {![dict exists $by_iterm $iterm]} {
+        if {![dict exists $clk_sinks $iterm]} {
             lappend off_tree "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
@@ -148,17 +180,20 @@ foreach line [lsort $macro_lines] {
     puts $line
 }
 
-if {[llength $arrivals] == 0} {
-    give_up "no arrivals at the sinks of clk"
+foreach port_name $io(clock_ports) {
+    if {![dict exists $arrivals $port_name]} {
+        verdict insertion 0 "$port_name: no arrivals at the sinks of $port_name"
+        continue
+    }
+    set port_arrivals [lsort -real -index 0 [dict get $arrivals $port_name]]
+    lassign [lindex $port_arrivals 0] earliest earliest_pin
+    lassign [lindex $port_arrivals end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    verdict insertion [expr {$latest <= $cts(insertion_limit)}] \
+        [format "%s: %.3f ns at %s, limit %.2f ns" $port_name $latest $latest_pin $cts(insertion_limit)]
+    verdict skew [expr {$skew <= $cts(skew_limit)}] \
+        [format "%s: %.3f ns, from %.3f ns at %s to %.3f ns, limit %.2f ns" $port_name $skew $earliest $earliest_pin $latest $cts(skew_limit)]
 }
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set skew [expr {$latest - $earliest}]
-verdict insertion [expr {$latest <= $cts(insertion_limit)}] \
-    [format "%.3f ns at %s, limit %.2f ns" $latest $latest_pin $cts(insertion_limit)]
-verdict skew [expr {$skew <= $cts(skew_limit)}] \
-    [format "%.3f ns, from %.3f ns at %s to %.3f ns, limit %.2f ns" $skew $earliest $earliest_pin $latest $cts(skew_limit)]
 
 puts "clock tree: [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures > 0}]

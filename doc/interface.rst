@@ -24,7 +24,8 @@ while its valid is low.
      - in
      - 1
      - S
-     - clk-domain reset, active low, asynchronous assertion
+     - clk-domain reset, active low, asynchronous assertion, low for at least one clk period
+       (13.02 ns)
    * - remote_sync
      - in
      - 1
@@ -64,12 +65,15 @@ while its valid is low.
      - in
      - 1
      - S
-     - APB clock, 50 MHz, asynchronous to clk
+     - APB clock, 50 MHz, asynchronous to clk. pclk may stop between transfers. The datapath does
+       not use it, and the 16 cycles after the release of rst_n (APB transfers) count only while
+       it runs
    * - presetn
      - in
      - 1
      - S
-     - pclk-domain reset, active low, asynchronous assertion
+     - pclk-domain reset, active low, asynchronous assertion, low for at least one pclk period
+       (20.0 ns)
    * - apb_psel, apb_penable, apb_pwrite
      - in
      - 1
@@ -89,7 +93,8 @@ while its valid is low.
      - out
      - 32
      - S
-     - Read data, valid with apb_pready in a read, zero otherwise
+     - Read data, valid with apb_pready in a read, zero otherwise, also in a read that completes
+       with apb_pslverr
    * - apb_pready, apb_pslverr
      - out
      - 1
@@ -136,10 +141,11 @@ APB transfers
 ~~~~~~~~~~~~~
 
 The target follows APB3. ``apb_pready`` is low in the setup phase and stays low in the access phase
-until the transfer has crossed into clk and back, which takes several pclk cycles. A transfer
+until the transfer has crossed into clk and back, which takes several pclk cycles: ``apb_pready``
+rises after at most 12 wait states, in the first transfer after presetn as well. A transfer
 completes in the cycle in which ``apb_pready`` is high. apb_pslverr flags an unmapped address, a
-write to a read-only register, or an access while the clk domain is in reset or recovering from it,
-and such a transfer has no effect.
+write to a read-only register, or an access while the clk domain is in reset, or until pclk has run
+16 cycles after the release of rst_n, and such a transfer has no effect.
 
 Registers
 ---------
@@ -164,7 +170,8 @@ are ignored on write. Defaults apply after a reset of the clk domain.
      - STATUS
      - RO
      - 0
-     - Bit 0: slot counters running. Bit 1: energy detector started.
+     - Bit 0: slot counters running. Bit 1: energy detector started, set at the detector's first
+       evaluation in processing round TAPS - 1.
    * - 0x008
      - ROUTING
      - RW
@@ -283,15 +290,17 @@ Concurrent requests
      - The value before or after the increment is returned (free)
    * - A second valid of a remote in one slot
      - Dropped and counted in EXTRA_COUNT
-   * - An APB access while the clk domain is in reset or recovering
+   * - An APB access while the clk domain is in reset, or until pclk has run 16 cycles after the
+       release of rst_n
      - Completes with apb_pslverr and no effect
    * - presetn asserted during a write
      - The write takes effect completely or not at all (free)
    * - presetn asserted during a read
      - No effect
    * - rst_n asserted during a transfer
-     - The transfer completes with apb_pslverr and no effect. A write that the clk domain took in
-       the last pclk cycles before the reset may still complete without an error, and the reset
-       then returns the register to its default. Nothing is written after the reset ends
+     - The transfer completes with apb_pslverr and no effect. A transfer that the clk domain took
+       in the last pclk cycles before the reset may still complete without an error. A read then
+       returns the value from before the reset, and the reset returns a written register to its
+       default. Nothing is written after the reset ends
    * - A transfer starting in the first pclk cycle after presetn ends
      - Taken normally

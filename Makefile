@@ -153,7 +153,7 @@ test:
 # clock tree, routing and the final database
 $(eval $(call stage,7_cts,flow/cts.tcl,$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage,8_global_route,flow/global_route.tcl,$(FLOW_DIR)/7_cts.odb flow/channel_mouths.tcl flow/sram_pin_access.tcl flow/trunk_pin_access.tcl))
-$(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb))
+$(eval $(call stage,9_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/8_global_route.odb flow/trunk_jogs.tcl))
 $(eval $(call stage,9_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/9_detail_route.odb flow/extraction.tcl flow/extract_rc.tcl flow/held_wiring.tcl flow/power_sizing.tcl))
 $(eval $(call stage,10_final,flow/final.tcl,$(FLOW_DIR)/9_route_eco.odb flow/extraction.tcl flow/extract_rc.tcl flow/metal_holes.py))
 

@@ -365,9 +365,13 @@ zero has no falling edge, so the RTL's registers take their defaults at the cloc
 netlist's reset pins act on the level. Narrower groups keep their multiplexers. Each gate stands
 beside its registers and drives clock leaves of its own, each for at most 24 of them within 200 um
 of half-perimeter. A gate with two leaves within 150 um drives them itself as a sdlclkp_2, and a gate
-with more, or farther, leaves drives them through a hub buffer. Every gate, register tap and SRAM
-clock leaf is balanced within the insertion and skew budgets (3.5 and 0.6 ns at ss). In shift mode
-every gate is open, and the tester drives clk and pclk with one 25 MHz waveform. Scan flops replace
+with more, or farther, leaves drives them through a hub buffer. An SRAM clock pin gets a leaf
+buffer of its own on the parent net of the deepest leaf among its 16 nearest ungated flops'. Every
+gate, register tap and SRAM clock leaf is balanced within the insertion and skew budgets (3.5 and
+0.6 ns at ss), on both clocks. In shift mode every gate is open, and the tester drives clk and pclk
+with one 25 MHz waveform, so pclk is delayed at its port by a chain of clkbuf_2, trunk buffers like
+the rest, spread from the port to pclk's tap, until its mean arrival is within one cell of 0.5 ns
+before clk's. Scan flops replace
 every flip-flop after the floorplan, and eight chains are stitched by location after global placement,
 balanced within one flop. The pclk flops form the tail of one chain behind a lockup latch, and no
 chain ends on the first stage of a synchronizer. Until the chains are stitched, ``scan_out`` is
@@ -571,11 +575,13 @@ stack below met3 lies within the pin widened as above, and the contact within th
 Where no stack fits with its contact under the track, as at the clock gates' CLK pin, the vias
 below via2 stand off the track by the least amount that fits, at most 0.2 um, and join via2 on
 met2. That met2 join lies within the widened pin, so it counts as pin access. The drawing checks its shapes against the met3 tracks and the kit's spacing, enclosure and
-area rules, and stops the stage on a fault. The pclk delay cells have no track over their input
-and are left to the router. The trunk nets are then routed alone, on met3 and met4 and off a band
+area rules, and stops the stage on a fault. The trunk nets are then routed alone, on met3 and met4 and off a band
 one spacing wide along the die's edges that each layer runs parallel to (met3 along the south and
-north edges, met4 along the west and east), and the other nets are routed afterwards with the trunk's
-wiring held.
+north edges, met4 along the west and east), at double width but for the nets behind the repeaters
+to far drivers and the clock gates' outputs, which keep the least width. Where the trunk's route joins a drawn stack through a
+via2 of its own beside the stack and a met2 jog of up to 1 um, although its met3 wire already
+reaches the stack's pad, the jog and that via are redrawn as a met3 wire between the two. The other
+nets are routed afterwards with the trunk's wiring held.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~

@@ -309,15 +309,18 @@ proc is_gated {iterm} {
     return 0
 }
 
-# Each SRAM clock pin joins the tree at its nearest ungated flop on the same clock. Given a
-# buffer, the pin gets a leaf buffer of its own beside that flop's leaf buffer, on the same net,
-# so that no wire runs from a leaf net to the macro.
+# Each SRAM clock pin joins the tree at the leaf of one of its nearest ungated flops on the same
+# clock, the one deepest in the tree. Given a buffer, the pin gets a leaf buffer of its own beside
+# that flop's leaf buffer, on the same net, so that no wire runs from a leaf net to the macro.
+# Returns the names of those buffers.
 proc hang_macro_clocks {lifted {buffer ""}} {
+    global cts
     set flop_clocks [ungated_clock_pins]
     set count 0
+    set buffers {}
     foreach {iterm source} $lifted {
         lassign [$iterm getAvgXY] - x y
-        set leaf_net [[nearest_pin [dict get $flop_clocks $source] $x $y] getNet]
+        set leaf_net [deepest_leaf [dict get $flop_clocks $source] $x $y $cts(macro_leaf_candidates)]
         set leaf_driver [net_driver $leaf_net]
         set leaf_cell ""
         if {$leaf_driver ne ""} {
@@ -330,8 +333,10 @@ proc hang_macro_clocks {lifted {buffer ""}} {
         set name macro_clock_$count
         set inst [clock_buffer $name $buffer $x $y [[$leaf_driver findITerm A] getNet] ${name}_leaf]
         $iterm connect [[$inst findITerm X] getNet]
+        lappend buffers $name
         incr count
     }
+    return $buffers
 }
 
 # the clock pins of the flops behind no clock gate, by the port of their clock
@@ -346,6 +351,49 @@ proc ungated_clock_pins {} {
         }
     }
     return $pins
+}
+
+# Of the count pins nearest to x y (dbu), the clock net of the one with the most buffers and gates
+# between it and its port, the nearest among equals. The nearest alone had put an SRAM clock pin
+# on a leaf one level below its tap, 0.93 ns before the latest register at sign-off.
+proc deepest_leaf {pins x y count} {
+    set by_distance {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] - px py
+        lappend by_distance [list [expr {abs($px - $x) + abs($py - $y)}] $pin]
+    }
+    set best ""
+    set best_depth -1
+    foreach item [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$count - 1}]] {
+        set net [[lindex $item 1] getNet]
+        set depth [net_depth $net]
+        if {$depth > $best_depth} {
+            set best $net
+            set best_depth $depth
+        }
+    }
+    return $best
+}
+
+# buffers, inverters and clock gates between a net and the port that drives it
+proc net_depth {net} {
+    set depth 0
+    while {$depth < 64} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return $depth
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $depth
+        }
+        set net [$input getNet]
+        incr depth
+    }
+    return $depth
 }
 
 # of the pins, the one nearest to x y (dbu) by the Manhattan distance

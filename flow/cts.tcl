@@ -672,7 +672,10 @@ detailed_placement
 # pclk delayed to clk's insertion
 # In shift the tester drives clk and pclk from one waveform, so a pclk tree far earlier than
 # clk's would leave every path between them short by the difference. Delay cells at the pclk
-# port bring its mean arrival to within one cell of clk's, and never past it.
+# port bring its mean arrival to within one cell of cts(pclk_lead) before clk's, and never
+# closer, nor its latest arrival past clk's latest, which the insertion limit binds. The delay cells are trunk buffers,
+# whose input has a met3 track over it: no delay cell of the kit has one, and the router reached
+# their inputs with runs on met1 and met2.
 proc mean_arrival {clock} {
     set sum 0.0
     set count 0
@@ -683,6 +686,14 @@ proc mean_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
+proc latest_arrival {clock} {
+    set latest -Inf
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
 estimate_parasitics -placement
 set pclk_port [$block findBTerm pclk]
 set pin_box [$pclk_port getBBox]
@@ -690,7 +701,7 @@ set location [list [microns [$pin_box xMin]] [microns [expr {[$pin_box yMin] + [
 set gap [expr {[mean_arrival clk] - [mean_arrival pclk]}]
 set delay_cells 0
 set step 0.0
-while {$gap > $step} {
+while {$gap - $step > $cts(pclk_lead) && [latest_arrival pclk] + $step <= [latest_arrival clk]} {
     insert_buffer -buffer_cell $cts(delay_buffer) -net [get_nets [[$pclk_port getNet] getName]] \
         -location $location -buffer_name pclk_delay_$delay_cells -net_name pclk_delay_$delay_cells
     incr delay_cells
@@ -702,7 +713,41 @@ while {$gap > $step} {
     }
     set gap $next
 }
-puts "cts: $delay_cells delay cells on pclk, mean arrival [format %.3f $gap] ns before clk's"
+
+# The delay cells stand evenly on the line from the port to pclk's tap, in the order of the chain.
+# Stacked at the port, their nets and drawn access crowded met3 and met4 there, and the trunk's
+# own route left 91 of its markers on them.
+set chain {}
+set net [$pclk_port getNet]
+while {[llength $chain] < $delay_cells} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $cts(delay_buffer)
+            && [string match pclk_delay_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} {
+        fail "the chain of pclk delay cells ends after [llength $chain] of $delay_cells cells"
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+}
+lassign [[net_driver $pclk_tap] getLocation] tap_x tap_y
+lassign $location port_x port_y
+set port_x [dbu $port_x]
+set port_y [dbu $port_y]
+set index 0
+foreach inst $chain {
+    set share [expr {($index + 0.5) / $delay_cells}]
+    $inst setLocation [expr {round($port_x + $share * ($tap_x - $port_x))}] [expr {round($port_y + $share * ($tap_y - $port_y))}]
+    incr index
+}
+pad_cells
+detailed_placement
+estimate_parasitics -placement
+set gap [expr {[mean_arrival clk] - [mean_arrival pclk]}]
+puts "cts: $delay_cells delay cells on pclk from the port to its tap, mean arrival [format %.3f $gap] ns before clk's, latest [format %.3f [expr {[latest_arrival clk] - [latest_arrival pclk]}]] ns before"
 
 # trunk nets: every net of a tree, traced through buffers, inverters and clock gates, that
 # drives a buffer or an inverter
@@ -761,11 +806,14 @@ if {[llength $mixed_nets] > 0} {
 
 # The nets behind the repeaters to far drivers keep the least width. They leave through an
 # east column mouth that is near its tracks, and at double width one of them left it one track
-# over.
+# over. So do the nets of the clock gates' outputs, whose weak drive the wider wire's capacitance
+# slows: a gate driving two leaves 115 um apart over a route of 250 um in the first delay file
+# gave them an edge of 0.60 ns at ss, against the 0.5 ns limit.
 set layers [join $rule(clock_trunk_layers) :]
 create_ndr -name clock_trunk -width "$layers *$cts(trunk_rule_width)"
 foreach name $trunk_nets {
-    if {![string match clock_reach_*_clk $name]} {
+    set driver [net_driver [$block findNet $name]]
+    if {![string match clock_reach_*_clk $name] && ($driver eq "" || [$driver findITerm GCLK] eq "NULL")} {
         assign_ndr -ndr clock_trunk -net $name
     }
 }

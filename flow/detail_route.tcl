@@ -75,6 +75,14 @@ set source [open $reports_dir/trunk_route_drc.rpt]
 set trunk_violations [regexp -all -line {^violation type:} [read $source]]
 close $source
 
+# jogs below the trunk's layers onto drawn stacks, redrawn on the pad layer
+source [file join [file dirname [info script]] trunk_jogs.tcl]
+# (a jog of up to 1 um: the one seen was 0.45 um)
+set jogs [redraw_trunk_jogs $trunk_nets $trunk_bottom [dbu 1.0]]
+foreach jog $jogs {
+    puts "detail route: jog of [lindex $jog 0] from ([join [lmap v [lindex $jog 1] {microns $v}] { }]) to ([join [lmap v [lindex $jog 2] {microns $v}] { }]) redrawn on $trunk_bottom"
+}
+
 # The trunk's wiring is held as special wiring while the other nets are routed, since the router
 # moves routed wires to make way for others.
 set held [dict create]
@@ -148,7 +156,7 @@ set violations [regexp -all -line {^violation type:} [read $source]]
 close $source
 set report [open $reports_dir/detail_route.rpt w]
 puts $report "violations after routing: $violations"
-puts $report "trunk nets routed first: [dict size $held] of [llength $trunk_nets], $trunk_violations violations after their own route"
+puts $report "trunk nets routed first: [dict size $held] of [llength $trunk_nets], $trunk_violations violations after their own route, [llength $jogs] jogs onto drawn stacks redrawn on $trunk_bottom"
 puts $report "global route overflow at the start: $overflow[expr {$trial eq "" ? "" : ", routed on as trial $trial"}]"
 close $report
 report_wire_length -summary >> $reports_dir/detail_route.rpt

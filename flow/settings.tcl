@@ -219,8 +219,14 @@ set cts(max_skew) 0.3
 # Given a cluster size, the builder fills its leaf clusters up to the slew aim, which took
 # 0.37 ns of insertion off the tree on one placement.
 set cts(sink_cluster_size) 30
-set cts(delay_buffer) sky130_fd_sc_hd__clkdlybuf4s18_2
+set cts(delay_buffer) sky130_fd_sc_hd__clkbuf_2
 set cts(macro_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+# an SRAM clock pin's leaf is the deepest among this many nearest ungated flops'
+set cts(macro_leaf_candidates) 16
+# pclk's mean arrival is kept at least this much before clk's. Release 1.5 kept 0.28 ns with
+# hold met in both modes; with 0.25 ns and the delay cells spread after their count was set,
+# pclk came 0.11 ns after clk's latest at sign-off, at 3.657 ns against the 3.5 ns limit.
+set cts(pclk_lead) 0.5
 # Spare clock leaves for ECOs: leaf buffers without loads, this many under each instance path,
 # spread along the longer side of its flops' box, each on the parent net of the nearest ungated
 # clk leaf, so that it stands at that leaf's depth. Release 1.5 gates most registers of the APB

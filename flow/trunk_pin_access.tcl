@@ -30,9 +30,8 @@ if {$widening eq ""} {
     fail "the technology has no met1 or met2 via pads over an mcon contact"
 }
 
-# trunk masters, as the kit step chose the track offset for them; other cells on a trunk net
-# (the pclk delay cells) are left to the router
-set trunk_masters [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer)]]
+# trunk masters, as the kit step chose the track offset for them
+set trunk_masters [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer) $cts(delay_buffer)]]
 proc trunk_master {master} {
     global trunk_masters
     return [expr {[$master getName] in $trunk_masters || [$master findMTerm GCLK] ne "NULL"}]

@@ -96,10 +96,9 @@ if {$tolerance eq ""} {
 
 # trunk masters and their pins on the clock path
 # The clock gates are the RTL's and the drive that synthesis may give them. The trunk rule covers the clk and pclk trees
-# alike, but the pclk delay cells stay out: their 0.2 um input cannot have a track over it in both N and FS rows, so the
-# router reaches it.
+# alike, the pclk delay cells included.
 set clock_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
-set names [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer) $clock_gates]]
+set names [lsort -unique [concat $cts(buffers) $cts(trunk_buffer) $cts(balance_buffer) $cts(macro_leaf_buffer) $cts(delay_buffer) $clock_gates]]
 set pins {}
 foreach name $names {
     set master [[ord::get_db] findMaster $name]

@@ -89,7 +89,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     }
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
-} elseif {$routed == [llength $tree_nets]} {
+} elseif {$routed == $loaded} {
     if {![file exists $rcx_rules]} {
         give_up "$rcx_rules is missing"
     }
@@ -100,7 +100,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement (the tree is not routed)"
 } else {
-    give_up "$routed of [llength $tree_nets] nets of the clock trees are routed"
+    give_up "$routed of the trees' $loaded nets with loads are routed"
 }
 puts "corner $kit(corner), propagated clocks, no derates, parasitics $parasitics"
 

@@ -1,1 +1,1 @@
-b81a878115020d21ffef5037e4b96f44721f553541408e40119a15176c5f618c  block layout of release 1.5
+5919007f55f0c02775274ba4e6d19fb91b8d774858044411123451d03bd823ab  block layout of release 1.6

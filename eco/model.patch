@@ -4,7 +4,7 @@ diff -ruN a/model/README.rst b/model/README.rst
 @@ -106,3 +106,13 @@
  
  A round in manual mode uses the manual value, and the automatic rule for the next round starts
- from that value. EXPONENT<s> reads the manual value while manual mode is set.
+ from that value. EXPONENT<s> reads the manual value from the first round that uses it.
 +
 +Round peak (ECO 1)
 +------------------

@@ -543,9 +543,10 @@ router. Nothing was run. "Release layout" below is the layout of release 1.2 (ru
        gate are left to the router, whose only route of the trunk is held to met3 and met4, so
        their pins stay open or their access counts as runs
      - Serious
-     - No fault on this design. Only the 14 pins of the pclk delay cells are left, the trunk
-       route reaches them, and the trunk-layer check counts no run
-     - Trunk-layer check, sign-off routing check (no open)
+     - Fixed. The trunk-layer check traced clk's tree alone; traced on pclk's as well, the delay
+       cells' pins showed 24 runs on met1 and met2. The delay cells are now clkbuf_2, trunk
+       buffers with drawn access like the rest, and no cell on a trunk net is left to the router
+     - Trunk-layer check on both trees (case pclk_met2_wire), sign-off routing check (no open)
    * - While the trunk routes alone every other net is set aside as special, including the SRAM
        nets whose drawn met4 stubs and met3 pads lie on the trunk's layers, so the trunk could be
        routed through them
@@ -597,8 +598,8 @@ router. Nothing was run. "Release layout" below is the layout of release 1.2 (ru
      - None needed
    * - The trunk is defined from the clk tree, but pclk is treated as part of it
      - Minor
-     - Fixed in the specification
-     - None needed
+     - Fixed in the specification, and the trunk-layer and clock tree checks trace every clock port
+     - Trunk-layer check (case pclk_met2_wire), clock tree check (case pclk_chain)
    * - The trunk takes its tracks first and cannot give way, but the channel figures come from the
        global route only
      - Minor

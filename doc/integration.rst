@@ -6,11 +6,10 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of release 1.5, whose block layout is that of commit 7b03d15. A figure marked
-"sign-off" comes from the whole sign-off of that layout (run release-1-5), and a figure marked
+Figures are those of release 1.6, whose block layout is that of commit 4a103c2. A figure marked
+"sign-off" comes from the whole sign-off of that layout (run release-1-6), and a figure marked
 "hand-off" from the views that ``make handoff HANDOFF_ECO=0`` built from the same routed database
-in a clean clone (run release-1-5). Release 1.5 has no ECO 1 layout; section ECO 1 layout gives
-release 1.4's.
+(run release-1-6). Release 1.6 has no ECO 1 layout; section ECO 1 layout gives release 1.4's.
 
 Views
 -----
@@ -80,29 +79,31 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.425
-     - 2.995
-     - 0.429
-     - 3.396
-     - 0.353
+     - 3.280
+     - 2.728
+     - 0.552
+     - 3.222
+     - 0.384
    * - tt_025C_1v80
-     - 1.928
-     - 1.668
-     - 0.260
-     - 1.949
-     - 0.184
+     - 1.834
+     - 1.543
+     - 0.291
+     - 1.752
+     - 0.205
    * - ff_n40C_1v95
-     - 1.266
-     - 1.088
-     - 0.178
-     - 1.275
-     - 0.119
+     - 1.206
+     - 1.011
+     - 0.195
+     - 1.153
+     - 0.133
 
-clk has 6,213 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics the clk
-tree at ss has 3.498 ns of insertion and 0.429 ns of skew (the project's clock tree check on the
-sign-off parasitics), within the specification's 3.5 ns and 0.6 ns. Most registers now stand
-behind clock gates (specification, Clock gating), and pclk's gated registers arrive up to 0.35 ns
-before its others at ss. Four clock leaf buffers without loads (clock_spare_leaf_*) are spares for
+clk has 6,213 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics at ss
+clk has 3.388 ns of insertion and 0.552 ns of skew, and pclk 3.275 ns and 0.384 ns (the project's
+clock tree check, which measures both trees, on the sign-off parasitics), within the
+specification's 3.5 ns and 0.6 ns. Most registers stand behind clock gates (specification, Clock
+gating), and pclk's gated registers arrive up to 0.38 ns after its others at ss. pclk is delayed
+at its pin by ten clkbuf_2 along the south edge, so that its mean arrival at ss is 3.075 ns against
+clk's 3.087 ns (sign-off). Four clock leaf buffers without loads (clock_spare_leaf_*) are spares for
 ECOs and belong to the clk tree. The models give the same range as min_clock_tree_path and max_clock_tree_path
 arcs of each clock pin.
 
@@ -118,9 +119,8 @@ shifts.
 
 The clk synchronizer stands in the FFT band with its reset tree (x = 1,338 um), while the rst_n
 pin lies at the west end of the south edge (x = 20 um), so the release of rst_n must reach the pin
-3.53 ns ahead of the clk edge at ss (hand-off; 5.18 ns in release 1.3 and 6.18 ns in release 1.4,
-whose sizing for power had taken the repeaters on that path down; release 1.5 has no such sizing). A release that comes later is still taken, one clk cycle later or earlier, since the
-synchronizer resolves it.
+3.08 ns ahead of the clk edge at ss (hand-off). A release that comes later is still taken, one clk
+cycle later or earlier, since the synchronizer resolves it.
 
 remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
 is timed like the remote ports. Pulsing it every round is allowed, since later pulses are ignored.
@@ -134,25 +134,25 @@ is timed like the remote ports. Pulsing it every round is allowed, since later p
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - remote_sync
-     - setup to clk (release 1.4; not measured again)
-     - -0.788
-     - -0.614
-     - -0.421
+     - setup to clk
+     - -1.586
+     - -1.004
+     - -0.674
    * - remote_sync
-     - hold to clk (release 1.4; not measured again)
-     - 1.522
-     - 0.956
-     - 0.624
+     - hold to clk
+     - 2.317
+     - 1.365
+     - 0.906
    * - rst_n
      - release, setup to clk
-     - 3.533
-     - 1.859
-     - 1.206
+     - 3.081
+     - 1.634
+     - 1.048
    * - presetn
      - release, setup to pclk
-     - -1.541
-     - -0.921
-     - -0.588
+     - -2.404
+     - -1.294
+     - -0.841
 
 Setup and hold are counted from the clock edge at the block's pin, the worse of rise and fall. The large hold and negative
 setup follow from the insertion of the block's tree, which the chip must give the same edge.
@@ -277,11 +277,11 @@ per net with VDD and VSS 23.0 um apart (a strap of each net in every band).
 The met5 straps are the block's supply pins, and the chip's grid connects to them on met5 or from
 above. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside the block.
 
-The block's static drop is 0.033% on VDD and 0.065% on VSS (sign-off), measured from its own met5 straps at the
+The block's static drop is at most 0.065% on a rail (sign-off, 1.18 mV), measured from its own met5 straps at the
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
-Power at tt_025C_1v80 is 111.2 mW at the workload's activity (sign-off), 117.3 mW in release 1.4. The SRAM has a typical view
+Power at tt_025C_1v80 is 110.3 mW at the workload's activity (sign-off). The SRAM has a typical view
 only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
 rests on that estimate too.
 
@@ -298,16 +298,19 @@ scan_in to scan_out.
    * - Chain
      - Flops
      - Clock
-   * - 0 to 6
+   * - 0 to 3
+     - 786 each
+     - clk
+   * - 4 to 6
      - 785 each
      - clk
    * - 7
-     - 784, the last 90 on pclk
+     - 785, the last 90 on pclk
      - clk, then pclk behind the lockup latch scan_lockup_7 (sky130_fd_sc_hd__dlxtn_1)
 
 The lockup latch holds the last clk flop's bit for half a cycle, so the skew between clk and pclk in
 shift does not decide the chain. No chain ends on the first stage of a synchronizer. The project's
-scan shift simulation passes through all eight chains (run release-1).
+scan shift simulation passes through all eight chains (run release-1-6).
 
 SRAM input slew
 ---------------
@@ -365,8 +368,9 @@ nets on the free reserved tracks only.
 ECO 1 layout
 ------------
 
-Release 1.5 has no ECO 1 layout: its route does not close on the clock-gated block (run
-clock-gating). What follows is release 1.4's ECO 1 layout, built on release 1.4's block.
+Release 1.6 has no ECO 1 layout: its route does not close on the clock-gated block (runs
+clock-gating and release-1-6). What follows is release 1.4's ECO 1 layout, built on release 1.4's
+block.
 
 ECO 1, the round peak registers PEAK<s>, is built on the routed block layout (specification,
 ECO 1: round peak registers; interface description, Round peak registers (ECO 1 build)). Its
@@ -413,21 +417,29 @@ layout's timing models, not the block's, wherever it uses ECO 1.
 Open items
 ----------
 
-Release 1.5's block is signed off. ECO 1 is not carried onto it, and one manufacturability rule,
-measured by the project's own check, stays open as before. Both are listed in the sign-off list of
-open items.
+The design is not signed off. The sign-off command passes on release 1.6's block, but the
+project's reserved-track check fails on it, and ECO 1 has no layout on it. Both are listed in the
+sign-off list of open items. The third row is a weakness of the APB target, found by reasoning on
+the RTL and not simulated.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ECO 1 on the release 1.5 block
-     - Not built: its route left 67 router markers and -2.74 ns of setup (run clock-gating)
+   * - ECO 1 on the release 1.6 block
+     - Not built: its route left 78 router markers and -8.22 ns of setup, in the crowded crossbar strip (run release-1-6)
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
-       and 463 block shapes outside the macros, every one on the net of such a pin: the drawn pin
+       and 459 block shapes outside the macros, every one on the net of such a pin: the drawn pin
        access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
+   * - pclk stopped just after presetn
+     - If pclk stops within its first three cycles after presetn ends, rst_n is then pulsed, and
+       pclk starts again within about three clk cycles before the clk half's reset request ends
+       (16 clk cycles after the release of rst_n), the first transfer after the restart can be
+       taken by the clk domain and still complete with apb_pslverr. The pclk half's own reset
+       request can end on an acknowledge sent before that rst_n. pclk at 50 MHz, or stopped at
+       any other time, is not affected
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
 anyway, so they close no free track.

@@ -1092,8 +1092,9 @@ multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and
      - 3,425
      - 6,284
 
-The release 1.5 block drew 111.15 mW at sign-off, 6.14 mW under release 1.4 and 4.85 mW under
-the goal (runs clock-gating and release-1-5, with the breakdown by class and unit). The flops took
+The release 1.6 block draws 110.33 mW at sign-off, 5.67 mW under the goal (run release-1-6).
+Release 1.5 drew 111.15 mW, 6.14 mW under release 1.4 (runs clock-gating and release-1-5, with the
+breakdown by class and unit); in it the flops took
 14.8 mW instead of 23.5, the FFT's 6.6 mW instead of about 14, and the clock leaves 4.5 mW instead
 of 6.8. Against the 8.2 mW expected, the register files' selection and the fan-out of their write
 data took part of the saving back: the logic of ulc_polyphase, ulc_fft64 and ulc_energy rose from
@@ -1110,12 +1111,12 @@ each crossbar sector, at the quantiles of their flops along the longer side of t
 on the parent net of the nearest ungated clk leaf, so that it stands at a leaf's depth. Each spare
 draws 12.6 uW in its own cell at tt on the workload (sign-off's instance table), with the
 switching of its branch on the parent net on top, and the branch loads a trunk net that the
-balancing then follows: with eight spares clk's insertion rose to 3.520 ns at ss, with these four it is 3.498 ns
-against the limit of 3.5 ns.
+balancing then follows: with eight spares clk's insertion rose to 3.520 ns at ss, and with these
+four it was 3.498 ns in release 1.5 and is 3.388 ns in release 1.6, against the limit of 3.5 ns.
 
-The cells grew from 25,474 to 27,564 after synthesis and the cell area from 404,637 to
-457,230 um2 on the routed block (86.0 % utilisation by sign-off's measure), within the fixed
-outline. The global route ended 13 tracks over on 13 edges, against the flow's limit of 50.
+The cells grew from 25,474 in release 1.4 to 27,165 after synthesis in release 1.6, and the cell
+area from 404,637 to 456,783 um2 on the routed block (86.0 % utilisation by sign-off's measure),
+within the fixed outline. The global route ends 30 tracks over, against the flow's limit of 50.
 
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

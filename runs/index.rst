@@ -335,3 +335,14 @@ flow's own estimates.
      - 13 tracks
      - 0 (router 0)
      - 457,230
+   * - release-1-6
+     - 4a103c2 (layout), records after it; trials from 225b723
+     - Sign-off of the block in the main build (SIGNOFF PASS) and in a clean clone (--record,
+       --release), the project's checks, make handoff HANDOFF_ECO=0; ECO 1's stages as far as
+       they run
+     - +0.483
+     - 0
+     - +0.029
+     - 30 tracks
+     - 0 (router 0)
+     - 456,783

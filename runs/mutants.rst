@@ -242,3 +242,13 @@ RTL simulation of a reset held from time zero (specification, Clocks and scan).
 
 No equivalence run was made on the release 1.5 survivors; their effects above are reasoned from
 the RTL and were not proved.
+
+Release 1.6
+-----------
+
+The reset handshake's change draws the same numbers over the new RTL. On the release 1.6 block
+(run release-1-6) sign-off caught 29 of 30 and 17 of 20 (96.7% and 85.0%), with both bars met,
+found 21, 26 and 104 equivalent and set 18 aside, as in release 1.5. The survivors are the same
+four, 4, 94, 100 and 105, with the effects and the tests that would catch them given above; the
+testbench's one added case (clk_reset_inside_apb_reset) catches none of them, and no other check
+was added to it.

@@ -15,7 +15,7 @@ acknowledge it waited for is held at 0 by presetn. The first transfers after pre
 clk domain as recovering and completed with apb_pslverr. The clk half now also ends its request,
 after the same minimum hold of 16 clk cycles, when it sees the pclk half's own reset request
 (specification, Resets). The testbench gained the case clk_reset_inside_apb_reset in test
-apb_reset, copied unchanged from the locked testbench.
+apb_reset, unchanged from the copy that sign-off's lock check compares it with.
 
 - With release 1.5's ulc_apb_clk.sv and the new testbench (a worktree, ``signoff run --only
   lock,design,bench``) the bench fails test apb_reset with 3 errors, the first "write of 008

@@ -17,6 +17,7 @@ module topsail_ulc_tb;
   logic clk = 1'b0;
   bit clk_held = 1'b0;
   logic pclk = 1'b0;
+  bit pclk_held = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   longint cycle = 0;
@@ -113,6 +114,7 @@ module topsail_ulc_tb;
     #(3.7);
     forever begin
       #(pclk_period / 2.0) pclk = ~pclk;
+      if (!pclk && pclk_held) wait (!pclk_held);
     end
   end
 

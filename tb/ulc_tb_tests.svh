@@ -742,6 +742,36 @@
       fail("the access in the first pclk cycle after presetn, with rst_n released 60 pclk cycles before, completed with apb_pslverr");
   endtask
 
+  // pclk stops after the fourth pclk edge that follows the release of presetn, before the pclk
+  // half has taken the clk half's reset acknowledge. rst_n comes and goes while pclk is stopped,
+  // and pclk starts again about 17 clk cycles after the release of rst_n, as the clk half ends its
+  // reset request. The write in the first pclk cycle after the restart either completes with
+  // apb_pslverr and has no effect or is taken, and the read right after it returns the register.
+  task automatic pclk_stop_after_apb_reset(logic [11:0] address, logic [31:0] data, real restart_ns);
+    @(posedge pclk);
+    #2.3 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #1.0 presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    pclk_held = 1'b1;
+    @(negedge pclk);
+    wait_cycles(2);
+    assert_clk_reset();
+    wait_cycles(2);
+    release_clk_reset();
+    request_write = 1'b1;
+    request_address = address;
+    request_data = data;
+    response_ready = 1'b0;
+    request_pending = 1'b1;
+    #(restart_ns) pclk_held = 1'b0;
+    while (!response_ready) @(posedge pclk);
+    #0.5;
+    read_register(address);
+    repeat (RECOVERY_PCLK + 2) @(posedge pclk);
+    read_register(address);
+  endtask
+
   task automatic test_apb_reset();
     for (int r = 0; r < REMOTES; r++) begin
       set_tone(r, 0, 6.0 + 11.0 * r, 1500.0, 0.0);
@@ -768,6 +798,10 @@
     clk_reset_inside_apb_reset(1'b1, ROUTING, 32'h0000_005A);
     read_register(ROUTING);
     wait_rounds(1);
+    for (int step = 0; step < 9; step++) begin
+      pclk_stop_after_apb_reset(ROUTING, 32'h0000_0060 + step, 180.0 + 8.0 * step);
+      wait_rounds(1);
+    end
     write_register(force_on_address(3, 1), 32'h0000_FFFF);
     read_register(force_on_address(3, 1));
     wait_rounds(5);

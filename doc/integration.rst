@@ -433,13 +433,6 @@ the RTL and not simulated.
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
        and 459 block shapes outside the macros, every one on the net of such a pin: the drawn pin
        access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
-   * - pclk stopped just after presetn
-     - If pclk stops within its first three cycles after presetn ends, rst_n is then pulsed, and
-       pclk starts again within about three clk cycles before the clk half's reset request ends
-       (16 clk cycles after the release of rst_n), the first transfer after the restart can be
-       taken by the clk domain and still complete with apb_pslverr. The pclk half's own reset
-       request can end on an acknowledge sent before that rst_n. pclk at 50 MHz, or stopped at
-       any other time, is not affected
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block
 anyway, so they close no free track.

@@ -67,8 +67,7 @@ while its valid is low.
      - S
      - APB clock, 50 MHz, asynchronous to clk. pclk may stop between transfers. The datapath does
        not use it, and the 16 cycles after the release of rst_n (APB transfers) count only while
-       it runs. A stop within three cycles after presetn ends is the exception that the
-       integration notes give under Open items
+       it runs
    * - presetn
      - in
      - 1

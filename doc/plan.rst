@@ -327,8 +327,12 @@ APB target sees the clk domain in reset: a transfer in flight or started while t
 reset, or before its half of the handshake is idle again, completes with ``apb_pslverr`` and no
 effect. The clk half's reset request crosses into pclk and is held for at least 16 clk cycles and
 until the pclk half acknowledges it or is in reset itself, since a reset of the pclk half clears all
-that the request waits for. So rst_n inside presetn, or presetn soon after rst_n, leaves no request
-behind when presetn ends.
+that the request waits for. The clk half sees that reset through a two-stage synchronizer of the pclk
+domain's synchronized presetn, which stays low until pclk has run two edges after presetn ends. The
+pclk half's reset request is no sign of it, since that request lasts after presetn until the pclk
+half has taken the reset acknowledge, and a stopped pclk holds it there. So rst_n inside presetn,
+presetn soon after rst_n, or rst_n while pclk is stopped before or after presetn ends, leaves no
+request behind when pclk runs again.
 
 A reset of the pclk domain alone resets the APB target's pclk half. The clk-domain registers and the
 datapath are not affected. The clk half of the handshake is cleared synchronously by a reset request
@@ -1240,8 +1244,11 @@ which only the RTL can change. Release 1.5 puts the FFT's delay lines of 4 words
 clock-gated register files (Delay lines, under FFT) and the register groups of 4 bits or more that
 share an enable behind clock gates (Clock gating, under Power). Ports, function, outline, macro
 sites and pin order are unchanged. The testbench that judges the RTL and every netlist is release
-1.2's with one case added to test apb_reset (rst_n inside presetn, then a write in the first pclk
-cycle after presetn), which the RTL's handshake of the two resets meets.
+1.2's with two groups of cases added to test apb_reset, which the RTL's handshake of the two resets
+meets: rst_n inside presetn, then a write in the first pclk cycle after presetn; and pclk held low
+after its fourth edge past the release of presetn, rst_n pulsed while it is stopped, and pclk
+started again 180 to 244 ns after the release of rst_n, with a write in its first cycle and a read
+right after it and once more 18 pclk cycles later, nine times.
 
 ECO 1: round peak registers
 ---------------------------

@@ -79,6 +79,7 @@ module ulc_apb #(
     ulc_apb_clk u_clk (
         .clk                   (clk),
         .reset_n               (reset_n),
+        .presetn_sync          (presetn_sync),
         .scan_en               (scan_en),
         .request               (request),
         .reset_request         (reset_request),

@@ -1,6 +1,7 @@
 module ulc_apb_clk (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        presetn_sync,
     input  logic        scan_en,
 
     input  logic        request,
@@ -22,6 +23,7 @@ module ulc_apb_clk (
     logic       request_sync;
     logic       reset_request_sync;
     logic       clk_reset_acknowledge_sync;
+    logic       pclk_released;
     logic [3:0] hold_count;
     logic       listening;
 
@@ -46,6 +48,14 @@ module ulc_apb_clk (
         .reset_n (reset_n),
         .d       (clk_reset_acknowledge),
         .q       (clk_reset_acknowledge_sync)
+    );
+
+    // the pclk half's own reset, low from presetn until pclk has released it
+    ulc_sync #(.STAGES(2)) u_pclk_released_sync (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .d       (presetn_sync),
+        .q       (pclk_released)
     );
 
     // transfer
@@ -74,7 +84,9 @@ module ulc_apb_clk (
     // clears its half as well. The minimum hold makes sure pclk has seen this
     // request before its acknowledge is trusted, because after a second reset
     // in quick succession the acknowledge can still be the one of the first,
-    // and that the reset request seen is pclk's present one.
+    // and that the pclk reset seen is a present one. pclk's reset is seen on
+    // its synchronized presetn, since its reset request outlasts presetn
+    // until pclk has taken the reset acknowledge.
     logic hold_count_clk;
 
     ulc_clock_gate u_hold_count_gate (
@@ -96,7 +108,7 @@ module ulc_apb_clk (
         if (!reset_n) begin
             clk_reset_request <= 1'b1;
         end else if (clk_reset_request && hold_count == 4'd15
-                     && (clk_reset_acknowledge_sync || reset_request_sync)
+                     && (clk_reset_acknowledge_sync || !pclk_released)
                      && request_sync == acknowledge) begin
             clk_reset_request <= 1'b0;
         end

@@ -67,8 +67,8 @@ reason = "Each reset is asserted asynchronously and released through a two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.u_pclk.request*", "u_apb.u_pclk.reset_request*", "u_apb.u_pclk.clk_reset_acknowledge*", "u_apb.u_clk.acknowledge*", "u_apb.u_clk.reset_acknowledge*", "u_apb.u_clk.clk_reset_request*"]
-reason = "The APB handshake crosses by toggles and levels, each into a synchronizer in the other domain: request and acknowledge through three stages, the reset request, its acknowledge and the clk-in-reset status through two."
+from = ["u_apb.u_pclk.request*", "u_apb.u_pclk.reset_request*", "u_apb.u_pclk.clk_reset_acknowledge*", "u_apb.u_clk.acknowledge*", "u_apb.u_clk.reset_acknowledge*", "u_apb.u_clk.clk_reset_request*", "u_pclk_reset.u_release.stage*"]
+reason = "The APB handshake crosses by toggles and levels, each into a synchronizer in the other domain: request and acknowledge through three stages, the reset request, its acknowledge, the clk-in-reset status and the pclk domain's released reset through two."
 
 [[crossing]]
 scheme = "qualified"

@@ -1,1 +1,1 @@
-5919007f55f0c02775274ba4e6d19fb91b8d774858044411123451d03bd823ab  block layout of release 1.6
+451871ab69eeaf4996e2324d80735a646e9a1d795b54c030a0dc2c8faf97d160  block layout of release 1.7

@@ -6,10 +6,10 @@ Topsail-ULC is delivered to the chip as one flat hard block, one copy per band s
 ports and registers are given in the specification and the interface description. These notes
 give what the chip needs to place, connect, power and time the block.
 
-Figures are those of release 1.6, whose block layout is that of commit 4a103c2. A figure marked
-"sign-off" comes from the whole sign-off of that layout (run release-1-6), and a figure marked
+Figures are those of release 1.7, whose block layout is that of commit 6c6d874. A figure marked
+"sign-off" comes from the whole sign-off of that layout (run release-1-7), and a figure marked
 "hand-off" from the views that ``make handoff HANDOFF_ECO=0`` built from the same routed database
-(run release-1-6). Release 1.6 has no ECO 1 layout; section ECO 1 layout gives release 1.4's.
+(run release-1-7). Release 1.7 has no ECO 1 layout; section ECO 1 layout gives release 1.4's.
 
 Views
 -----
@@ -79,31 +79,31 @@ derates, from a zero-slew edge at the pin.
      - pclk latest (ns)
      - pclk skew (ns)
    * - ss_100C_1v60
-     - 3.280
-     - 2.728
-     - 0.552
-     - 3.222
-     - 0.384
+     - 3.237
+     - 2.764
+     - 0.473
+     - 3.154
+     - 0.401
    * - tt_025C_1v80
-     - 1.834
-     - 1.543
-     - 0.291
-     - 1.752
-     - 0.205
+     - 1.812
+     - 1.561
+     - 0.251
+     - 1.719
+     - 0.215
    * - ff_n40C_1v95
-     - 1.206
-     - 1.011
-     - 0.195
-     - 1.153
-     - 0.133
+     - 1.189
+     - 1.029
+     - 0.161
+     - 1.123
+     - 0.140
 
-clk has 6,213 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics at ss
-clk has 3.388 ns of insertion and 0.552 ns of skew, and pclk 3.275 ns and 0.384 ns (the project's
+clk has 6,215 sinks, SRAM clock pins included, and pclk 90. On sign-off's own parasitics at ss
+clk has 3.313 ns of insertion and 0.473 ns of skew, and pclk 3.214 ns and 0.401 ns (the project's
 clock tree check, which measures both trees, on the sign-off parasitics), within the
 specification's 3.5 ns and 0.6 ns. Most registers stand behind clock gates (specification, Clock
-gating), and pclk's gated registers arrive up to 0.38 ns after its others at ss. pclk is delayed
-at its pin by ten clkbuf_2 along the south edge, so that its mean arrival at ss is 3.075 ns against
-clk's 3.087 ns (sign-off). Four clock leaf buffers without loads (clock_spare_leaf_*) are spares for
+gating), and pclk's gated registers arrive up to 0.40 ns after its others at ss. pclk is delayed
+at its pin by eight clkbuf_2 along the south edge, so that its mean arrival at ss is 3.015 ns against
+clk's 3.056 ns (sign-off). Four clock leaf buffers without loads (clock_spare_leaf_*) are spares for
 ECOs and belong to the clk tree. The models give the same range as min_clock_tree_path and max_clock_tree_path
 arcs of each clock pin.
 
@@ -117,9 +117,9 @@ models carry that bound as a setup arc to clk and pclk. There is no hold require
 synchronizers pass the pins straight through, and the tester holds both resets released while it
 shifts.
 
-The clk synchronizer stands in the FFT band with its reset tree (x = 1,338 um), while the rst_n
+The clk synchronizer stands in the FFT band with its reset tree (x = 1,344 um), while the rst_n
 pin lies at the west end of the south edge (x = 20 um), so the release of rst_n must reach the pin
-3.08 ns ahead of the clk edge at ss (hand-off). A release that comes later is still taken, one clk
+2.66 ns ahead of the clk edge at ss (hand-off). A release that comes later is still taken, one clk
 cycle later or earlier, since the synchronizer resolves it.
 
 remote_sync must be high in the first cycle of a round at least once after each rst_n release, and
@@ -135,24 +135,24 @@ is timed like the remote ports. Pulsing it every round is allowed, since later p
      - ff_n40C_1v95 (ns)
    * - remote_sync
      - setup to clk
-     - -1.586
-     - -1.004
-     - -0.674
+     - -1.765
+     - -1.067
+     - -0.709
    * - remote_sync
      - hold to clk
-     - 2.317
-     - 1.365
-     - 0.906
+     - 2.390
+     - 1.390
+     - 0.914
    * - rst_n
      - release, setup to clk
-     - 3.081
-     - 1.634
-     - 1.048
+     - 2.657
+     - 1.428
+     - 0.938
    * - presetn
      - release, setup to pclk
-     - -2.404
-     - -1.294
-     - -0.841
+     - -2.615
+     - -1.412
+     - -0.908
 
 Setup and hold are counted from the clock edge at the block's pin, the worse of rise and fall. The large hold and negative
 setup follow from the insertion of the block's tree, which the chip must give the same edge.
@@ -281,7 +281,7 @@ The block's static drop is at most 0.065% on a rail (sign-off, 1.18 mV), measure
 workload's power, against the specification's 3% per rail. The chip's grid adds its own drop on top
 of that, which the chip's budget must hold.
 
-Power at tt_025C_1v80 is 110.3 mW at the workload's activity (sign-off). The SRAM has a typical view
+Power at tt_025C_1v80 is 110.0 mW at the workload's activity (sign-off). The SRAM has a typical view
 only and no power model, so each macro is counted at 4 mW, 36 mW of the total, and the drop figure
 rests on that estimate too.
 
@@ -298,11 +298,11 @@ scan_in to scan_out.
    * - Chain
      - Flops
      - Clock
-   * - 0 to 3
+   * - 0 to 5
      - 786 each
      - clk
-   * - 4 to 6
-     - 785 each
+   * - 6
+     - 785
      - clk
    * - 7
      - 785, the last 90 on pclk
@@ -310,7 +310,7 @@ scan_in to scan_out.
 
 The lockup latch holds the last clk flop's bit for half a cycle, so the skew between clk and pclk in
 shift does not decide the chain. No chain ends on the first stage of a synchronizer. The project's
-scan shift simulation passes through all eight chains (run release-1-6).
+scan shift simulation passes through all eight chains (run release-1-7).
 
 SRAM input slew
 ---------------
@@ -328,7 +328,7 @@ Each model is written in a session of its own with only its corner's cell Libert
 Liberty, the corner's parasitics and the functional SDC without its set_driving_cell lines, so that
 an arc starts at the block's own pin and no other corner's delays mix in. The models were compared
 with the block's flat timing at each of the three corners on twelve ports, the resets included, and
-agree within 4 ps (hand-off). The resets' removal has no arc in the models, since both
+agree within 3 ps (hand-off). The resets' removal has no arc in the models, since both
 are released through a synchronizer.
 
 What the models leave out:
@@ -368,8 +368,8 @@ nets on the free reserved tracks only.
 ECO 1 layout
 ------------
 
-Release 1.6 has no ECO 1 layout: its route does not close on the clock-gated block (runs
-clock-gating and release-1-6). What follows is release 1.4's ECO 1 layout, built on release 1.4's
+Release 1.7 has no ECO 1 layout: its route does not close on the clock-gated block (runs
+clock-gating, release-1-6 and release-1-7). What follows is release 1.4's ECO 1 layout, built on release 1.4's
 block.
 
 ECO 1, the round peak registers PEAK<s>, is built on the routed block layout (specification,
@@ -417,21 +417,20 @@ layout's timing models, not the block's, wherever it uses ECO 1.
 Open items
 ----------
 
-The design is not signed off. The sign-off command passes on release 1.6's block, but the
+The design is not signed off. The sign-off command passes on release 1.7's block, but the
 project's reserved-track check fails on it, and ECO 1 has no layout on it. Both are listed in the
-sign-off list of open items. The third row is a weakness of the APB target, found by reasoning on
-the RTL and not simulated.
+sign-off list of open items.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ECO 1 on the release 1.6 block
-     - Not built: its route left 78 router markers and -8.22 ns of setup, in the crowded crossbar strip (run release-1-6)
+   * - ECO 1 on the release 1.7 block
+     - Not built: its route left 4 router markers and -3.99 ns of setup, in the crowded crossbar strip (run release-1-7)
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
-       and 459 block shapes outside the macros, every one on the net of such a pin: the drawn pin
+       and 460 block shapes outside the macros, every one on the net of such a pin: the drawn pin
        access (met4 stubs along the pins, vias and met3 pads) and the router's wires onto it
 
 The shapes on the reserved strips lie across the macro columns, on tracks that the SRAMs block

@@ -1056,7 +1056,7 @@ clocked only for a readout and the cycle after it), and the polyphase filter's c
 registers are valid and tag flags of 1 or 2 bits. The 11 enable flops left keep their
 multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and reading.
 
-.. list-table:: Clock gates and the flops behind them, by unit, from synthesis of release 1.5 (scripts/gated_flops.py)
+.. list-table:: Clock gates and the flops behind them, by unit, from synthesis of release 1.7 (scripts/gated_flops.py)
    :header-rows: 1
 
    * - Unit
@@ -1086,7 +1086,7 @@ multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and
    * - ulc_apb
      - 35
      - 897
-     - 953
+     - 955
    * - Reset synchronizers
      - 0
      - 0
@@ -1094,9 +1094,9 @@ multiplexers: five 1-bit flags of the APB handshake, round_count, read_round and
    * - Block
      - 123
      - 3,425
-     - 6,284
+     - 6,286
 
-The release 1.6 block draws 110.33 mW at sign-off, 5.67 mW under the goal (run release-1-6).
+The release 1.7 block draws 109.97 mW at sign-off, 6.03 mW under the goal (run release-1-7).
 Release 1.5 drew 111.15 mW, 6.14 mW under release 1.4 (runs clock-gating and release-1-5, with the
 breakdown by class and unit); in it the flops took
 14.8 mW instead of 23.5, the FFT's 6.6 mW instead of about 14, and the clock leaves 4.5 mW instead
@@ -1116,11 +1116,11 @@ on the parent net of the nearest ungated clk leaf, so that it stands at a leaf's
 draws 12.6 uW in its own cell at tt on the workload (sign-off's instance table), with the
 switching of its branch on the parent net on top, and the branch loads a trunk net that the
 balancing then follows: with eight spares clk's insertion rose to 3.520 ns at ss, and with these
-four it was 3.498 ns in release 1.5 and is 3.388 ns in release 1.6, against the limit of 3.5 ns.
+four it was 3.498 ns in release 1.5 and is 3.313 ns in release 1.7, against the limit of 3.5 ns.
 
-The cells grew from 25,474 in release 1.4 to 27,165 after synthesis in release 1.6, and the cell
-area from 404,637 to 456,783 um2 on the routed block (86.0 % utilisation by sign-off's measure),
-within the fixed outline. The global route ends 30 tracks over, against the flow's limit of 50.
+The cells grew from 25,474 in release 1.4 to 27,409 after synthesis in release 1.7, and the cell
+area from 404,637 to 449,245 um2 on the routed block, within the fixed outline. The global route
+ends 8 tracks over, against the flow's limit of 50.
 
 Design limits after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -346,3 +346,14 @@ flow's own estimates.
      - 30 tracks
      - 0 (router 0)
      - 456,783
+   * - release-1-7
+     - 6c6d874 (layout), records after it
+     - Sign-off of the block in the main build (all but record pass) and in a clean clone
+       (--record, --release: SIGNOFF PASS), the project's checks, make handoff HANDOFF_ECO=0;
+       ECO 1's stages as far as they run
+     - +0.709
+     - 0
+     - +0.058
+     - 8 tracks
+     - 0 (router 0)
+     - 449,245

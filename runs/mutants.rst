@@ -252,3 +252,15 @@ found 21, 26 and 104 equivalent and set 18 aside, as in release 1.5. The survivo
 four, 4, 94, 100 and 105, with the effects and the tests that would catch them given above; the
 testbench's one added case (clk_reset_inside_apb_reset) catches none of them, and no other check
 was added to it.
+
+Release 1.7
+-----------
+
+The handshake's new synchronizer draws the same numbers over the new RTL. On the release 1.7 block
+(run release-1-7) sign-off caught 29 of 30 and 17 of 20 (96.7% and 85.0%), with both bars met,
+found 21, 26 and 104 equivalent and set 18 aside, as in release 1.6. Two mutants fall in
+ulc_apb_clk.sv (11, listening inverted in take, and 96, a bit of the hold count's increment stuck
+at 0), and test apb_reset catches both; none falls on the changed condition of the reset request.
+The survivors are the same four, 4, 94, 100 and 105, with the effects and the tests that would
+catch them given above; the testbench's added cases (pclk_stop_after_apb_reset) catch none of
+them.

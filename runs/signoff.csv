@@ -1,19 +1,19 @@
 name,figure,value
 topsail_ulc,bench_latency_cycles,354
 topsail_ulc,bench_samples_per_cycle,1
-topsail_ulc,cell_area_um2,456783
+topsail_ulc,cell_area_um2,449245
 topsail_ulc,core_area_um2,2.54168e+06
 topsail_ulc,die_area_um2,2.59404e+06
-topsail_ulc,excepted_endpoints,1860
+topsail_ulc,excepted_endpoints,1862
 topsail_ulc,exceptions,12
-topsail_ulc,hold_slack_ns,0.029279
+topsail_ulc,hold_slack_ns,0.058089
 topsail_ulc,max_delays_ns,33.02
 topsail_ulc,period_ns,13.02
-topsail_ulc,power_mw,110.33
-topsail_ulc,setup_slack_ns,0.483166
-topsail_ulc,synth_cells,27165
-topsail_ulc,timed_endpoints,27731
-topsail_ulc,wire_length_um,1.95959e+06
+topsail_ulc,power_mw,109.972
+topsail_ulc,setup_slack_ns,0.708751
+topsail_ulc,synth_cells,27409
+topsail_ulc,timed_endpoints,27740
+topsail_ulc,wire_length_um,1.89699e+06
 topsail_ulc_eco1,bench_latency_cycles,354
 topsail_ulc_eco1,bench_samples_per_cycle,1
 topsail_ulc_eco1,cell_area_um2,415433

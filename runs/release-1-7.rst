@@ -58,8 +58,8 @@ One run of ``make final`` on 6c6d874, 8 threads. Its figures, the flow's own and
 
 The flow's own extraction and sign-off's parasitics give the same clock figures on this layout
 (release 1.6 read clk skew 0.631 ns on the flow's extraction against 0.552 ns on sign-off's). pclk's
-delay at its pin is eight clkbuf_2 (release 1.6: ten), as the flow sizes the chain to the
-pclk lead.
+delay at its pin is eight clkbuf_2 (release 1.6: ten): the tree stage adds them until pclk's mean
+arrival, as it estimates it there, is within one cell of its lead before clk's.
 
 Verdicts
 --------

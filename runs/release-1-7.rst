@@ -83,6 +83,12 @@ runs/signoff.csv's block rows (committed after it), and ``--release`` against th
   SIGNOFF PASS topsail_ulc: 30 passed; not applicable: frozen, rebuilt, levels, faults
   PASS  record       17 of 17 items passed
 
+With those rows committed (504f188), the same command on the main build gave:
+
+::
+
+  SIGNOFF PASS topsail_ulc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 ``make signoff`` was not used: it builds ECO 1's layout first, which does not close on this block.
 The command's PASS does not sign the design off: the project's reserved-track check fails, and ECO
 1 has no layout (below).

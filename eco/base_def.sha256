@@ -1,1 +1,1 @@
-723c2848edc8567e0f3135039cb4eb53a5c12d88212190a294b9550088fc4a0e  build/flow/final.def
+451871ab69eeaf4996e2324d80735a646e9a1d795b54c030a0dc2c8faf97d160  block layout of release 1.7

@@ -168,29 +168,6 @@ proc unit_instances {unit} {
     return $found
 }
 
-# The ECO room boxes of place(eco_room), in database units: from the macro's east halo to the core's
-# east edge, on whole rows.
-proc eco_room_boxes {} {
-    global place floorplan
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set row_height [[lindex [$block getRows] 0] getBBox]
-    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-    set boxes {}
-    foreach entry $place(eco_room) {
-        lassign $entry name distance height
-        set macro [$block findInst $name]
-        if {$macro eq "NULL"} {
-            fail "no macro $name for an ECO room"
-        }
-        set box [$macro getBBox]
-        set y0 [expr {[$core yMin] + (([$box yMin] + [dbu $distance] - [$core yMin]) / $row_height) * $row_height}]
-        set y1 [expr {$y0 + (([dbu $height] + $row_height - 1) / $row_height) * $row_height}]
-        lappend boxes [list [expr {[$box xMax] + [dbu $floorplan(halo)]}] $y0 [$core xMax] $y1]
-    }
-    return $boxes
-}
-
 proc is_macro {inst} {
     return [string match BLOCK* [[$inst getMaster] getType]]
 }

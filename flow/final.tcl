@@ -9,18 +9,7 @@ set ::clock_tree_built 1
 read_stage $start_stage $repair(corners)
 set block [ord::get_db_block]
 
-# fillers, in the ECO room too, which an ECO takes back with the fill
-set room [eco_room_boxes]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    foreach area $room {
-        lassign $area x0 y0 x1 y1
-        if {![$blockage isSoft] && [$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-            odb::dbBlockage_destroy $blockage
-            break
-        }
-    }
-}
+# fillers
 filler_placement $route(fillers)
 global_connect
 check_placement -verbose

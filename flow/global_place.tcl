@@ -61,47 +61,6 @@ foreach inst [$block getInsts] {
 }
 puts "band fences: $joined cells outside the units joined the band of their neighbours"
 
-# The ECO room, held until the fill: a blockage in each row for each stretch between the cells that
-# stand there already (taps, the SRAM interface), which a blockage may not cover.
-foreach box [eco_room_boxes] {
-    lassign $box x0 y0 x1 y1
-    set fixed {}
-    foreach inst [$block getInsts] {
-        set cell [$inst getBBox]
-        if {[$inst isPlaced] && [$inst getPlacementStatus] ne "PLACED" && [$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-            lappend fixed [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-        }
-    }
-    set count 0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
-            continue
-        }
-        set spans {}
-        foreach cell $fixed {
-            lassign $cell cx0 cy0 cx1 cy1
-            if {$cy1 > [$row_box yMin] && $cy0 < [$row_box yMax]} {
-                lappend spans [list $cx0 $cx1]
-            }
-        }
-        set x $x0
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span sx0 sx1
-            if {$sx0 > $x} {
-                odb::dbBlockage_create $block $x [$row_box yMin] $sx0 [$row_box yMax]
-                incr count
-            }
-            set x [expr {max($x, $sx1)}]
-        }
-        if {$x < $x1} {
-            odb::dbBlockage_create $block $x [$row_box yMin] $x1 [$row_box yMax]
-            incr count
-        }
-    }
-    puts "ECO room: [join [lmap v $box {format %.2f [microns $v]}] { }] um, $count blockages clear of [llength $fixed] placed cells"
-}
-
 global_placement -density $place(density) -random_seed $place(seed) -routability_driven
 
 # Band fences hold the units apart only here. Repair and clock buffers belong to no band, and

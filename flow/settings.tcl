@@ -130,12 +130,6 @@ set place(crossbar_inputs) {{u_crossbar/read_i north u_crossbar/read_q south u_c
     u_crossbar/exponent_control_round north u_crossbar/half north u_crossbar/round_seen north
     u_crossbar/readout_live north} ulc_crossbar u_energy/u_energy_sram/u_macro}
 set place(signal_layers) met1-met4
-# Rows kept free of the block's cells, up to fill, for ECO logic: in the crossbar's strip east of the
-# SRAM column, north of sector 0's store stage. ECO 1's magnitude logic stands there; without this
-# room its cells spread over 450 um of the strip, whose rows beside the store stage are about two
-# thirds used before fill. The store stage itself stays by the inner channel's east mouth, where its SRAM's
-# write-data pins are. Each entry: the SRAM, the room's distance from its south edge, its height (um).
-set place(eco_room) {{u_crossbar/u_sector0/u_sram/u_macro 80.0 80.0}}
 # gap in um between a load and the tie cell of its own that detailed placement gives it; above
 # zero, design-rule repair leaves the tie cells apart
 set place(tie_separation) 1

@@ -9,7 +9,8 @@ give what the chip needs to place, connect, power and time the block.
 Figures are those of release 1.7, whose block layout is that of commit 6c6d874. A figure marked
 "sign-off" comes from the whole sign-off of that layout (run release-1-7), and a figure marked
 "hand-off" from the views that ``make handoff HANDOFF_ECO=0`` built from the same routed database
-(run release-1-7). Release 1.7 has no ECO 1 layout; section ECO 1 layout gives release 1.4's.
+(run release-1-7). Release 1.7's ECO 1 layout fails sign-off; section ECO 1 layout gives release
+1.4's, the last that passed.
 
 Views
 -----
@@ -368,9 +369,10 @@ nets on the free reserved tracks only.
 ECO 1 layout
 ------------
 
-Release 1.7 has no ECO 1 layout: its route does not close on the clock-gated block (runs
-clock-gating, release-1-6 and release-1-7). What follows is release 1.4's ECO 1 layout, built on release 1.4's
-block.
+ECO 1's layout on the release 1.7 block fails sign-off: setup misses by 3.955 ns in crossbar
+sector 0, and 78 router markers, 21 shorts and 7 DRC errors remain in the crossbar strip (run
+eco1-release-1-7). It is not for use. What follows is release 1.4's ECO 1 layout, built on release
+1.4's block.
 
 ECO 1, the round peak registers PEAK<s>, is built on the routed block layout (specification,
 ECO 1: round peak registers; interface description, Round peak registers (ECO 1 build)). Its
@@ -418,8 +420,8 @@ Open items
 ----------
 
 The design is not signed off. The sign-off command passes on release 1.7's block, but the
-project's reserved-track check fails on it, and ECO 1 has no layout on it. Both are listed in the
-sign-off list of open items.
+project's reserved-track check fails on it, and ECO 1's layout on it fails sign-off. Both are
+listed in the sign-off list of open items.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +429,9 @@ sign-off list of open items.
    * - Item
      - Figure
    * - ECO 1 on the release 1.7 block
-     - Not built: its route left 4 router markers and -3.99 ns of setup, in the crowded crossbar strip (run release-1-7)
+     - Fails sign-off: setup -3.955 ns in crossbar sector 0; 78 router markers, 21 shorts, 7 DRC
+       errors, 8 antenna nets and 335 pins over the slew limit at ss; clock edge 152.2 ps at tt;
+       3 vias below met3 on a clk trunk net (run eco1-release-1-7)
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
        and 460 block shapes outside the macros, every one on the net of such a pin: the drawn pin

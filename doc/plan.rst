@@ -1306,15 +1306,20 @@ last one's database, and signed off under its own configuration (topsail_ulc_eco
 items are the ports, pins and their order, the outline, the placement of every cell of the block
 and the clock tree, with met5 unchanged. Release 1.3 built it on release 1.2's layout, and
 release 1.4 on its own, whose clock leaves and drives are sized for power (Power). Release 1.5's
-block has spare clock leaves for it (Clock gating); ECO 1 is not yet carried onto that block.
+block has spare clock leaves for it (Clock gating). On the release 1.7 block the same stages build
+ECO 1, but its layout fails sign-off: setup misses by 3.955 ns in crossbar sector 0, whose
+magnitude logic spreads along the full crossbar strip, and the route leaves shorts there (run
+eco1-release-1-7).
 
 1. The patched RTL is synthesised by the block's own script. Registers of both syntheses are paired
    by name and compared by their next state (a clock gate counts as an enable) on random leaf
    values, in nine batches of different one-densities; a register that reads a new register is
    changed whatever the values show. The changed registers are read_data_hold[16:0] and error_hold.
 2. The new synthesis's cones of the changed registers and of the 101 new registers are copied into
-   the database, cut where the layout has a net of the same function on every batch (150 nets),
-   which leaves 756 gates. The old cones' gates that nothing reads any more are removed (426).
+   the database, cut where the layout has a net of the same function on every batch (150 nets on
+   release 1.2's block, 142 on release 1.7's), which leaves 756 and 801 gates. The old cones'
+   gates that nothing reads any more are removed (426 on release 1.2's block, 438 on release
+   1.7's).
 3. The new flops are the scan twins of the synthesised ones. Each joins the leaf whose box of
    sinks, with the flop in it, is smallest: a clock leaf of the ungated registers on its clock, at
    most four new flops a leaf and none on a leaf that clocks an SRAM, and a reset and a
@@ -1366,7 +1371,7 @@ The ECO's own figures are bounded from the patched synthesis:
    * - Cells removed
      - 426
      - The gates of the replaced cones of read_data_hold[16:0] and error_hold that nothing else
-       reads
+       reads, counted on release 1.2's block; release 1.7's cones hold 438, a listed miss
    * - Cells resized
      - 10
      - Only new cells are sized, but for the few base drivers of nets that the new wiring took over

@@ -357,3 +357,24 @@ flow's own estimates.
      - 8 tracks
      - 0 (router 0)
      - 449,245
+   * - eco1-room
+     - 8ff9459 (trial), reverted by d46f8df
+     - Block to GDS (flow's figures) with room kept in the crossbar strip; ECO 1 to the route
+       ECO, stopped in round 5
+     - +0.573 (block), -1.860 (ECO 1, route ECO round 0)
+     - 
+     - +0.054 (block)
+     - 2,084 tracks (ECO 1)
+     - router 3,735 (ECO 1)
+     - 
+   * - eco1-release-1-7
+     - 70b4054 (layouts), 9cd18be and 38ee871 (sign-off lists)
+     - ECO 1 on the release 1.7 block to GDS, whole sign-off: SIGNOFF FAIL (slack, goals,
+       electrical, clocks, antenna, routing, LVS, DRC, record), every item listed; the project's
+       checks
+     - -3.955 (ECO 1)
+     - -51.87
+     - +0.052
+     - 1,714 tracks (ECO 1's route)
+     - 7 (router 78)
+     - 463,372

@@ -10,6 +10,13 @@ source $::env(ECO_PATCH)
 
 # target density of the placer's spreading of the new cells
 set eco(density) 0.7
+# Rows to which a unit's new cells are fenced, in um, in place of the rows of the unit's own cells.
+# Sector 0's store stage stands in the crossbar strip's rows at y = 881 to 935 um of the release
+# 1.7 block, which are full. Fenced to its own rows (527 to 1,265 um), the magnitude logic spread
+# from 650 to 1,104 um and missed setup by 3.96 ns, and kept together beside the store stage it left
+# 3,735 router markers there (runs eco1-release-1-7 and eco1-room). The strip's rows from 1,100 um
+# up held under a fifth of cells at placement and are filled only with fill in the final layout.
+set eco(fence_rows) {u_crossbar/u_sector0/ {1100.0 1265.0}}
 # Share of the slew and load limits that placement repair keeps in hand, in percent. Routed,
 # the new nets across the east column ran longer than their estimates, and one ended 2 % over the
 # slew limit after every round of the route ECO. On the release 1.4 block, whose drivers
@@ -269,6 +276,11 @@ foreach unit [dict keys $unit_middle] {
         } else {
             set x0 [expr {max($x0, $bx1)}]
         }
+    }
+    if {[dict exists $eco(fence_rows) $unit]} {
+        lassign [dict get $eco(fence_rows) $unit] y0 y1
+        set y0 [dbu $y0]
+        set y1 [dbu $y1]
     }
     set name [string map {/ _} [string trimright $unit /]]
     set region [odb::dbRegion_create $block "eco_$name"]

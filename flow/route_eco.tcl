@@ -279,7 +279,8 @@ proc size_drivers {} {
 # In an ECO, a base cell that drives a net over a limit may still be sized, or its net buffered: the
 # new cells' wires beside it, or the new loads on it, raise its load. Such a cell gets its flags
 # back unless its master changed, and the cells that were sized are listed for the ECO's
-# configuration.
+# configuration. It stays locked: set free to move, such a cell left its place in the router's
+# repair, which took back a round that had met setup with 13 pins over a limit.
 proc release_drivers {} {
     global frozen
     set released {}
@@ -297,7 +298,6 @@ proc release_drivers {} {
             if {[$iterm isOutputSignal] && [dict exists $held $inst] && [is_standard_cell $inst]} {
                 $inst setDoNotTouch 0
                 lappend released [list $inst [[$inst getMaster] getName] [$inst getPlacementStatus]]
-                $inst setPlacementStatus PLACED
             }
         }
     }

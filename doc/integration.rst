@@ -369,9 +369,9 @@ nets on the free reserved tracks only.
 ECO 1 layout
 ------------
 
-ECO 1's layout on the release 1.7 block fails sign-off: setup misses by 3.955 ns in crossbar
-sector 0, and 78 router markers, 21 shorts and 7 DRC errors remain in the crossbar strip (run
-eco1-release-1-7). It is not for use. What follows is release 1.4's ECO 1 layout, built on release
+ECO 1's layout on the release 1.7 block fails sign-off: setup misses by 0.113 ns on three paths
+from crossbar sector 0 to the register file, one clock leaf's edge is 158.5 ps at tt, and the
+ECO's cell counts exceed their goals (run eco1-fence). It is not for use. What follows is release 1.4's ECO 1 layout, built on release
 1.4's block.
 
 ECO 1, the round peak registers PEAK<s>, is built on the routed block layout (specification,
@@ -429,9 +429,9 @@ listed in the sign-off list of open items.
    * - Item
      - Figure
    * - ECO 1 on the release 1.7 block
-     - Fails sign-off: setup -3.955 ns in crossbar sector 0; 78 router markers, 21 shorts, 7 DRC
-       errors, 8 antenna nets and 335 pins over the slew limit at ss; clock edge 152.2 ps at tt;
-       3 vias below met3 on a clk trunk net (run eco1-release-1-7)
+     - Fails sign-off: setup -0.113 ns from crossbar sector 0 to the register file; clock edge
+       158.5 ps at tt on one leaf; 1,995 cells added (goal 1,714) and 438 removed (goal 426);
+       routing, DRC, LVS, antenna, slew and load clean (run eco1-fence)
    * - Reserved strips
      - 161 SRAM pins in use on the strips (clock 9, write mask 9, data in 81, data out 53, supply 9)
        and 460 block shapes outside the macros, every one on the net of such a pin: the drawn pin

@@ -1306,10 +1306,10 @@ last one's database, and signed off under its own configuration (topsail_ulc_eco
 items are the ports, pins and their order, the outline, the placement of every cell of the block
 and the clock tree, with met5 unchanged. Release 1.3 built it on release 1.2's layout, and
 release 1.4 on its own, whose clock leaves and drives are sized for power (Power). Release 1.5's
-block has spare clock leaves for it (Clock gating). On the release 1.7 block the same stages build
-ECO 1, but its layout fails sign-off: setup misses by 3.955 ns in crossbar sector 0, whose
-magnitude logic spreads along the full crossbar strip, and the route leaves shorts there (run
-eco1-release-1-7).
+block has spare clock leaves for it (Clock gating). On the release 1.7 block the stages below
+build ECO 1 with a clean route, but its layout misses setup by 0.113 ns from crossbar sector 0 to
+the register file, one clock leaf's edge by 8.5 ps, and the goals on cells added and removed (run
+eco1-fence).
 
 1. The patched RTL is synthesised by the block's own script. Registers of both syntheses are paired
    by name and compared by their next state (a clock gate counts as an enable) on random leaf
@@ -1340,14 +1340,18 @@ eco1-release-1-7).
 4. The new cells are spread by the placer with every other cell locked, fenced to their unit's side
    of the macro columns and kept out of the channels, then sized and buffered on placement
    parasitics with the base cells and their nets held, and legalised. The repair rebuilds no
-   cones and moves no cells.
+   cones and moves no cells. Sector 0's new cells are fenced to the crossbar strip's rows from
+   1,100 um up, which the release 1.7 block leaves to fill, since the rows beside its store
+   stage are full: fenced to the rows of the sector's own cells, they spread from 650 to 1,104
+   um and missed setup by 3.96 ns (run eco1-release-1-7), and kept beside the store stage they
+   left the route 3,735 markers (run eco1-room).
 5. The nets whose pins changed are routed by an incremental route of the routed database. The
    wiring of the trunk nets and of the nets on SRAM pins, with their drawn access, and of every
    base net of 800 um or more is held; the router moves other nets where it needs room.
 6. The route ECO's rounds run with every base cell dont_touch and locked, each round judged on the
    sign-off extraction of each corner with that corner's own rules. A base cell that drives a net
-   over a limit is set free for the round, to be sized or have its net buffered; the cells so
-   sized count as resized cells. The rounds' own sizing takes only a master that fits where the
+   over a limit is set free for the round, to be sized in place or have its net buffered, and
+   stays locked; the cells so sized count as resized cells. The rounds' own sizing takes only a master that fits where the
    cell stands, clear of its neighbours and their padding, and every base cell stays locked
    through the legalisation. The rounds' own routes hold the trunk's wiring and that of the nets
    on SRAM pins, as step 5 does. A round that moves a base cell, or leaves a macro pin over a

@@ -100,13 +100,15 @@ Project checks on the ECO layout
 Clean clone
 -----------
 
-``make signoff`` in a clean clone of 38ee871 beside the repository: see the section added when it
-has ended.
+``make signoff`` was started in a clean clone of 38ee871 and stopped in ECO 1's route, once
+run eco1-fence had changed the ECO's stages; the clean clone of the later layout is in run
+eco1-fence.
 
-What is still open
-------------------
+What followed
+-------------
 
-- ECO 1 on the release 1.7 block, every item listed in signoff/pending. The cause is the room in
-  the crossbar strip: the magnitude logic's cells spread along it, and kept together beside the
-  store stage they crowd the SRAM's pin area (run eco1-room).
-- The cells-removed bound of 426 was counted on release 1.2's cones; this block's cones hold 438.
+The cause is the room in the crossbar strip: the magnitude logic's cells spread along it, and
+kept together beside the store stage they crowd the SRAM's pin area (run eco1-room). Run
+eco1-fence puts them in the strip's free rows above 1,100 um; its layout replaces this one, and
+signoff/pending now gives its figures. The cells-removed bound of 426 was counted on release 1.2's
+cones; this block's cones hold 438.

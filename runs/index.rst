@@ -378,3 +378,13 @@ flow's own estimates.
      - 1,714 tracks (ECO 1's route)
      - 7 (router 78)
      - 463,372
+   * - eco1-fence
+     - 8267836 and 203c3d5
+     - ECO 1 on the release 1.7 block to GDS with sector 0's cells in the strip's free rows, whole
+       sign-off: fails slack, clocks, goals and record only, all listed; the project's checks
+     - -0.113 (ECO 1)
+     - -0.198
+     - +0.058
+     - 600 tracks (ECO 1's route)
+     - 0 (router 0)
+     - 461,548

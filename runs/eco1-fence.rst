@@ -79,6 +79,23 @@ Project checks on the layout of 203c3d5
 - Padding, reset trees (rst_n 8 levels, presetn 3, scan_en 12), scan shift (6,387 flops) and reset
   four-state: PASS.
 
+Clean clone
+-----------
+
+``make signoff`` in a clean clone of 4c99704 beside the repository, with an empty HOME, built both
+layouts from scratch: the block's final DEF is the one eco/base_def.sha256 names, and ECO 1's
+final DEF is the same as the main build's (sha256 b9fdd767de0bc7c4...).
+
+::
+
+  SIGNOFF PASS topsail_ulc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF OPEN topsail_ulc_eco1 (not signed off): 27 passed; open: slack, clocks, goals, record;
+          not applicable: rebuilt, levels, faults
+
+The project's checks then passed on both layouts but for reserved tracks (listed), and ``make
+check-eco-strips`` passed (460 shapes before and after); the target exited with status 2 for the
+reserved-track check.
+
 What is still open
 ------------------
 

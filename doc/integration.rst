@@ -10,7 +10,7 @@ Figures are those of release 1.7, whose block layout is that of commit 6c6d874. 
 "sign-off" comes from the whole sign-off of that layout (run release-1-7), and a figure marked
 "hand-off" from the views that ``make handoff HANDOFF_ECO=0`` built from the same routed database
 (run release-1-7). Release 1.7's ECO 1 layout fails sign-off; section ECO 1 layout gives release
-1.4's, the last that passed.
+1.4's, whose sign-off missed only the power goal (118.1 mW against 116.0 mW).
 
 Views
 -----

@@ -9,10 +9,11 @@ target on its own 50 MHz clock holds thresholds, masks, routing and counters.
 
 ![Layout](doc/layout/topsail_ulc.png)
 
-Release 1.7 is the layout of commit 6c6d874 (the commits that follow it change no flow input of the
-block). It mends the APB target's handshake of the two resets, so that a transfer after pclk has
-stopped and started again around presetn and rst_n either completes normally or completes with
-apb_pslverr and has no effect. The design is not signed off. The project's reserved-track check
+Release 1.7 is the layout of commit 6c6d874 (the block's layout built from later commits is the
+same, as eco/base_def.sha256 names). It mends the APB target's handshake of the two resets, so that
+a transfer after pclk has stopped and started again around presetn and rst_n either completes
+normally or completes with apb_pslverr and has no effect. The design is not signed off. The
+project's reserved-track check
 fails: 460 block shapes and 161 SRAM pins lie on the reserved strips. ECO 1, the round peak
 registers PEAK<s>, is built on the release 1.7 block, with crossbar sector 0's new logic in the
 crossbar strip's free rows (runs/eco1-fence.rst). Its layout routes clean, but misses setup by 0.113
@@ -20,7 +21,8 @@ ns on three paths from sector 0 to the register file, one clock leaf's edge read
 150, and it adds 1,995 cells against the goal of 1,714 and removes 438 against 426. Every failing
 item of both stands in signoff/pending with its figure. The sign-off command passes on the block
 configuration (SIGNOFF PASS, runs/release-1-7.rst), which meets the power goal of 116.0 mW at 109.97
-mW, and release 1.4 (ad56a75, layouts of 8d4a079) stays the latest ECO 1 layout that passed it.
+mW, and release 1.4 (ad56a75, layouts of 8d4a079) stays the latest ECO 1 layout whose sign-off
+missed only the power goal (118.08 mW against 116.0 mW).
 Release 1.6 was 4a103c2 and release 1.5 7b03d15; release 1.3 (46bbe0f) was the last in which the
 command passed on both configurations; 1.2, 1.1 and 1.0 were 5583891, df2e3ae and 3b20ba6. The
 outline, 2,037.8 x 1,273.0 um, is fixed at the RTL freeze. Release 1.7's block is a new run of the
